@@ -1,0 +1,480 @@
+.. ===========================================================================
+.. interface.rst  Stromac-RMW ports, messages, streams and registers
+.. ===========================================================================
+
+==============================
+Stromac-RMW interface
+==============================
+
+1. Overview
+===========
+
+Stromac-RMW accepts single-sector host writes for RAID-5 arrays of 4K-native
+drives. Each accepted command becomes an update: the block reads the old 4 KB
+data sector and the old 4 KB parity sector from the drive read stream, overlays
+the host's valid 512-byte sub-sectors on the old data, and writes the new data
+sector and the new parity sector on the drive write stream. New parity is old
+parity XOR old data XOR new data.
+
+Every command is held in a hazard table from acceptance until its release.
+Commands that share a 4K physical sector or a stripe row are started in
+acceptance order, and independent commands may start in any order.
+
+This document gives everything that can be seen at the ports of the top module
+``stromac`` (base revision). A beat is 128 bits (16 bytes), a sub-sector is 32
+beats and a sector is 256 beats. All data ports use ``clk``. The register ring
+uses ``ring_clk``.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The ports are listed below by interface. Directions are seen from the block.
+
+====================  =====  ======  ============================================
+port                  dir    width   function
+====================  =====  ======  ============================================
+``clk``               in     1       core clock, 100 MHz
+``rst_n``             in     1       core reset, active low, asynchronous assert
+``cmd_valid``         in     1       command valid
+``cmd_data``          in     96      command descriptor (section 3)
+``cmd_ready``         out    1       command ready
+``cpl_valid``         out    1       completion message valid
+``cpl_data``          out    32      completion message (section 4)
+``cpl_ready``         in     1       completion ready
+``host_tvalid``       in     1       host write stream valid
+``host_tdata``        in     128     host write stream data
+``host_tlast``        in     1       last beat of the entry's host data
+``host_tid``          in     8       entry index
+``host_tready``       out    1       host write stream ready
+``drd_tvalid``        in     1       drive read stream valid
+``drd_tdata``         in     128     drive read stream data
+``drd_tlast``         in     1       last beat of a sector
+``drd_tid``           in     8       entry index
+``drd_tuser``         in     2       sector kind (section 5.1)
+``drd_tready``        out    1       drive read stream ready
+``dwr_tvalid``        out    1       drive write stream valid
+``dwr_tdata``         out    128     drive write stream data
+``dwr_tlast``         out    1       last beat of a sector
+``dwr_tid``           out    8       entry index
+``dwr_tuser``         out    2       sector kind
+``dwr_tready``        in     1       drive write stream ready
+``ring_clk``          in     1       register ring clock, 25 MHz, asynchronous
+``ring_rst_n``        in     1       ring reset, active low, asynchronous assert
+``ring_si``           in     1       ring serial input
+``ring_capture``      in     1       load the shift stage from the result
+``ring_shift``        in     1       shift the shift stage by one bit
+``ring_update``       in     1       load the update stage and launch an access
+``ring_so``           out    1       ring serial output
+``test_mode``         in     1       test mode, 0 in functional use
+``scan_en``           in     1       scan shift enable, 0 in functional use
+``scan_in``           in     16      scan chain inputs
+``scan_out``          out    16      scan chain outputs
+====================  =====  ======  ============================================
+
+2.2 Handshakes
+--------------
+
+Every valid/ready pair follows the AXI4-Stream rules. A transfer takes place
+on a rising edge of ``clk`` at which valid and ready are both high. Once valid
+is high, the sender holds it and its data stable until the transfer. The block
+never makes its valid depend on its ready input. The streams use ``rst_n`` as
+their ARESETn, so a stream source must hold TVALID low while ``rst_n`` is low
+and must begin again at a sector boundary after a core reset.
+
+The command and completion ports are registered: ``cmd_ready``,
+``host_tready`` and ``drd_tready`` come from flip-flops, and every output of
+the completion and drive write ports comes from a flip-flop.
+
+2.3 Sizing parameter
+--------------------
+
+The table holds ``ENTRIES`` commands. The parameter takes values from 64 to 160
+and sets the range of the entry index. Entry indexes run from 0 to
+``ENTRIES`` - 1. The value that is built is given in the plan.
+
+3. Command descriptor
+=====================
+
+3.1 Layout
+----------
+
+A command is one 96-bit descriptor on ``cmd_data``. Its fields are listed below.
+
+=========  ===============  ====  ==========================================
+bits       field            size  meaning
+=========  ===============  ====  ==========================================
+7:0        host tag         8     returned in every message of the command
+10:8       first sub-sector 3     first valid 512-byte sub-sector, 0 to 7
+13:11      count less one   3     number of valid sub-sectors less one
+15:14      opcode           2     0 RAID-5 update, 1 RAID-6 update, 2 and 3
+                                  reserved
+23:16      drive index      8     reserved in the base revision, must be 0
+63:24      sector key       40    4K physical sector address
+95:64      row key          32    stripe row address
+=========  ===============  ====  ==========================================
+
+The valid sub-sectors are ``first`` to ``first + count`` inclusive, where
+``count`` is the field value. They must lie inside the 4K sector.
+
+3.2 Checks
+----------
+
+Every command is checked in the cycle after acceptance. A command that fails a
+check takes no entry and is answered by a rejecting verdict with the first
+reject code that applies, from the table below.
+
+====  ============================================================
+code  condition
+====  ============================================================
+0     accepted
+1     opcode 2 or 3, or opcode 1 (RAID-6) in the base revision
+2     drive index not zero
+3     first sub-sector + count less one greater than 7
+====  ============================================================
+
+3.3 Acceptance and back-pressure
+--------------------------------
+
+``cmd_ready`` is a register. It is high in a cycle only when a command
+accepted in that cycle is certain to find a free entry and a place in the
+verdict queue. The block counts entry credits as the free entries less the
+commands accepted and not yet looked up, with a rejected command and each
+release returning a credit. It counts verdict credits as the free places of
+the four-place verdict queue less the verdicts still in the pipeline.
+``cmd_ready`` is high in the next cycle exactly when both counts, after this
+cycle's acceptance, rejections, releases and sent verdicts, are at least one.
+
+It follows that with ``ENTRIES`` commands held and no release, ``cmd_ready``
+stays low, and that no accepted command is ever lost. ``cmd_ready`` is low in
+the first cycle after the end of a core reset and rises in the next one.
+
+4. Completion messages
+======================
+
+4.1 Message kinds
+-----------------
+
+Each command produces one verdict. Each accepted command later produces one
+start and one done, in that order, and its verdict always leaves before its
+start. The message layout is given below. Unused bits are zero.
+
+=======  ===========  ===========================================================
+bits     field        meaning
+=======  ===========  ===========================================================
+31:30    kind         0 verdict, 1 start, 2 done (3 is never sent)
+29:22    entry        entry index (0 in a rejecting verdict)
+21:14    host tag     the command's host tag
+13       sector hit   verdict: an entry with the same sector key was held
+12       row hit      verdict: an entry with the same row key was held
+11:10    reject code  verdict: section 3.2
+13:10    status       done: error flags (section 5.4)
+9:0      zero
+=======  ===========  ===========================================================
+
+The hits of a verdict count the entries that are valid in the lookup cycle
+and are not released in that cycle. An accepted command with a hit waits for
+every entry that it hit. A start message carries only kind, entry and tag.
+
+4.2 Verdict latency
+-------------------
+
+Call the rising edge at which a command transfers edge A. The command is
+looked up between edge A and edge A+1, its verdict is presented on
+``cpl_data`` with ``cpl_valid`` high after edge A+2, and with ``cpl_ready``
+high the verdict transfers at edge A+3. With no other message waiting and
+``cpl_ready`` high, a verdict transfers no later than edge A+4.
+
+4.3 Priority
+------------
+
+When several messages wait, the port sends verdicts first, then done
+messages, then start messages. The block starts no entry while a start message
+waits, so at most one start message waits at a time. A back-pressured
+completion port therefore stops new starts after one, and stops new commands
+once four verdicts wait.
+
+5. Streams
+==========
+
+5.1 Sector kinds
+----------------
+
+Every beat on the drive streams carries its sector kind on TUSER. The codes
+are listed below.
+
+=====  ================================================================
+TUSER  sector kind
+=====  ================================================================
+0      data sector
+1      parity sector (P)
+2      Q sector; illegal in the base revision
+3      reserved, illegal
+=====  ================================================================
+
+5.2 Order of transfers
+----------------------
+
+The block sends a start message when it grants an entry its buffers. Each
+stream then carries the entries' transfers in the order of their start
+messages, with TID equal to the entry index on every beat.
+
+=============  =================================================================
+stream         transfers of one entry
+=============  =================================================================
+host           (count less one + 1) x 32 beats, TLAST on the last. Host beat
+               h is frame beat first x 32 + h of the 4K sector.
+drive read     old data sector (TUSER 0, 256 beats), then old parity sector
+               (TUSER 1, 256 beats), TLAST on beat 255 of each
+drive write    new data sector (TUSER 0), then new parity sector (TUSER 1),
+               256 beats each, TLAST on beat 255 of each
+=============  =================================================================
+
+The block holds ``host_tready`` and ``drd_tready`` low while no started entry
+awaits data on that stream, so a beat sent ahead of its start message waits.
+It may also hold ``drd_tready`` low at the first beat of a parity sector
+until a parity buffer is free. Inside a sector both readies stay high.
+
+5.3 Beat values
+---------------
+
+For frame beat b of the 4K sector, with v set when sub-sector b / 32
+(integer division) is one of the command's valid sub-sectors, the drive write
+beats are given below. S is the host beat for frame beat b, D the old data beat
+and P the old parity beat.
+
+=================  ===========================================
+output sector      beat b
+=================  ===========================================
+new data           v ? S : D
+new parity         P XOR (v ? S XOR D : 0)
+=================  ===========================================
+
+New data beats can leave as soon as the matching old data beat and host beat
+have arrived, so the drive write stream follows the drive read stream by a few
+cycles. With no back-pressure and the streams fed without gaps, the block
+releases one update every 512 cycles.
+
+5.4 Stream errors
+-----------------
+
+The host and drive read ports check every beat against the entry and sector
+that they expect next. A sector with an error counts as ended, its entry is
+completed with the error's status flag in its done message, and the other
+entry's buffers are never written. The checks and outcomes are listed below.
+
+=======================================  =========================================
+case                                     outcome
+=======================================  =========================================
+TID differs from the expected entry      error; the beat and the rest of the
+                                         sector are discarded
+TUSER differs from the expected kind     error; the beat and the rest of the
+(includes TUSER 2 and 3)                 sector are discarded
+TLAST before the sector's last beat      error; the sector ends at that beat
+no TLAST on the sector's last beat       error; the sector ends at that beat
+=======================================  =========================================
+
+Discarding lasts through the beat with TLAST or through the sector's expected
+beat count, whichever comes first, and ``tready`` stays high meanwhile. The
+next beat is taken as the start of the next expected sector.
+
+The drive write stream still carries both output sectors of an entry with an
+error, so that the stream stays framed. Their beats that depend on a missing
+or discarded input beat are undefined. The done status flags are given below.
+
+===  ===================================================
+bit  flag
+===  ===================================================
+10   host stream error
+11   drive read error in the old data sector
+12   drive read error in the old parity sector
+13   zero in the base revision
+===  ===================================================
+
+5.5 Release
+-----------
+
+An entry is released on the edge at which the last beat of its new parity
+sector transfers on the drive write stream. Its done message is queued in the
+same cycle, and the entries that waited for it may start from the next cycle.
+
+6. Hazards and ordering
+=======================
+
+6.1 Lookup
+----------
+
+Each accepted command is compared with every valid entry on its sector key
+and on its row key, in the cycle after acceptance. A match on either key is a
+hazard. The new entry waits for every entry that it matched, and it is written
+into the table at the end of the lookup cycle, so a command accepted in the
+next cycle already sees it. The outcomes where requests meet are listed below.
+
+======================================================  ===============================================
+case                                                    outcome
+======================================================  ===============================================
+two commands on one 4K sector, back to back             the second has sector hit, starts after the
+                                                        first's release
+two commands on one stripe row, back to back            the second has row hit, starts after the
+                                                        first's release
+a chain of commands on one sector or row                each starts after the release of all earlier
+                                                        ones that it hit, so they start and complete
+                                                        in acceptance order
+a release in the lookup cycle of a matching command     the released entry is not counted as a hit,
+                                                        and the command does not wait for it
+a release in the cycle after the lookup                 the hit is reported, and the command does not
+                                                        wait for the released entry
+independent commands                                    start in any order; the pick is round-robin
+                                                        over ready entries, so a ready entry waits
+                                                        for at most ``ENTRIES`` starts
+table full                                              ``cmd_ready`` low until a release
+completion port back-pressured                          at most four verdicts and one start wait;
+                                                        ``cmd_ready`` falls, starts stop
+======================================================  ===============================================
+
+6.2 Drive ordering rule
+-----------------------
+
+A release means that the block has handed the new sectors to the drive write
+stream, not that the drive holds them. The drive read and drive write DMAs
+must therefore serve a drive read after every drive write to the same 4K
+sector that the block emitted before the start message of the reading entry.
+Without this rule, an update that starts just after another one's release
+can read stale data and lose the other's sub-sectors and parity change.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer on ``clk``. The core reset ends on the second rising edge of
+``clk`` after ``rst_n`` rises. While it lasts, ``cmd_ready``,
+``host_tready`` and ``drd_tready`` are low and ``cpl_valid`` and
+``dwr_tvalid`` are low. A core reset clears the table, the buffers' states,
+the message queues and the core registers, and ends every transfer in
+progress. The ring keeps running: an access in flight is answered with the
+status core-in-reset (section 8.3).
+
+7.2 Ring reset
+--------------
+
+``ring_rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer on ``ring_clk``, and the ring reset ends on the second rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises. While it lasts the ring
+ignores ``ring_capture``, ``ring_shift`` and ``ring_update``, and
+``ring_so`` is low. It clears the shift stage, the request strobe and the
+status, but not the update stage that holds the request fields. The core keeps
+running. An access already seen by the core is completed once, and an access
+not yet seen is not performed.
+
+7.3 Minimum lengths
+-------------------
+
+Each reset must stay low for at least 4 periods of ``ring_clk`` (160 ns at
+25 MHz), with both clocks running, so that the other domain's synchronizers
+see it. Both resets may be applied together, and either may be applied at any
+time, in any cycle of a ring access.
+
+8. Register ring
+================
+
+8.1 Frame
+---------
+
+The ring slave has a 41-bit shift stage between ``ring_si`` and ``ring_so``
+and a 41-bit update stage, as in a boundary-scan data register. On a rising
+edge of ``ring_clk`` the controls act as listed below. If several are high,
+capture wins over shift and shift over update.
+
+================  =======================================================
+control           action
+================  =======================================================
+``ring_capture``  the shift stage loads the result frame (section 8.2)
+``ring_shift``    the shift stage moves one bit towards ``ring_so``; bit 40
+                  takes ``ring_si``
+``ring_update``   the update stage loads the shift stage and an access is
+                  launched (section 8.3)
+================  =======================================================
+
+``ring_so`` is bit 0 of the shift stage. A frame is therefore shifted in and
+out least significant bit first, and 41 shifts replace the whole frame.
+
+The request frame (loaded by update) and the result frame (loaded by capture)
+are laid out as below.
+
+=======  ==================  =========================================
+bits     request frame       result frame
+=======  ==================  =========================================
+31:0     write data          read data when status is done after a read,
+                             zero otherwise
+39:32    register address    33:32 status, 39:34 zero
+40       1 write, 0 read     zero
+=======  ==================  =========================================
+
+The result status codes are listed below.
+
+======  ===============================================================
+status  meaning
+======  ===============================================================
+0       idle: no access has finished since the ring reset
+1       done: the last access finished, and bits 31:0 hold its read data
+2       busy: an access is in flight
+3       aborted: the core was in reset, the access may not have happened
+======  ===============================================================
+
+8.2 Access timing
+-----------------
+
+An update is accepted unless an access is in flight or already waiting, in
+which case it is ignored and leaves no trace. An accepted update takes the
+request across into the core by a four-phase handshake with two-stage
+synchronizers each way. A capture on the sixth rising edge of ``ring_clk``
+after the update's edge, or later, returns the result of that access. A
+capture before then returns busy or the result, and never repeats the access.
+
+The handshake returns to zero after the result arrives. An update accepted
+meanwhile waits with the status busy and is launched once the return to zero
+ends, so the next update may follow the capture at once. The same wait applies
+to the first update after a ring reset.
+
+8.3 Crossing into the core
+--------------------------
+
+The request fields (update stage) and the response (read data) are held
+stable while their strobe is high. A reset clears only its own side's strobe.
+The core acts only on a request strobe that rises after its reset ends, and
+the ring side acts only on an acknowledge that rises after its reset ends. If
+the ring side sees the core in reset while an access is in flight, or at the
+update, the access ends with status aborted.
+
+8.4 Core registers
+------------------
+
+The core registers are 32 bits wide at word addresses. Unlisted addresses read
+as zero and ignore writes, and writes to read-only registers are ignored. A
+core reset sets every register to its reset value.
+
+=======  ================  ====  ============  ====================================
+address  name              type  reset         contents
+=======  ================  ====  ============  ====================================
+0x00     ``ID``            RO    0x524D0100    block and revision
+0x01     ``CONFIG``        RO    ``ENTRIES``   bits 7:0 hold ``ENTRIES``
+0x02     ``SCRATCH``       RW    0             free for software
+0x04     ``IN_USE``        RO    0             entries held now
+0x05     ``DONE_COUNT``    RO    0             done messages queued, modulo 2^32
+0x06     ``REJECT_COUNT``  RO    0             rejecting verdicts queued
+0x07     ``ERROR_COUNT``   RO    0             done messages with a non-zero status
+=======  ================  ====  ============  ====================================
+
+9. Test
+=======
+
+With ``test_mode`` high, both reset synchronizers are bypassed, so ``rst_n``
+and ``ring_rst_n`` act directly. With ``scan_en`` high every clock gate is
+enabled and the scan chains shift. In functional use both are held low. The
+scan ports exist from the first netlist; ``scan_out`` is low until the chains
+are stitched. The chains are described in the integration notes.
