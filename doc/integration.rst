@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. integration.rst  Stromac-RMW integration notes
+.. ===========================================================================
+
+==============================
+Stromac-RMW integration notes
+==============================
+
+1. Instance
+===========
+
+The controller carries one instance of ``stromac``, delivered as a hardened
+block with its GDS, LEF, Liberty views for the slow, typical and fast
+corners, gate-level netlist, SPEF and SDC. The block is built with
+``ENTRIES`` at the value given in the plan, and the parameter must not be
+overridden at the top. Signals use met1 to met4 inside the block. The supply
+pins are the met5 straps of ``VPWR`` and ``VGND``, which the chip grid joins
+from above.
+
+2. Clocks and resets
+====================
+
+The block has two clocks, which must be treated as asynchronous to each other.
+The budgets of the block's ports assume that the neighbours' clock insertion
+delay matches the block's own of at most 4.0 ns.
+
+==============  ===========  ==================================================
+port            frequency    requirement
+==============  ===========  ==================================================
+``clk``         100 MHz      shared with the command, completion and stream
+                             neighbours
+``ring_clk``    25 MHz       the register ring's clock; no phase relation
+``rst_n``       async        low for at least 4 periods of ``ring_clk``, with
+                             both clocks running
+``ring_rst_n``  async        same minimum length
+==============  ===========  ==================================================
+
+Either reset can be applied alone. A core reset ends every stream transfer, so
+the stream neighbours must share ``rst_n`` as their ARESETn and start again
+at a sector boundary.
+
+3. Feeding the block
+====================
+
+3.1 Commands and completions
+----------------------------
+
+Software posts one 96-bit descriptor per host write of one to eight
+sub-sectors of a 4K sector. The block answers each descriptor with a
+verdict, and each accepted descriptor later with a start and a done message.
+The host stream and the drive read stream must send an entry's data only
+after its start message, in the order of the start messages.
+
+3.2 Drive DMA ordering rule
+---------------------------
+
+A done message means that the block has handed the new data and parity to
+the drive write stream. It does not mean that the drives hold them. The drive
+DMAs must serve every drive read after each drive write to the same 4K sector
+that the block emitted before the start message of the reading entry. The
+testbench's drive model delays writes and checks this rule.
+
+3.3 Errors
+----------
+
+A done message with a non-zero status reports a stream error. The drive write
+stream still carried the entry's two sectors, and their beats that depend on
+the faulty input are undefined, so the drive write DMA must drop the sectors
+of such an entry, or software must rewrite the stripe.
+
+4. Test
+=======
+
+In the shift mode the tester drives both clocks at 25 MHz with ``test_mode``
+and ``scan_en`` high. The scan chains are stitched by location after global
+placement. Fifteen chains (``scan_in[14:0]`` to ``scan_out[14:0]``) carry
+the ``clk`` domain and chain 15 carries the ``ring_clk`` domain. No chain
+mixes the domains or ends on a synchronizer's first stage. In functional use
+``test_mode`` and ``scan_en`` must be tied low.
