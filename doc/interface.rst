@@ -175,7 +175,8 @@ bits     field        meaning
 =======  ===========  ===========================================================
 
 The hits of a verdict count the entries that are valid in the lookup cycle
-and are not released in that cycle. An accepted command with a hit waits for
+and are not released in that cycle. A rejecting verdict has both hits at
+zero. An accepted command with a hit waits for
 every entry that it hit. A start message carries only kind, entry and tag.
 
 4.2 Verdict latency

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# make_cases.py  Writes the reference model's test cases
+# ===========================================================================
+
+import argparse
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import stromac_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 model/make_cases.py"
+RANDOM_SEED = 7
+RANDOM_COMMANDS = 40
+
+# ---------------------------------------------------------------------------
+# Beat values
+# ---------------------------------------------------------------------------
+
+def drive_sector(generator, kind, key_index):
+    return [(kind << 24 | key_index << 16 | beat) << 96 | generator.getrandbits(96)
+            for beat in range(model.SECTOR_BEATS)]
+
+
+def host_data(generator, index, command):
+    return [((0x80 | index) << 24 | 0xA5 << 16 | beat) << 96 | generator.getrandbits(96)
+            for beat in range(model.host_beats(command))]
+
+
+# ---------------------------------------------------------------------------
+# Directed case
+# ---------------------------------------------------------------------------
+
+SECTOR_A = 0x0000001000
+SECTOR_B = 0x0000001001
+SECTOR_C = 0xFFFFFFFFFF
+SECTOR_D = 0x0000000007
+ROW_R = 0x00000100
+ROW_S = 0xFFFFFFFF
+ROW_T = 0x00000007
+
+
+def directed_commands():
+    c = model.Command
+    return [
+        # chains on sector A and row R
+        c(tag=0x10, first=0, count=0, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x11, first=1, count=2, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x12, first=0, count=7, sector=SECTOR_B, row=ROW_R),
+        c(tag=0x13, first=3, count=4, sector=SECTOR_A, row=ROW_S),
+
+        # rejects, on keys in use
+        c(tag=0x14, first=0, count=0, opcode=1, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x15, first=2, count=1, opcode=2, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x16, first=7, count=7, opcode=3, drive=0x01, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x17, first=6, count=2, drive=0x80, sector=SECTOR_B, row=ROW_R),
+        c(tag=0x18, first=0, count=0, drive=0xFF, sector=SECTOR_A, row=ROW_S),
+        c(tag=0x19, first=5, count=3, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x1A, first=7, count=7, sector=SECTOR_B, row=ROW_S),
+
+        # more chain links, an independent pair and a full overwrite
+        c(tag=0x1B, first=7, count=0, sector=SECTOR_C, row=ROW_R),
+        c(tag=0x1C, first=1, count=6, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x1D, first=0, count=3, sector=SECTOR_D, row=ROW_T),
+        c(tag=0x1E, first=4, count=1, sector=SECTOR_C, row=ROW_S),
+        c(tag=0xFF, first=0, count=7, sector=SECTOR_A, row=ROW_R),
+        c(tag=0x00, first=1, count=5, sector=SECTOR_B, row=ROW_T),
+    ]
+
+
+# ---------------------------------------------------------------------------
+# Random case
+# ---------------------------------------------------------------------------
+
+def random_command(generator, sectors, rows):
+    fields = {
+        "tag": generator.getrandbits(8),
+        "sector": generator.choice(sectors),
+        "row": generator.choice(rows),
+    }
+    legal = [(first, count) for first in range(8) for count in range(8 - first)]
+    fields["first"], fields["count"] = generator.choice(legal)
+    if generator.random() < 0.2:
+        faults = generator.choice([{"opcode"}, {"drive"}, {"range"},
+                                   {"opcode", "drive"}, {"drive", "range"},
+                                   {"opcode", "range"}, {"opcode", "drive", "range"}])
+        if "opcode" in faults:
+            fields["opcode"] = generator.randint(1, 3)
+        if "drive" in faults:
+            fields["drive"] = generator.randint(1, 255)
+        if "range" in faults:
+            illegal = [(first, count) for first in range(8) for count in range(8)
+                       if first + count > 7]
+            fields["first"], fields["count"] = generator.choice(illegal)
+    return model.Command(**fields)
+
+
+def random_commands(generator):
+    sectors = [generator.getrandbits(model.SECTOR_KEY_BITS) for _ in range(5)]
+    rows = [generator.getrandbits(model.ROW_KEY_BITS) for _ in range(3)]
+    return [random_command(generator, sectors, rows) for _ in range(RANDOM_COMMANDS)]
+
+
+# ---------------------------------------------------------------------------
+# Case files
+# ---------------------------------------------------------------------------
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def case_files(commands, generator):
+    keys = model.used_keys(commands)
+    drive = model.Drive()
+    for index, (kind, key) in enumerate(keys):
+        store = drive.data if kind == model.KIND_DATA else drive.parity
+        store[key] = drive_sector(generator, kind, index)
+    host = [host_data(generator, index, command) for index, command in enumerate(commands)]
+    result = model.run(commands, host, drive)
+
+    beats = [beat for beats in host for beat in beats]
+    before = [beat for kind, key in keys for beat in drive.sector(kind, key)]
+    after = [beat for kind, key in keys for beat in result.drive.sector(kind, key)]
+    return {
+        "meta.hex": hex_lines([len(commands), len(keys), len(beats)], 8),
+        "cmds.hex": hex_lines([command.encode() for command in commands], 24),
+        "rejects.hex": hex_lines(result.rejects, 1),
+        "host.hex": hex_lines(beats, 32),
+        "keys.hex": hex_lines([kind << 40 | key for kind, key in keys], 12),
+        "before.hex": hex_lines(before, 32),
+        "after.hex": hex_lines(after, 32),
+    }
+
+
+CASES_README = f"""\
+.. ===========================================================================
+.. README.rst  Generated test cases of the reference model
+.. ===========================================================================
+
+These files are generated by ``{COMMAND}``, run from the
+repository root, and must not be edited by hand. Their format and contents are
+described in the model's README.
+"""
+
+
+def all_cases():
+    cases = {
+        "directed": case_files(directed_commands(), random.Random(1)),
+    }
+    generator = random.Random(RANDOM_SEED)
+    cases["random"] = case_files(random_commands(generator), generator)
+    return cases
+
+
+def write_cases(out):
+    out = pathlib.Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "README.rst").write_text(CASES_README)
+    for name, files in all_cases().items():
+        folder = out / name
+        folder.mkdir(exist_ok=True)
+        for file_name, text in files.items():
+            (folder / file_name).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the reference model's test cases.")
+    parser.add_argument("--out", default=str(CASES), help="case folder (default tests/cases)")
+    arguments = parser.parse_args()
+    write_cases(arguments.out)
+
+
+if __name__ == "__main__":
+    main()

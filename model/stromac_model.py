@@ -1,0 +1,568 @@
+# ===========================================================================
+# stromac_model.py  Transaction-level reference model of Stromac-RMW
+# ===========================================================================
+
+from dataclasses import dataclass, field
+
+# ---------------------------------------------------------------------------
+# Sizes
+# ---------------------------------------------------------------------------
+
+BEAT_BITS = 128
+BEAT_MASK = (1 << BEAT_BITS) - 1
+SUBSECTOR_BEATS = 32
+SUBSECTORS = 8
+SECTOR_BEATS = SUBSECTOR_BEATS * SUBSECTORS
+DESCRIPTOR_BITS = 96
+SECTOR_KEY_BITS = 40
+ROW_KEY_BITS = 32
+
+OPCODE_RAID5 = 0
+OPCODE_RAID6 = 1
+
+REJECT_NONE = 0
+REJECT_OPCODE = 1
+REJECT_DRIVE_INDEX = 2
+REJECT_RANGE = 3
+
+KIND_DATA = 0
+KIND_PARITY = 1
+
+# ---------------------------------------------------------------------------
+# Command descriptor
+# ---------------------------------------------------------------------------
+
+# name, low bit, width
+DESCRIPTOR_FIELDS = (
+    ("tag", 0, 8),
+    ("first", 8, 3),
+    ("count", 11, 3),
+    ("opcode", 14, 2),
+    ("drive", 16, 8),
+    ("sector", 24, SECTOR_KEY_BITS),
+    ("row", 64, ROW_KEY_BITS),
+)
+
+
+@dataclass(frozen=True)
+class Command:
+    """One command descriptor. ``count`` is the count-less-one field."""
+
+    tag: int = 0
+    first: int = 0
+    count: int = 0
+    opcode: int = OPCODE_RAID5
+    drive: int = 0
+    sector: int = 0
+    row: int = 0
+
+    def __post_init__(self):
+        for name, _, width in DESCRIPTOR_FIELDS:
+            value = getattr(self, name)
+            if not 0 <= value < (1 << width):
+                raise ValueError(f"{name} {value:#x} does not fit {width} bits")
+
+    def encode(self):
+        word = 0
+        for name, low, _ in DESCRIPTOR_FIELDS:
+            word |= getattr(self, name) << low
+        return word
+
+    @classmethod
+    def decode(cls, word):
+        if not 0 <= word < (1 << DESCRIPTOR_BITS):
+            raise ValueError(f"descriptor {word:#x} is wider than 96 bits")
+        values = {}
+        for name, low, width in DESCRIPTOR_FIELDS:
+            values[name] = (word >> low) & ((1 << width) - 1)
+        return cls(**values)
+
+
+def reject_code(command):
+    if command.opcode != OPCODE_RAID5:
+        return REJECT_OPCODE
+    if command.drive != 0:
+        return REJECT_DRIVE_INDEX
+    if command.first + command.count > SUBSECTORS - 1:
+        return REJECT_RANGE
+    return REJECT_NONE
+
+
+def valid_mask(command):
+    mask = 0
+    for subsector in range(command.first, command.first + command.count + 1):
+        mask |= 1 << subsector
+    return mask & ((1 << SUBSECTORS) - 1)
+
+
+def host_beats(command):
+    if reject_code(command) != REJECT_NONE:
+        return 0
+    return (command.count + 1) * SUBSECTOR_BEATS
+
+
+def conflicts(first, second):
+    return first.sector == second.sector or first.row == second.row
+
+
+# ---------------------------------------------------------------------------
+# Merge and parity
+# ---------------------------------------------------------------------------
+
+def _check_sector(name, beats):
+    if len(beats) != SECTOR_BEATS:
+        raise ValueError(f"{name} has {len(beats)} beats, not {SECTOR_BEATS}")
+    for beat in beats:
+        if not 0 <= beat <= BEAT_MASK:
+            raise ValueError(f"{name} beat {beat:#x} is wider than 128 bits")
+
+
+def update(command, host, old_data, old_parity):
+    """New data and new parity sectors of one accepted command."""
+    if reject_code(command) != REJECT_NONE:
+        raise ValueError("a rejected command makes no update")
+    if len(host) != host_beats(command):
+        raise ValueError(f"command needs {host_beats(command)} host beats, got {len(host)}")
+    _check_sector("old data", old_data)
+    _check_sector("old parity", old_parity)
+
+    mask = valid_mask(command)
+    offset = command.first * SUBSECTOR_BEATS
+    new_data = []
+    new_parity = []
+    for beat in range(SECTOR_BEATS):
+        data = old_data[beat]
+        parity = old_parity[beat]
+        if mask >> (beat // SUBSECTOR_BEATS) & 1:
+            staged = host[beat - offset]
+            if not 0 <= staged <= BEAT_MASK:
+                raise ValueError(f"host beat {staged:#x} is wider than 128 bits")
+            new_data.append(staged)
+            new_parity.append(parity ^ staged ^ data)
+        else:
+            new_data.append(data)
+            new_parity.append(parity)
+    return new_data, new_parity
+
+
+# ---------------------------------------------------------------------------
+# Drive and command sequence
+# ---------------------------------------------------------------------------
+
+@dataclass
+class Drive:
+    """Data sectors by sector key and parity sectors by row key."""
+
+    data: dict = field(default_factory=dict)
+    parity: dict = field(default_factory=dict)
+
+    def copy(self):
+        return Drive({key: list(beats) for key, beats in self.data.items()},
+                     {key: list(beats) for key, beats in self.parity.items()})
+
+    def sector(self, kind, key):
+        store = self.data if kind == KIND_DATA else self.parity
+        if key not in store:
+            name = "data sector" if kind == KIND_DATA else "parity row"
+            raise KeyError(f"{name} {key:#x} has no contents")
+        return store[key]
+
+
+@dataclass
+class Result:
+    rejects: list
+    new_sectors: list
+    drive: Drive
+
+
+def run(commands, host, drive):
+    """Apply the commands in acceptance order.
+
+    ``host`` holds one list of beats per command, empty for a rejected one.
+    The result lists, per command, its reject code and its (new data, new
+    parity) pair or None, and gives the final drive without touching ``drive``.
+    """
+    if len(host) != len(commands):
+        raise ValueError("host data must be given for every command")
+    final = drive.copy()
+    rejects = []
+    new_sectors = []
+    for command, beats in zip(commands, host):
+        code = reject_code(command)
+        rejects.append(code)
+        if code != REJECT_NONE:
+            if beats:
+                raise ValueError("a rejected command carries no host beats")
+            new_sectors.append(None)
+            continue
+        old_data = final.sector(KIND_DATA, command.sector)
+        old_parity = final.sector(KIND_PARITY, command.row)
+        new_data, new_parity = update(command, beats, old_data, old_parity)
+        final.data[command.sector] = new_data
+        final.parity[command.row] = new_parity
+        new_sectors.append((new_data, new_parity))
+    return Result(rejects, new_sectors, final)
+
+
+def used_keys(commands):
+    """(kind, key) of every accepted command, in order of first use."""
+    keys = []
+    for command in commands:
+        if reject_code(command) != REJECT_NONE:
+            continue
+        for key in ((KIND_DATA, command.sector), (KIND_PARITY, command.row)):
+            if key not in keys:
+                keys.append(key)
+    return keys
+
+
+# ---------------------------------------------------------------------------
+# Completion messages
+# ---------------------------------------------------------------------------
+
+MESSAGE_VERDICT = 0
+MESSAGE_START = 1
+MESSAGE_DONE = 2
+
+STATUS_HOST = 0x1
+STATUS_OLD_DATA = 0x2
+STATUS_OLD_PARITY = 0x4
+
+
+@dataclass(frozen=True)
+class Message:
+    kind: int
+    entry: int
+    tag: int
+    sector_hit: int = 0
+    row_hit: int = 0
+    reject: int = 0
+    status: int = 0
+    spare: int = 0
+
+
+def _check_range(name, value, width):
+    if not 0 <= value < (1 << width):
+        raise ValueError(f"{name} {value:#x} does not fit {width} bits")
+
+
+def encode_verdict(entry, tag, sector_hit=0, row_hit=0, reject=REJECT_NONE):
+    _check_range("entry", entry, 8)
+    _check_range("tag", tag, 8)
+    _check_range("sector hit", sector_hit, 1)
+    _check_range("row hit", row_hit, 1)
+    _check_range("reject code", reject, 2)
+    if reject != REJECT_NONE and entry != 0:
+        raise ValueError("a rejecting verdict carries entry 0")
+    return (MESSAGE_VERDICT << 30 | entry << 22 | tag << 14
+            | sector_hit << 13 | row_hit << 12 | reject << 10)
+
+
+def encode_start(entry, tag):
+    _check_range("entry", entry, 8)
+    _check_range("tag", tag, 8)
+    return MESSAGE_START << 30 | entry << 22 | tag << 14
+
+
+def encode_done(entry, tag, status=0):
+    _check_range("entry", entry, 8)
+    _check_range("tag", tag, 8)
+    _check_range("status", status, 3)
+    return MESSAGE_DONE << 30 | entry << 22 | tag << 14 | status << 10
+
+
+def decode_message(word):
+    """Fields of a 32-bit message. ``spare`` holds every bit that must be zero."""
+    _check_range("message", word, 32)
+    kind = word >> 30
+    entry = (word >> 22) & 0xFF
+    tag = (word >> 14) & 0xFF
+    low = word & 0x3FFF
+    if kind == MESSAGE_VERDICT:
+        return Message(kind, entry, tag, sector_hit=(low >> 13) & 1,
+                       row_hit=(low >> 12) & 1, reject=(low >> 10) & 0x3,
+                       spare=low & 0x3FF)
+    if kind == MESSAGE_START:
+        return Message(kind, entry, tag, spare=low)
+    if kind == MESSAGE_DONE:
+        # status bit 13 is zero in the base revision
+        return Message(kind, entry, tag, status=(low >> 10) & 0x7,
+                       spare=low & 0x23FF)
+    return Message(kind, entry, tag, spare=low)
+
+
+# ---------------------------------------------------------------------------
+# Completion order check
+# ---------------------------------------------------------------------------
+
+@dataclass
+class _Progress:
+    verdict: int = -1
+    entry: int = -1
+    start: int = -1
+    done: int = -1
+
+
+def check_completions(commands, messages, entries=128, statuses=None, complete=True):
+    """Rule violations of an observed completion message sequence.
+
+    ``messages`` are the 32-bit words in transfer order. ``statuses`` maps a
+    command index to its expected done status (0 when absent). With
+    ``complete`` false, commands still in flight at the end are not reported.
+    """
+    statuses = statuses or {}
+    errors = []
+    progress = [_Progress() for _ in commands]
+    accepted = [reject_code(command) == REJECT_NONE for command in commands]
+    next_verdict = 0
+
+    for position, word in enumerate(messages):
+        message = decode_message(word)
+        where = f"message {position} ({word:08x})"
+        if message.spare:
+            errors.append(f"{where}: unused bits not zero")
+
+        if message.kind == MESSAGE_VERDICT:
+            if next_verdict >= len(commands):
+                errors.append(f"{where}: verdict with no command left")
+                continue
+            index = next_verdict
+            next_verdict += 1
+            command = commands[index]
+            state = progress[index]
+            state.verdict = position
+            if message.tag != command.tag:
+                errors.append(f"{where}: verdict of command {index} has tag "
+                              f"{message.tag:#x}, expected {command.tag:#x}")
+            expected = reject_code(command)
+            if message.reject != expected:
+                errors.append(f"{where}: command {index} reject code "
+                              f"{message.reject}, expected {expected}")
+            if expected != REJECT_NONE:
+                if message.entry != 0:
+                    errors.append(f"{where}: rejecting verdict with entry {message.entry}")
+                continue
+            if message.entry >= entries:
+                errors.append(f"{where}: entry {message.entry} out of range")
+            for other in range(index):
+                held = progress[other]
+                if accepted[other] and held.entry == message.entry and held.start < 0:
+                    errors.append(f"{where}: entry {message.entry} given to command "
+                                  f"{index} while command {other} has not started")
+            state.entry = message.entry
+
+        elif message.kind == MESSAGE_START:
+            owners = [index for index in range(next_verdict)
+                      if accepted[index] and progress[index].entry == message.entry
+                      and progress[index].start < 0]
+            if not owners:
+                errors.append(f"{where}: start of entry {message.entry}, "
+                              f"which no waiting command holds")
+                continue
+            index = owners[-1]
+            state = progress[index]
+            state.start = position
+            if message.tag != commands[index].tag:
+                errors.append(f"{where}: start of command {index} has tag {message.tag:#x}")
+            for other in range(index):
+                if accepted[other] and progress[other].entry == message.entry \
+                        and progress[other].start >= 0 and progress[other].done < 0:
+                    errors.append(f"{where}: entry {message.entry} started for command "
+                                  f"{index} before command {other} is done")
+            for other in range(index):
+                if accepted[other] and conflicts(commands[other], commands[index]) \
+                        and progress[other].done < 0:
+                    errors.append(f"{where}: command {index} started before the done "
+                                  f"of conflicting command {other}")
+
+        elif message.kind == MESSAGE_DONE:
+            owners = [index for index in range(next_verdict)
+                      if accepted[index] and progress[index].entry == message.entry
+                      and progress[index].start >= 0 and progress[index].done < 0]
+            if not owners:
+                errors.append(f"{where}: done of entry {message.entry}, "
+                              f"which no started command holds")
+                continue
+            index = owners[0]
+            state = progress[index]
+            state.done = position
+            if message.tag != commands[index].tag:
+                errors.append(f"{where}: done of command {index} has tag {message.tag:#x}")
+            expected = statuses.get(index, 0)
+            if message.status != expected:
+                errors.append(f"{where}: command {index} status {message.status:#x}, "
+                              f"expected {expected:#x}")
+
+        else:
+            errors.append(f"{where}: message kind 3")
+
+    # Hits need an earlier holder whose done follows the verdict
+    for index, command in enumerate(commands):
+        state = progress[index]
+        if not accepted[index] or state.verdict < 0:
+            continue
+        message = decode_message(messages[state.verdict])
+        for hit, name, same in ((message.sector_hit, "sector",
+                                 lambda other: other.sector == command.sector),
+                                (message.row_hit, "row",
+                                 lambda other: other.row == command.row)):
+            if not hit:
+                continue
+            holders = [other for other in range(index)
+                       if accepted[other] and same(commands[other])
+                       and (progress[other].done < 0
+                            or progress[other].done > state.verdict)]
+            if not holders:
+                errors.append(f"command {index}: {name} hit with no earlier "
+                              f"{name} holder still in flight")
+
+    if complete:
+        if next_verdict < len(commands):
+            errors.append(f"{len(commands) - next_verdict} verdicts missing")
+        for index, state in enumerate(progress):
+            if accepted[index] and state.verdict >= 0:
+                if state.start < 0:
+                    errors.append(f"command {index} never started")
+                elif state.done < 0:
+                    errors.append(f"command {index} never done")
+    return errors
+
+
+def legal_order(commands, order):
+    """True when ``order`` (command indexes) keeps every conflicting pair in acceptance order."""
+    seen = []
+    for index in order:
+        for earlier in seen:
+            if earlier > index and conflicts(commands[earlier], commands[index]):
+                return False
+        seen.append(index)
+    return True
+
+
+# ---------------------------------------------------------------------------
+# Register ring
+# ---------------------------------------------------------------------------
+
+RING_BITS = 41
+RING_MASK = (1 << RING_BITS) - 1
+
+RING_IDLE = 0
+RING_DONE = 1
+RING_BUSY = 2
+RING_ABORTED = 3
+
+
+def encode_request(address, write=False, data=0):
+    _check_range("address", address, 8)
+    _check_range("write data", data, 32)
+    return int(bool(write)) << 40 | address << 32 | data
+
+
+def decode_request(frame):
+    _check_range("frame", frame, RING_BITS)
+    return (frame >> 32) & 0xFF, bool(frame >> 40), frame & 0xFFFFFFFF
+
+
+def encode_result(status, data=0):
+    _check_range("status", status, 2)
+    _check_range("read data", data, 32)
+    if status != RING_DONE and data != 0:
+        raise ValueError("only a done result carries read data")
+    return status << 32 | data
+
+
+def decode_result(frame):
+    """Status and read data of a result frame. Non-zero spare bits raise."""
+    _check_range("frame", frame, RING_BITS)
+    if frame >> 34:
+        raise ValueError(f"result frame {frame:#x} has bits 40:34 set")
+    return (frame >> 32) & 0x3, frame & 0xFFFFFFFF
+
+
+def frame_bits(frame):
+    """Bits of a frame in shift order, bit 0 first, for ring_si or from ring_so."""
+    _check_range("frame", frame, RING_BITS)
+    return [(frame >> bit) & 1 for bit in range(RING_BITS)]
+
+
+def bits_frame(bits):
+    if len(bits) != RING_BITS:
+        raise ValueError(f"a frame has {RING_BITS} bits, got {len(bits)}")
+    frame = 0
+    for position, bit in enumerate(bits):
+        frame |= (bit & 1) << position
+    return frame
+
+
+# ---------------------------------------------------------------------------
+# Core registers
+# ---------------------------------------------------------------------------
+
+REG_ID = 0x00
+REG_CONFIG = 0x01
+REG_SCRATCH = 0x02
+REG_IN_USE = 0x04
+REG_DONE_COUNT = 0x05
+REG_REJECT_COUNT = 0x06
+REG_ERROR_COUNT = 0x07
+
+ID_VALUE = 0x524D0100
+
+
+class Registers:
+    """Core registers as seen through the ring, updated by block events."""
+
+    def __init__(self, entries=128):
+        if not 64 <= entries <= 160:
+            raise ValueError(f"ENTRIES {entries} outside 64 to 160")
+        self.entries = entries
+        self.reset()
+
+    def reset(self):
+        self.scratch = 0
+        self.in_use = 0
+        self.done_count = 0
+        self.reject_count = 0
+        self.error_count = 0
+
+    def read(self, address):
+        _check_range("address", address, 8)
+        values = {
+            REG_ID: ID_VALUE,
+            REG_CONFIG: self.entries,
+            REG_SCRATCH: self.scratch,
+            REG_IN_USE: self.in_use,
+            REG_DONE_COUNT: self.done_count,
+            REG_REJECT_COUNT: self.reject_count,
+            REG_ERROR_COUNT: self.error_count,
+        }
+        return values.get(address, 0)
+
+    def write(self, address, data):
+        _check_range("address", address, 8)
+        _check_range("write data", data, 32)
+        if address == REG_SCRATCH:
+            self.scratch = data
+
+    def access(self, request):
+        """Perform one request frame and return the done result frame."""
+        address, write, data = decode_request(request)
+        if write:
+            self.write(address, data)
+            return encode_result(RING_DONE, 0)
+        return encode_result(RING_DONE, self.read(address))
+
+    # block events
+    def verdict(self, reject):
+        if reject != REJECT_NONE:
+            self.reject_count = (self.reject_count + 1) & 0xFFFFFFFF
+        else:
+            self.in_use += 1
+
+    def release(self, status=0):
+        if self.in_use == 0:
+            raise ValueError("release with no entry held")
+        self.in_use -= 1
+        self.done_count = (self.done_count + 1) & 0xFFFFFFFF
+        if status:
+            self.error_count = (self.error_count + 1) & 0xFFFFFFFF
