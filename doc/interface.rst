@@ -433,9 +433,11 @@ status  meaning
 An update is accepted unless an access is in flight or already waiting, in
 which case it is ignored and leaves no trace. An accepted update takes the
 request across into the core by a four-phase handshake with two-stage
-synchronizers each way. A capture on the sixth rising edge of ``ring_clk``
+synchronizers each way. A capture on the seventh rising edge of ``ring_clk``
 after the update's edge, or later, returns the result of that access. A
 capture before then returns busy or the result, and never repeats the access.
+These counts assume that ``clk`` runs at least three times as fast as
+``ring_clk``.
 
 The handshake returns to zero after the result arrives. An update accepted
 meanwhile waits with the status busy and is launched once the return to zero
@@ -450,7 +452,12 @@ stable while their strobe is high. A reset clears only its own side's strobe.
 The core acts only on a request strobe that rises after its reset ends, and
 the ring side acts only on an acknowledge that rises after its reset ends. If
 the ring side sees the core in reset while an access is in flight, or at the
-update, the access ends with status aborted.
+update, the access ends with status aborted. The ring side sees the core
+reset through a synchronizer, so an update on the first three edges of
+``ring_clk`` after the core reset ends can still end aborted, and an
+acknowledge seen in the same cycle as the core reset also ends aborted.
+An access cut by a ring reset may or may not be performed, and its result is
+lost (the status reads idle).
 
 8.4 Core registers
 ------------------
