@@ -279,7 +279,11 @@ no TLAST on the sector's last beat       error; the sector ends at that beat
 
 Discarding lasts through the beat with TLAST or through the sector's expected
 beat count, whichever comes first, and ``tready`` stays high meanwhile. The
-next beat is taken as the start of the next expected sector.
+next beat is taken as the start of the next expected sector. A beat with an
+early TLAST, or a last beat without TLAST, is kept when its TID and TUSER are
+right. After a sector that ended early the port may take up to two beats of
+the next entry before that entry's start message, and holds them until the
+start.
 
 The drive write stream still carries both output sectors of an entry with an
 error, so that the stream stays framed. Their beats that depend on a missing
@@ -297,9 +301,12 @@ bit  flag
 5.5 Release
 -----------
 
-An entry is released on the edge at which the last beat of its new parity
-sector transfers on the drive write stream. Its done message is queued in the
-same cycle, and the entries that waited for it may start from the next cycle.
+An entry is released one cycle after the edge at which the last beat of its
+new parity sector transfers on the drive write stream, so that
+``dwr_tready`` feeds only the output register. If that edge is edge R, the
+release takes effect at edge R+1: the entry is freed, its done message is
+queued, and a command looked up between R and R+1 no longer counts it as a
+hit. The entries that waited for it may start from then on.
 
 6. Hazards and ordering
 =======================

@@ -20,7 +20,7 @@ module cmd_intake #(
     localparam int VERDICT_PLACES = 4;
 
     logic       accept;
-    logic [3:0] range_end;
+    logic       range_over;
     logic [1:0] reject_code;
     logic       lookup_rejected;
     logic [7:0] entry_credit;
@@ -34,14 +34,14 @@ module cmd_intake #(
     assign accept = cmd_valid && cmd_ready;
 
     // field checks
-    assign range_end = {1'b0, cmd_data[10:8]} + {1'b0, cmd_data[13:11]};
+    assign range_over = ({1'b0, cmd_data[10:8]} + {1'b0, cmd_data[13:11]}) > 4'd7;
 
     always_comb begin
         if (cmd_data[15:14] != 2'd0) begin
             reject_code = 2'd1;
         end else if (cmd_data[23:16] != 8'd0) begin
             reject_code = 2'd2;
-        end else if (range_end[3]) begin
+        end else if (range_over) begin
             reject_code = 2'd3;
         end else begin
             reject_code = 2'd0;

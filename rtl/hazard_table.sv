@@ -64,7 +64,6 @@ module hazard_table #(
     logic               allocate;
     logic [ENTRIES-1:0] allocated;
     logic [ENTRIES-1:0] free_pick;
-    logic [7:0]         free_index;
     logic [ENTRIES-1:0] valid_next;
     logic [ENTRIES-1:0] free_next;
     logic [ENTRIES-1:0] pick_next;
@@ -73,6 +72,12 @@ module hazard_table #(
     logic [ENTRIES-1:0] row_match;
     logic [ENTRIES-1:0] hazard;
     logic [ENTRIES-1:0] row_pending;
+    logic               clear_rows;
+    logic [ENTRIES-1:0] column_keep;
+    logic [ENTRIES-1:0] column_new;
+
+    logic               count_up;
+    logic               count_down;
 
     logic [ENTRIES-1:0] row_written_next;
     logic [ENTRIES-1:0] started_next;
@@ -106,11 +111,9 @@ module hazard_table #(
         if (!rst_n) begin
             entry_valid <= '0;
             free_pick   <= ENTRIES'(1);
-            free_index  <= 8'd0;
         end else begin
             entry_valid <= valid_next;
             free_pick   <= pick_next;
-            free_index  <= index_of(pick_next);
         end
     end
 
@@ -139,7 +142,7 @@ module hazard_table #(
         assign sector_match[i] = entry_valid[i] && !released[i] && (sector_key == lookup_data[63:24]);
         assign row_match[i]    = entry_valid[i] && !released[i] && (row_key == lookup_data[95:64]);
 
-        assign wait_row_next = (row_pending[i] ? hazard : wait_row) & ~released;
+        assign wait_row_next = (wait_row & column_keep) | (row_pending[i] ? column_new : '0);
 
         always_ff @(posedge clk) begin
             wait_row <= wait_row_next;
@@ -162,6 +165,21 @@ module hazard_table #(
         end
     end
 
+    // The row write ORs into the row, which needs no load mux because a
+    // free entry's row is zero: an entry starts only with a clear row and
+    // gains no bits before it is allocated again. The unreset rows are
+    // cleared while clear_rows is set, in reset and in the cycle after it.
+    assign column_keep = ~released & ~{ENTRIES{clear_rows}};
+    assign column_new  = hazard & ~released;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_rows <= 1'b1;
+        end else begin
+            clear_rows <= 1'b0;
+        end
+    end
+
     // verdict and match vector
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,7 +192,7 @@ module hazard_table #(
     end
 
     always_ff @(posedge clk) begin
-        verdict_entry      <= allocate ? free_index : 8'd0;
+        verdict_entry      <= allocate ? index_of(free_pick) : 8'd0;
         verdict_tag        <= lookup_data[7:0];
         verdict_sector_hit <= allocate && (|sector_match);
         verdict_row_hit    <= allocate && (|row_match);
@@ -198,12 +216,21 @@ module hazard_table #(
         end
     end
 
-    // occupancy
+    // Occupancy follows the allocations and releases one cycle late, which
+    // keeps its adder off the late allocate and release inputs.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_use <= 8'd0;
+            count_up   <= 1'b0;
+            count_down <= 1'b0;
+            in_use     <= 8'd0;
         end else begin
-            in_use <= in_use + 8'(allocate) - 8'(release_valid);
+            count_up   <= allocate && !release_valid;
+            count_down <= release_valid && !allocate;
+            if (count_up) begin
+                in_use <= in_use + 8'd1;
+            end else if (count_down) begin
+                in_use <= in_use - 8'd1;
+            end
         end
     end
 
