@@ -1,0 +1,157 @@
+# ===========================================================================
+# stromac.toml  Stromac-RMW sign-off configuration
+# ===========================================================================
+
+include = "signoff/stromac.limits.toml"
+design  = "design.json"
+
+# ---------------------------------------------------------------------------
+# Flow outputs
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/stromac.v"
+def   = "build/flow/results/sky130hd/stromac/base/6_final.def"
+gds   = "build/flow/results/sky130hd/stromac/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port drivers, loads and shift budgets
+# ---------------------------------------------------------------------------
+
+# The chip clock tree ends in a drive-8 buffer at each clock pin.
+[[timing.port]]
+name   = ["clk", "ring_clk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+# A neighbour's port buffer drives each input, and each output sees a
+# buffer input plus about 100 um of wire.
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# scan ports, 40% of their chain's clock period
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# functional ports keep their budgets while the tester shifts
+[[timing.port]]
+name      = "drd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name      = "dwr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "host_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["cmd_*", "cpl_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["ring_si", "ring_so", "ring_capture", "ring_shift", "ring_update"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ---------------------------------------------------------------------------
+# SRAM
+# ---------------------------------------------------------------------------
+
+# The run-time LEF adds antenna gate areas to the input pins.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name   = ["u_buffer_manager.u_sram_*.u_macro/addr0*",
+          "u_buffer_manager.u_sram_*.u_macro/addr1*",
+          "u_buffer_manager.u_sram_*.u_macro/wmask0*"]
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no kit cell can drive; the pins are held to the design's 0.5 ns limit"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout; the RTL ties the scan outputs low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# test mode first, since its entries leave out the main mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses both reset synchronizers, so the tester drives every register's reset directly and holds it during shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each raw reset is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.request"]
+reason = "ring request strobe of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.acknowledge"]
+reason = "core acknowledge strobe of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.core_active"]
+reason = "core reset state, read by the ring side to abort an access"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring_slave.update_stage"]
+gated_by = ["u_ring_bridge.request_seen"]
+reason   = "request fields, held while the request is high and read once the synchronized request rises"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring_bridge.response"]
+gated_by = ["u_ring_bridge.acknowledge_seen"]
+reason   = "read data, held while the acknowledge is high and taken once the synchronized acknowledge rises"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
