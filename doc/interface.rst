@@ -192,7 +192,8 @@ high the verdict transfers at edge A+3. With no other message waiting and
 ------------
 
 When several messages wait, the port sends verdicts first, then done
-messages, then start messages. The block starts no entry while a start message
+messages, then start messages. The one exception keeps each entry's messages
+in order: a done message waits while its own entry's start message waits. The block starts no entry while a start message
 waits, so at most one start message waits at a time. A back-pressured
 completion port therefore stops new starts after one, and stops new commands
 once four verdicts wait.

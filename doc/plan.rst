@@ -137,3 +137,67 @@ SRAM read data is valid after the falling edge of ``clk`` and is captured on
 the next rising edge by a register beside the macro. Each ``rmw_slice``
 combines S and D beside its D macro and the parity beside its P macro, and
 registers the result for the drive write stage near the east edge.
+
+4. Constraints
+==============
+
+4.1 Clocks and margins
+----------------------
+
+The constraints are written for the modes ``func`` and ``shift``. Both
+modes share one file of port budgets, drivers, loads, derates and crossing
+bounds, and each mode file adds its clocks and case analysis.
+
+========================  ==========  ==========  ==========================
+item                      ``func``    ``shift``   reason
+========================  ==========  ==========  ==========================
+``clk`` period            10 ns       40 ns       core at 100 MHz, tester
+``ring_clk`` period       40 ns       40 ns       ring at 25 MHz
+setup uncertainty         0.30 ns     0.30 ns     specification
+hold uncertainty          0.05 ns     0.05 ns     specification
+cell and net derate       5 %         5 %         on-chip variation
+SRAM cell derate          10 %        10 %        typical view only
+max transition            0.5 ns      0.5 ns      the SRAM's own input limit
+``test_mode``, ``scan_en``  0         1           case analysis
+========================  ==========  ==========  ==========================
+
+4.2 Port budgets, drivers and loads
+-----------------------------------
+
+Every budget counts from the mean clock arrival at the port registers, so the
+budgets hold once the neighbours' insertion delay matches the block's own.
+The external delays are listed below, with the time left inside the block at
+10 ns.
+
+=========================  ==========  ======  ====================================
+interface                  external    inside  consequence in the RTL
+=========================  ==========  ======  ====================================
+drive read                 6.5 ns      3.5 ns  inputs and ``drd_tready`` at flops
+                                               beside the pins
+drive write                4.5 ns      5.5 ns  ``dwr_tready`` only enables the output
+                                               register
+host                       4.0 ns      6.0 ns  inputs and ``host_tready`` at flops
+command, completion        5.0 ns      5.0 ns  ``cmd_ready`` and ``cpl_*`` from flops
+ring (on ``ring_clk``)     16 ns       24 ns   controls sampled by the shift stage
+scan (own figure)          40 %        60 %    of the chain's clock period
+=========================  ==========  ======  ====================================
+
+Data inputs are driven by ``sky130_fd_sc_hd__buf_4``, which stands for a
+neighbour's port buffer and is weaker than the strongest allowed driver, so
+the input slews are on the safe side. The clocks are driven by
+``sky130_fd_sc_hd__clkbuf_8``, the last stage of the chip's clock
+distribution. Every output carries 20 fF, one buffer input and about 100 um
+of wire to the neighbour's first repeater.
+
+4.3 Exceptions
+--------------
+
+There is no multicycle path and no false path inside one clock. The raw
+resets and the five crossings between the clocks are bounded at 10 ns with
+``set_max_delay -ignore_clock_latency`` and have no hold check. The crossings
+are the request and acknowledge strobes, the core reset state read by the
+ring side, the held request fields into the registers and the response
+register, and the response into the ring side. The held fields are read only
+while their strobe is synchronized high, which takes at least two periods of
+the reading clock after the strobe, so the 10 ns bound leaves a full core
+period of margin.

@@ -22,12 +22,11 @@ module cmd_intake #(
     logic       accept;
     logic       range_over;
     logic [1:0] reject_code;
-    logic       lookup_rejected;
-    logic [7:0] entry_credit;
+    logic       lookup_allocated;
+    logic [7:0] entry_count;
     logic [7:0] entry_base;
-    logic [7:0] entry_next;
-    logic [2:0] verdict_credit;
-    logic [2:0] verdict_next;
+    logic [2:0] verdict_count;
+    logic [2:0] verdict_base;
     logic       entry_ok;
     logic       verdict_ok;
 
@@ -64,40 +63,32 @@ module cmd_intake #(
         end
     end
 
-    // Both credits are compared after this cycle's acceptance. The late
-    // handshake inputs only select between precomputed compares.
-    assign lookup_rejected = lookup_valid && (lookup_reject != 2'd0);
-    assign entry_base      = entry_credit + 8'(release_valid) + 8'(lookup_rejected);
-    assign entry_next      = accept ? entry_base - 8'd1 : entry_base;
-    assign entry_ok        = accept ? (entry_base > 8'd1) : (entry_base != 8'd0);
+    // The stored counts leave out the command accepted in the previous
+    // cycle, which lookup_valid takes off one cycle later. The late
+    // handshake inputs then only select between precomputed compares.
+    assign lookup_allocated = lookup_valid && (lookup_reject == 2'd0);
+    assign entry_base       = entry_count + 8'(release_valid) - 8'(lookup_allocated);
+    assign verdict_base     = verdict_count - 3'(lookup_valid);
+
+    assign entry_ok = accept ? (entry_base > 8'd1) : (entry_base != 8'd0);
 
     always_comb begin
         case ({accept, verdict_sent})
-            2'b00:   verdict_next = verdict_credit;
-            2'b01:   verdict_next = verdict_credit + 3'd1;
-            2'b10:   verdict_next = verdict_credit - 3'd1;
-            default: verdict_next = verdict_credit;
-        endcase
-    end
-
-    always_comb begin
-        case ({accept, verdict_sent})
-            2'b00:   verdict_ok = verdict_credit != 3'd0;
             2'b01:   verdict_ok = 1'b1;
-            2'b10:   verdict_ok = verdict_credit > 3'd1;
-            default: verdict_ok = verdict_credit != 3'd0;
+            2'b10:   verdict_ok = verdict_base > 3'd1;
+            default: verdict_ok = verdict_base != 3'd0;
         endcase
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_credit   <= 8'(ENTRIES);
-            verdict_credit <= 3'(VERDICT_PLACES);
-            cmd_ready      <= 1'b0;
+            entry_count   <= 8'(ENTRIES);
+            verdict_count <= 3'(VERDICT_PLACES);
+            cmd_ready     <= 1'b0;
         end else begin
-            entry_credit   <= entry_next;
-            verdict_credit <= verdict_next;
-            cmd_ready      <= entry_ok && verdict_ok;
+            entry_count   <= entry_base;
+            verdict_count <= verdict_base + 3'(verdict_sent);
+            cmd_ready     <= entry_ok && verdict_ok;
         end
     end
 
