@@ -178,6 +178,9 @@ The hits of a verdict count the entries that are valid in the lookup cycle
 and are not released in that cycle. A rejecting verdict has both hits at
 zero. An accepted command with a hit waits for
 every entry that it hit. A start message carries only kind, entry and tag.
+An entry index is reused as soon as it is released, so the verdict of a new
+command can leave ahead of the done message of the same entry's previous
+command, and messages must be matched by host tag.
 
 4.2 Verdict latency
 -------------------
@@ -349,7 +352,8 @@ completion port back-pressured                          at most four verdicts an
 A release means that the block has handed the new sectors to the drive write
 stream, not that the drive holds them. The drive read and drive write DMAs
 must therefore serve a drive read after every drive write to the same 4K
-sector that the block emitted before the start message of the reading entry.
+sector that the block emitted before the start message of the reading entry
+transferred on the completion port.
 Without this rule, an update that starts just after another one's release
 can read stale data and lose the other's sub-sectors and parity change.
 

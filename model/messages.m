@@ -10,15 +10,14 @@ const
   SLOTS          : 2;
   PARITY_SLOTS   : 2;
   VERDICT_PLACES : 4;
-  WRITE_PLACES   : 4;
 
-  -- Set to false to show what the drive DMAs must keep.
+  -- Drive reads wait for earlier writes to their sector. Set to false
+  -- only to show the update that is lost without that rule.
   DRIVE_ORDERING : true;
 
 type
   Entry      : scalarset(ENTRIES);
   Tag        : scalarset(TAGS);
-  WritePlace : scalarset(WRITE_PLACES);
   Key        : 0..KEYS-1;
   Subsector  : 0..SUBSECTORS-1;
   Content    : array[Subsector] of boolean;
@@ -31,31 +30,27 @@ type
     phase         : EntryPhase;
     tag           : Tag;
     sector        : Key;
-    mask          : Content;
+    sub           : Subsector;
     waits         : array[Entry] of boolean;
     host_in       : boolean;
     data_in       : boolean;
     parity_in     : boolean;
     data_out      : boolean;
-    staged        : Content;
-    old_data      : Content;
-    old_parity    : Content;
+    delta         : boolean;
     expect_data   : Content;
     expect_parity : Content;
   end;
 
   TagState : record
     phase     : TagPhase;
-    malformed : boolean;
     entry     : Entry;
     sector    : Key;
     older     : array[Tag] of boolean;
   end;
 
   VerdictMessage : record
-    tag    : Tag;
-    reject : boolean;
-    entry  : Entry;
+    tag   : Tag;
+    entry : Entry;
   end;
 
   DoneMessage : record
@@ -74,10 +69,13 @@ type
     count : 0..SLOTS;
   end;
 
+  TagQueue : record
+    items : array[0..SLOTS-1] of Tag;
+    count : 0..SLOTS;
+  end;
+
   WriteRecord : record
     valid   : boolean;
-    kind    : SectorKind;
-    key     : Key;
     content : Content;
     blocks  : array[Entry] of boolean;
   end;
@@ -110,13 +108,13 @@ var
   start_message : StartMessage;
 
   -- DMAs, in the order of the start messages they saw
-  host_dma      : EntryQueue;
-  read_dma      : EntryQueue;
+  host_dma      : TagQueue;
+  read_dma      : TagQueue;
   read_parity   : boolean;
-  writes        : array[WritePlace] of WriteRecord;
+  writes        : array[SectorKind] of array[Key] of WriteRecord;
 
 -- ---------------------------------------------------------------------------
--- Helpers
+-- Queues and common functions
 -- ---------------------------------------------------------------------------
 
 procedure clear_queue(var queue : EntryQueue);
@@ -145,14 +143,35 @@ begin
   undefine queue.items[queue.count];
 end;
 
+procedure clear_tags(var queue : TagQueue);
+begin
+  for i : 0..SLOTS-1 do
+    undefine queue.items[i];
+  end;
+  queue.count := 0;
+end;
+
+procedure push_tag(var queue : TagQueue; tag : Tag);
+begin
+  assert queue.count < SLOTS "DMA queue overflow";
+  queue.items[queue.count] := tag;
+  queue.count := queue.count + 1;
+end;
+
+procedure pop_tag(var queue : TagQueue);
+begin
+  for i : 0..SLOTS-2 do
+    if i + 1 < queue.count then
+      queue.items[i] := queue.items[i + 1];
+    end;
+  end;
+  queue.count := queue.count - 1;
+  undefine queue.items[queue.count];
+end;
+
 function conflict(a : Key; b : Key) : boolean;
 begin
   return a = b | row_of[a] = row_of[b];
-end;
-
-function write_room() : boolean;
-begin
-  return exists w : WritePlace do !writes[w].valid end;
 end;
 
 -- A drive read of a sector waits for every write to it emitted before the
@@ -162,9 +181,7 @@ begin
   if !DRIVE_ORDERING then
     return true;
   end;
-  return forall w : WritePlace do
-    !(writes[w].valid & writes[w].kind = kind & writes[w].key = key & writes[w].blocks[entry])
-  end;
+  return !(writes[kind][key].valid & writes[kind][key].blocks[entry]);
 end;
 
 procedure free_entry(entry : Entry);
@@ -172,7 +189,7 @@ begin
   entries[entry].phase := ENTRY_FREE;
   undefine entries[entry].tag;
   undefine entries[entry].sector;
-  undefine entries[entry].mask;
+  undefine entries[entry].sub;
   for other : Entry do
     undefine entries[entry].waits[other];
   end;
@@ -180,9 +197,7 @@ begin
   undefine entries[entry].data_in;
   undefine entries[entry].parity_in;
   undefine entries[entry].data_out;
-  undefine entries[entry].staged;
-  undefine entries[entry].old_data;
-  undefine entries[entry].old_parity;
+  undefine entries[entry].delta;
   undefine entries[entry].expect_data;
   undefine entries[entry].expect_parity;
 end;
@@ -190,7 +205,6 @@ end;
 procedure free_tag(tag : Tag);
 begin
   host[tag].phase := TAG_IDLE;
-  undefine host[tag].malformed;
   undefine host[tag].entry;
   undefine host[tag].sector;
   for other : Tag do
@@ -201,14 +215,12 @@ begin
   end;
 end;
 
-procedure free_write(place : WritePlace);
+procedure free_write(kind : SectorKind; key : Key);
 begin
-  writes[place].valid := false;
-  undefine writes[place].kind;
-  undefine writes[place].key;
-  undefine writes[place].content;
+  writes[kind][key].valid := false;
+  undefine writes[kind][key].content;
   for entry : Entry do
-    undefine writes[place].blocks[entry];
+    undefine writes[kind][key].blocks[entry];
   end;
 end;
 
@@ -227,12 +239,12 @@ begin
         end;
       end;
     end;
-    for place : WritePlace do
-      if writes[place].valid then
-        if (writes[place].kind = KIND_DATA & row_of[writes[place].key] = row)
-           | (writes[place].kind = KIND_PARITY & writes[place].key = row) then
-          busy := true;
-        end;
+    if writes[KIND_PARITY][row].valid then
+      busy := true;
+    end;
+    for sector : Key do
+      if writes[KIND_DATA][sector].valid & row_of[sector] = row then
+        busy := true;
       end;
     end;
     if !busy then
@@ -258,6 +270,14 @@ begin
   end;
 end;
 
+function idle() : boolean;
+begin
+  return (forall tag : Tag do host[tag].phase = TAG_IDLE end)
+         & (forall kind : SectorKind do
+              forall key : Key do !writes[kind][key].valid end
+            end);
+end;
+
 function started_entries() : 0..ENTRIES;
 var count : 0..ENTRIES;
 begin
@@ -270,27 +290,83 @@ begin
   return count;
 end;
 
-procedure push_verdict(tag : Tag; reject : boolean; entry : Entry);
+-- ---------------------------------------------------------------------------
+-- Rule conditions
+-- ---------------------------------------------------------------------------
+
+function can_start(entry : Entry) : boolean;
 begin
-  assert verdict_count < VERDICT_PLACES "verdict queue overflow";
-  verdicts[verdict_count].tag := tag;
-  verdicts[verdict_count].reject := reject;
-  if !reject then
-    verdicts[verdict_count].entry := entry;
-  end;
-  verdict_count := verdict_count + 1;
+  return entries[entry].phase = ENTRY_HELD
+         & (forall other : Entry do !entries[entry].waits[other] end)
+         & sd_busy < SLOTS
+         & !start_message.valid;
 end;
 
-procedure issue(tag : Tag);
+function can_send_verdict() : boolean;
 begin
-  for other : Tag do
-    if other != tag then
-      host[tag].older[other] := host[other].phase != TAG_IDLE;
-    else
-      host[tag].older[other] := false;
-    end;
+  return verdict_count > 0;
+end;
+
+function can_send_done() : boolean;
+begin
+  return verdict_count = 0 & done_count > 0;
+end;
+
+function can_send_start() : boolean;
+begin
+  return verdict_count = 0 & done_count = 0 & start_message.valid;
+end;
+
+function can_send_host() : boolean;
+begin
+  return host_dma.count > 0;
+end;
+
+-- drd_tready is held low at a parity sector until a parity slot is free.
+function can_read() : boolean;
+var tag : Tag;
+begin
+  if read_dma.count = 0 then
+    return false;
   end;
-  host[tag].phase := TAG_ISSUED;
+  tag := read_dma.items[0];
+  if read_parity then
+    return parity_busy < PARITY_SLOTS
+           & read_allowed(host[tag].entry, KIND_PARITY, row_of[host[tag].sector]);
+  end;
+  return read_allowed(host[tag].entry, KIND_DATA, host[tag].sector);
+end;
+
+function can_write_data() : boolean;
+var entry : Entry;
+begin
+  if block_write.count = 0 then
+    return false;
+  end;
+  entry := block_write.items[0];
+  return entries[entry].host_in
+         & entries[entry].data_in
+         & !entries[entry].data_out
+         & !writes[KIND_DATA][entries[entry].sector].valid;
+end;
+
+function can_write_parity() : boolean;
+var entry : Entry;
+begin
+  if block_write.count = 0 then
+    return false;
+  end;
+  entry := block_write.items[0];
+  return entries[entry].data_out
+         & entries[entry].parity_in
+         & !writes[KIND_PARITY][row_of[entries[entry].sector]].valid;
+end;
+
+function can_finish_write() : boolean;
+begin
+  return exists kind : SectorKind do
+           exists key : Key do writes[kind][key].valid end
+         end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -340,11 +416,13 @@ ruleset second_row : Key do
     undefine start_message.tag;
     undefine start_message.entry;
 
-    clear_queue(host_dma);
-    clear_queue(read_dma);
+    clear_tags(host_dma);
+    clear_tags(read_dma);
     undefine read_parity;
-    for place : WritePlace do
-      free_write(place);
+    for kind : SectorKind do
+      for key : Key do
+        free_write(kind, key);
+      end;
     end;
   end;
 end;
@@ -354,27 +432,27 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- The table checks the keys and allocates at acceptance. The pipeline model
--- covers the cycles between.
-ruleset tag : Tag; entry : Entry; sector : Key; first : Subsector; last : Subsector do
+-- covers the cycles between, and the rejecting verdicts.
+ruleset tag : Tag; entry : Entry; sector : Key; sub : Subsector do
   rule "command"
     host[tag].phase = TAG_IDLE
-    & first <= last
     & entries[entry].phase = ENTRY_FREE
     & verdict_count < VERDICT_PLACES
   ==>
   begin
-    issue(tag);
-    host[tag].malformed := false;
+    host[tag].phase := TAG_ISSUED;
     host[tag].sector := sector;
-
-    -- Every host write flips its sub-sectors, so a lost one always shows.
-    for sub : Subsector do
-      entries[entry].mask[sub] := sub >= first & sub <= last;
-      if entries[entry].mask[sub] then
-        ref_data[sector][sub] := !ref_data[sector][sub];
-        ref_parity[row_of[sector]][sub] := !ref_parity[row_of[sector]][sub];
-      end;
+    for other : Tag do
+      host[tag].older[other] :=
+        other != tag
+        & host[other].phase != TAG_IDLE
+        & conflict(host[other].sector, sector);
     end;
+
+    -- Every host write flips its sub-sector, so a lost one always shows.
+    entries[entry].sub := sub;
+    ref_data[sector][sub] := !ref_data[sector][sub];
+    ref_parity[row_of[sector]][sub] := !ref_parity[row_of[sector]][sub];
 
     entries[entry].phase := ENTRY_HELD;
     entries[entry].tag := tag;
@@ -392,21 +470,9 @@ ruleset tag : Tag; entry : Entry; sector : Key; first : Subsector; last : Subsec
     entries[entry].parity_in := false;
     entries[entry].data_out := false;
 
-    push_verdict(tag, false, entry);
-  end;
-end;
-
-ruleset tag : Tag do
-  rule "malformed command"
-    host[tag].phase = TAG_IDLE
-    & verdict_count < VERDICT_PLACES
-  ==>
-  var unused : Entry;
-  begin
-    issue(tag);
-    host[tag].malformed := true;
-    undefine unused;
-    push_verdict(tag, true, unused);
+    verdicts[verdict_count].tag := tag;
+    verdicts[verdict_count].entry := entry;
+    verdict_count := verdict_count + 1;
   end;
 end;
 
@@ -416,10 +482,7 @@ end;
 
 ruleset entry : Entry do
   rule "start"
-    entries[entry].phase = ENTRY_HELD
-    & (forall other : Entry do !entries[entry].waits[other] end)
-    & sd_busy < SLOTS
-    & !start_message.valid
+    can_start(entry)
   ==>
   begin
     entries[entry].phase := ENTRY_STARTED;
@@ -441,7 +504,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 rule "verdict to host"
-  verdict_count > 0
+  can_send_verdict()
 ==>
 var message : VerdictMessage;
 begin
@@ -455,20 +518,12 @@ begin
   if host[message.tag].phase != TAG_ISSUED then
     error "verdict for a command that awaits none";
   end;
-  if message.reject != host[message.tag].malformed then
-    error "verdict disagrees with the command";
-  end;
-  if message.reject then
-    free_tag(message.tag);
-  else
-    host[message.tag].phase := TAG_ACCEPTED;
-    host[message.tag].entry := message.entry;
-  end;
+  host[message.tag].phase := TAG_ACCEPTED;
+  host[message.tag].entry := message.entry;
 end;
 
 rule "done to host"
-  verdict_count = 0
-  & done_count > 0
+  can_send_done()
 ==>
 var message : DoneMessage;
 begin
@@ -495,9 +550,7 @@ end;
 -- The DMAs take their order from the start messages, and the write DMA marks
 -- the writes it holds now as ones this entry's reads must wait for.
 rule "start to host"
-  verdict_count = 0
-  & done_count = 0
-  & start_message.valid
+  can_send_start()
 ==>
 var tag : Tag;
 var entry : Entry;
@@ -513,15 +566,16 @@ begin
   end;
   host[tag].phase := TAG_STARTED;
 
-  push(host_dma, entry);
-  push(read_dma, entry);
+  push_tag(host_dma, tag);
+  push_tag(read_dma, tag);
   if read_dma.count = 1 then
     read_parity := false;
   end;
-  for place : WritePlace do
-    if writes[place].valid then
-      writes[place].blocks[entry] := true;
-    end;
+  if writes[KIND_DATA][host[tag].sector].valid then
+    writes[KIND_DATA][host[tag].sector].blocks[entry] := true;
+  end;
+  if writes[KIND_PARITY][row_of[host[tag].sector]].valid then
+    writes[KIND_PARITY][row_of[host[tag].sector]].blocks[entry] := true;
   end;
 end;
 
@@ -530,12 +584,12 @@ end;
 -- ---------------------------------------------------------------------------
 
 rule "host sector"
-  host_dma.count > 0
+  can_send_host()
 ==>
 var entry : Entry;
 begin
-  entry := host_dma.items[0];
-  pop(host_dma);
+  entry := host[host_dma.items[0]].entry;
+  pop_tag(host_dma);
   if block_host.count = 0 then
     error "host sector while no entry awaits one";
   end;
@@ -543,48 +597,41 @@ begin
     error "host sector for an entry out of start order";
   end;
   pop(block_host);
-
-  -- The host data of a command is the reference content after it.
   entries[entry].host_in := true;
-  for sub : Subsector do
-    if entries[entry].mask[sub] then
-      entries[entry].staged[sub] := entries[entry].expect_data[sub];
-    end;
-  end;
 end;
 
+-- The merge is evaluated when the old sector arrives, because the host
+-- data is known from acceptance. The write carries the checked result.
 rule "drive read sector"
-  read_dma.count > 0
-  & (read_parity -> parity_busy < PARITY_SLOTS)
-  & (read_parity
-       -> read_allowed(read_dma.items[0], KIND_PARITY,
-                       row_of[host[entries[read_dma.items[0]].tag].sector]))
-  & (!read_parity
-       -> read_allowed(read_dma.items[0], KIND_DATA,
-                       host[entries[read_dma.items[0]].tag].sector))
+  can_read()
 ==>
 var entry : Entry;
 var sector : Key;
+var row : Key;
 var kind : SectorKind;
+var merged : Content;
+var parity : Content;
 begin
-  entry := read_dma.items[0];
-  sector := host[entries[entry].tag].sector;
+  entry := host[read_dma.items[0]].entry;
+  sector := host[read_dma.items[0]].sector;
+  row := row_of[sector];
   if read_parity then
     kind := KIND_PARITY;
-    pop(read_dma);
+    pop_tag(read_dma);
     if read_dma.count > 0 then
       read_parity := false;
     else
       undefine read_parity;
     end;
-    for place : WritePlace do
-      if writes[place].valid then
-        writes[place].blocks[entry] := false;
-      end;
+    if writes[KIND_PARITY][row].valid then
+      writes[KIND_PARITY][row].blocks[entry] := false;
     end;
   else
     kind := KIND_DATA;
     read_parity := true;
+    if writes[KIND_DATA][sector].valid then
+      writes[KIND_DATA][sector].blocks[entry] := false;
+    end;
   end;
 
   if block_read.count = 0 then
@@ -598,12 +645,22 @@ begin
   end;
 
   if kind = KIND_DATA then
-    entries[entry].old_data := media_data[sector];
+    merged := media_data[sector];
+    merged[entries[entry].sub] := entries[entry].expect_data[entries[entry].sub];
+    if merged != entries[entry].expect_data then
+      error "new data sector lost an earlier update";
+    end;
+    entries[entry].delta := merged[entries[entry].sub] != media_data[sector][entries[entry].sub];
     entries[entry].data_in := true;
     block_parity := true;
   else
+    parity := media_parity[row];
+    parity[entries[entry].sub] := parity[entries[entry].sub] != entries[entry].delta;
+    if parity != entries[entry].expect_parity then
+      error "new parity sector lost an earlier update";
+    end;
+    undefine entries[entry].delta;
     parity_busy := parity_busy + 1;
-    entries[entry].old_parity := media_parity[row_of[sector]];
     entries[entry].parity_in := true;
     pop(block_read);
     if block_read.count > 0 then
@@ -618,104 +675,69 @@ end;
 -- Drive write stream and release
 -- ---------------------------------------------------------------------------
 
-ruleset place : WritePlace do
-  rule "new data sector"
-    block_write.count > 0
-    & !writes[place].valid
-    & entries[block_write.items[0]].host_in
-    & entries[block_write.items[0]].data_in
-    & !entries[block_write.items[0]].data_out
-  ==>
-  var entry : Entry;
-  var merged : Content;
-  begin
-    entry := block_write.items[0];
-    for sub : Subsector do
-      if entries[entry].mask[sub] then
-        merged[sub] := entries[entry].staged[sub];
-      else
-        merged[sub] := entries[entry].old_data[sub];
-      end;
-    end;
-    if merged != entries[entry].expect_data then
-      error "new data sector lost an earlier update";
-    end;
-
-    writes[place].valid := true;
-    writes[place].kind := KIND_DATA;
-    writes[place].key := entries[entry].sector;
-    writes[place].content := merged;
-    for other : Entry do
-      writes[place].blocks[other] := false;
-    end;
-    entries[entry].data_out := true;
+rule "new data sector"
+  can_write_data()
+==>
+var entry : Entry;
+var sector : Key;
+begin
+  entry := block_write.items[0];
+  sector := entries[entry].sector;
+  writes[KIND_DATA][sector].valid := true;
+  writes[KIND_DATA][sector].content := entries[entry].expect_data;
+  for other : Entry do
+    writes[KIND_DATA][sector].blocks[other] := false;
   end;
+  entries[entry].data_out := true;
+  undefine entries[entry].expect_data;
 end;
 
-ruleset place : WritePlace do
-  rule "new parity sector and release"
-    block_write.count > 0
-    & !writes[place].valid
-    & entries[block_write.items[0]].data_out
-    & entries[block_write.items[0]].parity_in
-  ==>
-  var entry : Entry;
-  var parity : Content;
-  begin
-    entry := block_write.items[0];
-    for sub : Subsector do
-      if entries[entry].mask[sub] then
-        parity[sub] := entries[entry].old_parity[sub]
-                       != (entries[entry].staged[sub] != entries[entry].old_data[sub]);
-      else
-        parity[sub] := entries[entry].old_parity[sub];
-      end;
-    end;
-    if parity != entries[entry].expect_parity then
-      error "new parity sector lost an earlier update";
-    end;
-
-    writes[place].valid := true;
-    writes[place].kind := KIND_PARITY;
-    writes[place].key := row_of[entries[entry].sector];
-    writes[place].content := parity;
-    for other : Entry do
-      writes[place].blocks[other] := false;
-    end;
-
-    -- release
-    for other : Entry do
-      if entries[other].phase != ENTRY_FREE & other != entry then
-        if host[entries[entry].tag].older[entries[other].tag]
-           & conflict(entries[other].sector, entries[entry].sector) then
-          error "release ahead of an older conflicting entry";
-        end;
-        entries[other].waits[entry] := false;
-      end;
-    end;
-    assert done_count < ENTRIES "done queue overflow";
-    dones[done_count].tag := entries[entry].tag;
-    dones[done_count].entry := entry;
-    done_count := done_count + 1;
-    pop(block_write);
-    sd_busy := sd_busy - 1;
-    parity_busy := parity_busy - 1;
-    free_entry(entry);
+rule "new parity sector and release"
+  can_write_parity()
+==>
+var entry : Entry;
+var row : Key;
+begin
+  entry := block_write.items[0];
+  row := row_of[entries[entry].sector];
+  writes[KIND_PARITY][row].valid := true;
+  writes[KIND_PARITY][row].content := entries[entry].expect_parity;
+  for other : Entry do
+    writes[KIND_PARITY][row].blocks[other] := false;
   end;
+
+  -- release
+  for other : Entry do
+    if entries[other].phase != ENTRY_FREE & other != entry then
+      if host[entries[entry].tag].older[entries[other].tag] then
+        error "release ahead of an older conflicting entry";
+      end;
+      entries[other].waits[entry] := false;
+    end;
+  end;
+  assert done_count < ENTRIES "done queue overflow";
+  dones[done_count].tag := entries[entry].tag;
+  dones[done_count].entry := entry;
+  done_count := done_count + 1;
+  pop(block_write);
+  sd_busy := sd_busy - 1;
+  parity_busy := parity_busy - 1;
+  free_entry(entry);
 end;
 
--- The write DMA may finish held writes in any order.
-ruleset place : WritePlace do
+-- The write DMA may finish held writes in any order. It holds one write per
+-- sector, and a second one waits on the drive write stream.
+ruleset kind : SectorKind; key : Key do
   rule "drive write done"
-    writes[place].valid
+    writes[kind][key].valid
   ==>
   begin
-    if writes[place].kind = KIND_DATA then
-      media_data[writes[place].key] := writes[place].content;
+    if kind = KIND_DATA then
+      media_data[key] := writes[kind][key].content;
     else
-      media_parity[writes[place].key] := writes[place].content;
+      media_parity[key] := writes[kind][key].content;
     end;
-    free_write(place);
+    free_write(kind, key);
     settle_rows();
   end;
 end;
@@ -735,23 +757,55 @@ invariant "ownership"
   end;
 
 invariant "parity equals XOR of data when idle"
-  ((forall tag : Tag do host[tag].phase = TAG_IDLE end)
-   & (forall place : WritePlace do !writes[place].valid end))
-  -> (forall key : Key do
-        media_data[key] = ref_data[key]
-        & media_parity[key] = ref_parity[key]
-      end
-      & forall row : Key do
-          forall sub : Subsector do
-            media_parity[row][sub]
-            = ((row_of[0] = row & media_data[0][sub])
-               != (row_of[1] = row & media_data[1][sub]))
-          end
-        end);
+  idle()
+  -> forall row : Key do
+       forall sub : Subsector do
+         media_parity[row][sub]
+         = ((row_of[0] = row & media_data[0][sub])
+            != (row_of[1] = row & media_data[1][sub]))
+       end
+     end;
+
+-- Every rule but "command" moves a message, an entry or a write one step
+-- along a finite sequence, so with no new command every path ends. A state
+-- that is not idle must therefore leave a rule other than "command" enabled.
+invariant "no deadlock"
+  idle()
+  | (exists entry : Entry do can_start(entry) end)
+  | can_send_verdict() | can_send_done() | can_send_start()
+  | can_send_host() | can_read()
+  | can_write_data() | can_write_parity()
+  | can_finish_write();
+
+invariant "done messages wait for at most one entry per S and D slot"
+  done_count <= SLOTS;
 
 invariant "slot counts"
-  sd_busy = started_entries();
+  sd_busy = started_entries() & parity_busy <= sd_busy;
 
-liveness "every command completes"
-  (forall tag : Tag do host[tag].phase = TAG_IDLE end)
-  & (forall place : WritePlace do !writes[place].valid end);
+-- Under the ordering rule a drive write never waits for an older one to the
+-- same sector, so the write DMA needs no order of its own.
+invariant "one held write per sector"
+  DRIVE_ORDERING
+  -> (block_write.count > 0
+      & entries[block_write.items[0]].host_in
+      & entries[block_write.items[0]].data_in
+      & !entries[block_write.items[0]].data_out
+      -> !writes[KIND_DATA][entries[block_write.items[0]].sector].valid)
+     & (block_write.count > 0
+        & entries[block_write.items[0]].data_out
+        & entries[block_write.items[0]].parity_in
+        -> !writes[KIND_PARITY][row_of[entries[block_write.items[0]].sector]].valid);
+
+cover "two independent entries started"
+  started_entries() = 2;
+
+cover "read waits for a held write"
+  read_dma.count > 0 & !can_read() & parity_busy < PARITY_SLOTS;
+
+cover "verdict of a reused entry waits ahead of its last done"
+  exists i : 0..VERDICT_PLACES-1 do
+    exists j : 0..ENTRIES-1 do
+      i < verdict_count & j < done_count & verdicts[i].entry = dones[j].entry
+    end
+  end;

@@ -78,6 +78,7 @@ var
   intake        : Intake;
   lookup        : Lookup;
   released_last : Release;
+  release_next  : Release;
   table         : array[Entry] of EntryState;
 
   -- dispatch
@@ -105,7 +106,7 @@ var
   release_after_lookup : boolean;
 
 -- ---------------------------------------------------------------------------
--- Helpers
+-- Queues and common functions
 -- ---------------------------------------------------------------------------
 
 procedure clear_queue(var queue : EntryQueue);
@@ -210,6 +211,15 @@ begin
   return count;
 end;
 
+-- The four places of the verdict queue include the output register.
+function verdicts_waiting() : 0..VERDICT_PLACES + 1;
+begin
+  if output.valid & output.kind = MESSAGE_VERDICT then
+    return verdict_count + 1;
+  end;
+  return verdict_count;
+end;
+
 -- ---------------------------------------------------------------------------
 -- One clock cycle
 -- ---------------------------------------------------------------------------
@@ -219,6 +229,7 @@ procedure clock(offer : Offer; cpl_ready : boolean;
 var release_now   : boolean;
 var release_entry : Entry;
 var data_out_now  : boolean;
+var parity_out_now : boolean;
 var allocate      : boolean;
 var new_entry     : Entry;
 var match         : array[Entry] of boolean;
@@ -234,14 +245,20 @@ var old_sd_busy   : 0..SLOTS;
 var old_start     : boolean;
 var pipeline      : 0..2;
 begin
+  -- The release takes effect one edge after the last new parity beat.
+  release_now := release_next.valid;
+  if release_now then
+    release_entry := release_next.entry;
+  else
+    undefine release_entry;
+  end;
+
   -- drive write stream
-  release_now := false;
   data_out_now := false;
-  undefine release_entry;
+  parity_out_now := false;
   if write_go then
     if table[write_order.items[0]].data_out then
-      release_now := true;
-      release_entry := write_order.items[0];
+      parity_out_now := true;
     else
       data_out_now := true;
     end;
@@ -289,7 +306,7 @@ begin
     end;
   end;
 
-  -- output register loads by priority: verdict, done, start
+  -- output register by priority
   load := !output.valid | sent;
   verdict_taken := false;
   verdict_pop := false;
@@ -342,7 +359,8 @@ begin
     verdict_count := verdict_count + 1;
   end;
 
-  -- matrix row of the entry looked up last cycle, masked by both releases
+  -- Matrix row of the entry looked up last cycle, masked by both releases.
+  -- The row write takes priority over this cycle's column clear.
   if lookup.valid & !lookup.reject then
     for other : Entry do
       table[lookup.entry].waits[other] :=
@@ -374,7 +392,7 @@ begin
         if table[release_entry].before[other] & conflict(release_entry, other) then
           error "release ahead of an older conflicting entry";
         end;
-        if !isundefined(table[other].waits[release_entry]) then
+        if !(lookup.valid & !lookup.reject & lookup.entry = other) then
           table[other].waits[release_entry] := false;
         end;
         table[other].before[release_entry] := false;
@@ -382,7 +400,6 @@ begin
     end;
     assert done_count < ENTRIES "done queue overflow";
     done_count := done_count + 1;
-    pop(write_order);
     sd_busy := sd_busy - 1;
     parity_busy := parity_busy - 1;
     clear_entry(release_entry);
@@ -479,6 +496,15 @@ begin
   if data_out_now then
     table[write_order.items[0]].data_out := true;
   end;
+  if parity_out_now then
+    assert !release_next.valid | release_now "release overrun";
+    release_next.valid := true;
+    release_next.entry := write_order.items[0];
+    pop(write_order);
+  elsif release_now then
+    release_next.valid := false;
+    undefine release_next.entry;
+  end;
 
   -- dispatch flags reflect the state before this edge
   slot_free := old_sd_busy < SLOTS;
@@ -493,9 +519,9 @@ begin
     pipeline := pipeline + 1;
   end;
   if offer != OFFER_NONE then
-    cmd_ready := free_count() >= 2 & verdict_count + pipeline + 1 <= VERDICT_PLACES;
+    cmd_ready := free_count() >= 2 & verdicts_waiting() + pipeline + 1 <= VERDICT_PLACES;
   else
-    cmd_ready := free_count() >= 1 & verdict_count + pipeline + 1 <= VERDICT_PLACES;
+    cmd_ready := free_count() >= 1 & verdicts_waiting() + pipeline + 1 <= VERDICT_PLACES;
   end;
 
   -- command register
@@ -541,6 +567,8 @@ begin
   undefine lookup.match;
   released_last.valid := false;
   undefine released_last.entry;
+  release_next.valid := false;
+  undefine release_next.entry;
   for entry : Entry do
     clear_entry(entry);
   end;
@@ -623,7 +651,13 @@ cover "release in the cycle after the lookup of a matching command"
   release_after_lookup;
 
 cover "four verdicts wait"
-  verdict_count = VERDICT_PLACES;
+  verdicts_waiting() = VERDICT_PLACES;
+
+invariant "at most four verdicts wait"
+  verdicts_waiting() <= VERDICT_PLACES;
+
+invariant "done messages wait for at most one entry per S and D slot"
+  done_count <= SLOTS;
 
 cover "table full"
   free_count() = 0;
@@ -631,5 +665,5 @@ cover "table full"
 liveness "every command is released"
   (forall entry : Entry do !table[entry].valid end)
   & !intake.valid & !lookup.valid
-  & verdict_count = 0 & done_count = 0
+  & verdict_count = 0 & done_count = 0 & !release_next.valid
   & !output.valid & !start_wait.valid;
