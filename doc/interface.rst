@@ -103,18 +103,18 @@ and sets the range of the entry index. Entry indexes run from 0 to
 
 A command is one 96-bit descriptor on ``cmd_data``. Its fields are listed below.
 
-=========  ===============  ====  ==========================================
-bits       field            size  meaning
-=========  ===============  ====  ==========================================
-7:0        host tag         8     returned in every message of the command
-10:8       first sub-sector 3     first valid 512-byte sub-sector, 0 to 7
-13:11      count less one   3     number of valid sub-sectors less one
-15:14      opcode           2     0 RAID-5 update, 1 RAID-6 update, 2 and 3
-                                  reserved
-23:16      drive index      8     reserved in the base revision, must be 0
-63:24      sector key       40    4K physical sector address
-95:64      row key          32    stripe row address
-=========  ===============  ====  ==========================================
+=========  ================  ====  ==========================================
+bits       field             size  meaning
+=========  ================  ====  ==========================================
+7:0        host tag          8     returned in every message of the command
+10:8       first sub-sector  3     first valid 512-byte sub-sector, 0 to 7
+13:11      count less one    3     number of valid sub-sectors less one
+15:14      opcode            2     0 RAID-5 update, 1 RAID-6 update, 2 and 3
+                                   reserved
+23:16      drive index       8     reserved in the base revision, must be 0
+63:24      sector key        40    4K physical sector address
+95:64      row key           32    stripe row address
+=========  ================  ====  ==========================================
 
 The valid sub-sectors are ``first`` to ``first + count`` inclusive, where
 ``count`` is the field value. They must lie inside the 4K sector.

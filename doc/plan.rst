@@ -22,14 +22,14 @@ its derived sizes. The block is implemented flat on sky130hd at 100 MHz (ss,
 
 The clocks and resets are listed below.
 
-============  ===========  ======================================================
-name          frequency    scope
-============  ===========  ======================================================
-``clk``       100 MHz      every core register, both ports of every SRAM
-``ring_clk``  25 MHz       ring shift and update stages, ring side of the bridge
-``rst_n``     async        core, released by ``reset_sync`` on ``clk``
-``ring_rst_n``  async      ring, released by ``reset_sync`` on ``ring_clk``
-============  ===========  ======================================================
+==============  ===========  ======================================================
+name            frequency    scope
+==============  ===========  ======================================================
+``clk``         100 MHz      every core register, both ports of every SRAM
+``ring_clk``    25 MHz       ring shift and update stages, ring side of the bridge
+``rst_n``       async        core, released by ``reset_sync`` on ``clk``
+``ring_rst_n``  async        ring, released by ``reset_sync`` on ``ring_clk``
+==============  ===========  ======================================================
 
 The two clocks are asynchronous. The only paths between them are the
 bridge's request and acknowledge strobes, each through a ``sync_2ff``, the
@@ -51,31 +51,31 @@ test pin.
 The units and their boundaries are listed below. Every module has its own
 file under ``rtl/``. Entry indexes are 8 bits wide everywhere.
 
-=================  ==========================================================
-unit               function
-=================  ==========================================================
-``stromac``        top; parameter ``ENTRIES``
-``cmd_intake``     command register, field checks, entry and verdict credits,
-                   ``cmd_ready``
-``hazard_table``   keys, descriptors, states, two-key lookup, dependency
-                   matrix, allocation, release, ready vector
-``dispatch``       round-robin pick of a ready entry, start
-``cpl_arbiter``    verdict queue, start and done messages, completion port
-``host_port``      host stream registers, skid buffer, TID and TLAST checks
-``drd_port``       drive read stream registers, skid buffer, TID, TUSER and
-                   TLAST checks
-``dwr_port``       drive write stream output stage
-``buffer_manager`` slot state, write and read sequencing, beat guards, twelve
-                   ``sram_512x32``, four ``rmw_slice``
-``rmw_slice``      merge and parity for 32 bits of a beat
-``ring_slave``     ring shift and update stages
-``ring_bridge``    four-phase crossing between ring and core
-``csr``            core registers
-``sram_512x32``    wrapper of one SRAM macro
-``clock_gate``     wrapper of ``sky130_fd_sc_hd__sdlclkp_1``
-``sync_2ff``       two-stage synchronizer
-``reset_sync``     reset synchronizer with test bypass
-=================  ==========================================================
+==================  ==========================================================
+unit                function
+==================  ==========================================================
+``stromac``         top; parameter ``ENTRIES``
+``cmd_intake``      command register, field checks, entry and verdict credits,
+                    ``cmd_ready``
+``hazard_table``    keys, descriptors, states, two-key lookup, dependency
+                    matrix, allocation, release, ready vector
+``dispatch``        round-robin pick of a ready entry, start
+``cpl_arbiter``     verdict queue, start and done messages, completion port
+``host_port``       host stream registers, skid buffer, TID and TLAST checks
+``drd_port``        drive read stream registers, skid buffer, TID, TUSER and
+                    TLAST checks
+``dwr_port``        drive write stream output stage
+``buffer_manager``  slot state, write and read sequencing, beat guards, twelve
+                    ``sram_512x32``, four ``rmw_slice``
+``rmw_slice``       merge and parity for 32 bits of a beat
+``ring_slave``      ring shift and update stages
+``ring_bridge``     four-phase crossing between ring and core
+``csr``             core registers
+``sram_512x32``     wrapper of one SRAM macro
+``clock_gate``      wrapper of ``sky130_fd_sc_hd__sdlclkp_1``
+``sync_2ff``        two-stage synchronizer
+``reset_sync``      reset synchronizer with test bypass
+==================  ==========================================================
 
 3.2 Boundaries between the control and data units
 -------------------------------------------------
@@ -148,18 +148,18 @@ The constraints are written for the modes ``func`` and ``shift``. Both
 modes share one file of port budgets, drivers, loads, derates and crossing
 bounds, and each mode file adds its clocks and case analysis.
 
-========================  ==========  ==========  ==========================
-item                      ``func``    ``shift``   reason
-========================  ==========  ==========  ==========================
-``clk`` period            10 ns       40 ns       core at 100 MHz, tester
-``ring_clk`` period       40 ns       40 ns       ring at 25 MHz
-setup uncertainty         0.30 ns     0.30 ns     specification
-hold uncertainty          0.05 ns     0.05 ns     specification
-cell and net derate       5 %         5 %         on-chip variation
-SRAM cell derate          10 %        10 %        typical view only
-max transition            0.5 ns      0.5 ns      the SRAM's own input limit
-``test_mode``, ``scan_en``  0         1           case analysis
-========================  ==========  ==========  ==========================
+============================  ========  ========  ==========================
+item                          func      shift     reason
+============================  ========  ========  ==========================
+``clk`` period                10 ns     40 ns     core at 100 MHz, tester
+``ring_clk`` period           40 ns     40 ns     ring at 25 MHz
+setup uncertainty             0.30 ns   0.30 ns   specification
+hold uncertainty              0.05 ns   0.05 ns   specification
+cell and net derate           5 %       5 %       on-chip variation
+SRAM cell derate              10 %      10 %      typical view only
+max transition                0.5 ns    0.5 ns    the SRAM's own input limit
+``test_mode``, ``scan_en``    0         1         case analysis
+============================  ========  ========  ==========================
 
 4.2 Port budgets, drivers and loads
 -----------------------------------
@@ -201,3 +201,161 @@ register, and the response into the ring side. The held fields are read only
 while their strobe is synchronized high, which takes at least two periods of
 the reading clock after the strobe, so the 10 ns bound leaves a full core
 period of margin.
+
+5. Protocol models
+==================
+
+The hazard protocol is checked by two Murphi models in ``model/`` before its
+RTL is written. ``make model`` generates each model's verifier with Rumur,
+compiles it with ``-O2 -mcx16``, runs it with two threads and fails when a
+model reports an error, runs for more than five minutes or Rumur is not
+installed. The target runs outside CI. Fields that hold nothing in a state are
+left undefined, so that two states differ only in what is live.
+
+5.1 Message model
+-----------------
+
+``messages.m`` treats the host, the block and the drive DMAs as separate
+actors. They exchange the messages of the interface: command, verdict, start,
+host sector, old data and old parity sectors on the drive read stream, new data
+and new parity sectors on the drive write stream, and done. Each actor keeps
+its own view of the order of started entries, and a message that its receiver
+does not expect in its present state is an error. The completion port sends
+verdicts, then done messages, then start messages. The write DMA holds emitted
+writes and completes them in any order, and the drive read DMA follows the
+ordering rule of the interface specification, section 6.2.
+
+Each host write flips one sub-sector against a reference that applies the
+updates in acceptance order, so a lost update always changes a bit of the new
+data or parity. A row that no entry holds and no held write touches is compared
+with the reference and then set back to zero with it, which keeps the number of
+states down without losing a case.
+
+A constant, ``DRIVE_ORDERING``, removes the ordering rule. ``make model`` runs
+that variant as well and requires it to fail on the data check.
+
+5.2 Pipeline model
+------------------
+
+``pipeline.m`` advances the control units by one clock per step. It holds the
+command register, the lookup with lowest-free allocation, the registered match
+vector written into the new row in the next cycle under the masks of both
+cycles' releases, the column clear of a release, the ready vector, the
+round-robin pick with ``slot_free``, ``start_free`` and the idle cycle after
+each start, two S and D slot pairs, two parity slots bound at the first parity
+beat, the four-place verdict queue, the completion port with its priorities
+and back-pressure, and the ``cmd_ready`` credits. Only the stalls and bypasses
+of section 3 are modeled. A sector on a stream is one event, and a release
+takes effect one edge after the last beat of the new parity sector. Each cycle
+offers one of three key pairs (a sector hit, a row hit alone, no hit), a
+malformed command or nothing, and any combination of stream events and
+``cpl_ready``.
+
+5.3 Sizes
+---------
+
+Both models run at the smallest size at which requests collide. The sizes are
+listed below.
+
+===================  ===============================  ==================
+item                 message model                    pipeline model
+===================  ===============================  ==================
+entries              3                                3
+sector keys          2                                2
+row keys             2, second sector in either row   2
+sub-sectors          2                                not modeled
+S and D slot pairs   2                                2
+parity slots         2                                2
+verdict places       4                                4
+host tags            3                                not modeled
+===================  ===============================  ==================
+
+5.4 Properties
+--------------
+
+The properties below are checked in every reachable state or transition.
+
+=====================  ==========================================  ============================================
+property               message model                               pipeline model
+=====================  ==========================================  ============================================
+ownership              no two conflicting entries started at once  same
+data                   new data and parity hold every earlier      not modeled
+                       update, and idle media match the reference
+                       with parity equal to the XOR of the row
+order                  releases and done messages of conflicting   starts and releases of conflicting entries
+                       updates follow acceptance order             follow acceptance order
+dependencies           not modeled                                 a written row holds exactly the older
+                                                                   conflicting entries still held
+acceptance             no queue overflow                           no lost command, no allocation of a held
+                                                                   entry, no queue overflow, at most four
+                                                                   verdicts and one start message wait
+deadlock               every state that is not idle enables a      every state can reach idle (liveness)
+                       step other than a new command
+=====================  ==========================================  ============================================
+
+Cover points confirm that the cases of interest are reached, among them a
+release in the lookup cycle of a matching command and in the cycle after it,
+four waiting verdicts, a full table, a drive read waiting for a held write, and
+a verdict naming a reused entry waiting ahead of the previous holder's done.
+
+5.5 Results
+-----------
+
+The runs below used Rumur 2025.02.02 with two threads. Times are the range
+of three runs on the project machine, and the state counts of the failing
+variant vary with thread timing.
+
+==========================  ==================  ==========  ===========  ============
+run                         result              states      rules        time
+==========================  ==================  ==========  ===========  ============
+message model               no error            5,877,494   26,335,484   123 to 145 s
+pipeline model              no error            332,899     2,466,667    39 to 48 s
+message model, no ordering  data check fails    about 22k   about 60k    under 1 s
+==========================  ==================  ==========  ===========  ============
+
+Without the ordering rule, two updates of different sub-sectors of one sector
+are enough. The first is released while its two drive writes are still held,
+the second starts, and its old data read is served ahead of the first write,
+so the first update's sub-sector is lost (design review case R4). With the
+rule, that read waits and every check passes.
+
+5.6 Rules fixed by the models
+-----------------------------
+
+The models take the rules below, which the interface specification should
+state.
+
+* An entry index can appear in a verdict before the done message of its
+  previous holder, because verdicts go first. The host matches completions by
+  host tag.
+* At most two done messages wait, one for each S and D slot pair, because a
+  start message leaves only when no done message waits.
+* The ordering rule counts the drive writes whose last beat transferred before
+  the reading entry's start message transferred on the completion port. Under
+  it the write DMA never holds two writes to one sector, so writes need no
+  order of their own.
+* The four verdict places include the completion output register. With the
+  port back-pressured from reset, four commands are accepted.
+* The lookup's verdict passes into an empty output register in the next cycle.
+* ``slot_free`` and ``start_free`` are registered from the state before the
+  edge, and ``start_free`` is low while a start message waits in the arbiter
+  or in the output register.
+* The row write wins over a column clear of the same cycle, with its data
+  masked by both releases.
+* A release frees the S and D pair and the parity slot and queues the done
+  message at the same edge. Entries release in start order.
+* The parity-slot stall of the drive read stream cannot occur in the base
+  revision, since parity slots in use never exceed S and D pairs in use.
+
+5.7 Limits
+----------
+
+The models leave out resets, stream errors, the register ring, beat timing,
+the verdict latency and the RAID-6 Q sector. Chains of more than three
+conflicting commands are not explored. In the message model a command writes
+one sub-sector, acceptance and lookup are one step, the release comes with the
+last parity beat, rejected commands are absent and the host has at most three
+commands outstanding. In the pipeline model stream sectors may follow each
+other in consecutive cycles, which is faster than the streams allow, and the
+DMAs react at once. Each property that these limits touch is left to the
+testbench.
