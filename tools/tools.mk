@@ -1,0 +1,14 @@
+# ===========================================================================
+# tools.mk  Tool commands for synthesis, layout and equivalence
+# ===========================================================================
+
+# synthesis: SYNTH_RUN ENTRIES FOLDER SDC SOURCES..., SYNTH_REPORT FOLDER SDC
+SYNTH_RUN    = gatesyn tools/synth.tcl
+SYNTH_REPORT = gatesyn tools/synth_report.tcl
+
+# equivalence: EQUIV_RUN FOLDER ENTRIES NETLIST STAGES SOURCES...
+EQUIV_RUN    = tools/equiv.sh
+
+# layout: the flow's OpenROAD
+OPENROAD_EXE := $(shell command -v laypnr)
+export OPENROAD_EXE
