@@ -1,0 +1,141 @@
+# ===========================================================================
+# Makefile  Stromac-RMW build from RTL to placed layout
+# ===========================================================================
+
+include tools/tools.mk
+include model/model.mk
+
+.DEFAULT_GOAL := all
+
+BUILD    := build
+ENTRIES  ?= 129
+THREADS  ?= 8
+PYTHON   ?= python3
+
+SOURCES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC      := constraints/func.sdc
+SDC_ALL  := $(wildcard constraints/*.sdc)
+VIEWS    := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+            $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+NETLIST  := $(BUILD)/synth/stromac.v
+STAMPS   := $(BUILD)/stamps
+
+FLOW     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/flow BUILD=$(BUILD) \
+            NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE)
+RESULTS  := $(BUILD)/flow/results/sky130hd/stromac/base
+# The flow must not redo synthesis: its two results are taken as given.
+KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
+PLACED   := $(BUILD)/place/stromac.def
+
+.PHONY: all views synth equiv floorplan place trial-route report-place check-floorplan early clean FORCE
+all: place
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and settings, and is
+# rewritten only when they change, so a stage is redone when the content of
+# its inputs changes, not their time.
+define stamp
+$(STAMPS)/$(1).sum: FORCE $(filter $(STAMPS)/%,$(2))
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT)))
+$(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_report.tcl $(STAMPS)/views.sum,ENTRIES=$(ENTRIES)))
+$(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+
+views: $(VIEWS)
+$(VIEWS) &: $(STAMPS)/views.sum
+	$(PYTHON) scripts/kit_views.py $(BUILD)/views
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.sum $(VIEWS)
+	rm -rf $(BUILD)/synth
+	$(SYNTH_RUN) $(ENTRIES) $(BUILD)/synth $(SDC) $(SOURCES) > $(BUILD)/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth.log; exit 1; }
+	$(SYNTH_REPORT) $(BUILD)/synth $(SDC) > $(BUILD)/synth/report.log 2>&1
+	@grep -h "scan mapping" $(BUILD)/synth.log
+	@grep -m1 cells $(BUILD)/synth/cells.txt
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+equiv: $(NETLIST)
+	$(EQUIV_RUN) $(BUILD)/equiv $(ENTRIES) $(NETLIST) $(BUILD)/synth/stages $(SOURCES)
+
+# ---------------------------------------------------------------------------
+# Floorplan and placement
+# ---------------------------------------------------------------------------
+
+# The synthesized netlist and constraints enter the flow as its synthesis
+# results. The function constraints source stromac.sdc from their own folder.
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(NETLIST)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cp constraints/stromac.sdc $(RESULTS)/stromac.sdc
+	$(FLOW) $(KEEP) floorplan
+
+place: $(PLACED)
+$(PLACED): $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_*
+	$(FLOW) $(KEEP) place
+	mkdir -p $(BUILD)/place
+	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
+
+# trial route of the turned SRAMs' pins and supplies alone
+trial-route: $(NETLIST) $(VIEWS)
+	mkdir -p $(BUILD)/trial
+	TRIAL_NETLIST=$(NETLIST) TRIAL_FOLDER=$(BUILD)/trial VIEWS=$(BUILD)/views \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/trial_route.tcl > $(BUILD)/trial/trial.log 2>&1
+	grep -E "Number of violations|PSM-0040" $(BUILD)/trial/trial.log | tail -3
+
+# Timing, global routing, density map and a picture of the placed layout.
+# The picture is drawn by OpenROAD itself from the DEF.
+LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+        $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+        $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+report-place: $(PLACED)
+	mkdir -p $(BUILD)/place
+	RESULTS=$(RESULTS) REPORTS=$(BUILD)/place $(OPENROAD_EXE) -threads $(THREADS) -exit flow/report_place.tcl \
+	    > $(BUILD)/place/report.log 2>&1
+	grep -E "^worst slack|^tns|GRT-9011" $(BUILD)/place/report.log
+	$(PYTHON) scripts/density_map.py --def $(PLACED) $(addprefix --lef ,$(wordlist 2,3,$(LEFS))) \
+	    --congestion $(BUILD)/place/congestion.rpt --png $(BUILD)/place/density.png
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=0 PICTURE_WIDTH=3000 PICTURE_DEF=$(abspath $(PLACED)) \
+	    PICTURE_PNG=$(abspath $(BUILD)/place/layout.png) PICTURE_LEFS="$(abspath $(LEFS))" \
+	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check-floorplan: $(PLACED)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED) --config flow/config.mk \
+	    --netlist $(NETLIST) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    --lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+early: $(PLACED)
+	signoff run signoff/stromac.toml --early $(PLACED)
+
+clean:
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/flow $(BUILD)/place \
+	    $(BUILD)/trial $(BUILD)/equiv $(STAMPS)

@@ -1,0 +1,41 @@
+# ===========================================================================
+# report_place.tcl  Timing, congestion and density after placement
+# ===========================================================================
+
+# environment: RESULTS (flow results), REPORTS (output folder)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+set reports $::env(REPORTS)
+
+define_corners slow fast
+read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $sram
+read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $sram
+read_db $::env(RESULTS)/3_place.odb
+read_sdc $::env(RESULTS)/3_place.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+    -digits 3 > $reports/setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $reports/hold_fast.rpt
+puts "setup slow: wns [format %.3f [sta::worst_slack_cmd max]] tns [format %.3f [sta::total_negative_slack_cmd max]]"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment met1-met4 0.2
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+write_def $reports/global_route.def

@@ -1,0 +1,16 @@
+run,date,entries,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+synth-128-first,2026-12-22,128,synthesis,-0.06,,,,,1423006,synthesis_sizing.rst
+synth-96-first,2026-12-22,96,synthesis,0.02,,,,,967722,synthesis_sizing.rst
+synth-64-first,2026-12-22,64,synthesis,0.03,,,,,591739,synthesis_sizing.rst
+synth-128,2026-12-22,128,synthesis,-0.06,,,,,1309401,synthesis_sizing.rst
+synth-96,2026-12-22,96,synthesis,-0.01,,,,,903907,synthesis_sizing.rst
+synth-160,2026-12-22,160,synthesis,-0.10,,,,,1812749,synthesis_sizing.rst
+synth-64,2026-12-22,64,synthesis,0.06,,,,,565330,synthesis_sizing.rst
+trial-route,2026-12-22,128,detailed route (SRAM pins only),,,,0,0,,trial_route.rst
+place-table-fences,2026-12-22,128,placement,-48.845,-120944.078,0.055,,,2010917,table_array.rst
+place-table-array-6x22,2026-12-22,128,placement,-0.832,-2.833,-0.002,200176,,1640262,table_array.rst
+place-table-array-16x8,2026-12-22,128,placement,-1.298,-3.534,-0.002,156906,,1648215,table_array.rst
+place-table-array-32x4,2026-12-22,128,placement,-0.317,-0.584,-0.003,223955,,1691919,table_array.rst
+place-macro-halos,2026-12-22,128,placement,-0.092,-0.143,0.041,3093,,1478973,first_placement.rst
+place-open-channels,2026-12-22,128,placement,-0.468,-0.986,0.044,28552,,1504073,first_placement.rst
+place-128,2026-12-22,128,placement,-0.222,-0.918,0.042,862,,1480725,first_placement.rst
