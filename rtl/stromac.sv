@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module stromac #(
-    parameter int ENTRIES = 105
+    parameter int ENTRIES = 129
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -31,16 +31,22 @@ ENTRIES  RTL     cells     area (mm2)  timing estimate    channel at 52%
 96       later   58,958    0.904       misses by 0.01 ns  27 um
 128      later   84,373    1.309       misses by 0.06 ns  57.5 um
 160      later   118,586   1.813       misses by 0.10 ns  88 um
+129      later   84,766    1.321       not read           56.0 um
+130      later   86,363    not read    not read           not read
+131      later   87,074    not read    not read           not read
 =======  ======  ========  ==========  =================  ================
 
 2. Result
 =========
 
-On the later RTL the cell count follows about 2.5 N^2 + 296 N + 6,100, and
-128 entries give 84,373 cells, within 1% of the planned 85,000. The area at
-128 entries is 1.309 mm2, above the 0.94 mm2 that 30 um channels need. At 96
-entries the area is 0.904 mm2 and the channels shrink below 30 um, so the
-two-row floorplan holds from about 100 entries up.
+On the later RTL the cell count follows about 2.5 N^2 + 296 N + 6,100 over
+the whole range. Near the planned size the steps are uneven, so the entry
+counts around it were synthesized one by one: 128 entries give 84,373 cells
+(0.7% under 85,000), 129 give 84,766 (0.3% under) and 130 give 86,363 (1.6%
+over). The table is therefore built with 129 entries. The area at 129 entries
+is 1.321 mm2, above the 0.94 mm2 that 30 um channels need. At 96 entries the
+area is 0.904 mm2 and the channels shrink below 30 um, so the two-row
+floorplan holds from about 100 entries up.
 
 Synthesis took 40 s on 4 threads at 128 entries. The equivalence check of
 the 128-entry scan netlist against the RTL passed in 40 s (exit 0, whole
