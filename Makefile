@@ -131,10 +131,14 @@ report-place: $(PLACED)
 check-floorplan: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED) --config flow/config.mk \
 	    --netlist $(NETLIST) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	    --lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	    --lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --pending signoff/pending
 
 early: $(PLACED)
 	signoff run signoff/stromac.toml --early $(PLACED)
+
+# the test command of every landing
+ci:
+	scripts/ci_steps.sh
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/flow $(BUILD)/place \

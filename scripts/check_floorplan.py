@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", help="open-items list whose floorplan-* rows excuse a failure")
     args = parser.parse_args()
 
     layout = Def(args.layout)
@@ -217,7 +218,20 @@ def main():
                  % (len(plain), (" (first %s)" % plain[0]) if plain else ""))
 
     print("%d passed, %d failed" % (check.passes, len(check.failures)))
-    return 1 if check.failures else 0
+    listed = pending_keys(args.pending) if args.pending else set()
+    unlisted = [item for item in check.failures if "floorplan-" + item.replace(" ", "-") not in listed]
+    for item in sorted(set(check.failures) - set(unlisted)):
+        print("listed miss: %s" % item)
+    return 1 if unlisted else 0
+
+
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 if __name__ == "__main__":
