@@ -1,0 +1,290 @@
+// ===========================================================================
+// stromac_drive_model.sv  Drive read and write streams with delayed writes
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module stromac_drive_model (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic [63:0]  seed,
+    output logic         drd_tvalid,
+    output logic [127:0] drd_tdata,
+    output logic         drd_tlast,
+    output logic [7:0]   drd_tid,
+    output logic [1:0]   drd_tuser,
+    input  logic         drd_tready,
+    input  logic         dwr_tvalid,
+    input  logic [127:0] dwr_tdata,
+    input  logic         dwr_tlast,
+    input  logic [7:0]   dwr_tid,
+    input  logic [1:0]   dwr_tuser,
+    output logic         dwr_tready
+);
+
+    import stromac_tb_pkg::*;
+
+    bit [63:0]    rng;
+
+    // read side
+    int           job        = -1;
+    int           kind       = 0;
+    int           beat       = 0;
+    bit           presenting = 1'b0;
+
+    // write side
+    logic [127:0] write_beats [0:255];
+    logic         ready_base = 1'b1;
+    logic         hold_now;
+    logic         last_valid    = 1'b0;
+    logic         last_transfer = 1'b0;
+    logic [138:0] last_beat     = '0;
+
+    initial begin
+        drd_tvalid = 1'b0;
+        drd_tdata  = '0;
+        drd_tlast  = 1'b0;
+        drd_tid    = '0;
+        drd_tuser  = '0;
+        #0.1;
+        rng = mix64(seed ^ 64'h64726976);
+    end
+
+    // ------------------------------------------------------------------------
+    // Drive read stream
+    // ------------------------------------------------------------------------
+
+    function automatic fault_t read_fault();
+        return (kind == 0) ? data_fault[job] : parity_fault[job];
+    endfunction
+
+    function automatic void present();
+        fault_t fault;
+        fault = read_fault();
+        if (beat == 0) begin
+            check_listed(kind, desc_key(cmd_desc[job], kind));
+        end
+        drd_tvalid <= 1'b1;
+        drd_tdata  <= store_read(kind, desc_key(cmd_desc[job], kind), beat);
+        drd_tlast  <= beat == sector_last(fault, 256) && fault.kind != FAULT_NO_LAST;
+        if (fault.kind == FAULT_TID && beat == fault.beat) begin
+            drd_tid <= 8'(wrong_tid(job, fault.value));
+        end else begin
+            drd_tid <= 8'(cmd_entry[job]);
+        end
+        if (fault.kind == FAULT_TUSER && beat == fault.beat) begin
+            drd_tuser <= 2'(fault.value);
+        end else begin
+            drd_tuser <= 2'(kind);
+        end
+        presenting = 1'b1;
+    endfunction
+
+    function automatic void pick();
+        while (drd_q.size() > 0 && drd_taken.exists(drd_q[0])) begin
+            void'(drd_q.pop_front());
+        end
+        if (drd_q.size() > 0) begin
+            job = drd_q.pop_front();
+        end else if (early_seq >= 0 && !drd_taken.exists(early_seq) && cmd_state[early_seq] == HELD &&
+                     n_drd_pending == 1) begin
+            job = early_seq;
+        end else begin
+            return;
+        end
+        drd_taken[job] = 1'b1;
+        kind = 0;
+        beat = 0;
+    endfunction
+
+    function automatic void took_beat(logic [127:0] data);
+        fault_t fault;
+        longint index;
+        fault = read_fault();
+        index = (longint'(job) * 2 + kind) * 256 + beat;
+        if (kind == 0 && beat == 0) begin
+            drd_first_edge[job] = cycle;
+        end
+        if (beat_kept(fault, beat)) begin
+            rx_old[index] = data;
+        end
+
+        // The served beat must be the sector as every earlier update on
+        // its key left it; a stale beat means a read overtook a write.
+        if (exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index] && drive_rule_off) begin
+            stale_seen++;
+            exp_valid[longint'(job) * 2 + kind] = 1'b0;
+        end else if (exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index]) begin
+            fail($sformatf("drive ordering: seq %0d (entry %0d) read a stale %s beat %0d of key %h",
+                           job, cmd_entry[job], kind == 0 ? "data" : "parity", beat,
+                           desc_key(cmd_desc[job], kind)));
+            exp_valid[longint'(job) * 2 + kind] = 1'b0;
+        end
+
+        if (beat == sector_last(fault, 256)) begin
+            drd_ended_early |= fault.kind == FAULT_EARLY_LAST;
+            if (kind == 0) begin
+                kind = 1;
+                beat = 0;
+            end else begin
+                job = -1;
+                n_drd_pending--;
+            end
+        end else begin
+            beat++;
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drd_tvalid <= 1'b0;
+            drd_tlast  <= 1'b0;
+            job        = -1;
+            presenting = 1'b0;
+        end else begin
+            apply_due_writes(cycle, 1'b0);
+            if (core_armed && $isunknown(drd_tready)) begin
+                fail("drd_tready is unknown");
+            end
+            if (drd_tready === 1'b1 && n_drd_pending == 0 && !drd_ended_early) begin
+                fail("drd_tready is high while no entry awaits drive data");
+            end
+
+            if (drd_tvalid && drd_tready) begin
+                took_beat(drd_tdata);
+                presenting = 1'b0;
+            end
+
+            if (!presenting) begin
+                drd_tvalid <= 1'b0;
+                if (job < 0) begin
+                    pick();
+                end
+                if (job >= 0 && !drd_pause && !(beat == 0 && read_blocked(job, kind)) &&
+                    !chance(rng, drd_gap_pct)) begin
+                    present();
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Drive write stream
+    // ------------------------------------------------------------------------
+
+    assign hold_now   = dwr_hold_last && dwr_cur_seq >= 0 && dwr_cur_kind == 1 && dwr_cur_index == 255;
+    assign dwr_tready = ready_base && !hold_now;
+
+    function automatic void emit_write(int seq, int sector_kind, longint now);
+        bit [39:0] key;
+        int delay;
+        int id;
+        key   = desc_key(cmd_desc[seq], sector_kind);
+        check_listed(sector_kind, key);
+
+        // The next writer of a sector reads it first, and that read waits
+        // for the held write, so two writes to one key are never held.
+        for (int i = 0; i < pw_kind.size(); i++) begin
+            if (pw_kind[i] == sector_kind && pw_key[i] == key && !drive_rule_off) begin
+                fail($sformatf("drive ordering: seq %0d wrote key %h while an earlier write to it was held",
+                               seq, key));
+            end
+        end
+        delay = write_delay_min + below(rng, write_delay_max - write_delay_min + 1);
+        id    = pw_next_id;
+        pw_next_id++;
+        for (int b = 0; b < 256; b++) begin
+            pw_data[longint'(id) * 256 + b] = write_beats[b];
+        end
+        pw_kind.push_back(sector_kind);
+        pw_key.push_back(key);
+        pw_emit.push_back(now);
+        pw_apply.push_back(now + delay);
+        pw_id.push_back(id);
+
+        // every later command on this key must still be waiting
+        for (int t = 0; t < n_seq; t++) begin
+            if (t != seq && (cmd_state[t] == STARTED || cmd_state[t] == RELEASED) &&
+                acc_edge[t] > acc_edge[seq] && desc_key(cmd_desc[t], sector_kind) == key) begin
+                fail($sformatf("drive ordering: seq %0d started before seq %0d emitted its write to key %h",
+                               t, seq, key));
+            end
+        end
+        if (delay == 0) begin
+            apply_due_writes(now, 1'b0);
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_valid    <= 1'b0;
+            last_transfer <= 1'b0;
+            dwr_cur_seq   = -1;
+        end else begin
+            logic transfer;
+            transfer = dwr_tvalid && dwr_tready;
+            if (core_armed && $isunknown(dwr_tvalid)) begin
+                fail("dwr_tvalid is unknown");
+            end
+            if (dwr_tvalid && $isunknown({dwr_tlast, dwr_tid, dwr_tuser})) begin
+                fail("dwr_tlast, dwr_tid or dwr_tuser is unknown while dwr_tvalid is high");
+            end
+            if (last_valid && !last_transfer) begin
+                if (!dwr_tvalid) begin
+                    fail("dwr_tvalid fell before its transfer");
+                end else if ({dwr_tdata, dwr_tlast, dwr_tid, dwr_tuser} !== last_beat) begin
+                    fail("drive write beat changed before its transfer");
+                end
+            end
+
+            if (transfer) begin
+                if (dwr_cur_seq < 0) begin
+                    if (dwr_q.size() == 0) begin
+                        fail($sformatf("drive write beat with TID %0d while no started entry is due", dwr_tid));
+                    end else begin
+                        dwr_cur_seq   = dwr_q[0];
+                        dwr_cur_kind  = 0;
+                        dwr_cur_index = 0;
+                    end
+                end
+                if (dwr_cur_seq >= 0) begin
+                    int seq;
+                    seq = dwr_cur_seq;
+                    if (int'(dwr_tid) != cmd_entry[seq]) begin
+                        fail($sformatf("drive write TID %0d, expected entry %0d (seq %0d)", dwr_tid, cmd_entry[seq], seq));
+                    end
+                    if (int'(dwr_tuser) != dwr_cur_kind) begin
+                        fail($sformatf("drive write TUSER %0d at beat %0d, expected %0d", dwr_tuser, dwr_cur_index, dwr_cur_kind));
+                    end
+                    if (dwr_tlast != (dwr_cur_index == 255)) begin
+                        fail($sformatf("drive write TLAST %0d at beat %0d of entry %0d", dwr_tlast, dwr_cur_index, cmd_entry[seq]));
+                    end
+                    check_output(seq, dwr_cur_kind, dwr_cur_index, dwr_tdata);
+                    write_beats[dwr_cur_index] = dwr_tdata;
+                    if (dwr_cur_index == 255) begin
+                        emit_write(seq, dwr_cur_kind, cycle);
+                        if (dwr_cur_kind == 0) begin
+                            dwr_cur_kind  = 1;
+                            dwr_cur_index = 0;
+                        end else begin
+                            rel_edge[seq]  = cycle;
+                            cmd_state[seq] = RELEASED;
+                            n_held--;
+                            void'(dwr_q.pop_front());
+                            done_wait_q.push_back(seq);
+                            dwr_cur_seq = -1;
+                        end
+                    end else begin
+                        dwr_cur_index++;
+                    end
+                end
+            end
+
+            last_valid    <= dwr_tvalid;
+            last_transfer <= transfer;
+            last_beat     <= {dwr_tdata, dwr_tlast, dwr_tid, dwr_tuser};
+            ready_base    <= !chance(rng, dwr_stall_pct);
+        end
+    end
+
+endmodule

@@ -1,0 +1,1873 @@
+// ===========================================================================
+// stromac_tb.sv  Self-checking top-level testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module stromac_tb;
+
+    import stromac_tb_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+
+    real    period_ns      = 10.0;
+    real    ring_period_ns = 40.0;
+    real    ring_phase_ns  = 13.7;
+
+    // four ring_clk periods, the shortest reset allowed
+    localparam real MIN_RESET_NS = 160.0;
+    logic   clk            = 1'b0;
+    logic   ring_clk       = 1'b0;
+    logic   rst_n          = 1'b1;
+    logic   ring_rst_n     = 1'b1;
+    bit     core_in_reset  = 1'b0;
+    bit     ring_in_reset  = 1'b0;
+    int     core_resets    = 0;
+
+    string     test_name = "workload";
+    int        seed_value = 1;
+    bit [63:0] seed;
+    bit [63:0] rng;
+
+    // ------------------------------------------------------------------------
+    // Ports
+    // ------------------------------------------------------------------------
+
+    logic         cmd_valid;
+    logic [95:0]  cmd_data;
+    logic         cmd_ready;
+    logic         cpl_valid;
+    logic [31:0]  cpl_data;
+    logic         cpl_ready;
+    logic         host_tvalid;
+    logic [127:0] host_tdata;
+    logic         host_tlast;
+    logic [7:0]   host_tid;
+    logic         host_tready;
+    logic         drd_tvalid;
+    logic [127:0] drd_tdata;
+    logic         drd_tlast;
+    logic [7:0]   drd_tid;
+    logic [1:0]   drd_tuser;
+    logic         drd_tready;
+    logic         dwr_tvalid;
+    logic [127:0] dwr_tdata;
+    logic         dwr_tlast;
+    logic [7:0]   dwr_tid;
+    logic [1:0]   dwr_tuser;
+    logic         dwr_tready;
+    logic         ring_si;
+    logic         ring_capture;
+    logic         ring_shift;
+    logic         ring_update;
+    logic         ring_so;
+    logic         test_mode = 1'b0;
+    logic         scan_en   = 1'b0;
+    logic [15:0]  scan_in   = 16'h0000;
+    logic [15:0]  scan_out;
+
+    // ------------------------------------------------------------------------
+    // Design and bench components
+    // ------------------------------------------------------------------------
+
+    stromac dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .cmd_valid    (cmd_valid),
+        .cmd_data     (cmd_data),
+        .cmd_ready    (cmd_ready),
+        .cpl_valid    (cpl_valid),
+        .cpl_data     (cpl_data),
+        .cpl_ready    (cpl_ready),
+        .host_tvalid  (host_tvalid),
+        .host_tdata   (host_tdata),
+        .host_tlast   (host_tlast),
+        .host_tid     (host_tid),
+        .host_tready  (host_tready),
+        .drd_tvalid   (drd_tvalid),
+        .drd_tdata    (drd_tdata),
+        .drd_tlast    (drd_tlast),
+        .drd_tid      (drd_tid),
+        .drd_tuser    (drd_tuser),
+        .drd_tready   (drd_tready),
+        .dwr_tvalid   (dwr_tvalid),
+        .dwr_tdata    (dwr_tdata),
+        .dwr_tlast    (dwr_tlast),
+        .dwr_tid      (dwr_tid),
+        .dwr_tuser    (dwr_tuser),
+        .dwr_tready   (dwr_tready),
+        .ring_clk     (ring_clk),
+        .ring_rst_n   (ring_rst_n),
+        .ring_si      (ring_si),
+        .ring_capture (ring_capture),
+        .ring_shift   (ring_shift),
+        .ring_update  (ring_update),
+        .ring_so      (ring_so),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    stromac_cmd_driver u_cmd (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .seed      (seed),
+        .cmd_valid (cmd_valid),
+        .cmd_data  (cmd_data),
+        .cmd_ready (cmd_ready)
+    );
+
+    stromac_cpl_monitor u_cpl (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .seed      (seed),
+        .cpl_valid (cpl_valid),
+        .cpl_data  (cpl_data),
+        .cpl_ready (cpl_ready)
+    );
+
+    stromac_host_dma u_host (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .seed        (seed),
+        .host_tvalid (host_tvalid),
+        .host_tdata  (host_tdata),
+        .host_tlast  (host_tlast),
+        .host_tid    (host_tid),
+        .host_tready (host_tready)
+    );
+
+    stromac_drive_model u_drive (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .seed       (seed),
+        .drd_tvalid (drd_tvalid),
+        .drd_tdata  (drd_tdata),
+        .drd_tlast  (drd_tlast),
+        .drd_tid    (drd_tid),
+        .drd_tuser  (drd_tuser),
+        .drd_tready (drd_tready),
+        .dwr_tvalid (dwr_tvalid),
+        .dwr_tdata  (dwr_tdata),
+        .dwr_tlast  (dwr_tlast),
+        .dwr_tid    (dwr_tid),
+        .dwr_tuser  (dwr_tuser),
+        .dwr_tready (dwr_tready)
+    );
+
+    stromac_ring_driver u_ring (
+        .ring_clk     (ring_clk),
+        .ring_si      (ring_si),
+        .ring_capture (ring_capture),
+        .ring_shift   (ring_shift),
+        .ring_update  (ring_update),
+        .ring_so      (ring_so)
+    );
+
+    // ------------------------------------------------------------------------
+    // Set-up
+    // ------------------------------------------------------------------------
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed_value));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        seed = mix64(64'(seed_value));
+        rng  = mix64(seed ^ 64'h746F70);
+        init_state(seed);
+
+        // The ring clock keeps its 25 MHz period, at a phase drawn from the
+        // seed that never meets a core clock edge.
+        ring_phase_ns = 1.3 + real'(below(rng, 7)) * 1.1;
+    end
+
+    // The core clock counts its edges just before it rises, so that every
+    // process reads the number of the edge it runs at.
+    initial begin
+        #0.2;
+        forever begin
+            #(period_ns / 2.0);
+            cycle++;
+            clk = 1'b1;
+            #(period_ns / 2.0);
+            clk = 1'b0;
+        end
+    end
+
+    initial begin
+        #0.2;
+        #(ring_phase_ns);
+        forever begin
+            ring_clk = 1'b1;
+            #(ring_period_ns / 2.0);
+            ring_clk = 1'b0;
+            #(ring_period_ns / 2.0);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reset windows
+    // ------------------------------------------------------------------------
+
+    function automatic void check_core_quiet(string when);
+        if (cmd_ready !== 1'b0 || host_tready !== 1'b0 || drd_tready !== 1'b0 ||
+            cpl_valid !== 1'b0 || dwr_tvalid !== 1'b0) begin
+            fail($sformatf("%s: cmd_ready %b host_tready %b drd_tready %b cpl_valid %b dwr_tvalid %b",
+                           when, cmd_ready, host_tready, drd_tready, cpl_valid, dwr_tvalid));
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (core_in_reset) begin
+            check_core_quiet("during core reset");
+        end
+    end
+
+    always @(negedge ring_clk) begin
+        if (ring_in_reset && ring_so !== 1'b0) begin
+            fail("ring_so is not low during ring reset");
+        end
+    end
+
+    // The core reset ends on the second clk edge after rst_n rises;
+    // cmd_ready must stay low for one more cycle and rise in the next.
+    task automatic core_reset_body(input real length_ns);
+        rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        core_resets++;
+        core_flush();
+        #0.5;
+        check_core_quiet("just after rst_n fell");
+        #(length_ns - 0.5);
+        rst_n = 1'b1;
+        core_armed = 1'b1;
+        @(posedge clk);
+        @(posedge clk);
+        @(negedge clk);
+        core_in_reset = 1'b0;
+        if (cmd_ready !== 1'b0) begin
+            fail("cmd_ready is high in the first cycle after the core reset");
+        end
+        @(negedge clk);
+        if (cmd_ready !== 1'b1) begin
+            fail("cmd_ready did not rise in the second cycle after the core reset");
+        end
+    endtask
+
+    // Returns just after the edge that ends the ring reset, so that a
+    // control set now acts in the first cycle after it.
+    task automatic ring_reset_body(input real length_ns);
+        ring_rst_n = 1'b0;
+        ring_in_reset = 1'b1;
+        #(length_ns);
+        ring_rst_n = 1'b1;
+        ring_armed = 1'b1;
+        @(posedge ring_clk);
+        @(negedge ring_clk);
+        if (ring_so !== 1'b0) begin
+            fail("ring_so is not low in the last cycle of the ring reset");
+        end
+        @(posedge ring_clk);
+        ring_in_reset = 1'b0;
+        #1.0;
+    endtask
+
+    // Resets are served by one process for each domain, so that each body
+    // exists once however many tests call it.
+    int  core_requests = 0;
+    int  core_served   = 0;
+    real core_length   = 0.0;
+    int  ring_requests = 0;
+    int  ring_served   = 0;
+    real ring_length   = 0.0;
+
+    initial begin
+        forever begin
+            wait (core_requests != core_served);
+            core_reset_body(core_length);
+            core_served++;
+        end
+    end
+
+    initial begin
+        forever begin
+            wait (ring_requests != ring_served);
+            ring_reset_body(ring_length);
+            ring_served++;
+        end
+    end
+
+    task automatic core_reset(input real length_ns);
+        core_length = length_ns;
+        core_requests++;
+        wait (core_served == core_requests);
+    endtask
+
+    task automatic ring_reset(input real length_ns);
+        ring_length = length_ns;
+        ring_requests++;
+        wait (ring_served == ring_requests);
+    endtask
+
+    task automatic both_reset(input real length_ns);
+        fork
+            core_reset(length_ns);
+            ring_reset(length_ns);
+        join
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Invariants and watchdogs
+    // ------------------------------------------------------------------------
+
+    longint last_progress = 0;
+    longint run_limit     = 400000;
+    int     stall_limit   = 6000;
+
+    always @(negedge clk) begin
+        if (n_verdict_wait > 4) begin
+            fail($sformatf("%0d accepted commands wait for their verdict, the queue has four places", n_verdict_wait));
+        end
+        if (n_held > int'(entries)) begin
+            fail($sformatf("%0d commands held in a table of %0d entries", n_held, entries));
+        end
+        if (errors > max_errors) begin
+            finish_run();
+        end
+    end
+
+    always @(posedge clk) begin
+        if ((cmd_valid && cmd_ready) || (cpl_valid && cpl_ready) || (host_tvalid && host_tready) ||
+            (drd_tvalid && drd_tready) || (dwr_tvalid && dwr_tready) || outstanding() == 0 ||
+            host_pause || drd_pause || cpl_hold || dwr_hold_last || core_in_reset) begin
+            last_progress = cycle;
+        end
+        if (cycle - last_progress > stall_limit) begin
+            fail($sformatf("no transfer on any port for %0d cycles with %0d commands outstanding",
+                           stall_limit, outstanding()));
+            finish_run();
+        end
+        if (cycle > run_limit) begin
+            fail($sformatf("watchdog: the run passed %0d cycles", run_limit));
+            finish_run();
+        end
+    end
+
+    task automatic finish_run();
+        $display("summary: test %s seed %0d, %0d accepted, %0d rejected, %0d done (%0d with error status), %0d lost to resets",
+                 test_name, seed_value, total_accepted, total_rejected, total_done, total_faulty, total_lost);
+        $display("summary: %0d drive write beats, %0d checked exactly; %0d verdict latencies checked (max %0d), %0d under contention; %0d ring accesses",
+                 total_beats_out, total_beats_exact, latency_checked, latency_max, latency_excused, ring_accesses);
+        $display("summary: %0d cycles of clk", cycle);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL  %0d errors", errors);
+            $error("the testbench found %0d errors", errors);
+        end
+        $finish(0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Helpers
+    // ------------------------------------------------------------------------
+
+    int unsigned key_counter = 0;
+    bit [39:0]   sector_pool [0:15];
+    bit [31:0]   row_pool    [0:15];
+
+    function automatic bit [39:0] fresh_sector();
+        bit [23:0] upper;
+        upper = 24'(draw(rng));
+        key_counter++;
+        return {upper, 16'(key_counter)};
+    endfunction
+
+    function automatic bit [31:0] fresh_row();
+        bit [15:0] upper;
+        upper = 16'(draw(rng));
+        key_counter++;
+        return {upper, 16'(key_counter)};
+    endfunction
+
+    function automatic void fill_pools();
+        for (int i = 0; i < 16; i++) begin
+            sector_pool[i] = {24'(draw(rng)), 16'hF000 + 16'(i)};
+            row_pool[i]    = {16'(draw(rng)), 16'hF000 + 16'(i)};
+        end
+    endfunction
+
+    function automatic void draw_range(output int first, output int count, input bit single);
+        first = below(rng, 8);
+        count = single ? 0 : below(rng, 8 - first);
+    endfunction
+
+    function automatic int plain_command(bit [39:0] sector, bit [31:0] row, bit single);
+        int first;
+        int count;
+        draw_range(first, count, single);
+        return new_command(first, count, 0, 0, sector, row);
+    endfunction
+
+    // One of the reject cases, drawn at random.
+    function automatic int rejected_command(bit [39:0] sector, bit [31:0] row);
+        int first;
+        int count;
+        draw_range(first, count, 1'b0);
+        case (below(rng, 5))
+            0: return new_command(first, count, 1, 0, sector, row);
+            1: return new_command(first, count, 2 + below(rng, 2), below(rng, 256), sector, row);
+            2: return new_command(first, count, 0, 1 + below(rng, 255), sector, row);
+            3: return new_command(1 + below(rng, 7), 7, 0, 0, sector, row);
+            default: return new_command(7, 1 + below(rng, 7), 0, below(rng, 2) * 3, sector, row);
+        endcase
+    endfunction
+
+    function automatic fault_t draw_fault(int stream, int length);
+        fault_t fault;
+        int choice;
+        choice = below(rng, stream == 0 ? 3 : 4);
+        fault.beat  = below(rng, length - 1);
+        fault.value = 0;
+        case (choice)
+            0: begin
+                fault.kind  = FAULT_TID;
+                fault.value = OTHER_ENTRY;
+            end
+            1: fault.kind = FAULT_EARLY_LAST;
+            2: fault.kind = FAULT_NO_LAST;
+            default: begin
+                fault.kind  = FAULT_TUSER;
+                fault.value = stream == 1 ? 2 + below(rng, 2) : (below(rng, 2) == 0 ? 0 : 2 + below(rng, 2));
+            end
+        endcase
+        return fault;
+    endfunction
+
+    // A random command from the pools. Faulty commands take fresh keys,
+    // because the sectors they write are undefined afterwards.
+    function automatic int random_command(int sector_pool_size, int row_pool_size,
+                                          int reject_pct, int fault_pct, bit single);
+        bit [39:0] sector;
+        bit [31:0] row;
+        int seq;
+        bit faulty;
+        faulty = chance(rng, fault_pct);
+        sector = (sector_pool_size > 0 && !faulty) ? sector_pool[below(rng, sector_pool_size)] : fresh_sector();
+        row    = (row_pool_size > 0 && !faulty) ? row_pool[below(rng, row_pool_size)] : fresh_row();
+        if (chance(rng, reject_pct)) begin
+            return rejected_command(sector, row);
+        end
+        seq = plain_command(sector, row, single);
+        if (faulty) begin
+            case (below(rng, 4))
+                0: host_fault[seq] = draw_fault(0, host_beats(seq));
+                1: data_fault[seq] = draw_fault(1, 256);
+                2: parity_fault[seq] = draw_fault(2, 256);
+                default: begin
+                    host_fault[seq]   = draw_fault(0, host_beats(seq));
+                    parity_fault[seq] = draw_fault(2, 256);
+                end
+            endcase
+        end
+        return seq;
+    endfunction
+
+    task automatic wait_cycles(input int cycles);
+        repeat (cycles) begin
+            @(negedge clk);
+        end
+    endtask
+
+    task automatic wait_idle(input int limit);
+        longint deadline;
+        deadline = cycle + limit;
+        while (outstanding() > 0) begin
+            @(negedge clk);
+            if (cycle > deadline) begin
+                fail($sformatf("%0d commands still outstanding after %0d cycles", outstanding(), limit));
+                finish_run();
+            end
+        end
+        wait_cycles(4);
+    endtask
+
+    task automatic clear_knobs();
+        cmd_gap_pct     = 0;
+        host_gap_pct    = 0;
+        drd_gap_pct     = 0;
+        dwr_stall_pct   = 0;
+        cpl_stall_pct   = 0;
+        cpl_hold        = 1'b0;
+        host_pause      = 1'b0;
+        drd_pause       = 1'b0;
+        dwr_hold_last   = 1'b0;
+        write_delay_min = 0;
+        write_delay_max = 0;
+        early_seq       = -1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Ring accesses
+    // ------------------------------------------------------------------------
+
+    task automatic ring_call(input int code, input int cycles, input bit write, input bit [7:0] address,
+                             input bit [31:0] data, input int polls, input logic [40:0] frame,
+                             input string what);
+        u_ring.post(code, cycles, write, address, data, polls, frame, what);
+        wait (u_ring.done_count == u_ring.request_count);
+    endtask
+
+    task automatic ring_wait_edge();
+        ring_call(u_ring.OP_SYNC, 0, 1'b0, 8'h00, 32'h0, 0, 41'h0, "");
+    endtask
+
+    task automatic ring_idle(input int cycles);
+        ring_call(u_ring.OP_IDLE, cycles, 1'b0, 8'h00, 32'h0, 0, 41'h0, "");
+    endtask
+
+    task automatic ring_frame(input logic [40:0] frame_in, output logic [40:0] frame_out);
+        ring_call(u_ring.OP_SHIFT, 0, 1'b0, 8'h00, 32'h0, 0, frame_in, "");
+        frame_out = u_ring.out_frame;
+    endtask
+
+    task automatic ring_pulse_update();
+        ring_call(u_ring.OP_UPDATE, 0, 1'b0, 8'h00, 32'h0, 0, 41'h0, "");
+    endtask
+
+    task automatic ring_pulse_capture();
+        ring_call(u_ring.OP_CAPTURE, 0, 1'b0, 8'h00, 32'h0, 0, 41'h0, "");
+    endtask
+
+    task automatic ring_result(input logic [40:0] next_request, output bit [1:0] status,
+                               output bit [31:0] data, input string what);
+        ring_call(u_ring.OP_RESULT, 0, 1'b0, 8'h00, 32'h0, 0, next_request, what);
+        status = u_ring.out_status;
+        data   = u_ring.out_data;
+    endtask
+
+    task automatic ring_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                               input int spacing, input int polls,
+                               output bit [1:0] status, output bit [31:0] read_data);
+        ring_call(u_ring.OP_ACCESS, spacing, write, address, data, polls, 41'h0, "");
+        status    = u_ring.out_status;
+        read_data = u_ring.out_data;
+    endtask
+
+    task automatic ring_read(input bit [7:0] address, output bit [31:0] value);
+        ring_call(u_ring.OP_READ, 0, 1'b0, address, 32'h0, 0, 41'h0, "");
+        value = u_ring.out_data;
+    endtask
+
+    task automatic ring_write(input bit [7:0] address, input bit [31:0] value);
+        ring_call(u_ring.OP_WRITE, 0, 1'b1, address, value, 0, 41'h0, "");
+    endtask
+
+    task automatic ring_expect(input bit [7:0] address, input bit [31:0] expected, input string name);
+        ring_call(u_ring.OP_EXPECT, 0, 1'b0, address, expected, 0, 41'h0, name);
+    endtask
+
+    task automatic learn_entries();
+        ring_call(u_ring.OP_LEARN, 0, 1'b0, 8'h00, 32'h0, 0, 41'h0, "");
+    endtask
+
+    task automatic check_counters();
+        ring_call(u_ring.OP_COUNTS, 0, 1'b0, 8'h00, 32'h0, 0, 41'h0, "");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Background traffic
+    // ------------------------------------------------------------------------
+
+    bit traffic_on     = 1'b0;
+    int traffic_depth  = 6;
+    int traffic_sectors = 6;
+    int traffic_rows    = 4;
+    int traffic_reject  = 5;
+    int traffic_fault   = 0;
+
+    task automatic traffic_loop();
+        forever begin
+            @(negedge clk);
+            if (traffic_on && rst_n && outstanding() < traffic_depth) begin
+                submit(random_command(traffic_sectors, traffic_rows, traffic_reject, traffic_fault, 1'b0));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: workload
+    // ------------------------------------------------------------------------
+
+    // Independent single-sector updates back to back with no back-pressure.
+    task automatic test_workload();
+        int count;
+        real interval;
+        count = 40;
+        learn_entries();
+        ring_write(REG_SCRATCH, 32'h5A5A_A5A5);
+        ring_expect(REG_SCRATCH, 32'h5A5A_A5A5, "SCRATCH");
+        done_edges.delete();
+        for (int i = 0; i < count; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        wait_idle(count * 700 + 2000);
+        if (done_edges.size() != count) begin
+            fail($sformatf("workload gave %0d done messages for %0d commands", done_edges.size(), count));
+        end else begin
+            interval = real'(done_edges[count - 1] - done_edges[0]) / real'(count - 1);
+            $display("FIGURE update_interval_cycles %0.2f", interval);
+            if (interval > 512.0) begin
+                fail($sformatf("mean interval between done messages is %0.2f cycles, more than 512", interval));
+            end
+        end
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: hazards
+    // ------------------------------------------------------------------------
+
+    // Sends the last beat of the first command d cycles after the
+    // acceptance of a second one that shares a key, for d from -2 to 3.
+    // The release takes effect one edge after that beat, so the second
+    // command sees a hit from d = 1 on.
+    task automatic release_sweep(input bit by_row, input int d);
+        int first_seq;
+        int second_seq;
+        int submit_at;
+        int release_at;
+        int seen;
+        bit expect_hit;
+        bit [39:0] sector;
+        bit [31:0] row;
+        sector = fresh_sector();
+        row    = fresh_row();
+        first_seq = plain_command(sector, row, 1'b0);
+        second_seq = by_row ? plain_command(fresh_sector(), row, 1'b0) : plain_command(sector, fresh_row(), 1'b0);
+        dwr_hold_last = 1'b1;
+        submit(first_seq);
+        while (!(dwr_cur_seq == first_seq && dwr_cur_kind == 1 && dwr_cur_index == 255 && dwr_tvalid)) begin
+            @(negedge clk);
+        end
+        submit_at  = 2;
+        release_at = submit_at + 1 + d;
+        for (int n = 0; n <= 8; n++) begin
+            if (n == submit_at) begin
+                submit(second_seq);
+            end
+            if (n == release_at) begin
+                dwr_hold_last = 1'b0;
+            end
+            @(negedge clk);
+        end
+        wait_idle(4000);
+        seen = int'(rel_edge[first_seq] - acc_edge[second_seq]);
+        if (seen != d) begin
+            fail($sformatf("release sweep meant the last beat %0d cycles after acceptance, got %0d", d, seen));
+        end
+        expect_hit = d >= 1;
+        if ((by_row ? dut_row_hit[second_seq] : dut_sector_hit[second_seq]) != expect_hit) begin
+            fail($sformatf("last beat %0d cycles after acceptance: %s hit %0d, expected %0d",
+                           d, by_row ? "row" : "sector", by_row ? dut_row_hit[second_seq] : dut_sector_hit[second_seq],
+                           expect_hit));
+        end
+    endtask
+
+    task automatic test_hazards();
+        bit [39:0] sector;
+        bit [31:0] row;
+        int seq;
+
+        // back to back on one sector, then on one row
+        sector = fresh_sector();
+        submit(plain_command(sector, fresh_row(), 1'b0));
+        submit(plain_command(sector, fresh_row(), 1'b0));
+        row = fresh_row();
+        submit(plain_command(fresh_sector(), row, 1'b0));
+        submit(plain_command(fresh_sector(), row, 1'b0));
+        wait_idle(6000);
+
+        // chains on one sector, one row, and both
+        sector = fresh_sector();
+        for (int i = 0; i < 5; i++) begin
+            submit(plain_command(sector, fresh_row(), 1'b0));
+        end
+        row = fresh_row();
+        for (int i = 0; i < 5; i++) begin
+            submit(plain_command(fresh_sector(), row, 1'b0));
+        end
+        wait_idle(12000);
+        sector = fresh_sector();
+        row = fresh_row();
+        for (int i = 0; i < 4; i++) begin
+            submit(plain_command(sector, row, 1'b0));
+            submit(plain_command(fresh_sector(), row, 1'b1));
+        end
+        wait_idle(10000);
+
+        // keys one bit away from a held key
+        sector = fresh_sector();
+        row = fresh_row();
+        submit(plain_command(sector, row, 1'b1));
+        for (int i = 0; i < 6; i++) begin
+            bit [39:0] near_sector;
+            bit [31:0] near_row;
+            near_sector = sector ^ (40'd1 << below(rng, 40));
+            near_row    = row ^ (32'd1 << below(rng, 32));
+            submit(plain_command(near_sector, near_row, 1'b1));
+        end
+        wait_idle(6000);
+
+        // release in each cycle around the lookup
+        for (int d = -2; d <= 3; d++) begin
+            release_sweep(1'b0, d);
+            release_sweep(1'b1, d);
+        end
+
+        // small pools, random ranges and back-pressure
+        fill_pools();
+        cmd_gap_pct   = 20;
+        cpl_stall_pct = 20;
+        dwr_stall_pct = 10;
+        host_gap_pct  = 10;
+        drd_gap_pct   = 10;
+        for (int i = 0; i < 32; i++) begin
+            seq = random_command(3, 3, 0, 0, 1'b0);
+            submit(seq);
+        end
+        wait_idle(32 * 1000);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: ordering
+    // ------------------------------------------------------------------------
+
+    // The drive model delays its writes, so that a read that overtook a
+    // write would see stale data.
+    task automatic test_ordering();
+        bit [39:0] sector;
+        bit [31:0] row;
+        write_delay_min = 100;
+        write_delay_max = 600;
+
+        // the case of two sub-sectors of one 4K sector back to back
+        sector = fresh_sector();
+        row = fresh_row();
+        submit(new_command(0, 0, 0, 0, sector, row));
+        submit(new_command(1, 0, 0, 0, sector, row));
+        wait_idle(5000);
+
+        // one row, then one sector, with independent work between
+        row = fresh_row();
+        for (int i = 0; i < 4; i++) begin
+            submit(plain_command(fresh_sector(), row, 1'b0));
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        sector = fresh_sector();
+        for (int i = 0; i < 4; i++) begin
+            submit(plain_command(sector, fresh_row(), 1'b0));
+        end
+        wait_idle(16000);
+
+        // One stream far slower than the others, so that the merge waits
+        // for host beats, for old sectors, and for the drive write stream.
+        write_delay_min = 0;
+        write_delay_max = 0;
+        host_gap_pct = 85;
+        for (int i = 0; i < 3; i++) begin
+            submit(new_command(below(rng, 2), 6, 0, 0, fresh_sector(), fresh_row()));
+        end
+        wait_idle(3 * 3000);
+        host_gap_pct = 0;
+        drd_gap_pct = 75;
+        for (int i = 0; i < 3; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
+        end
+        wait_idle(3 * 3000);
+        drd_gap_pct = 0;
+        dwr_stall_pct = 70;
+        for (int i = 0; i < 3; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
+        end
+        wait_idle(3 * 3000);
+
+        // pools with back-pressure on the drive write stream
+        write_delay_min = 100;
+        write_delay_max = 600;
+        fill_pools();
+        dwr_stall_pct = 20;
+        cmd_gap_pct = 30;
+        for (int i = 0; i < 14; i++) begin
+            submit(random_command(2, 2, 0, 0, 1'b0));
+        end
+        wait_idle(14 * 1500);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: full table
+    // ------------------------------------------------------------------------
+
+    task automatic test_full();
+        int accepted_before;
+        int accepted;
+        int half;
+        int probed;
+        int missed;
+        int targets[$];
+        int probes[$];
+        bit checked[int];
+        bit [31:0] value;
+        learn_entries();
+
+        // four verdicts wait, then cmd_ready stays low
+        cpl_hold = 1'b1;
+        accepted_before = int'(total_accepted);
+        for (int i = 0; i < 8; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        wait_cycles(80);
+        accepted = int'(total_accepted) - accepted_before;
+        if (accepted != 4) begin
+            fail($sformatf("%0d commands accepted while the completion port was held, expected 4", accepted));
+        end
+        cpl_hold = 1'b0;
+        wait_idle(8 * 700 + 1000);
+
+        // Fill the table with commands on every cycle while completions
+        // stall: half of it with targets that have keys of their own, the
+        // other half with probes, each probe taking the sector key of one
+        // target and the row key of the next. Each hit then tests the key
+        // storage of exactly one entry.
+        half = int'(entries) / 2;
+        cpl_stall_pct = 50;
+        host_pause = 1'b1;
+        for (int i = 0; i < half; i++) begin
+            targets.push_back(plain_command(fresh_sector(), fresh_row(), 1'b1));
+            submit(targets[i]);
+            if (chance(rng, 10)) begin
+                submit(rejected_command(fresh_sector(), fresh_row()));
+            end
+        end
+        for (int i = 0; i < half; i++) begin
+            probes.push_back(plain_command(desc_sector(cmd_desc[targets[i]]),
+                                           cmd_desc[targets[(i + 1) % half]][95:64], 1'b1));
+            submit(probes[i]);
+        end
+        for (int i = 0; i < 4; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+            submit(rejected_command(fresh_sector(), fresh_row()));
+        end
+        begin
+            longint deadline;
+            deadline = cycle + 20 * entries + 2000;
+            while (n_held < int'(entries) && cycle < deadline) begin
+                @(negedge clk);
+            end
+        end
+        if (n_held != int'(entries)) begin
+            fail($sformatf("table filled to %0d of %0d entries", n_held, entries));
+        end
+        accepted_before = int'(total_accepted);
+        wait_cycles(200);
+        if (int'(total_accepted) != accepted_before) begin
+            fail($sformatf("%0d commands accepted into a full table", int'(total_accepted) - accepted_before));
+        end
+        if (cmd_ready !== 1'b0) begin
+            fail("cmd_ready is high with the table full");
+        end
+        ring_read(REG_IN_USE, value);
+        if (value != entries) begin
+            fail($sformatf("IN_USE reads %0d with the table full, expected %0d", value, entries));
+        end
+
+        // Each release admits one more command. Once both targets of a
+        // probe are released, a second probe with the same keys hits only
+        // the first probe's entry.
+        host_pause = 1'b0;
+        probed = 0;
+        missed = 0;
+        for (int i = 0; i < half; i++) begin
+            checked[i] = 1'b0;
+        end
+        while (probed + missed < half) begin
+            @(negedge clk);
+            if (cmd_q.size() > 0 || cmd_current >= 0) begin
+                continue;
+            end
+            for (int i = 0; i < half; i++) begin
+                if (checked[i] || cmd_state[targets[i]] < RELEASED ||
+                    cmd_state[targets[(i + 1) % half]] < RELEASED) begin
+                    continue;
+                end
+                checked[i] = 1'b1;
+                if (cmd_state[probes[i]] >= RELEASED) begin
+                    missed++;
+                end else begin
+                    probed++;
+                    submit(plain_command(desc_sector(cmd_desc[probes[i]]), cmd_desc[probes[i]][95:64], 1'b0));
+                    break;
+                end
+            end
+        end
+        $display("full: %0d of %0d probe entries probed again, %0d released first", probed, half, missed);
+        if (missed > half / 8) begin
+            fail($sformatf("only %0d of %0d probe entries were probed again", probed, half));
+        end
+        wait_idle(int'(entries) * 2 * 560 + 4000);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: stream errors
+    // ------------------------------------------------------------------------
+
+    function automatic int faulty_command(int stream, int kind, int beat, int value);
+        int seq;
+        int first;
+        int count;
+        fault_t fault;
+        draw_range(first, count, 1'b0);
+        seq = new_command(first, count, 0, 0, fresh_sector(), fresh_row());
+        fault.kind  = kind;
+        fault.beat  = beat < 0 ? below(rng, (stream == 0 ? host_beats(seq) : 256) - 1) : beat;
+        fault.value = value;
+        case (stream)
+            0: host_fault[seq] = fault;
+            1: data_fault[seq] = fault;
+            default: parity_fault[seq] = fault;
+        endcase
+        return seq;
+    endfunction
+
+    task automatic test_errors();
+        int faulty[$];
+        int seq;
+        faulty.push_back(faulty_command(0, FAULT_TID, -1, OTHER_ENTRY));
+        faulty.push_back(faulty_command(0, FAULT_TID, 0, 255));
+        faulty.push_back(faulty_command(0, FAULT_EARLY_LAST, -1, 0));
+        faulty.push_back(faulty_command(0, FAULT_EARLY_LAST, 0, 0));
+        faulty.push_back(faulty_command(0, FAULT_NO_LAST, 0, 0));
+        faulty.push_back(faulty_command(1, FAULT_TID, -1, OTHER_ENTRY));
+        faulty.push_back(faulty_command(1, FAULT_TUSER, -1, 2));
+        faulty.push_back(faulty_command(1, FAULT_TUSER, -1, 3));
+        faulty.push_back(faulty_command(1, FAULT_TUSER, 0, 1));
+        faulty.push_back(faulty_command(1, FAULT_EARLY_LAST, -1, 0));
+        faulty.push_back(faulty_command(1, FAULT_NO_LAST, 0, 0));
+        faulty.push_back(faulty_command(2, FAULT_TID, -1, OTHER_ENTRY));
+        faulty.push_back(faulty_command(2, FAULT_TUSER, -1, 2));
+        faulty.push_back(faulty_command(2, FAULT_TUSER, -1, 3));
+        faulty.push_back(faulty_command(2, FAULT_TUSER, 0, 0));
+        faulty.push_back(faulty_command(2, FAULT_EARLY_LAST, -1, 0));
+        faulty.push_back(faulty_command(2, FAULT_NO_LAST, 0, 0));
+        seq = faulty_command(0, FAULT_NO_LAST, 0, 0);
+        data_fault[seq]   = '{kind: FAULT_TUSER, beat: 17, value: 2};
+        parity_fault[seq] = '{kind: FAULT_EARLY_LAST, beat: 200, value: 0};
+        faulty.push_back(seq);
+
+        // each faulty command between clean ones, so that the other buffer
+        // is in use on both sides of every error
+        dwr_stall_pct = 10;
+        drd_gap_pct = 5;
+        submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
+        foreach (faulty[i]) begin
+            submit(faulty[i]);
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
+        end
+        wait_idle(40 * 800);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: register ring
+    // ------------------------------------------------------------------------
+
+    task automatic test_ring();
+        bit [1:0]    status;
+        bit [31:0]   value;
+        bit [31:0]   scratch;
+        logic [40:0] unused;
+
+        // nothing has finished since the ring reset
+        ring_wait_edge();
+        ring_result(41'h0, status, value, "first capture");
+        if (status != RING_IDLE) begin
+            fail($sformatf("first capture after ring reset gave status %0d, expected idle", status));
+        end
+        learn_entries();
+
+        // registers, read-only and unlisted addresses
+        ring_write(REG_SCRATCH, 32'hFFFF_FFFF);
+        ring_expect(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+        ring_write(REG_SCRATCH, 32'h0);
+        ring_expect(REG_SCRATCH, 32'h0, "SCRATCH");
+        ring_write(REG_ID, 32'h0);
+        ring_expect(REG_ID, ID_VALUE, "ID after a write");
+        ring_write(REG_CONFIG, 32'hFFFF_FFFF);
+        ring_expect(REG_CONFIG, entries, "CONFIG after a write");
+        ring_write(REG_IN_USE, 32'h1234);
+        ring_write(REG_DONE_COUNT, 32'h1234);
+        ring_write(REG_REJECT_COUNT, 32'h1234);
+        ring_write(REG_ERROR_COUNT, 32'h1234);
+        ring_write(8'h03, 32'hDEAD_BEEF);
+        ring_expect(8'h03, 32'h0, "address 03");
+        ring_write(8'h80, 32'hDEAD_BEEF);
+        ring_expect(8'h80, 32'h0, "address 80");
+        ring_expect(8'hFF, 32'h0, "address FF");
+        ring_expect(8'h08, 32'h0, "address 08");
+        check_counters();
+
+        // a capture one edge early returns busy or the result
+        scratch = draw(rng);
+        ring_wait_edge();
+        ring_access(1'b1, REG_SCRATCH, scratch, RESULT_EDGE - 1, 0, status, value);
+        if (status != RING_BUSY && status != RING_DONE) begin
+            fail($sformatf("capture one edge early after a write gave status %0d", status));
+        end
+        if (status == RING_BUSY) begin
+            ring_result(41'h0, status, value, "second capture");
+            if (status != RING_DONE) begin
+                fail($sformatf("second capture after a busy one gave status %0d", status));
+            end
+        end
+        ring_access(1'b0, REG_SCRATCH, 32'h0, RESULT_EDGE - 1, 0, status, value);
+        if (status == RING_BUSY) begin
+            ring_result(41'h0, status, value, "second capture");
+        end
+        if (status != RING_DONE || value != scratch) begin
+            fail($sformatf("SCRATCH read with an early capture gave status %0d value %h, expected %h",
+                           status, value, scratch));
+        end
+
+        // An update while an access is in flight is ignored. One shift
+        // turns the pending read of IN_USE into a read of SCRATCH, which
+        // would show in the next capture had the update been taken.
+        ring_frame({1'b0, REG_IN_USE, 32'h0}, unused);
+        ring_pulse_update();
+        u_ring.set_controls(1'b1, 1'b0, 1'b0, 1'b0);
+        ring_wait_edge();
+        u_ring.set_controls(1'b0, 1'b0, 1'b0, 1'b0);
+        ring_pulse_update();
+        ring_idle(RESULT_EDGE - 3);
+        ring_result(41'h0, status, value, "in-flight update");
+        if (status != RING_DONE || value != 0) begin
+            fail($sformatf("read of IN_USE with an update in flight gave status %0d value %h", status, value));
+        end
+        ring_idle(8);
+        ring_result(41'h0, status, value, "recapture");
+        if (status != RING_DONE || value != 0) begin
+            fail($sformatf("an update in flight was not ignored: recapture gave status %0d value %h", status, value));
+        end
+
+        // An update right after a capture launches the result frame, a
+        // read of CONFIG, once the handshake has returned to zero.
+        ring_frame({1'b0, REG_ID, 32'h0}, unused);
+        ring_pulse_update();
+        ring_idle(RESULT_EDGE - 1);
+        ring_pulse_capture();
+        ring_pulse_update();
+        ring_idle(RESULT_EDGE - 1);
+        ring_result(41'h0, status, value, "update after capture");
+        for (int i = 0; i < 3 && status == RING_BUSY; i++) begin
+            ring_result(41'h0, status, value, "update after capture");
+        end
+        if (status != RING_DONE || value != entries) begin
+            fail($sformatf("update right after a capture gave status %0d value %h, expected CONFIG %h",
+                           status, value, entries));
+        end
+
+        // registers under traffic
+        fill_pools();
+        traffic_fault = 10;
+        traffic_on = 1'b1;
+        fork
+            traffic_loop();
+        join_none
+        for (int i = 0; i < 12; i++) begin
+            scratch = draw(rng);
+            ring_write(REG_SCRATCH, scratch);
+            ring_expect(REG_SCRATCH, scratch, "SCRATCH under traffic");
+            ring_read(REG_IN_USE, value);
+            if (value > entries) begin
+                fail($sformatf("IN_USE reads %0d", value));
+            end
+        end
+        traffic_on = 1'b0;
+        wait_idle(20000);
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: resets
+    // ------------------------------------------------------------------------
+
+    bit [31:0] scratch_old;
+
+    // One point of the sweep: a write of SCRATCH is updated, and the reset
+    // falls the given number of clk cycles after the update edge.
+    task automatic sweep_point(input int kind, input int offset);
+        bit [1:0]  status;
+        bit [31:0] value;
+        bit [31:0] written;
+        logic [40:0] unused;
+        string     name;
+        name = kind == 0 ? "core" : (kind == 1 ? "ring" : "both");
+        written = draw(rng) | 32'h1;
+
+        if (traffic_on && cmd_q.size() == 0) begin
+            submit(random_command(traffic_sectors, traffic_rows, 0, 0, 1'b0));
+        end
+        ring_wait_edge();
+        ring_frame({1'b1, REG_SCRATCH, written}, unused);
+        ring_pulse_update();
+        #(real'(offset) * period_ns + 1.3);
+        case (kind)
+            0: core_reset(MIN_RESET_NS);
+            1: ring_reset(MIN_RESET_NS);
+            default: both_reset(MIN_RESET_NS);
+        endcase
+
+        if (kind == 0) begin
+            // the swept access is done or aborted, never left busy
+            ring_wait_edge();
+            ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, "swept access");
+            for (int i = 0; i < 3 && status == RING_BUSY; i++) begin
+                ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, "swept access");
+            end
+            if (status != RING_DONE && status != RING_ABORTED) begin
+                fail($sformatf("core reset %0d cycles into an access: status %0d", offset, status));
+            end
+        end else begin
+            // an update in the first cycle after the ring reset reads ID;
+            // the reset task returns in the high half of the clock, so the
+            // update is raised from the next falling edge to reach edge 3
+            ring_wait_edge();
+            ring_pulse_update();
+            ring_idle(RESULT_EDGE - 1);
+            ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, "first access");
+            for (int i = 0; i < 3 && status == RING_BUSY; i++) begin
+                ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, "first access");
+            end
+            if (!(status == RING_DONE && value == ID_VALUE) && !(kind == 2 && status == RING_ABORTED)) begin
+                fail($sformatf("%s reset %0d cycles into an access: first access gave status %0d value %h",
+                               name, offset, status, value));
+            end
+        end
+
+        // the swept write took effect at most once, and a core reset cleared it
+        ring_pulse_update();
+        ring_idle(RESULT_EDGE - 1);
+        ring_result(41'h0, status, value, "SCRATCH after reset");
+        for (int i = 0; i < 3 && status == RING_BUSY; i++) begin
+            ring_result(41'h0, status, value, "SCRATCH after reset");
+        end
+        if (status != RING_DONE) begin
+            fail($sformatf("%s reset %0d cycles into an access: SCRATCH read gave status %0d", name, offset, status));
+        end else if (kind == 1 ? (value != scratch_old && value != written) : value != 0) begin
+            fail($sformatf("%s reset %0d cycles into a write of %h: SCRATCH reads %h (before %h)",
+                           name, offset, written, value, scratch_old));
+        end
+        scratch_old = value;
+    endtask
+
+    task automatic test_resets();
+        bit [1:0]    status;
+        bit [31:0]   value;
+        logic [40:0] frame;
+
+        // ring controls are ignored during the ring reset
+        ring_wait_edge();
+        ring_rst_n = 1'b0;
+        ring_in_reset = 1'b1;
+        u_ring.set_controls(1'b1, 1'b1, 1'b0, 1'b0);
+        ring_idle(3);
+        u_ring.set_controls(1'b0, 1'b0, 1'b1, 1'b0);
+        ring_idle(2);
+        u_ring.set_controls(1'b0, 1'b0, 1'b0, 1'b1);
+        ring_idle(2);
+        u_ring.set_controls(1'b0, 1'b0, 1'b0, 1'b0);
+        #1.0;
+        ring_reset(MIN_RESET_NS);
+        ring_wait_edge();
+        ring_pulse_capture();
+        ring_frame(41'h0, frame);
+        if (frame !== 41'h0) begin
+            fail($sformatf("capture in the first cycle after a ring reset with controls toggled gave %h", frame));
+        end
+
+        // an update during a core reset is aborted
+        ring_frame({1'b0, REG_ID, 32'h0}, frame);
+        #1.0;
+        fork
+            core_reset(500.0);
+            begin
+                ring_idle(6);
+                ring_pulse_update();
+                ring_idle(RESULT_EDGE - 1);
+                ring_result(41'h0, status, value, "update in core reset");
+                for (int i = 0; i < 10 && status == RING_BUSY; i++) begin
+                    ring_result(41'h0, status, value, "update in core reset");
+                end
+                if (status != RING_ABORTED) begin
+                    fail($sformatf("update during a core reset gave status %0d, expected aborted", status));
+                end
+            end
+        join
+        ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after core reset");
+        scratch_old = 32'h0;
+
+        // resets in mid-traffic
+        fill_pools();
+        traffic_on = 1'b1;
+        traffic_reject = 5;
+        traffic_fault = 5;
+        dwr_stall_pct = 10;
+        cpl_stall_pct = 10;
+        fork
+            traffic_loop();
+        join_none
+        wait_cycles(1500 + below(rng, 1000));
+        #(1.7);
+        core_reset(MIN_RESET_NS);
+        wait_cycles(1200 + below(rng, 800));
+        fork
+            begin
+                bit [1:0] access_status;
+                bit [31:0] access_value;
+                ring_wait_edge();
+                ring_access(1'b0, REG_IN_USE, 32'h0, RESULT_EDGE, 0, access_status, access_value);
+            end
+            begin
+                wait_cycles(20 + below(rng, 120));
+                #(0.9);
+                ring_reset(MIN_RESET_NS);
+            end
+        join
+        ring_expect(REG_ID, ID_VALUE, "ID after ring reset");
+        wait_cycles(1200 + below(rng, 800));
+        #(3.1);
+        both_reset(MIN_RESET_NS);
+        ring_expect(REG_ID, ID_VALUE, "ID after both resets");
+        scratch_old = 32'h0;
+
+        // the sweep over a ring-to-core transfer
+        for (int offset = 0; offset < 48; offset++) begin
+            sweep_point(0, offset);
+        end
+        for (int offset = 0; offset < 48; offset += 2) begin
+            sweep_point(1, offset);
+        end
+        for (int offset = 1; offset < 48; offset += 2) begin
+            sweep_point(2, offset);
+        end
+
+        traffic_on = 1'b0;
+        wait_idle(30000);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: command checks
+    // ------------------------------------------------------------------------
+
+    task automatic test_commands();
+        int first_seq;
+        int second_seq;
+        bit [39:0] sector;
+        bit [31:0] row;
+
+        // each reject code, and the first of several that apply
+        sector = fresh_sector();
+        row = fresh_row();
+        submit(new_command(0, 0, 1, 0, sector, row));
+        submit(new_command(0, 0, 2, 0, sector, row));
+        submit(new_command(3, 2, 3, 0, sector, row));
+        submit(new_command(2, 1, 0, 1, sector, row));
+        submit(new_command(2, 1, 0, 128, sector, row));
+        submit(new_command(7, 1, 0, 0, sector, row));
+        submit(new_command(4, 4, 0, 0, sector, row));
+        submit(new_command(1, 7, 0, 0, sector, row));
+        submit(new_command(0, 7, 2, 9, sector, row));
+        submit(new_command(5, 5, 0, 77, sector, row));
+        submit(new_command(6, 3, 1, 0, sector, row));
+        submit(new_command(7, 7, 3, 255, sector, row));
+        // a rejected command leaves no entry to hit
+        submit(new_command(7, 0, 0, 0, sector, row));
+        submit(new_command(0, 7, 0, 0, fresh_sector(), fresh_row()));
+        wait_idle(4000);
+
+        // spaced commands, each verdict without contention
+        for (int i = 0; i < 12; i++) begin
+            submit(random_command(0, 0, 30, 0, 1'b1));
+            wait_cycles(12);
+        end
+        wait_idle(12 * 700);
+
+        // rejects mixed into accepted commands on every cycle
+        fill_pools();
+        cpl_stall_pct = 30;
+        for (int i = 0; i < 24; i++) begin
+            submit(random_command(4, 4, 35, 0, 1'b0));
+        end
+        wait_idle(24 * 900);
+
+        // A beat sent ahead of its start message must wait: the second
+        // command hits the first on its row, and its data sector and host
+        // beats are presented as soon as its verdict names its entry.
+        cpl_stall_pct = 0;
+        row = fresh_row();
+        first_seq  = plain_command(fresh_sector(), row, 1'b0);
+        second_seq = plain_command(fresh_sector(), row, 1'b0);
+        early_seq = second_seq;
+        submit(first_seq);
+        submit(second_seq);
+        wait_idle(4000);
+        early_seq = -1;
+        if (!host_first_edge.exists(second_seq) || host_first_edge[second_seq] <= rel_edge[first_seq]) begin
+            fail("a host beat presented ahead of its start message was taken before the entry could start");
+        end
+        if (!drd_first_edge.exists(second_seq) || drd_first_edge[second_seq] <= rel_edge[first_seq]) begin
+            fail("a drive read beat presented ahead of its start message was taken before the entry could start");
+        end
+
+        // With test_mode high the reset synchronizers are bypassed, so the
+        // block runs while rst_n is high and stops at once when it falls.
+        @(negedge clk);
+        test_mode = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+            submit(random_command(0, 0, 20, 0, 1'b0));
+        end
+        ring_expect(REG_ID, ID_VALUE, "ID in test mode");
+        wait_idle(4 * 900);
+        #(2.1);
+        rst_n = 1'b0;
+        core_flush();
+        #(1.0);
+        check_core_quiet("with rst_n low in test mode");
+        #(MIN_RESET_NS);
+        rst_n = 1'b1;
+        wait_cycles(4);
+        test_mode = 1'b0;
+        wait_cycles(4);
+        submit(random_command(0, 0, 0, 0, 1'b0));
+        wait_idle(900);
+
+        // completion port held for a while, then let go
+        for (int i = 0; i < 10; i++) begin
+            submit(random_command(4, 4, 20, 0, 1'b0));
+        end
+        wait_cycles(700);
+        cpl_hold = 1'b1;
+        wait_cycles(900);
+        cpl_hold = 1'b0;
+        wait_idle(12000);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: random
+    // ------------------------------------------------------------------------
+
+    task automatic random_knobs();
+        cmd_gap_pct     = below(rng, 60);
+        host_gap_pct    = below(rng, 25);
+        drd_gap_pct     = below(rng, 25);
+        dwr_stall_pct   = below(rng, 35);
+        cpl_stall_pct   = below(rng, 35);
+        write_delay_min = below(rng, 50);
+        write_delay_max = write_delay_min + below(rng, 300);
+    endtask
+
+    // A write and read of SCRATCH that a core reset may overlap. Without
+    // one both must be done and agree.
+    task automatic ring_pair(input bit [31:0] scratch);
+        bit [1:0]  write_status;
+        bit [1:0]  read_status;
+        bit [31:0] value;
+        int        resets_before;
+        resets_before = core_resets;
+        ring_wait_edge();
+        ring_access(1'b1, REG_SCRATCH, scratch, RESULT_EDGE, 3, write_status, value);
+        ring_access(1'b0, REG_SCRATCH, 32'h0, RESULT_EDGE, 3, read_status, value);
+        if (core_resets == resets_before) begin
+            if (write_status != RING_DONE || read_status != RING_DONE || value != scratch) begin
+                fail($sformatf("SCRATCH write of %h and read gave status %0d and %0d, value %h",
+                               scratch, write_status, read_status, value));
+            end
+        end else if (write_status == RING_BUSY || write_status == RING_IDLE ||
+                     read_status == RING_BUSY || read_status == RING_IDLE) begin
+            fail($sformatf("SCRATCH write and read across a core reset gave status %0d and %0d",
+                           write_status, read_status));
+        end
+    endtask
+
+    task automatic test_random();
+        int commands;
+        longint reset_at;
+        longint ring_reset_at;
+        learn_entries();
+        fill_pools();
+        random_knobs();
+        commands = 48;
+        reset_at = cycle + 4000 + below(rng, 12000);
+        ring_reset_at = cycle + 2000 + below(rng, 12000);
+        fork
+            begin
+                for (int i = 0; i < commands; i++) begin
+                    submit(random_command(1 + below(rng, 6), 1 + below(rng, 4), 8, 6, chance(rng, 30)));
+                    if (i % 12 == 11) begin
+                        random_knobs();
+                    end
+                    if (chance(rng, 10)) begin
+                        cpl_hold = 1'b1;
+                        wait_cycles(below(rng, 300));
+                        cpl_hold = 1'b0;
+                    end
+                    wait_cycles(below(rng, 400));
+                end
+            end
+            begin
+                while (cycle < reset_at) begin
+                    @(negedge clk);
+                end
+                #(0.3 + real'(below(rng, 9)));
+                core_reset(MIN_RESET_NS + real'(below(rng, 100)));
+            end
+            begin
+                for (int i = 0; i < 7; i++) begin
+                    if (i == 3) begin
+                        while (cycle < ring_reset_at) begin
+                            @(negedge clk);
+                        end
+                        #(0.7);
+                        ring_reset(MIN_RESET_NS + real'(below(rng, 100)));
+                    end
+                    ring_pair(draw(rng));
+                    ring_idle(below(rng, 100));
+                end
+            end
+        join
+        wait_idle(40000);
+        clear_knobs();
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: reference model cases
+    // ------------------------------------------------------------------------
+
+    logic [31:0]  case_meta   [0:2];
+    logic [95:0]  case_cmds   [0:255];
+    logic [3:0]   case_reject [0:255];
+    logic [127:0] case_host   [0:8191];
+    logic [47:0]  case_keys   [0:63];
+    logic [127:0] case_before [0:16383];
+    logic [127:0] case_after  [0:16383];
+
+    // Runs one case of the reference model from a fresh core reset and
+    // compares every listed key with the model's contents after it.
+    task automatic run_case(input string name);
+        string folder;
+        int commands;
+        int keys;
+        int host_total;
+        int host_next;
+        int accepted;
+        int rejected;
+        folder = {"tests/cases/", name, "/"};
+        case_meta[0] = 'x;
+        $readmemh({folder, "meta.hex"}, case_meta);
+        if ($isunknown(case_meta[0]) || $isunknown(case_meta[2])) begin
+            fail($sformatf("case %s: meta.hex could not be read", name));
+            return;
+        end
+        commands   = int'(case_meta[0]);
+        keys       = int'(case_meta[1]);
+        host_total = int'(case_meta[2]);
+        if (commands > 256 || keys > 64 || host_total > 8192) begin
+            fail($sformatf("case %s is larger than the bench holds", name));
+            return;
+        end
+        $readmemh({folder, "cmds.hex"}, case_cmds);
+        $readmemh({folder, "rejects.hex"}, case_reject);
+        $readmemh({folder, "host.hex"}, case_host);
+        $readmemh({folder, "keys.hex"}, case_keys);
+        $readmemh({folder, "before.hex"}, case_before);
+        $readmemh({folder, "after.hex"}, case_after);
+
+        // fresh counters and drive contents
+        #(1.3);
+        core_reset(MIN_RESET_NS);
+        store.delete();
+        listed.delete();
+        for (int k = 0; k < keys; k++) begin
+            int kind;
+            kind = int'(case_keys[k][47:40]);
+            listed[{kind[0], case_keys[k][39:0]}] = 1'b1;
+            for (int b = 0; b < 256; b++) begin
+                store[beat_index(kind, case_keys[k][39:0], b)] = case_before[k * 256 + b];
+            end
+        end
+        only_listed = 1'b1;
+
+        host_next = 0;
+        accepted  = 0;
+        rejected  = 0;
+        for (int i = 0; i < commands; i++) begin
+            int seq;
+            if (reject_code(case_cmds[i]) != int'(case_reject[i])) begin
+                fail($sformatf("case %s command %0d: the bench gives reject code %0d, the model %0d",
+                               name, i, reject_code(case_cmds[i]), case_reject[i]));
+            end
+            while (tag_owner[case_cmds[i][7:0]] >= 0) begin
+                @(negedge clk);
+            end
+            seq = new_command_desc(case_cmds[i]);
+            if (cmd_reject[seq] == 0) begin
+                for (int h = 0; h < host_beats(seq); h++) begin
+                    host_data[longint'(seq) * 256 + desc_first(case_cmds[i]) * 32 + h] = case_host[host_next];
+                    host_next++;
+                end
+                accepted++;
+            end else begin
+                rejected++;
+            end
+            submit(seq);
+        end
+        if (host_next != host_total) begin
+            fail($sformatf("case %s: %0d host beats used, meta.hex gives %0d", name, host_next, host_total));
+        end
+
+        wait_idle(commands * 1200 + 4000);
+        apply_due_writes(cycle, 1'b1);
+        for (int k = 0; k < keys; k++) begin
+            int kind;
+            int wrong;
+            kind  = int'(case_keys[k][47:40]);
+            wrong = 0;
+            for (int b = 0; b < 256; b++) begin
+                if (store_read(kind, case_keys[k][39:0], b) !== case_after[k * 256 + b]) begin
+                    wrong++;
+                end
+            end
+            if (wrong != 0) begin
+                fail($sformatf("case %s: %0d beats of %s key %h differ from the model after the case",
+                               name, wrong, kind == 0 ? "sector" : "row", case_keys[k][39:0]));
+            end
+        end
+        if (dones_since_reset != accepted || rejects_since_reset != rejected) begin
+            fail($sformatf("case %s: %0d done and %0d rejected, the model gives %0d and %0d",
+                           name, dones_since_reset, rejects_since_reset, accepted, rejected));
+        end
+        check_counters();
+        only_listed = 1'b0;
+    endtask
+
+    task automatic test_vectors();
+        write_delay_min = 10;
+        write_delay_max = 200;
+        run_case("directed");
+        run_case("random");
+        clear_knobs();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: protocol model counterexamples
+    // ------------------------------------------------------------------------
+
+    // The protocol models found no fault in the specification. Their one
+    // counterexample (the drive ordering rule removed) and the cases that
+    // show what each stated stall and bypass of the pipeline prevents are
+    // run here as directed tests.
+    task automatic test_murphi();
+        bit [39:0] sector;
+        bit [31:0] row;
+        int a;
+        int b;
+        int c;
+        int first_message;
+        int accepted_before;
+        int held_seqs[$];
+        learn_entries();
+
+        // Two sub-sectors of one sector, then two sectors of one row, back
+        // to back, with writes held up to 600 cycles and completed out of
+        // order across sectors.
+        write_delay_min = 0;
+        write_delay_max = 600;
+        sector = fresh_sector();
+        row = fresh_row();
+        submit(new_command(0, 0, 0, 0, sector, row));
+        submit(new_command(1, 0, 0, 0, sector, row));
+        row = fresh_row();
+        submit(new_command(2, 1, 0, 0, fresh_sector(), row));
+        submit(new_command(5, 2, 0, 0, fresh_sector(), row));
+        for (int i = 0; i < 4; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        wait_idle(12000);
+
+        // The same with the drive model's rule switched off must read
+        // stale data, which shows that the check is live.
+        write_delay_min = 600;
+        write_delay_max = 600;
+        drive_rule_off = 1'b1;
+        stale_seen = 0;
+        sector = fresh_sector();
+        row = fresh_row();
+        submit(new_command(0, 0, 0, 0, sector, row));
+        submit(new_command(1, 0, 0, 0, sector, row));
+        wait_idle(6000);
+        $display("murphi: %0d stale old-sector reads with the drive ordering rule off", stale_seen);
+        if (stale_seen == 0) begin
+            fail("with the drive ordering rule off the drive model served no stale beat");
+        end
+        apply_due_writes(cycle, 1'b1);
+        drive_rule_off = 1'b0;
+        write_delay_min = 0;
+        write_delay_max = 0;
+
+        // Verdict credits from reset: with the completion port held,
+        // commands offered on every cycle, rejects among them, transfer on
+        // four consecutive edges and no more.
+        cpl_hold = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+            if (i % 3 == 1) begin
+                submit(rejected_command(fresh_sector(), fresh_row()));
+            end else begin
+                submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+            end
+        end
+        first_message = n_seq - 8;
+        #(1.3);
+        core_reset(MIN_RESET_NS);
+        wait_cycles(60);
+        held_seqs.delete();
+        for (int t = first_message; t < n_seq; t++) begin
+            if (cmd_state[t] != QUEUED) begin
+                held_seqs.push_back(t);
+            end
+        end
+        if (held_seqs.size() != 4) begin
+            fail($sformatf("%0d commands accepted after reset with the completion port held, expected 4", held_seqs.size()));
+        end else if (acc_edge[held_seqs[3]] - acc_edge[held_seqs[0]] != 3) begin
+            fail("the four commands after reset did not transfer on consecutive edges");
+        end
+        first_message = msg_kind.size();
+        cpl_hold = 1'b0;
+        wait_idle(8 * 700);
+        for (int i = 0; i < 4 && first_message + i < msg_kind.size(); i++) begin
+            if (msg_kind[first_message + i] != MSG_VERDICT || msg_seq[first_message + i] != held_seqs[i]) begin
+                fail("the four held verdicts did not leave first and in acceptance order");
+            end
+        end
+
+        // Two independent commands with the port held: both verdicts, then
+        // one start, then the other; no start message is lost.
+        cpl_hold = 1'b1;
+        a = plain_command(fresh_sector(), fresh_row(), 1'b1);
+        b = plain_command(fresh_sector(), fresh_row(), 1'b1);
+        submit(a);
+        submit(b);
+        wait_cycles(100);
+        first_message = msg_kind.size();
+        cpl_hold = 1'b0;
+        wait_idle(2000);
+        if (msg_kind[first_message] != MSG_VERDICT || msg_seq[first_message] != a ||
+            msg_kind[first_message + 1] != MSG_VERDICT || msg_seq[first_message + 1] != b ||
+            msg_kind[first_message + 2] != MSG_START) begin
+            fail("after a held port the messages were not verdict, verdict, start");
+        end
+
+        // A start message held in the output register blocks the next
+        // start: A and B share keys, C is independent, and the port stops
+        // after the second verdict.
+        sector = fresh_sector();
+        row = fresh_row();
+        a = plain_command(sector, row, 1'b1);
+        b = plain_command(sector, row, 1'b1);
+        c = plain_command(fresh_sector(), fresh_row(), 1'b1);
+        submit(a);
+        submit(b);
+        wait_cycles(2);
+        submit(c);
+        while (cmd_state[b] < HELD) begin
+            @(negedge clk);
+        end
+        cpl_hold = 1'b1;
+        wait_cycles(300);
+        cpl_hold = 1'b0;
+        wait_idle(3000);
+
+        // Entry credits: a full table takes no command until a release, a
+        // release lets exactly one more in, and the new holder's verdict
+        // leaves ahead of the done of the entry's previous holder.
+        host_pause = 1'b1;
+        for (int i = 0; i < int'(entries) + 4; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        while (n_held < int'(entries)) begin
+            @(negedge clk);
+        end
+        accepted_before = int'(total_accepted);
+        wait_cycles(100);
+        if (int'(total_accepted) != accepted_before || cmd_ready !== 1'b0) begin
+            fail("a command was accepted into a full table");
+        end
+        reuse_ahead = 0;
+        cpl_hold = 1'b1;
+        host_pause = 1'b0;
+        while (done_wait_q.size() < 2 || n_held < int'(entries)) begin
+            @(negedge clk);
+        end
+        wait_cycles(50);
+        if (int'(total_accepted) != accepted_before + 2) begin
+            fail($sformatf("%0d commands accepted after two releases into a full table", int'(total_accepted) - accepted_before));
+        end
+        host_pause = 1'b1;
+        cpl_hold = 1'b0;
+        wait_cycles(50);
+        $display("murphi: %0d verdicts of reused entries left ahead of the previous holder's done", reuse_ahead);
+        if (reuse_ahead == 0) begin
+            fail("no verdict of a reused entry left ahead of its previous holder's done");
+        end
+
+        // the rest of the table is dropped by a core reset
+        #(1.3);
+        core_reset(MIN_RESET_NS);
+        host_pause = 1'b0;
+        submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
+        wait_idle(2000);
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    bit setup_done = 1'b0;
+
+    initial begin
+        #1.0;
+        clear_knobs();
+        case (test_name)
+            "workload": run_limit = 60000;
+            "full":     run_limit = 200000;
+            "resets":   run_limit = 120000;
+            "hazards", "ordering", "errors", "ring", "commands", "random", "vectors", "murphi": run_limit = 100000;
+            default: begin
+                fail($sformatf("no test named %s", test_name));
+                finish_run();
+            end
+        endcase
+        both_reset(MIN_RESET_NS + 40.0);
+        setup_done = 1'b1;
+    end
+
+    task automatic end_test();
+        wait_idle(20000);
+        finish_run();
+    endtask
+
+    // Each test runs in a process of its own.
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "workload") begin
+            test_workload();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "hazards") begin
+            test_hazards();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "ordering") begin
+            test_ordering();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "full") begin
+            test_full();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "errors") begin
+            test_errors();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "ring") begin
+            test_ring();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "resets") begin
+            test_resets();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "commands") begin
+            test_commands();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "random") begin
+            test_random();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "murphi") begin
+            test_murphi();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (setup_done);
+        if (test_name == "vectors") begin
+            test_vectors();
+            end_test();
+        end
+    end
+
+endmodule

@@ -1,0 +1,704 @@
+// ===========================================================================
+// stromac_tb_pkg.sv  Testbench state, reference model and checks
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+package stromac_tb_pkg;
+
+    // ------------------------------------------------------------------------
+    // Codes
+    // ------------------------------------------------------------------------
+
+    // stream faults
+    localparam int FAULT_NONE       = 0;
+    localparam int FAULT_TID        = 1;
+    localparam int FAULT_TUSER      = 2;
+    localparam int FAULT_EARLY_LAST = 3;
+    localparam int FAULT_NO_LAST    = 4;
+
+    // A faulty TID of this value is replaced by the entry of another
+    // command in flight, so that a wrong beat aims at a live buffer.
+    localparam int OTHER_ENTRY = -1;
+
+    // command states
+    localparam int QUEUED   = 0;
+    localparam int ACCEPTED = 1;
+    localparam int HELD     = 2;
+    localparam int STARTED  = 3;
+    localparam int RELEASED = 4;
+    localparam int DONE     = 5;
+    localparam int REJECTED = 6;
+    localparam int LOST     = 7;
+
+    // message kinds
+    localparam int MSG_VERDICT = 0;
+    localparam int MSG_START   = 1;
+    localparam int MSG_DONE    = 2;
+
+    // register addresses
+    localparam bit [7:0] REG_ID           = 8'h00;
+    localparam bit [7:0] REG_CONFIG       = 8'h01;
+    localparam bit [7:0] REG_SCRATCH      = 8'h02;
+    localparam bit [7:0] REG_IN_USE       = 8'h04;
+    localparam bit [7:0] REG_DONE_COUNT   = 8'h05;
+    localparam bit [7:0] REG_REJECT_COUNT = 8'h06;
+    localparam bit [7:0] REG_ERROR_COUNT  = 8'h07;
+    localparam bit [31:0] ID_VALUE        = 32'h524D_0100;
+
+    // ring result status
+    localparam bit [1:0] RING_IDLE    = 2'd0;
+    localparam bit [1:0] RING_DONE    = 2'd1;
+    localparam bit [1:0] RING_BUSY    = 2'd2;
+    localparam bit [1:0] RING_ABORTED = 2'd3;
+
+    // least number of ring_clk edges from an update to the capture of its
+    // result
+    localparam int RESULT_EDGE = 7;
+
+    typedef struct packed {
+        int kind;
+        int beat;
+        int value;
+    } fault_t;
+
+    localparam fault_t NO_FAULT = '{kind: FAULT_NONE, beat: 0, value: 0};
+
+    // ------------------------------------------------------------------------
+    // Knobs set by the tests
+    // ------------------------------------------------------------------------
+
+    int unsigned entries         = 128;
+    int          cmd_gap_pct     = 0;
+    int          host_gap_pct    = 0;
+    int          drd_gap_pct     = 0;
+    int          dwr_stall_pct   = 0;
+    int          cpl_stall_pct   = 0;
+    bit          cpl_hold        = 1'b0;
+    bit          host_pause      = 1'b0;
+    bit          drd_pause       = 1'b0;
+    bit          dwr_hold_last   = 1'b0;
+    int          write_delay_min = 0;
+    int          write_delay_max = 0;
+    int          early_seq       = -1;
+
+    // With the drive ordering rule switched off the drive model serves a
+    // read at once; stale reads are then counted instead of failed, to show
+    // that the check is live.
+    bit          drive_rule_off  = 1'b0;
+    int unsigned stale_seen      = 0;
+
+    // ------------------------------------------------------------------------
+    // Run state
+    // ------------------------------------------------------------------------
+
+    longint cycle      = 0;
+    int     errors     = 0;
+    int     max_errors = 25;
+    bit     core_armed = 1'b0;
+    bit     ring_armed = 1'b0;
+    bit [63:0] test_rng = 64'h1;
+
+    // counts since the last core reset, as the registers hold them
+    int unsigned dones_since_reset   = 0;
+    int unsigned rejects_since_reset = 0;
+    int unsigned errors_since_reset  = 0;
+
+    // whole-run statistics
+    int unsigned total_accepted    = 0;
+    int unsigned total_rejected    = 0;
+    int unsigned total_done        = 0;
+    int unsigned total_faulty      = 0;
+    int unsigned total_lost        = 0;
+    int unsigned total_beats_out   = 0;
+    int unsigned total_beats_exact = 0;
+    int unsigned latency_checked   = 0;
+    int unsigned latency_excused   = 0;
+    int          latency_max       = 0;
+    int unsigned ring_accesses     = 0;
+    int unsigned reuse_ahead       = 0;
+
+    // completion messages in transfer order
+    int          msg_kind[$];
+    int          msg_seq[$];
+
+    // ------------------------------------------------------------------------
+    // Command records, indexed by sequence number
+    // ------------------------------------------------------------------------
+
+    int            n_seq = 0;
+    logic [95:0]   cmd_desc       [int];
+    int            cmd_state      [int];
+    int            cmd_reject     [int];
+    int            cmd_entry      [int];
+    bit            dut_sector_hit [int];
+    bit            dut_row_hit    [int];
+    // Edges of acceptance, of the start message and of the last drive
+    // write beat; the release takes effect one edge after that beat.
+    longint        acc_edge        [int];
+    longint        start_edge      [int];
+    longint        rel_edge        [int];
+    longint        host_first_edge [int];
+    longint        drd_first_edge  [int];
+    fault_t        host_fault   [int];
+    fault_t        data_fault   [int];
+    fault_t        parity_fault [int];
+    bit            host_taken   [int];
+    bit            drd_taken    [int];
+    int            wait_count   [int];
+    int            wait_on      [longint];
+    int            rr_count     [int];
+
+    // beat stores: host data and received beats by (seq, frame beat),
+    // golden old sectors and received old sectors by (seq, kind, beat)
+    logic [127:0]  host_data [longint];
+    logic [127:0]  rx_host   [longint];
+    logic [127:0]  exp_old   [longint];
+    logic [127:0]  rx_old    [longint];
+    bit            exp_valid [longint];
+
+    int            tag_owner [0:255];
+    int            next_tag = 0;
+
+    // flow queues in acceptance or start order
+    int            cmd_q[$];
+    int            cmd_current = -1;
+    int            verdict_wait_q[$];
+    int            done_wait_q[$];
+    int            host_q[$];
+    int            drd_q[$];
+    int            dwr_q[$];
+    longint        done_edges[$];
+
+    // After a sector that ended on an early TLAST a port may take beats of
+    // the next entry before its start, so its ready is not judged until then.
+    bit            host_ended_early = 1'b0;
+    bit            drd_ended_early  = 1'b0;
+
+    int            n_active       = 0;
+    int            n_verdict_wait = 0;
+    int            n_held         = 0;
+    int            n_host_pending = 0;
+    int            n_drd_pending  = 0;
+
+    // drive contents: stored (as the drive holds it) and golden (as it
+    // must be after every accepted update, in acceptance order)
+    logic [127:0]  store  [bit [48:0]];
+    logic [127:0]  golden [bit [48:0]];
+    bit            poisoned [bit [40:0]];
+
+    // drive writes held until due, in emission order
+    int            pw_kind  [$];
+    bit [39:0]     pw_key   [$];
+    longint        pw_emit  [$];
+    longint        pw_apply [$];
+    int            pw_id    [$];
+    logic [127:0]  pw_data  [longint];
+    int            pw_next_id = 0;
+
+    // keys that a case lists; any other key is an error while only_listed
+    bit            only_listed = 1'b0;
+    bit            listed [bit [40:0]];
+
+    // drive write stream position, for the ordering checks
+    int            dwr_cur_seq   = -1;
+    int            dwr_cur_kind  = 0;
+    int            dwr_cur_index = 0;
+
+    // ------------------------------------------------------------------------
+    // Reporting
+    // ------------------------------------------------------------------------
+
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= max_errors) begin
+            $display("ERROR  cycle %0d: %s", cycle, text);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random numbers
+    // ------------------------------------------------------------------------
+
+    // splitmix64, so that both simulators draw the same sequence
+    function automatic bit [63:0] mix64(bit [63:0] value);
+        bit [63:0] x;
+        x = value + 64'h9E37_79B9_7F4A_7C15;
+        x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+        return x ^ (x >> 31);
+    endfunction
+
+    function automatic bit [31:0] draw(inout bit [63:0] state);
+        bit [63:0] x;
+        state = state + 64'h9E37_79B9_7F4A_7C15;
+        x = mix64(state);
+        return x[63:32];
+    endfunction
+
+    function automatic int below(inout bit [63:0] state, input int limit);
+        if (limit <= 1) begin
+            return 0;
+        end
+        return int'(draw(state) % limit);
+    endfunction
+
+    function automatic bit chance(inout bit [63:0] state, input int percent);
+        if (percent <= 0) begin
+            return 1'b0;
+        end
+        return below(state, 100) < percent;
+    endfunction
+
+    function automatic logic [127:0] draw128(inout bit [63:0] state);
+        logic [127:0] value;
+        for (int i = 0; i < 4; i++) begin
+            value[i*32 +: 32] = draw(state);
+        end
+        return value;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Descriptor fields
+    // ------------------------------------------------------------------------
+
+    function automatic int desc_first(logic [95:0] desc);
+        return int'(desc[10:8]);
+    endfunction
+
+    function automatic int desc_count(logic [95:0] desc);
+        return int'(desc[13:11]);
+    endfunction
+
+    function automatic bit [39:0] desc_sector(logic [95:0] desc);
+        return desc[63:24];
+    endfunction
+
+    function automatic bit [39:0] desc_row(logic [95:0] desc);
+        return {8'h00, desc[95:64]};
+    endfunction
+
+    function automatic bit [39:0] desc_key(logic [95:0] desc, int kind);
+        return (kind == 0) ? desc_sector(desc) : desc_row(desc);
+    endfunction
+
+    function automatic bit [7:0] desc_mask(logic [95:0] desc);
+        bit [7:0] mask;
+        int first;
+        int last;
+        first = desc_first(desc);
+        last  = first + desc_count(desc);
+        for (int i = 0; i < 8; i++) begin
+            mask[i] = (i >= first) && (i <= last);
+        end
+        return mask;
+    endfunction
+
+    // first reject code that applies
+    function automatic int reject_code(logic [95:0] desc);
+        if (desc[15:14] != 2'd0) begin
+            return 1;
+        end
+        if (desc[23:16] != 8'd0) begin
+            return 2;
+        end
+        if (desc_first(desc) + desc_count(desc) > 7) begin
+            return 3;
+        end
+        return 0;
+    endfunction
+
+    function automatic int host_beats(int seq);
+        return (desc_count(cmd_desc[seq]) + 1) * 32;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drive contents
+    // ------------------------------------------------------------------------
+
+    function automatic bit [48:0] beat_index(int kind, bit [39:0] key, int beat);
+        return {kind[0], key, beat[7:0]};
+    endfunction
+
+    function automatic logic [127:0] initial_beat(int kind, bit [39:0] key, int beat);
+        bit [63:0] upper;
+        bit [63:0] lower;
+        upper = mix64({key, beat[7:0], 7'd0, kind[0], 8'h5A});
+        lower = mix64({key, beat[7:0], 7'd1, kind[0], 8'hC3});
+        return {upper, lower};
+    endfunction
+
+    function automatic logic [127:0] store_read(int kind, bit [39:0] key, int beat);
+        bit [48:0] index;
+        index = beat_index(kind, key, beat);
+        if (store.exists(index)) begin
+            return store[index];
+        end
+        return initial_beat(kind, key, beat);
+    endfunction
+
+    function automatic void check_listed(int kind, bit [39:0] key);
+        if (only_listed && !listed.exists({kind[0], key})) begin
+            fail($sformatf("drive access to %s key %h, which the case does not list",
+                           kind == 0 ? "sector" : "row", key));
+        end
+    endfunction
+
+    function automatic logic [127:0] golden_read(int kind, bit [39:0] key, int beat);
+        bit [48:0] index;
+        index = beat_index(kind, key, beat);
+        if (golden.exists(index)) begin
+            return golden[index];
+        end
+        return store_read(kind, key, beat);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Commands
+    // ------------------------------------------------------------------------
+
+    function automatic int alloc_tag();
+        for (int i = 0; i < 256; i++) begin
+            int tag;
+            tag = (next_tag + i) % 256;
+            if (tag_owner[tag] < 0) begin
+                next_tag = (tag + 1) % 256;
+                return tag;
+            end
+        end
+        fail("bench ran out of host tags");
+        return 0;
+    endfunction
+
+    function automatic void free_tag(int seq);
+        int tag;
+        tag = int'(cmd_desc[seq][7:0]);
+        if (tag_owner[tag] == seq) begin
+            tag_owner[tag] = -1;
+        end
+    endfunction
+
+    // A command is built and its host data drawn here, then the test may
+    // set faults before it calls submit.
+    function automatic int new_command(int first, int count, int opcode, int drive,
+                                       bit [39:0] sector, bit [31:0] row);
+        int seq;
+        int tag;
+        logic [95:0] desc;
+        seq = n_seq;
+        n_seq++;
+        tag = alloc_tag();
+        tag_owner[tag] = seq;
+        desc = {row, sector, drive[7:0], opcode[1:0], count[2:0], first[2:0], tag[7:0]};
+        cmd_desc[seq]     = desc;
+        cmd_state[seq]    = QUEUED;
+        cmd_reject[seq]   = reject_code(desc);
+        cmd_entry[seq]    = -1;
+        host_fault[seq]   = NO_FAULT;
+        data_fault[seq]   = NO_FAULT;
+        parity_fault[seq] = NO_FAULT;
+        wait_count[seq]   = 0;
+        rr_count[seq]     = 0;
+        if (cmd_reject[seq] == 0) begin
+            for (int h = 0; h < (count + 1) * 32; h++) begin
+                host_data[longint'(seq) * 256 + first * 32 + h] = draw128(test_rng);
+            end
+        end
+        return seq;
+    endfunction
+
+    // A command given whole, as the reference model's cases give it. The
+    // caller fills in its host data and must wait for its tag to be free.
+    function automatic int new_command_desc(logic [95:0] desc);
+        int seq;
+        seq = n_seq;
+        n_seq++;
+        tag_owner[desc[7:0]] = seq;
+        cmd_desc[seq]     = desc;
+        cmd_state[seq]    = QUEUED;
+        cmd_reject[seq]   = reject_code(desc);
+        cmd_entry[seq]    = -1;
+        host_fault[seq]   = NO_FAULT;
+        data_fault[seq]   = NO_FAULT;
+        parity_fault[seq] = NO_FAULT;
+        wait_count[seq]   = 0;
+        rr_count[seq]     = 0;
+        return seq;
+    endfunction
+
+    function automatic void submit(int seq);
+        cmd_q.push_back(seq);
+    endfunction
+
+    function automatic bit is_faulty(int seq);
+        return host_fault[seq].kind != FAULT_NONE || data_fault[seq].kind != FAULT_NONE ||
+               parity_fault[seq].kind != FAULT_NONE;
+    endfunction
+
+    function automatic bit [3:0] expected_status(int seq);
+        bit [3:0] status;
+        status    = 4'd0;
+        status[0] = host_fault[seq].kind != FAULT_NONE;
+        status[1] = data_fault[seq].kind != FAULT_NONE;
+        status[2] = parity_fault[seq].kind != FAULT_NONE;
+        return status;
+    endfunction
+
+    // Golden old sectors are taken at acceptance, because commands that
+    // share a key complete in acceptance order.
+    function automatic void on_accept(int seq, longint edge_number);
+        logic [95:0] desc;
+        bit [7:0] mask;
+        bit [39:0] sector;
+        bit [39:0] row;
+        desc   = cmd_desc[seq];
+        sector = desc_sector(desc);
+        row    = desc_row(desc);
+        acc_edge[seq]  = edge_number;
+        cmd_state[seq] = ACCEPTED;
+        n_active++;
+        n_verdict_wait++;
+        verdict_wait_q.push_back(seq);
+        total_accepted++;
+        if (cmd_reject[seq] != 0) begin
+            return;
+        end
+        n_held++;
+        n_host_pending++;
+        n_drd_pending++;
+        mask = desc_mask(desc);
+        exp_valid[longint'(seq) * 2]     = !poisoned.exists({1'b0, sector});
+        exp_valid[longint'(seq) * 2 + 1] = !poisoned.exists({1'b1, row});
+        for (int b = 0; b < 256; b++) begin
+            exp_old[(longint'(seq) * 2) * 256 + b]     = golden_read(0, sector, b);
+            exp_old[(longint'(seq) * 2 + 1) * 256 + b] = golden_read(1, row, b);
+        end
+        if (is_faulty(seq)) begin
+            poisoned[{1'b0, sector}] = 1'b1;
+            poisoned[{1'b1, row}]    = 1'b1;
+            return;
+        end
+        for (int b = 0; b < 256; b++) begin
+            logic [127:0] old_data;
+            logic [127:0] old_parity;
+            logic [127:0] host;
+            old_data   = exp_old[(longint'(seq) * 2) * 256 + b];
+            old_parity = exp_old[(longint'(seq) * 2 + 1) * 256 + b];
+            if (mask[b / 32]) begin
+                host = host_data[longint'(seq) * 256 + b];
+                golden[beat_index(0, sector, b)] = host;
+                golden[beat_index(1, row, b)]    = old_parity ^ host ^ old_data;
+            end else begin
+                golden[beat_index(0, sector, b)] = old_data;
+                golden[beat_index(1, row, b)]    = old_parity;
+            end
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stream faults
+    // ------------------------------------------------------------------------
+
+    function automatic int sector_last(fault_t fault, int length);
+        if (fault.kind == FAULT_EARLY_LAST) begin
+            return fault.beat;
+        end
+        return length - 1;
+    endfunction
+
+    function automatic bit beat_kept(fault_t fault, int beat);
+        case (fault.kind)
+            FAULT_TID:        return beat < fault.beat;
+            FAULT_TUSER:      return beat < fault.beat;
+            FAULT_EARLY_LAST: return beat <= fault.beat;
+            default:          return 1'b1;
+        endcase
+    endfunction
+
+    function automatic int wrong_tid(int seq, int value);
+        if (value != OTHER_ENTRY) begin
+            return value;
+        end
+        for (int t = n_seq - 1; t >= 0; t--) begin
+            if (t != seq && cmd_state.exists(t) && cmd_entry[t] >= 0 &&
+                (cmd_state[t] == HELD || cmd_state[t] == STARTED) && cmd_entry[t] != cmd_entry[seq]) begin
+                return cmd_entry[t];
+            end
+        end
+        return (cmd_entry[seq] + 1) % int'(entries);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Output reference
+    // ------------------------------------------------------------------------
+
+    // Checks one drive write beat against the old sectors and host beats
+    // that the block took. A beat that depends on a discarded input is
+    // left unchecked, as the stream error rules allow.
+    function automatic void check_output(int seq, int kind, int beat, logic [127:0] value);
+        logic [95:0] desc;
+        bit [7:0] mask;
+        bit v;
+        bit host_good;
+        bit data_good;
+        bit parity_good;
+        bit depends_ok;
+        longint host_index;
+        longint data_index;
+        longint parity_index;
+        logic [127:0] expected;
+        desc  = cmd_desc[seq];
+        mask  = desc_mask(desc);
+        v     = mask[beat / 32];
+        host_index   = longint'(seq) * 256 + beat;
+        data_index   = (longint'(seq) * 2) * 256 + beat;
+        parity_index = (longint'(seq) * 2 + 1) * 256 + beat;
+        host_good    = v && beat_kept(host_fault[seq], beat - desc_first(desc) * 32);
+        data_good    = beat_kept(data_fault[seq], beat);
+        parity_good  = beat_kept(parity_fault[seq], beat);
+        if (kind == 0) begin
+            depends_ok = v ? host_good : data_good;
+        end else begin
+            depends_ok = parity_good && (!v || (host_good && data_good));
+        end
+        total_beats_out++;
+        if (!depends_ok) begin
+            return;
+        end
+        if ((v && !rx_host.exists(host_index)) || (kind == 0 && !v && !rx_old.exists(data_index)) ||
+            (kind == 1 && v && !rx_old.exists(data_index)) || (kind == 1 && !rx_old.exists(parity_index))) begin
+            fail($sformatf("entry %0d (seq %0d) %s beat %0d left before its input beats were taken",
+                           cmd_entry[seq], seq, kind == 0 ? "data" : "parity", beat));
+            return;
+        end
+        if (kind == 0) begin
+            expected = v ? rx_host[host_index] : rx_old[data_index];
+        end else begin
+            expected = rx_old[parity_index];
+            if (v) begin
+                expected = expected ^ rx_host[host_index] ^ rx_old[data_index];
+            end
+        end
+        if (value !== expected) begin
+            fail($sformatf("entry %0d (seq %0d) new %s beat %0d is %h, expected %h",
+                           cmd_entry[seq], seq, kind == 0 ? "data" : "parity", beat, value, expected));
+            return;
+        end
+        total_beats_exact++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drive writes
+    // ------------------------------------------------------------------------
+
+    function automatic void apply_write(int kind, bit [39:0] key, int id);
+        for (int b = 0; b < 256; b++) begin
+            store[beat_index(kind, key, b)] = pw_data[longint'(id) * 256 + b];
+            pw_data.delete(longint'(id) * 256 + b);
+        end
+    endfunction
+
+    // Writes to different keys complete in any order, those to one key in
+    // the order they were emitted.
+    function automatic void apply_due_writes(longint now, bit all);
+        int i;
+        i = 0;
+        while (i < pw_kind.size()) begin
+            bit blocked;
+            blocked = 1'b0;
+            for (int j = 0; j < i; j++) begin
+                if (pw_kind[j] == pw_kind[i] && pw_key[j] == pw_key[i]) begin
+                    blocked = 1'b1;
+                end
+            end
+            if (!blocked && (all || pw_apply[i] <= now)) begin
+                apply_write(pw_kind[i], pw_key[i], pw_id[i]);
+                pw_kind.delete(i);
+                pw_key.delete(i);
+                pw_emit.delete(i);
+                pw_apply.delete(i);
+                pw_id.delete(i);
+            end else begin
+                i++;
+            end
+        end
+    endfunction
+
+    // A read of a sector must wait for every write to it that left before
+    // the reading entry's start message.
+    function automatic bit read_blocked(int seq, int kind);
+        bit [39:0] key;
+        if (drive_rule_off) begin
+            return 1'b0;
+        end
+        key = desc_key(cmd_desc[seq], kind);
+        for (int i = 0; i < pw_kind.size(); i++) begin
+            if (pw_kind[i] == kind && pw_key[i] == key) begin
+                if (!start_edge.exists(seq) || pw_emit[i] <= start_edge[seq]) begin
+                    return 1'b1;
+                end
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset
+    // ------------------------------------------------------------------------
+
+    function automatic void core_flush();
+        for (int s = 0; s < n_seq; s++) begin
+            if (cmd_state[s] >= ACCEPTED && cmd_state[s] <= RELEASED) begin
+                cmd_state[s] = LOST;
+                total_lost++;
+                free_tag(s);
+            end
+        end
+        if (cmd_current >= 0) begin
+            cmd_q.push_front(cmd_current);
+            cmd_current = -1;
+        end
+        verdict_wait_q.delete();
+        done_wait_q.delete();
+        host_q.delete();
+        drd_q.delete();
+        dwr_q.delete();
+        n_active       = 0;
+        n_verdict_wait = 0;
+        n_held         = 0;
+        n_host_pending = 0;
+        n_drd_pending  = 0;
+        dwr_cur_seq    = -1;
+        host_ended_early = 1'b0;
+        drd_ended_early  = 1'b0;
+        apply_due_writes(cycle, 1'b1);
+        golden.delete();
+        poisoned.delete();
+        dones_since_reset   = 0;
+        rejects_since_reset = 0;
+        errors_since_reset  = 0;
+    endfunction
+
+    function automatic void init_state(bit [63:0] seed);
+        for (int t = 0; t < 256; t++) begin
+            tag_owner[t] = -1;
+        end
+        test_rng = mix64(seed ^ 64'h7465_7374);
+    endfunction
+
+    function automatic int outstanding();
+        return cmd_q.size() + (cmd_current >= 0 ? 1 : 0) + n_active;
+    endfunction
+
+    function automatic void forget(int seq);
+        for (int b = 0; b < 256; b++) begin
+            host_data.delete(longint'(seq) * 256 + b);
+            rx_host.delete(longint'(seq) * 256 + b);
+            exp_old.delete(longint'(seq) * 512 + b);
+            exp_old.delete(longint'(seq) * 512 + 256 + b);
+            rx_old.delete(longint'(seq) * 512 + b);
+            rx_old.delete(longint'(seq) * 512 + 256 + b);
+        end
+    endfunction
+
+endpackage
