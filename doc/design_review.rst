@@ -34,122 +34,123 @@ The findings are listed below, serious ones first.
      - serious
      - Synthesis maps every flop to its scan flop, and the 52% rule counts
        them.
-     - synthesis area record; floorplan check on the placed database
+     - synthesis sizing record; floorplan check item utilization (51.99%)
    * - R2
      - A three-by-four macro array leaves a 1.14 mm2 strip in which the table
        reaches 83% to 89% before the clock tree.
      - serious
      - Two rows of six rotated macros leave a 608 um middle band for the
        table, with the array as the fallback.
-     - trial route of the macros' pins and supplies; density map and
-       global-route overflow of the first placement
+     - trial route record (clean); placement records with density map and
+       overflow over the table
    * - R3
      - The macro stack fits only at the estimated cell count.
      - serious
      - Channels and bands follow from the outline, and the least
        scan-mapped cell area is stated.
-     - synthesis area record against 0.94 mm2
+     - synthesis sizing record (1.321 mm2 at 129 entries)
    * - R4
      - An update that starts just after another's release can read the drive
        before the other's write lands, and lose its sub-sectors.
      - serious
      - The drive DMAs order a read behind every earlier emitted write to
        the same sector (interface section 6.2).
-     - messages model with and without the rule; bench drive model with
-       delayed writes
+     - message model with and without the rule; bench run
+       ``test=ordering``
    * - R5
      - A stream error hangs the beat guard, writes the other slot, or is
        taken as the next entry's data.
      - serious
      - The ports check TID, TUSER and TLAST, discard to the sector's end,
        take the slot from the entry's register and flag the done status.
-     - bench stream error run
+     - bench runs ``test=errors`` and ``test=resets``
    * - R6
      - RAID-6 updates starve behind RAID-5 ones or lose the 768-cycle rate.
      - serious
      - Parity-class slots are bound per sector, and a start needs only S
        and D slots.
-     - final drop's bench figures
+     - final drop's bench figures (not yet run)
    * - R7
      - A reset on one side of the ring bridge returns stale data, loses a
        request or repeats an access.
      - serious
      - A reset clears only its own strobe, receivers act on strobes that
        rise after their reset, and each reset has a minimum length.
-     - bench reset runs
+     - bench run ``test=resets``
    * - R8
      - A registered ``cmd_ready`` with a threshold of two accepts a command
        that finds no entry.
      - serious
      - ``cmd_ready`` follows the next-state credits.
-     - bench table-full run; pipeline model
+     - bench run ``test=full``; pipeline model
    * - R9
      - SRAM read data captured 300 um from the macro breaks the 27.6 fF
        load limit.
      - serious
      - The capture registers are placed beside the macro pins by script.
-     - floorplan check; electrical check of the first routed layout
+     - floorplan check item capture reach (50.8 um, listed miss);
+       electrical check of the first routed layout (not yet run)
    * - R10
      - Port 1 pins lie on three edges of a rotated macro.
      - minor
      - Each macro has its own port 1 address register, and pin sides come
        from the LEF.
-     - first global route
+     - global route at placement
    * - R11
      - The SRAM address and mask pins carry a 0.04 ns slew limit that no
        cell meets.
      - minor
      - The pins are listed as macro pins, the SDC sets the limit, and the
        flow reads a copy of the view without it.
-     - electrical check
+     - electrical check of the first routed layout (not yet run)
    * - R12
      - Writing the matrix row in the lookup cycle doubles the broadcast.
      - minor
      - The registered match vector is written in the next cycle, masked by
        releases.
-     - pipeline model; bench hazard run
+     - pipeline model; bench run ``test=hazards``
    * - R13
      - A capture soon after an update returns busy.
      - minor
      - The least update-to-capture spacing is specified, and a busy capture
        never repeats the access.
-     - bench ring run
+     - bench run ``test=ring``
    * - R14
      - The first ring access after a ring reset is lost in the release
        synchronizer.
      - minor
      - The end of reset is the synchronizer output, and the ring side
        starts by waiting for the acknowledge to be low.
-     - bench reset runs
+     - bench run ``test=resets``
    * - R15
      - Drive index 255 gives the same coefficient as index 0.
      - minor
      - The final drop rejects indices above 254, and the base rejects a
        non-zero index.
-     - bench command-check run
+     - bench run ``test=commands``
    * - R16
      - Pins at two-track spacing do not fit the planned windows.
      - minor
      - Pins spread over the middle band's height on the side edges.
-     - floorplan check
+     - floorplan check item pin sides
    * - R17
      - A project script to compare the drop's pins would repeat sign-off.
      - minor
      - The drop's configuration holds pins, pin order and outline to the
        base DEF.
-     - final drop's sign-off run
+     - final drop's sign-off run (not yet run)
    * - R18
      - The ratio must apply to the die, not the core.
      - minor
      - The plan states a 1.4 to 1 die.
-     - floorplan check
+     - floorplan check item outline
    * - R19
      - The ring and the registers do not fit in a 35 um band.
      - minor
      - The ring slave sits at its pins and the registers in the middle band.
-     - first placement
+     - placement record at 129 entries
    * - R20
      - The ring clock's scope left out the bridge's ring-side registers.
      - minor
      - The plan's clock scope includes them.
-     - crossing check
+     - crossing check of the full sign-off run (not yet run)

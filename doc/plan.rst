@@ -359,3 +359,65 @@ commands outstanding. In the pipeline model stream sectors may follow each
 other in consecutive cycles, which is faster than the streams allow, and the
 DMAs react at once. Each property that these limits touch is left to the
 testbench.
+
+6. Size and floorplan
+=====================
+
+6.1 Table size
+--------------
+
+The table size was set from synthesis of the full RTL with scan-mapped flops.
+The counts near the planned 85,000 cells are listed below, and 129 entries
+come nearest. The full sweep is kept in the run records.
+
+=======  ========  ===================
+ENTRIES  cells     standard-cell area
+=======  ========  ===================
+96       58,958    0.904 mm2
+128      84,373    1.309 mm2
+129      84,766    1.321 mm2
+130      86,363    not read
+160      118,586   1.813 mm2
+=======  ========  ===================
+
+6.2 Outline
+-----------
+
+The outline follows from the scan netlist by a fixed rule: the core less the
+twelve macros is filled to 52% by the netlist's standard cells, the die is
+1.4 times as wide as it is high, and the core keeps a margin of about 10 um.
+The macros are turned by 90 degrees and stand in two rows of six, flush with
+the north and south core edges, each row holding S, S, D, D, P, P from west
+to east. The north row holds lanes 0 and 1 of each class and the south row
+lanes 2 and 3. The bottom margin is chosen so that both rows stand flush and
+their top edges lie about 1 um above a 6.9 um line of the routing grid. The
+sizes at 129 entries are listed below.
+
+==========================  ============================
+item                        value
+==========================  ============================
+standard cells              1,320,593 um2
+macros                      3,414,462 um2
+die                         2,915.94 x 2,088.08 um
+core                        2,895.70 x 2,056.32 um
+fill of core less macros    51.99%
+channel between macros      56.58 um
+middle band                 690.12 um
+==========================  ============================
+
+The channels are covered by soft blockages, so that only the SRAMs' pin and
+capture registers and the repair buffers stand in them. Host, command and
+completion pins are spread over the middle band's height on the west edge,
+and the drive stream pins on the east edge. The ring pins use the south row's
+west channel, and the clock, reset and test pins its centre channel. The
+power grid has met1 rails, met4 straps and met5 straps, with one met5 strap
+over each turned SRAM's met4 supply rails.
+
+6.3 Deviations
+--------------
+
+The table was to be placed as an array of its entries. Fences and seeded
+arrays both overflowed global routing by 150,000 tracks or more, against
+about 1,000 for free placement, so the array script is kept but left off.
+The table's cells then spread over the middle band, and its worst path is the
+release broadcast into the ready reduction (-0.297 ns at placement).

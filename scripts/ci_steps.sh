@@ -30,8 +30,8 @@ mkdir -p build/signoff
 # model and floorplan-check tests
 step model-tests python3 -m pytest -q tests
 
-# lock, design, bench and mutants on the RTL
-step function signoff run signoff/stromac.toml --only lock,design,bench,mutants \
+# lock, design, bench, coverage and mutants on the RTL
+step function signoff run signoff/stromac.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4
 
 # full-size flow through placement, equivalence and the placed-layout checks
