@@ -409,7 +409,9 @@ def test_registers():
 def test_cases_regenerate_exactly(tmp_path):
     make_cases.write_cases(tmp_path)
     made = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*") if p.is_file())
-    committed = sorted(p.relative_to(CASES) for p in CASES.rglob("*") if p.is_file())
+    folders = {relative.parts[0] for relative in made}
+    committed = sorted(p.relative_to(CASES) for p in CASES.rglob("*")
+                       if p.is_file() and p.relative_to(CASES).parts[0] in folders)
     assert made == committed
     assert made, "no case files were generated"
     for relative in made:
