@@ -1,0 +1,82 @@
+# Stromac-RMW
+
+Stromac-RMW is the 512e sector and stripe-parity read-modify-write engine of a
+RAID controller. Each accepted single-sector host write becomes a 4K
+physical-sector read-modify-write nested in a RAID-5 stripe-parity update: the
+block reads old data and old parity from the drive read stream, merges the
+host's valid sub-sectors, and writes new data and new parity
+(old parity XOR old data XOR new data) on the drive write stream. A hazard
+table of 129 entries orders commands that share a 4K sector or a stripe row.
+The block is implemented flat on sky130hd at 100 MHz with twelve
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros in two rows of six.
+
+![Placed layout at 129 entries](runs/placement_129.png)
+
+## Targets and results
+
+The figures below come from commit `7cf7832`, in the runs named in the last
+column. The RTL, constraints and flow scripts are the same as at commit
+`1e3db0c`, where the placement was run. Nothing is signed off yet: the design
+has been taken through placement only, and the sign-off command has judged
+only the lock, design, bench, coverage, mutant and early checks.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, ss 1.60 V 100 C, 5% OCV | 10.0 ns | WNS -0.297 ns, TNS -2.223 ns at placement, ideal clocks | `runs/placement_129.rst` |
+| hold, ff corner | 0 ns | +0.041 ns at placement, ideal clocks | `runs/placement_129.rst` |
+| update interval, back to back | at most 512 cycles | 512 cycles | bench `test=workload` |
+| verdict latency | at most 4 cycles | 3 cycles at most, on all 282 commands without contention | bench, every run |
+| RTL coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (8 survivors open) | sign-off mutant check |
+| cells | about 85,000 | 84,766 scan-mapped cells | `runs/synthesis_sizing.rst` |
+| die | 1.4 to 1, 52% at freeze, at most 7 mm2 | 2,915.94 x 2,088.08 um (1.396 to 1, 6.09 mm2), 51.99% | `runs/placement_129.rst` |
+| SRAM capture register reach | about 50 um | 50.8 um worst (listed miss) | `runs/placement_129.rst` |
+| global-route overflow at placement | none expected before routing | 1,063 tracks | `runs/placement_129.rst` |
+| clock insertion delay | at most 4.0 ns | not measured (no clock tree yet) | |
+| static IR drop | at most 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+## What is closed and what is open
+
+Closed: the interface specification and plan (`doc/`), the design review
+table, the protocol models (`make model`), the reference model and its
+cases, the full-size RTL with the table at 129 entries, the self-checking
+testbench, synthesis with scan-mapped flops, equivalence of the synthesized
+netlist against the RTL, constraints for both modes, the floorplan, power
+grid, pin and capture-register scripts, and placement with its checks.
+
+Open: scan stitching, clock tree, routing, GDS, hand-off views and the whole
+sign-off run; the table placed as an array of entries (the script exists but
+overflowed global routing, see `runs/table_array.rst`); the capture register
+reach miss; better tests for the eight surviving mutants. The open items
+stand in `signoff/pending`.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model
+tests, the sign-off command's lock, design, bench, coverage and mutant checks on the
+RTL, synthesis, floorplan and placement at full size, equivalence of the
+synthesized netlist, the floorplan check and the sign-off command's early
+check of the placed layout, and ends with a line that counts passed and
+failed steps.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis to `build/synth/stromac.v` |
+| `make equiv` | equivalence of that netlist against the RTL |
+| `make place` | floorplan and placement to `build/place/stromac.def` |
+| `make report-place` | timing, global route, density map and picture of the placement |
+| `make check-floorplan` | the placed layout held to the plan |
+| `make early` | the sign-off command's early check on the placed layout |
+| `make model` | the protocol models (outside CI, needs Rumur) |
+
+`build/` may be a link to a folder elsewhere; every stage is redone when the
+content of its inputs changes.
+
+## Tools
+
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts and
+OpenROAD, Verilator, Yosys, KLayout, the sky130A PDK with its SRAM macros,
+Python 3 with pytest, and Rumur for the models. The synthesis, layout,
+simulation and equivalence tools that the team uses, their versions and which
+step each runs are given in `tools/README.rst`.
