@@ -196,10 +196,11 @@ high the verdict transfers at edge A+3. With no other message waiting and
 
 When several messages wait, the port sends verdicts first, then done
 messages, then start messages. The one exception keeps each entry's messages
-in order: a done message waits while its own entry's start message waits. The block starts no entry while a start message
-waits, so at most one start message waits at a time. A back-pressured
+in order: a done message waits while its own entry's start message waits. Verdicts leave in acceptance order. The block starts no entry while a start
+message waits, so at most one start message waits at a time, and at most two
+done messages wait, one for each entry in the datapath. A back-pressured
 completion port therefore stops new starts after one, and stops new commands
-once four verdicts wait.
+once four verdicts wait, the one in the output register included.
 
 5. Streams
 ==========

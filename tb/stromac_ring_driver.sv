@@ -28,9 +28,17 @@ module stromac_ring_driver (
         end
     end
 
-    // Every task is entered in the low half of a ring_clk cycle and returns
-    // in one. Controls set there act on the next rising edge, and ring_so
-    // is sampled there, clear of the edge.
+    // Every task returns in the low half of a ring_clk cycle. Controls set
+    // there act on the next rising edge, and ring_so is sampled there, clear
+    // of the edge. A task entered in the high half first waits for the
+    // falling edge, or a one-cycle pulse would end before the edge it is
+    // meant for.
+
+    task automatic low_half();
+        if (ring_clk) begin
+            @(negedge ring_clk);
+        end
+    endtask
 
     task automatic sync();
         @(negedge ring_clk);
@@ -50,6 +58,7 @@ module stromac_ring_driver (
     endtask
 
     task automatic shift_frame(input logic [40:0] frame_in, output logic [40:0] frame_out);
+        low_half();
         for (int i = 0; i < 41; i++) begin
             ring_shift   = 1'b1;
             ring_si      = frame_in[i];
@@ -62,12 +71,14 @@ module stromac_ring_driver (
 
     // the update edge is the one just passed on return
     task automatic update();
+        low_half();
         ring_update = 1'b1;
         @(negedge ring_clk);
         ring_update = 1'b0;
     endtask
 
     task automatic capture();
+        low_half();
         ring_capture = 1'b1;
         @(negedge ring_clk);
         ring_capture = 1'b0;

@@ -372,7 +372,7 @@ module stromac_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Commands and waits
     // ------------------------------------------------------------------------
 
     int unsigned key_counter = 0;
@@ -815,6 +815,43 @@ module stromac_tb;
     // Test: full table
     // ------------------------------------------------------------------------
 
+    // One round of the key march: spacers take the lowest entries, then
+    // targets and probes as in the full-table test, and a core reset clears
+    // the table without draining it. With invert set the targets take the
+    // complements of the last round's keys, so that every key bit of an
+    // entry is seen at both values.
+    bit [39:0] march_sector [0:79];
+    bit [31:0] march_row    [0:79];
+
+    task automatic march_round(input int spacers, input int count, input bit invert);
+        int targets[$];
+        int seq;
+        host_pause = 1'b1;
+        for (int i = 0; i < spacers; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        for (int i = 0; i < count; i++) begin
+            if (!invert) begin
+                march_sector[i] = fresh_sector();
+                march_row[i]    = fresh_row();
+            end
+            seq = plain_command(invert ? ~march_sector[i] : march_sector[i],
+                                invert ? ~march_row[i] : march_row[i], 1'b1);
+            targets.push_back(seq);
+            submit(seq);
+        end
+        for (int i = 0; i < count; i++) begin
+            submit(plain_command(desc_sector(cmd_desc[targets[i]]), cmd_desc[targets[(i + 1) % count]][95:64], 1'b1));
+        end
+        while (cmd_q.size() > 0 || cmd_current >= 0 || n_verdict_wait > 0) begin
+            @(negedge clk);
+        end
+        wait_cycles(4);
+        #(1.3);
+        core_reset(MIN_RESET_NS);
+        host_pause = 1'b0;
+    endtask
+
     task automatic test_full();
         int accepted_before;
         int accepted;
@@ -826,6 +863,12 @@ module stromac_tb;
         bit checked[int];
         bit [31:0] value;
         learn_entries();
+
+        // key march over the lower three quarters of the table
+        for (int spacers = 0; spacers + 2 * (int'(entries) / 4) <= int'(entries); spacers += int'(entries) / 4) begin
+            march_round(spacers, int'(entries) / 4, 1'b0);
+            march_round(spacers, int'(entries) / 4, 1'b1);
+        end
 
         // four verdicts wait, then cmd_ready stays low
         cpl_hold = 1'b1;
@@ -1147,10 +1190,7 @@ module stromac_tb;
                 fail($sformatf("core reset %0d cycles into an access: status %0d", offset, status));
             end
         end else begin
-            // an update in the first cycle after the ring reset reads ID;
-            // the reset task returns in the high half of the clock, so the
-            // update is raised from the next falling edge to reach edge 3
-            ring_wait_edge();
+            // an update in the first cycle after the ring reset reads ID
             ring_pulse_update();
             ring_idle(RESULT_EDGE - 1);
             ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, "first access");

@@ -14,7 +14,7 @@ The block is implemented flat on sky130hd at 100 MHz with twelve
 
 ## Targets and results
 
-The figures below come from commit `7cf7832`, in the runs named in the last
+The figures below come from the commit that adds this README, in the runs named in the last
 column. The RTL, constraints and flow scripts are the same as at commit
 `1e3db0c`, where the placement was run. Nothing is signed off yet: the design
 has been taken through placement only, and the sign-off command has judged
@@ -25,9 +25,9 @@ only the lock, design, bench, coverage, mutant and early checks.
 | core clock, ss 1.60 V 100 C, 5% OCV | 10.0 ns | WNS -0.297 ns, TNS -2.223 ns at placement, ideal clocks | `runs/placement_129.rst` |
 | hold, ff corner | 0 ns | +0.041 ns at placement, ideal clocks | `runs/placement_129.rst` |
 | update interval, back to back | at most 512 cycles | 512 cycles | bench `test=workload` |
-| verdict latency | at most 4 cycles | 3 cycles at most, on all 282 commands without contention | bench, every run |
+| verdict latency | at most 4 cycles | 3 cycles at most, on all 289 commands without contention | bench, every run |
 | RTL coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 (8 survivors open) | sign-off mutant check |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 (7 survivors open) | sign-off mutant check |
 | cells | about 85,000 | 84,766 scan-mapped cells | `runs/synthesis_sizing.rst` |
 | die | 1.4 to 1, 52% at freeze, at most 7 mm2 | 2,915.94 x 2,088.08 um (1.396 to 1, 6.09 mm2), 51.99% | `runs/placement_129.rst` |
 | SRAM capture register reach | about 50 um | 50.8 um worst (listed miss) | `runs/placement_129.rst` |
@@ -48,7 +48,7 @@ grid, pin and capture-register scripts, and placement with its checks.
 Open: scan stitching, clock tree, routing, GDS, hand-off views and the whole
 sign-off run; the table placed as an array of entries (the script exists but
 overflowed global routing, see `runs/table_array.rst`); the capture register
-reach miss; better tests for the eight surviving mutants. The open items
+reach miss; better tests for the seven surviving mutants. The open items
 stand in `signoff/pending`.
 
 ## Building and testing
