@@ -14,11 +14,12 @@ The block is implemented flat on sky130hd at 100 MHz with twelve
 
 ## Targets and results
 
-The figures below come from the commit that adds this README, in the runs named in the last
-column. The RTL, constraints and flow scripts are the same as at commit
-`1e3db0c`, where the placement was run. Nothing is signed off yet: the design
-has been taken through placement only, and the sign-off command has judged
-only the lock, design, bench, coverage, mutant and early checks.
+The bench, coverage and mutant figures come from commit `198f861`. The
+synthesis and placement figures come from commit `1e3db0c`, whose RTL,
+constraints and flow scripts `198f861` keeps unchanged. Nothing is signed off
+yet: the design has been taken through placement only, and the sign-off
+command has judged only the lock, design, bench, coverage, mutant and early
+checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
