@@ -14,7 +14,7 @@ block with its GDS, LEF, Liberty views for the slow, typical and fast
 corners, gate-level netlist, SPEF and SDC. The block is built with
 ``ENTRIES`` at the value given in the plan, and the parameter must not be
 overridden at the top. Signals use met1 to met4 inside the block. The supply
-pins are the met5 straps of ``VPWR`` and ``VGND``, which the chip grid joins
+pins are the met5 straps of ``VDD`` and ``VSS``, which the chip grid joins
 from above.
 
 2. Clocks and resets
