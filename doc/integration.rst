@@ -37,7 +37,11 @@ port            frequency    requirement
 
 Either reset can be applied alone. A core reset ends every stream transfer, so
 the stream neighbours must share ``rst_n`` as their ARESETn and start again
-at a sector boundary.
+at a sector boundary. Because entry indexes start again from 0, the command,
+host and drive neighbours must drop every command and beat for the block that
+they hold, offered beats included, before ``rst_n`` rises, and ``rst_n`` must
+stay low until they have done so. Updates without a done message are then
+failed.
 
 3. Feeding the block
 ====================
@@ -64,9 +68,14 @@ testbench's drive model delays writes and checks this rule.
 ----------
 
 A done message with a non-zero status reports a stream error. The drive write
-stream still carried the entry's two sectors, and their beats that depend on
-the faulty input are undefined, so the drive write DMA must drop the sectors
-of such an entry, or software must rewrite the stripe.
+stream still carries the entry's two sectors, so that it stays framed, but
+their beats that depend on the faulty input are undefined. The last beat of
+a failed output sector carries TUSER 3, which the new parity sector of a
+failed entry always does. The drive write DMA must hold an entry's two
+sectors and commit them to the drives only after the entry's done message
+has arrived with status zero, and drop them otherwise, so that a failed
+update leaves the old data and parity in place and the next update of the
+row reads them.
 
 4. Test
 =======

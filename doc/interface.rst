@@ -217,7 +217,8 @@ TUSER  sector kind
 0      data sector
 1      parity sector (P)
 2      Q sector; illegal in the base revision
-3      reserved, illegal
+3      reserved and illegal on the drive read stream; on the drive write
+       stream, the last beat of a failed output sector (section 5.4)
 =====  ================================================================
 
 5.2 Order of transfers
@@ -266,33 +267,69 @@ releases one update every 512 cycles.
 5.4 Stream errors
 -----------------
 
-The host and drive read ports check every beat against the entry and sector
-that they expect next. A sector with an error counts as ended, its entry is
-completed with the error's status flag in its done message, and the other
-entry's buffers are never written. The checks and outcomes are listed below.
+The host and drive read ports each keep the list of sectors that they still
+expect, in the order of the start messages. For the drive read stream that is
+the old data sector and then the old parity sector of every started entry
+that has not yet sent them. For the host stream it is the host transfer of
+every started entry that has not yet sent it. At most two entries wait on
+each stream. A first beat is the first beat after the end of a core reset,
+after a beat with TLAST, or after a sector that ended at a beat without
+TLAST. The port matches every first beat by TID (and TUSER on the drive read
+stream) against the expected sectors, as listed below.
+
+========================================  =======================================
+first beat                                outcome
+========================================  =======================================
+matches the first expected sector         taken as that sector's first beat
+matches a later expected sector           every expected sector ahead of it
+                                          fails and counts as ended, and the
+                                          beat is taken as the first beat of the
+                                          matched sector
+matches no expected sector (includes      dropped with every beat through the
+TUSER 2 and 3, and the rest of a sector   next TLAST, and no expected sector
+that has already failed)                  advances or fails
+========================================  =======================================
+
+Once a sector is under way, each later beat is checked against it. The
+checks and outcomes are listed below.
 
 =======================================  =========================================
 case                                     outcome
 =======================================  =========================================
-TID differs from the expected entry      error; the beat and the rest of the
-                                         sector are discarded
-TUSER differs from the expected kind     error; the beat and the rest of the
-(includes TUSER 2 and 3)                 sector are discarded
-TLAST before the sector's last beat      error; the sector ends at that beat
-no TLAST on the sector's last beat       error; the sector ends at that beat
+TID or TUSER differs from the sector's   error, the sector ends, and the beat is
+                                         discarded with every beat through the
+                                         next TLAST
+TLAST before the sector's last beat      error, and the sector ends at that beat
+no TLAST on the sector's last beat       error, the sector ends at that beat, and
+                                         the beats that follow are discarded
+                                         through the next TLAST
 =======================================  =========================================
 
-Discarding lasts through the beat with TLAST or through the sector's expected
-beat count, whichever comes first, and ``tready`` stays high meanwhile. The
-next beat is taken as the start of the next expected sector. A beat with an
-early TLAST, or a last beat without TLAST, is kept when its TID and TUSER are
-right. After a sector that ended early the port may take up to two beats of
-the next entry before that entry's start message, and holds them until the
-start.
+A beat that ends a sector early, or a last beat without TLAST, is kept. While
+the port drops or discards beats, ``tready`` stays high, so a stream that never
+sends TLAST after an error stalls that stream until a core reset. After the
+discard the stream is back in step, so one malformed sector fails only its own
+entry. A host transfer is checked in the same way, with its last beat at
+(count less one + 1) x 32 - 1. Beats of a sector that failed and arrive after
+its entry index has been reused are taken for the new entry, because the port
+cannot tell them apart, so a DMA must discard an entry's remaining beats once
+its done message reports an error.
 
-The drive write stream still carries both output sectors of an entry with an
-error, so that the stream stays framed. Their beats that depend on a missing
-or discarded input beat are undefined. The done status flags are given below.
+A failed sector counts as ended, its entry completes with the error's status
+flag in its done message, and the other entry's buffers are never written.
+The block does not wait for the missing beats of a failed input sector. The
+drive write stream always carries both output sectors of an entry in full,
+so that the stream stays framed and the entry is released (section 5.5).
+Their beats that depend on a missing or discarded input beat are undefined.
+The last beat of an output sector carries TUSER 3 instead of its kind when its
+entry has an error flag by the time that beat is presented. Every input error
+of an entry is known before the last beat of its new parity sector, so that
+beat always carries TUSER 3 for a failed entry, while the new data sector may
+already have left with TUSER 0. The drive write DMA must therefore commit an
+entry's two output sectors to the drive only after its done message has
+arrived with status zero, and drop them otherwise, so that a failed update
+leaves the old data and parity in place. The done status flags are given
+below.
 
 ===  ===================================================
 bit  flag
@@ -371,7 +408,15 @@ synchronizer on ``clk``. The core reset ends on the second rising edge of
 ``dwr_tvalid`` are low. A core reset clears the table, the buffers' states,
 the message queues and the core registers, and ends every transfer in
 progress. The ring keeps running: an access in flight is answered with the
-status core-in-reset (section 8.3).
+status aborted (section 8.3).
+
+Entry indexes start again from 0 after a core reset, and a beat carries no
+more than its TID and TUSER, so a beat that a neighbour still holds from
+before the reset would be taken for a new entry and merged into another
+sector without an error. Before ``rst_n`` rises, the command, host and drive
+neighbours must therefore drop every command, beat and transfer for this
+block that they hold, offered beats included, and must treat every update
+without a done message as failed.
 
 7.2 Ring reset
 --------------
@@ -390,7 +435,10 @@ not yet seen is not performed.
 
 Each reset must stay low for at least 4 periods of ``ring_clk`` (160 ns at
 25 MHz), with both clocks running, so that the other domain's synchronizers
-see it. Both resets may be applied together, and either may be applied at any
+see it. The ring side then sees a core reset while it lasts, ends its
+access as aborted and lowers its request, and the core sees the request low
+before it acts on the next one. A core reset must in addition last until the
+neighbours have dropped their work for the block (section 7.1). Both resets may be applied together, and either may be applied at any
 time, in any cycle of a ring access.
 
 8. Register ring
@@ -465,7 +513,9 @@ stable while their strobe is high. A reset clears only its own side's strobe.
 The core acts only on a request strobe that rises after its reset ends, and
 the ring side acts only on an acknowledge that rises after its reset ends. If
 the ring side sees the core in reset while an access is in flight, or at the
-update, the access ends with status aborted. The ring side sees the core
+update, the access ends with status aborted, and the ring side lowers its
+request strobe at once, so the next access after the core reset is
+performed normally. The ring side sees the core
 reset through a synchronizer, so an update on the first three edges of
 ``ring_clk`` after the core reset ends can still end aborted, and an
 acknowledge seen in the same cycle as the core reset also ends aborted.
