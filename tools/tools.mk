@@ -1,5 +1,5 @@
 # ===========================================================================
-# tools.mk  Tool commands for synthesis, layout and equivalence
+# tools.mk  Tool commands for synthesis, layout, simulation and equivalence
 # ===========================================================================
 
 # synthesis: SYNTH_RUN ENTRIES FOLDER SDC SOURCES..., SYNTH_REPORT FOLDER SDC
@@ -12,3 +12,6 @@ EQUIV_RUN    = tools/equiv.sh
 # layout: the flow's OpenROAD
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
+
+# simulation: SIM_RUN TOP FILES..., four states, cell models without timing
+SIM_RUN      = poppy sim -nospecify --threads 2 --top
