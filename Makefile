@@ -27,8 +27,10 @@ RESULTS  := $(BUILD)/flow/results/sky130hd/stromac/base
 # The flow must not redo synthesis: its two results are taken as given.
 KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 PLACED   := $(BUILD)/place/stromac.def
+PLACED_NETLIST := $(BUILD)/place/stromac.v
 
-.PHONY: all views synth equiv floorplan place trial-route report-place check-floorplan early clean FORCE
+.PHONY: all views synth equiv floorplan place trial-route report-place report-scan check-floorplan early \
+        scan-shift scan-shift-broken reset-check reset-check-broken clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -48,7 +50,7 @@ endef
 $(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT)))
 $(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_report.tcl $(STAMPS)/views.sum,ENTRIES=$(ENTRIES)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
-$(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))
 
 # ---------------------------------------------------------------------------
 # Kit views
@@ -98,7 +100,8 @@ $(PLACED): $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_*
 	$(FLOW) $(KEEP) place
 	mkdir -p $(BUILD)/place
-	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$@ $(OPENROAD_EXE) -exit flow/write_def.tcl
+	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$@ PLACED_NETLIST=$(PLACED_NETLIST) \
+	    $(OPENROAD_EXE) -exit flow/write_def.tcl
 
 # trial route of the turned SRAMs' pins and supplies alone
 trial-route: $(NETLIST) $(VIEWS)
@@ -124,6 +127,13 @@ report-place: $(PLACED)
 	    PICTURE_PNG=$(abspath $(BUILD)/place/layout.png) PICTURE_LEFS="$(abspath $(LEFS))" \
 	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+# scan enable tree of the placed layout
+report-scan: $(PLACED)
+	mkdir -p $(BUILD)/place
+	RESULTS=$(RESULTS) REPORTS=$(BUILD)/place $(OPENROAD_EXE) -threads $(THREADS) -exit flow/scan_report.tcl \
+	    > $(BUILD)/place/scan_report.log 2>&1 || { tail -5 $(BUILD)/place/scan_report.log; exit 1; }
+	grep "^scan_en tree" $(BUILD)/place/scan_report.log
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -136,10 +146,68 @@ check-floorplan: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/stromac.toml --early $(PLACED)
 
+# ---------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ---------------------------------------------------------------------------
+
+# Each run passes only on the simulator's exit 0 together with the
+# testbench's own pass line, so a run that stops early is a failure.
+SCAN_FOLDER  ?= $(BUILD)/scan
+RESET_FOLDER ?= $(BUILD)/reset
+
+# Shift through every chain of a stitched netlist (the placed one unless
+# NETLIST and CHAINS are given).
+scan-shift: NETLIST = $(PLACED_NETLIST)
+scan-shift: CHAINS = $(RESULTS)/scan_chains.txt
+scan-shift:
+	@test -f $(NETLIST) || { echo "scan-shift: FAIL, no netlist $(NETLIST)"; exit 1; }
+	@test -f $(CHAINS) || { echo "scan-shift: FAIL, no chain file $(CHAINS)"; exit 1; }
+	mkdir -p $(SCAN_FOLDER)
+	$(PYTHON) scripts/scan_chains.py --chains $(CHAINS) --out $(SCAN_FOLDER)/scan_lengths.svh
+	$(SIM_RUN) scan_shift_tb -I $(SCAN_FOLDER) -f tb/scan_shift_tb.f $(NETLIST) \
+	    > $(SCAN_FOLDER)/shift.log 2>&1; status=$$?; \
+	    grep -E "^chain|^SCAN SHIFT" $(SCAN_FOLDER)/shift.log; \
+	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_FOLDER)/shift.log
+
+# The same run on a copy of the netlist with one scan link moved must fail.
+scan-shift-broken: NETLIST = $(PLACED_NETLIST)
+scan-shift-broken: CHAINS = $(RESULTS)/scan_chains.txt
+scan-shift-broken:
+	mkdir -p $(SCAN_FOLDER)/broken
+	$(PYTHON) scripts/break_chain.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_FOLDER)/broken/stromac.v
+	@if $(MAKE) --no-print-directory scan-shift NETLIST=$(SCAN_FOLDER)/broken/stromac.v CHAINS=$(CHAINS) \
+	    SCAN_FOLDER=$(SCAN_FOLDER)/broken; then \
+	    echo "scan-shift-broken: FAIL, the broken chain passed"; exit 1; fi
+	@grep -q "^SCAN SHIFT FAIL" $(SCAN_FOLDER)/broken/shift.log
+	@echo "scan-shift-broken: PASS, the broken chain was caught"
+
+# Control outputs after the shortest reset, on the RTL or on NETLIST.
+reset-check: NETLIST =
+reset-check: DESIGN_FILES = $(if $(NETLIST),$(NETLIST),$(SOURCES))
+reset-check:
+	@for file in $(DESIGN_FILES); do test -f $$file || { echo "reset-check: FAIL, no file $$file"; exit 1; }; done
+	mkdir -p $(RESET_FOLDER)
+	$(SIM_RUN) reset_check_tb -f tb/reset_check_tb.f $(DESIGN_FILES) > $(RESET_FOLDER)/reset.log 2>&1; \
+	    status=$$?; grep -E "unknown after|^RESET CHECK" $(RESET_FOLDER)/reset.log; \
+	    [ $$status -eq 0 ] && grep -q "^RESET CHECK PASS" $(RESET_FOLDER)/reset.log
+
+# The reset check on a copy of the RTL without the reset of the table's free
+# entry count must fail.
+BROKEN_RESET := $(RESET_FOLDER)/broken/cmd_intake.sv
+reset-check-broken:
+	mkdir -p $(RESET_FOLDER)/broken
+	sed "/entry_count *<= 8'(ENTRIES);/d" rtl/cmd_intake.sv > $(BROKEN_RESET)
+	@! cmp -s rtl/cmd_intake.sv $(BROKEN_RESET) || { echo "reset-check-broken: FAIL, no reset removed"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-check RESET_FOLDER=$(RESET_FOLDER)/broken \
+	    DESIGN_FILES="$(filter-out rtl/cmd_intake.sv,$(SOURCES)) $(BROKEN_RESET)"; then \
+	    echo "reset-check-broken: FAIL, the missing reset passed"; exit 1; fi
+	@grep -q "^RESET CHECK FAIL" $(RESET_FOLDER)/broken/reset.log
+	@echo "reset-check-broken: PASS, the missing reset was caught"
+
 # the test command of every landing
 ci:
 	scripts/ci_steps.sh
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/flow $(BUILD)/place \
-	    $(BUILD)/trial $(BUILD)/equiv $(STAMPS)
+	    $(BUILD)/trial $(BUILD)/equiv $(BUILD)/scan $(BUILD)/reset $(STAMPS)

@@ -81,8 +81,34 @@ row reads them.
 =======
 
 In the shift mode the tester drives both clocks at 25 MHz with ``test_mode``
-and ``scan_en`` high. The scan chains are stitched by location after global
-placement. Fifteen chains (``scan_in[14:0]`` to ``scan_out[14:0]``) carry
-the ``clk`` domain and chain 15 carries the ``ring_clk`` domain. No chain
-mixes the domains or ends on a synchronizer's first stage. In functional use
-``test_mode`` and ``scan_en`` must be tied low.
+and ``scan_en`` high, and holds ``rst_n`` and ``ring_rst_n`` high. The scan
+chains are stitched by location after global placement. Fifteen chains
+(``scan_in[14:0]`` to ``scan_out[14:0]``) carry the ``clk`` domain and chain
+15 carries the ``ring_clk`` domain. No chain mixes the domains or ends on a
+synchronizer's first stage, and every flop samples on the rising edge, so no
+chain has a lockup latch. In functional use ``test_mode`` and ``scan_en``
+must be tied low.
+
+The chains of the placement run ``place-129-scan`` are listed below. A bit on
+``scan_in[k]`` is taken by the first flop of chain k, and ``scan_out[k]`` is
+the output of its last flop, so a bit appears on ``scan_out[k]`` after as
+many rising edges as the chain has flops.
+
+=========  ============  ==========  ==========================
+chain      clock         flops       ports
+=========  ============  ==========  ==========================
+0 to 14    ``clk``       2,257 or    ``scan_in[14:0]``,
+                         2,258       ``scan_out[14:0]``
+15         ``ring_clk``  125         ``scan_in[15]``,
+                                     ``scan_out[15]``
+=========  ============  ==========  ==========================
+
+The stitching writes the order of every chain to ``scan_chains.txt`` in the
+flow's results folder, one flop a line (chain, position from ``scan_in``,
+instance, clock). The 148 clock gates are in no chain, because ``scan_en``
+holds them open.
+
+``scan_en`` reaches the scan enables of every flop and clock gate (34,133
+pins) through a buffer tree whose insertion delay is 12.1 ns at the slow
+corner in the same run. A change of ``scan_en`` must therefore come at least
+that long before the next rising clock edge.

@@ -41,3 +41,5 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+
+source flow/scan_stitch.tcl

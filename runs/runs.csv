@@ -15,3 +15,5 @@ place-macro-halos,2026-12-22,128,placement,-0.092,-0.143,0.041,3093,,1478973,fir
 place-open-channels,2026-12-22,128,placement,-0.468,-0.986,0.044,28552,,1504073,first_placement.rst
 place-128,2026-12-22,128,placement,-0.222,-0.918,0.042,862,,1480725,first_placement.rst
 place-129,2026-12-22,129,placement,-0.297,-2.223,0.041,1063,,1313073,placement_129.rst
+place-129-noscan,2026-12-23,129,placement,-0.297,-2.223,0.041,1063,,1546869,scan_stitch.rst
+place-129-scan,2026-12-23,129,placement,-0.353,-4.104,0.028,577,,1564286,scan_stitch.rst

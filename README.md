@@ -15,24 +15,26 @@ The block is implemented flat on sky130hd at 100 MHz with twelve
 ## Targets and results
 
 The bench, coverage and mutant figures come from commit `198f861`. The
-synthesis and placement figures come from commit `1e3db0c`, whose RTL,
-constraints and flow scripts `198f861` keeps unchanged. Nothing is signed off
-yet: the design has been taken through placement only, and the sign-off
-command has judged only the lock, design, bench, coverage, mutant and early
-checks.
+synthesis figures come from commit `1e3db0c`, whose RTL and constraints
+`198f861` keeps unchanged. The placement figures come from the run
+`place-129-scan` on that netlist, with the scan chains stitched. Nothing is
+signed off yet: the design has been taken through placement only, and the
+sign-off command has judged only the lock, design, bench, coverage, mutant
+and early checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 1.60 V 100 C, 5% OCV | 10.0 ns | WNS -0.297 ns, TNS -2.223 ns at placement, ideal clocks | `runs/placement_129.rst` |
-| hold, ff corner | 0 ns | +0.041 ns at placement, ideal clocks | `runs/placement_129.rst` |
+| core clock, ss 1.60 V 100 C, 5% OCV | 10.0 ns | WNS -0.353 ns, TNS -4.104 ns at placement, ideal clocks | `runs/scan_stitch.rst` |
+| hold, ff corner | 0 ns | +0.028 ns at placement, ideal clocks | `runs/scan_stitch.rst` |
 | update interval, back to back | at most 512 cycles | 512 cycles | bench `test=workload` |
 | verdict latency | at most 4 cycles | 3 cycles at most, on all 289 commands without contention | bench, every run |
 | RTL coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 (7 survivors open) | sign-off mutant check |
 | cells | about 85,000 | 84,766 scan-mapped cells | `runs/synthesis_sizing.rst` |
 | die | 1.4 to 1, 52% at freeze, at most 7 mm2 | 2,915.94 x 2,088.08 um (1.396 to 1, 6.09 mm2), 51.99% | `runs/placement_129.rst` |
-| SRAM capture register reach | about 50 um | 50.8 um worst (listed miss) | `runs/placement_129.rst` |
-| global-route overflow at placement | none expected before routing | 1,063 tracks | `runs/placement_129.rst` |
+| SRAM capture register reach | about 50 um | 74.5 um worst (listed miss) | `runs/scan_stitch.rst` |
+| global-route overflow at placement | none expected before routing | 577 tracks | `runs/scan_stitch.rst` |
+| scan chains | 16, by domain, none ending on a synchronizer | 15 of 2,257 or 2,258 flops on `clk`, 125 flops on `ring_clk`, all flushed | `runs/scan_stitch.rst` |
 | clock insertion delay | at most 4.0 ns | not measured (no clock tree yet) | |
 | static IR drop | at most 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
@@ -44,9 +46,11 @@ table, the protocol models (`make model`), the reference model and its
 cases, the full-size RTL with the table at 129 entries, the self-checking
 testbench, synthesis with scan-mapped flops, equivalence of the synthesized
 netlist against the RTL, constraints for both modes, the floorplan, power
-grid, pin and capture-register scripts, and placement with its checks.
+grid, pin and capture-register scripts, placement with its checks, and the
+sixteen scan chains, stitched after global placement and flushed in
+simulation (`runs/scan_stitch.rst`).
 
-Open: scan stitching, clock tree, routing, GDS, hand-off views and the whole
+Open: clock tree, routing, GDS, hand-off views and the whole
 sign-off run; the table placed as an array of entries (the script exists but
 overflowed global routing, see `runs/table_array.rst`); the capture register
 reach miss; better tests for the seven surviving mutants. The open items
@@ -65,8 +69,12 @@ failed steps.
 |---|---|
 | `make synth` | synthesis to `build/synth/stromac.v` |
 | `make equiv` | equivalence of that netlist against the RTL |
-| `make place` | floorplan and placement to `build/place/stromac.def` |
+| `make place` | floorplan, placement and scan stitching to `build/place/stromac.def` and `stromac.v` |
 | `make report-place` | timing, global route, density map and picture of the placement |
+| `make report-scan` | depth, insertion delay and worst slew of the scan enable tree |
+| `make scan-shift` | a pattern flushed through every scan chain of the placed netlist (or `NETLIST=`, `CHAINS=`) |
+| `make reset-check` | control outputs known after the shortest reset, on the RTL (or `NETLIST=`) |
+| `make scan-shift-broken`, `make reset-check-broken` | the two simulations seen to fail on a damaged copy |
 | `make check-floorplan` | the placed layout held to the plan |
 | `make early` | the sign-off command's early check on the placed layout |
 | `make model` | the protocol models (outside CI, needs Rumur) |
