@@ -74,12 +74,13 @@ for {set bit 64} {$bit < 128} {incr bit} {
     lappend east "drd_tdata\[$bit\]" "dwr_tdata\[$bit\]"
 }
 
-# South edge: the ring at the west end channel beside the ring slave, clock
-# and reset in the centre channel, the scan chains through the others.
-set south_ring  {ring_clk ring_rst_n ring_si ring_capture ring_shift ring_update ring_so}
+# South edge: the ring and its scan chain at the west end channel beside the
+# ring slave, clock and reset in the centre channel, the core scan chains
+# through the others.
+set south_ring  {ring_clk ring_rst_n ring_si ring_capture ring_shift ring_update ring_so scan_in[15] scan_out[15]}
 set south_clock {test_mode clk rst_n scan_en}
 set south_scan  {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 15} {incr chain} {
     lappend south_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
@@ -112,8 +113,8 @@ spread [lreverse $east] met3 $from $to $die_x1
 
 set channel_margin 5.0
 set groups [list $south_ring 0 $south_clock 3]
-foreach channel_index {1 2 4 5} first {0 8 16 24} {
-    lappend groups [lrange $south_scan $first [expr {$first + 7}]] $channel_index
+foreach channel_index {1 2 4 5} first {0 8 16 23} last {7 15 22 29} {
+    lappend groups [lrange $south_scan $first $last] $channel_index
 }
 foreach {pins channel_index} $groups {
     lassign [lindex $channels $channel_index] from to
