@@ -242,7 +242,8 @@ drive write    new data sector (TUSER 0), then new parity sector (TUSER 1),
 The block holds ``host_tready`` and ``drd_tready`` low while no started entry
 awaits data on that stream, so a beat sent ahead of its start message waits.
 It may also hold ``drd_tready`` low at the first beat of a parity sector
-until a parity buffer is free. Inside a sector both readies stay high.
+until a parity buffer is free. Inside a sector without an error both readies
+stay high.
 
 5.3 Beat values
 ---------------
@@ -272,10 +273,10 @@ expect, in the order of the start messages. For the drive read stream that is
 the old data sector and then the old parity sector of every started entry
 that has not yet sent them. For the host stream it is the host transfer of
 every started entry that has not yet sent it. At most two entries wait on
-each stream. A first beat is the first beat after the end of a core reset,
-after a beat with TLAST, or after a sector that ended at a beat without
-TLAST. The port matches every first beat by TID (and TUSER on the drive read
-stream) against the expected sectors, as listed below.
+each stream. A first beat is the first beat after the end of a core reset
+or after a beat with TLAST. The port matches every first beat by TID (and
+TUSER on the drive read stream) against the expected sectors, as listed
+below.
 
 ========================================  =======================================
 first beat                                outcome
@@ -305,9 +306,13 @@ no TLAST on the sector's last beat       error, the sector ends at that beat, an
                                          through the next TLAST
 =======================================  =========================================
 
-A beat that ends a sector early, or a last beat without TLAST, is kept. While
-the port drops or discards beats, ``tready`` stays high, so a stream that never
-sends TLAST after an error stalls that stream until a core reset. After the
+A beat that ends a sector early, or a last beat without TLAST, is kept. The
+port keeps taking beats while it drops or discards them, so a stream that
+never sends TLAST after an error stalls that stream until a core reset.
+Because ``tready`` comes from a register that follows the port's decisions,
+it can be low for up to four cycles at the start of a drop, a discard or a
+skip, and one beat of a later entry can be taken early and held until that
+entry is expected. After the
 discard the stream is back in step, so one malformed sector fails only its own
 entry. A host transfer is checked in the same way, with its last beat at
 (count less one + 1) x 32 - 1. Beats of a sector that failed and arrive after

@@ -217,6 +217,141 @@ def used_keys(commands):
 
 
 # ---------------------------------------------------------------------------
+# Stream ports
+# ---------------------------------------------------------------------------
+
+KIND_Q = 2
+KIND_FAILED = 3
+
+KEPT = "kept"
+DROPPED = "dropped"
+DISCARDED = "discarded"
+WAITS = "waits"
+
+
+@dataclass
+class Sector:
+    """One expected input sector: a host transfer, or an old data or parity sector."""
+
+    entry: int
+    kind: int
+    length: int
+    beats: dict = field(default_factory=dict)
+    ended: bool = False
+    failed: bool = False
+
+
+class StreamPort:
+    """Expected sectors and beat checks of the host or drive read port.
+
+    The host port checks TID alone (``check_kind`` false), the drive read
+    port TID and TUSER. ``beat`` returns what the port does with one beat.
+    """
+
+    def __init__(self, check_kind=True):
+        self.check_kind = check_kind
+        self.reset()
+
+    def reset(self):
+        self.expected = []
+        self.current = None
+        self.position = 0
+        self.discarding = False
+
+    def start(self, entry, host_length=None):
+        """Add the sectors of a started entry, a host transfer when a length is given."""
+        _check_range("entry", entry, 8)
+        if host_length is None:
+            sectors = [Sector(entry, KIND_DATA, SECTOR_BEATS), Sector(entry, KIND_PARITY, SECTOR_BEATS)]
+        else:
+            sectors = [Sector(entry, KIND_DATA, host_length)]
+        if len({sector.entry for sector in self.expected} | {entry}) > 2:
+            raise ValueError("at most two entries wait on a stream")
+        self.expected.extend(sectors)
+        return sectors
+
+    def _matches(self, sector, tid, tuser):
+        return sector.entry == tid and (not self.check_kind or sector.kind == tuser)
+
+    def _end(self, sector, failed):
+        sector.ended = True
+        sector.failed = sector.failed or failed
+        self.expected.remove(sector)
+        if sector is self.current:
+            self.current = None
+
+    def beat(self, tid, tuser=0, last=False, data=0):
+        if self.discarding:
+            self.discarding = not last
+            return DISCARDED
+
+        # first beat of a sector
+        if self.current is None:
+            if not self.expected:
+                return WAITS
+            matched = [sector for sector in self.expected if self._matches(sector, tid, tuser)]
+            if not matched:
+                self.discarding = not last
+                return DROPPED
+            while self.expected[0] is not matched[0]:
+                self._end(self.expected[0], True)
+            self.current = matched[0]
+            self.position = 0
+
+        # beat of the sector under way
+        sector = self.current
+        if not self._matches(sector, tid, tuser):
+            self._end(sector, True)
+            self.discarding = not last
+            return DISCARDED
+        sector.beats[self.position] = data
+        final = self.position == sector.length - 1
+        if last or final:
+            self._end(sector, last != final)
+            self.discarding = final and not last
+        else:
+            self.position += 1
+        return KEPT
+
+
+def done_status(host, old_data, old_parity):
+    """Done status flags of an entry from its three input sectors."""
+    return ((STATUS_HOST if host.failed else 0)
+            | (STATUS_OLD_DATA if old_data.failed else 0)
+            | (STATUS_OLD_PARITY if old_parity.failed else 0))
+
+
+def output_kind(kind, last, failed):
+    """TUSER of a drive write beat, given whether its entry has failed by then."""
+    return KIND_FAILED if last and failed else kind
+
+
+def update_partial(command, host, old_data, old_parity):
+    """New sectors from the beats that arrived, as dicts by beat number.
+
+    A beat that depends on a missing input beat is None.
+    """
+    mask = valid_mask(command)
+    offset = command.first * SUBSECTOR_BEATS
+    new_data = []
+    new_parity = []
+    for beat in range(SECTOR_BEATS):
+        data = old_data.get(beat)
+        parity = old_parity.get(beat)
+        if mask >> (beat // SUBSECTOR_BEATS) & 1:
+            staged = host.get(beat - offset)
+            new_data.append(staged)
+            if None in (staged, data, parity):
+                new_parity.append(None)
+            else:
+                new_parity.append(parity ^ staged ^ data)
+        else:
+            new_data.append(data)
+            new_parity.append(parity)
+    return new_data, new_parity
+
+
+# ---------------------------------------------------------------------------
 # Completion messages
 # ---------------------------------------------------------------------------
 

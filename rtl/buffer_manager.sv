@@ -26,6 +26,8 @@ module buffer_manager (
     output logic         host_expect_valid,
     output logic [7:0]   host_expect_entry,
     output logic [2:0]   host_expect_count,
+    output logic         host_expect_second_valid,
+    output logic [7:0]   host_expect_second_entry,
     input  logic         host_write_valid,
     input  logic [7:0]   host_write_beat,
     input  logic [127:0] host_write_data,
@@ -34,6 +36,8 @@ module buffer_manager (
     output logic         drd_push,
     output logic         drd_expect_valid,
     output logic [7:0]   drd_expect_entry,
+    output logic         drd_expect_second_valid,
+    output logic [7:0]   drd_expect_second_entry,
     output logic         parity_slot_free,
     input  logic         drd_write_valid,
     input  logic         drd_write_parity,
@@ -50,6 +54,8 @@ module buffer_manager (
     output logic         out_last,
     output logic         out_parity,
     output logic [7:0]   out_entry,
+    output logic         out_slot,
+    output logic [1:0]   slot_failed,
     input  logic         last_parity_sent,
     input  logic [7:0]   last_parity_entry
 );
@@ -303,8 +309,17 @@ module buffer_manager (
     assign host_expect_entry = slot_entry[host_queue_head];
     assign host_expect_count = slot_count[host_queue_head];
 
+    assign host_expect_second_valid = host_queue_count == 2'd2;
+    assign host_expect_second_entry = slot_entry[~host_queue_head];
+
     assign drd_expect_valid = drd_queue_count != 2'd0;
     assign drd_expect_entry = slot_entry[drd_queue_head];
+
+    assign drd_expect_second_valid = drd_queue_count == 2'd2;
+    assign drd_expect_second_entry = slot_entry[~drd_queue_head];
+
+    assign slot_failed[0] = slot_status[0] != 3'd0;
+    assign slot_failed[1] = slot_status[1] != 3'd0;
 
     assign release_valid  = last_parity_sent;
     assign release_entry  = last_parity_entry;
@@ -405,6 +420,7 @@ module buffer_manager (
     assign out_last   = side_last[5];
     assign out_parity = side_parity[5];
     assign out_entry  = slot_entry[side_slot[5]];
+    assign out_slot   = side_slot[5];
 
     // -----------------------------------------------------------------------
     // SRAMs

@@ -15,6 +15,8 @@ module drd_port (
     input  logic         entry_push,
     input  logic         expect_valid,
     input  logic [7:0]   expect_entry,
+    input  logic         expect_second_valid,
+    input  logic [7:0]   expect_second_entry,
     input  logic         parity_slot_free,
     output logic         write_valid,
     output logic         write_parity,
@@ -126,62 +128,97 @@ module drd_port (
     logic         head_valid;
     logic [127:0] head_data;
     logic         head_last;
-    logic [7:0]   head_id;
-    logic [1:0]   head_kind;
     logic         parity;
     logic [7:0]   beat;
     logic         discarding;
-    logic         error_q;
+    logic         first;
     logic         wait_parity_slot;
-    logic         take;
-    logic         beat_match;
-    logic         beat_good;
+    logic         act;
+    logic         match_first;
+    logic         match_later;
+    logic         skip;
+    logic         drop;
+    logic         in_sector;
+    logic         mismatch;
     logic         final_beat;
-    logic         ends;
-    logic         new_error;
+    logic         keep_end;
+    logic         discard_next;
 
     assign head_valid = fill != 3'd0;
     assign head_data  = entry_data[read_pointer];
     assign head_last  = entry_last[read_pointer];
-    assign head_id    = entry_id[read_pointer];
-    assign head_kind  = entry_kind[read_pointer];
 
-    // first beat of a parity sector waits for a parity slot
-    assign wait_parity_slot = parity & (beat == 8'd0) & ~parity_slot_free;
+    // Expected sectors in order: the head entry's current and parity
+    // sectors, then the second entry's data and parity sectors. Every
+    // buffer place is compared and the head picks its result, which keeps
+    // the read pointer's wide mux ahead of the comparators off the path
+    // into the buffer manager.
+    logic [DEPTH-1:0] first_hits;
+    logic [DEPTH-1:0] later_hits;
 
-    assign take       = head_valid & expect_valid & ~wait_parity_slot;
-    assign beat_match = (head_id == expect_entry) & (head_kind == {1'b0, parity});
-    assign beat_good  = ~discarding & beat_match;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+        logic head_entry;
+        logic second_entry;
+
+        assign head_entry    = entry_id[i] == expect_entry;
+        assign second_entry  = expect_second_valid & (entry_id[i] == expect_second_entry);
+        assign first_hits[i] = head_entry & (entry_kind[i] == {1'b0, parity});
+        assign later_hits[i] = (head_entry & ~parity & (entry_kind[i] == 2'd1))
+                             | (second_entry & ~entry_kind[i][1]);
+    end
+
+    assign match_first = first_hits[read_pointer];
+    assign match_later = later_hits[read_pointer];
+
+    // A first beat in the parity phase waits for a parity slot, whatever it
+    // turns out to be, because taking or skipping the sector binds one.
+    assign first            = beat == 8'd0;
+    assign wait_parity_slot = ~discarding & first & parity & ~parity_slot_free;
+
+    // A discard runs through TLAST whether or not an entry waits, and any
+    // other beat waits at the head until a started entry expects data.
+    assign act = head_valid & (discarding | (expect_valid & ~wait_parity_slot));
+
+    // first beat of a sector
+    assign skip = act & ~discarding & first & ~match_first & match_later;
+    assign drop = act & ~discarding & first & ~match_first & ~match_later;
+
+    // beat of the sector under way
+    assign in_sector  = act & ~discarding & (~first | match_first);
+    assign mismatch   = ~match_first;
     assign final_beat = beat == 8'd255;
-    assign ends       = head_last | final_beat;
-    assign new_error  = (~discarding & ~beat_match) | (beat_good & (head_last ^ final_beat));
+    assign keep_end   = in_sector & (mismatch | head_last | final_beat);
 
-    assign pop           = take;
-    assign write_valid   = take & beat_good;
+    assign pop           = act & ~skip;
+    assign write_valid   = in_sector & match_first;
     assign write_parity  = parity;
     assign write_beat    = beat;
     assign write_data    = head_data;
-    assign parity_bind   = take & parity & (beat == 8'd0);
-    assign sector_end    = take & ends;
+    assign parity_bind   = parity & (skip | (in_sector & first));
+    assign sector_end    = skip | keep_end;
     assign sector_parity = parity;
-    assign sector_error  = error_q | new_error;
+    assign sector_error  = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
+
+    // A discard lasts through the next TLAST. It follows a dropped first
+    // beat, a beat that does not match the sector under way, and a last
+    // beat without TLAST.
+    assign discard_next = (discarding | drop) ? ~(act & head_last)
+                                              : keep_end & ~head_last & (mismatch | final_beat);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             parity     <= 1'b0;
             beat       <= 8'd0;
             discarding <= 1'b0;
-            error_q    <= 1'b0;
-        end else if (take) begin
-            if (ends) begin
-                parity     <= ~parity;
-                beat       <= 8'd0;
-                discarding <= 1'b0;
-                error_q    <= 1'b0;
-            end else begin
-                beat       <= beat + 8'd1;
-                discarding <= ~beat_good;
-                error_q    <= sector_error;
+        end else begin
+            discarding <= discard_next;
+            if (sector_end) begin
+                parity <= ~parity;
+            end
+            if (keep_end) begin
+                beat <= 8'd0;
+            end else if (in_sector) begin
+                beat <= beat + 8'd1;
             end
         end
     end
@@ -191,34 +228,57 @@ module drd_port (
     // -----------------------------------------------------------------------
 
     // Beats still awaited by started entries, less those already taken. A
-    // sector that ends early gives back its missing beats. The count goes
+    // sector that ends early or is skipped gives back its missing beats, and
+    // a dropped or discarded beat gives back its own. The count goes
     // negative when beats of an entry not yet started sit in the buffer.
     logic [11:0] awaited;
     logic [11:0] awaited_next;
     logic [11:0] push_beats;
     logic [11:0] shortfall;
+    logic        refund;
+    logic [11:0] adjust;
+    logic [11:0] adjust_q;
+    logic [1:0]  incoming;
     logic [11:0] margin;
     logic        awaited_ok;
+    logic        sure_pop;
+    logic [2:0]  fill_bound;
     logic        space_ok;
 
     assign push_beats   = entry_push ? 12'd512 : 12'd0;
-    // 255 - beat is zero on the last beat, so only TLAST is looked at
-    assign shortfall    = (take & head_last) ? {4'd0, ~beat} : 12'd0;
-    assign awaited_next = awaited + push_beats - {11'd0, beat_in} - shortfall;
+    // 255 - beat, and 256 for a skipped sector
+    assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip} : 12'd0;
+    assign refund       = act & (discarding | drop);
+    // a refund is a shortfall of minus one
+    assign adjust       = refund ? '1 : shortfall;
+    assign awaited_next = awaited + push_beats - adjust_q - {11'd0, beat_in};
 
     // A beat may still transfer at the coming edge, so ready must leave room
-    // for it in both the awaited count and the buffer.
-    assign margin     = awaited_next - {11'd0, drd_tready};
-    assign awaited_ok = ~margin[11] & (margin != 12'd0);
-    assign space_ok   = (fill_next + {2'd0, drd_tready}) < 3'(DEPTH);
+    // for it in both the awaited count and the buffer. A discard keeps ready
+    // high until its TLAST, even with no entry waiting.
+    //
+    // The beat checks reach ready only through adjust_q, so that the
+    // expected-sector match stays off the ready path. The count then runs
+    // one cycle late after an error, which can let one beat of a later
+    // entry into the buffer, where it waits like any other. For the same
+    // reason a first beat, which may be held while a sector is skipped, is
+    // not counted as leaving the buffer.
+    assign sure_pop     = act & (discarding | ~first);
+    assign incoming     = {1'b0, beat_in} + {1'b0, drd_tready};
+    assign margin       = awaited + push_beats - adjust_q - {10'd0, incoming};
+    assign awaited_ok   = ~margin[11] & (margin != 12'd0);
+    assign fill_bound   = fill + {2'd0, beat_in} - {2'd0, sure_pop};
+    assign space_ok     = (fill_bound + {2'd0, drd_tready}) < 3'(DEPTH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            awaited    <= 12'd0;
-            drd_tready <= 1'b0;
+            awaited     <= 12'd0;
+            adjust_q    <= 12'd0;
+            drd_tready  <= 1'b0;
         end else begin
-            awaited    <= awaited_next;
-            drd_tready <= awaited_ok & space_ok;
+            awaited     <= awaited_next;
+            adjust_q    <= adjust;
+            drd_tready  <= (awaited_ok | discarding) & space_ok;
         end
     end
 

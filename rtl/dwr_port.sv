@@ -13,6 +13,8 @@ module dwr_port (
     input  logic         push_last,
     input  logic         push_parity,
     input  logic [7:0]   push_entry,
+    input  logic         push_slot,
+    input  logic [1:0]   slot_failed,
     output logic         last_parity_sent,
     output logic [7:0]   last_parity_entry,
     output logic         dwr_tvalid,
@@ -39,6 +41,7 @@ module dwr_port (
     logic         entry_last   [DEPTH];
     logic         entry_parity [DEPTH];
     logic [7:0]   entry_id     [DEPTH];
+    logic         entry_slot   [DEPTH];
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic         entry_enable;
@@ -47,6 +50,7 @@ module dwr_port (
         logic         last_q;
         logic         parity_q;
         logic [7:0]   id_q;
+        logic         slot_q;
 
         assign entry_enable = push_valid & (write_pointer == 3'(i));
 
@@ -62,12 +66,14 @@ module dwr_port (
             last_q   <= push_last;
             parity_q <= push_parity;
             id_q     <= push_entry;
+            slot_q   <= push_slot;
         end
 
         assign entry_data[i]   = data_q;
         assign entry_last[i]   = last_q;
         assign entry_parity[i] = parity_q;
         assign entry_id[i]     = id_q;
+        assign entry_slot[i]   = slot_q;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -106,6 +112,13 @@ module dwr_port (
     logic data_enable;
     logic data_clk;
     logic last_parity_q;
+    logic head_failed;
+    logic dwr_parity;
+
+    // The last beat of a sector is marked with TUSER 3 when its entry has
+    // failed by the time the beat is loaded. TUSER then no longer tells the
+    // kind, so dwr_parity keeps it for the release.
+    assign head_failed = entry_last[head_pointer] & slot_failed[entry_slot[head_pointer]];
 
     assign load_enable = dwr_tready | ~dwr_tvalid;
     assign data_enable = load_enable & head_valid;
@@ -127,13 +140,15 @@ module dwr_port (
 
     always_ff @(posedge data_clk or negedge rst_n) begin
         if (!rst_n) begin
-            dwr_tlast <= 1'b0;
-            dwr_tid   <= 8'd0;
-            dwr_tuser <= 2'd0;
+            dwr_tlast  <= 1'b0;
+            dwr_tid    <= 8'd0;
+            dwr_tuser  <= 2'd0;
+            dwr_parity <= 1'b0;
         end else begin
-            dwr_tlast <= entry_last[head_pointer];
-            dwr_tid   <= entry_id[head_pointer];
-            dwr_tuser <= {1'b0, entry_parity[head_pointer]};
+            dwr_tlast  <= entry_last[head_pointer];
+            dwr_tid    <= entry_id[head_pointer];
+            dwr_tuser  <= head_failed ? 2'd3 : {1'b0, entry_parity[head_pointer]};
+            dwr_parity <= entry_parity[head_pointer];
         end
     end
 
@@ -153,7 +168,7 @@ module dwr_port (
         end else begin
             load_q        <= load_enable;
             head_q        <= head_valid;
-            last_parity_q <= dwr_tvalid & dwr_tlast & dwr_tuser[0];
+            last_parity_q <= dwr_tvalid & dwr_tlast & dwr_parity;
         end
     end
 

@@ -16,6 +16,8 @@ module host_port (
     input  logic         expect_valid,
     input  logic [7:0]   expect_entry,
     input  logic [2:0]   expect_count,
+    input  logic         expect_second_valid,
+    input  logic [7:0]   expect_second_entry,
     output logic         write_valid,
     output logic [7:0]   write_beat,
     output logic [127:0] write_data,
@@ -115,52 +117,78 @@ module host_port (
     logic         head_valid;
     logic [127:0] head_data;
     logic         head_last;
-    logic [7:0]   head_id;
     logic [7:0]   beat;
     logic         discarding;
-    logic         error_q;
     logic [7:0]   last_beat;
-    logic         take;
-    logic         id_match;
-    logic         beat_good;
+    logic         first;
+    logic         act;
+    logic         match_first;
+    logic         match_later;
+    logic         skip;
+    logic         drop;
+    logic         in_sector;
+    logic         mismatch;
     logic         final_beat;
-    logic         ends;
-    logic         new_error;
+    logic         keep_end;
+    logic         discard_next;
 
     assign head_valid = fill != 3'd0;
     assign head_data  = entry_data[read_pointer];
     assign head_last  = entry_last[read_pointer];
-    assign head_id    = entry_id[read_pointer];
 
-    assign last_beat  = {expect_count, 5'h1f};
-    assign take       = head_valid & expect_valid;
-    assign id_match   = head_id == expect_entry;
-    assign beat_good  = ~discarding & id_match;
+    // Every buffer place is compared and the head picks its result, which
+    // keeps the read pointer's wide mux ahead of the comparators off the
+    // path into the buffer manager.
+    logic [DEPTH-1:0] first_hits;
+    logic [DEPTH-1:0] later_hits;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+        assign first_hits[i] = entry_id[i] == expect_entry;
+        assign later_hits[i] = expect_second_valid & (entry_id[i] == expect_second_entry);
+    end
+
+    assign last_beat   = {expect_count, 5'h1f};
+    assign first       = beat == 8'd0;
+    assign match_first = first_hits[read_pointer];
+    assign match_later = later_hits[read_pointer];
+
+    // A discard runs through TLAST whether or not an entry waits, and any
+    // other beat waits at the head until a started entry expects data.
+    assign act = head_valid & (discarding | expect_valid);
+
+    // first beat of a transfer
+    assign skip = act & ~discarding & first & ~match_first & match_later;
+    assign drop = act & ~discarding & first & ~match_first & ~match_later;
+
+    // beat of the transfer under way
+    assign in_sector  = act & ~discarding & (~first | match_first);
+    assign mismatch   = ~match_first;
     assign final_beat = beat == last_beat;
-    assign ends       = head_last | final_beat;
-    assign new_error  = (~discarding & ~id_match) | (beat_good & (head_last ^ final_beat));
+    assign keep_end   = in_sector & (mismatch | head_last | final_beat);
 
-    assign pop          = take;
-    assign write_valid  = take & beat_good;
+    assign pop          = act & ~skip;
+    assign write_valid  = in_sector & match_first;
     assign write_beat   = beat;
     assign write_data   = head_data;
-    assign sector_end   = take & ends;
-    assign sector_error = error_q | new_error;
+    assign sector_end   = skip | keep_end;
+    assign sector_error = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
+
+    // A discard lasts through the next TLAST. It follows a dropped first
+    // beat, a beat that does not match the transfer under way, and a last
+    // beat without TLAST.
+    assign discard_next = (discarding | drop) ? ~(act & head_last)
+                                              : keep_end & ~head_last & (mismatch | final_beat);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat       <= 8'd0;
             discarding <= 1'b0;
-            error_q    <= 1'b0;
-        end else if (take) begin
-            if (ends) begin
-                beat       <= 8'd0;
-                discarding <= 1'b0;
-                error_q    <= 1'b0;
-            end else begin
-                beat       <= beat + 8'd1;
-                discarding <= ~beat_good;
-                error_q    <= sector_error;
+        end else begin
+            discarding <= discard_next;
+            if (keep_end) begin
+                beat <= 8'd0;
+            end else if (in_sector) begin
+                beat <= beat + 8'd1;
             end
         end
     end
@@ -170,34 +198,57 @@ module host_port (
     // -----------------------------------------------------------------------
 
     // Beats still awaited by started entries, less those already taken. A
-    // sector that ends early gives back its missing beats. The count goes
+    // transfer that ends early or is skipped gives back its missing beats,
+    // and a dropped or discarded beat gives back its own. The count goes
     // negative when beats of an entry not yet started sit in the buffer.
     logic [10:0] awaited;
     logic [10:0] awaited_next;
     logic [10:0] push_beats;
     logic [10:0] shortfall;
+    logic        refund;
+    logic [10:0] adjust;
+    logic [10:0] adjust_q;
+    logic [1:0]  incoming;
     logic [10:0] margin;
     logic        awaited_ok;
+    logic        sure_pop;
+    logic [2:0]  fill_bound;
     logic        space_ok;
 
     assign push_beats   = entry_push ? {2'd0, {1'b0, entry_push_count} + 4'd1, 5'd0} : 11'd0;
-    // last_beat - beat is zero on the last beat, so only TLAST is looked at
-    assign shortfall    = (take & head_last) ? {3'd0, last_beat - beat} : 11'd0;
-    assign awaited_next = awaited + push_beats - {10'd0, beat_in} - shortfall;
+    // a skipped transfer gives back last_beat + 1 beats
+    assign shortfall    = sector_end ? {3'd0, last_beat - beat} + {10'd0, skip} : 11'd0;
+    assign refund       = act & (discarding | drop);
+    // a refund is a shortfall of minus one
+    assign adjust       = refund ? '1 : shortfall;
+    assign awaited_next = awaited + push_beats - adjust_q - {10'd0, beat_in};
 
     // A beat may still transfer at the coming edge, so ready must leave room
-    // for it in both the awaited count and the buffer.
-    assign margin     = awaited_next - {10'd0, host_tready};
-    assign awaited_ok = ~margin[10] & (margin != 11'd0);
-    assign space_ok   = (fill_next + {2'd0, host_tready}) < 3'(DEPTH);
+    // for it in both the awaited count and the buffer. A discard keeps ready
+    // high until its TLAST, even with no entry waiting.
+    //
+    // The beat checks reach ready only through adjust_q, so that the
+    // expected-sector match stays off the ready path. The count then runs
+    // one cycle late after an error, which can let one beat of a later
+    // entry into the buffer, where it waits like any other. For the same
+    // reason a first beat, which may be held while a sector is skipped, is
+    // not counted as leaving the buffer.
+    assign sure_pop     = act & (discarding | ~first);
+    assign incoming     = {1'b0, beat_in} + {1'b0, host_tready};
+    assign margin       = awaited + push_beats - adjust_q - {9'd0, incoming};
+    assign awaited_ok   = ~margin[10] & (margin != 11'd0);
+    assign fill_bound   = fill + {2'd0, beat_in} - {2'd0, sure_pop};
+    assign space_ok     = (fill_bound + {2'd0, host_tready}) < 3'(DEPTH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             awaited     <= 11'd0;
+            adjust_q    <= 11'd0;
             host_tready <= 1'b0;
         end else begin
             awaited     <= awaited_next;
-            host_tready <= awaited_ok & space_ok;
+            adjust_q    <= adjust;
+            host_tready <= (awaited_ok | discarding) & space_ok;
         end
     end
 

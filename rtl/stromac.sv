@@ -210,6 +210,8 @@ module stromac #(
     logic         host_expect_valid;
     logic [7:0]   host_expect_entry;
     logic [2:0]   host_expect_count;
+    logic         host_expect_second_valid;
+    logic [7:0]   host_expect_second_entry;
     logic         host_write_valid;
     logic [7:0]   host_write_beat;
     logic [127:0] host_write_data;
@@ -217,29 +219,33 @@ module stromac #(
     logic         host_sector_error;
 
     host_port u_host_port (
-        .clk              (clk),
-        .rst_n            (core_rst_n),
-        .scan_en          (scan_en),
-        .host_tvalid      (host_tvalid),
-        .host_tdata       (host_tdata),
-        .host_tlast       (host_tlast),
-        .host_tid         (host_tid),
-        .host_tready      (host_tready),
-        .entry_push       (host_push),
-        .entry_push_count (host_push_count),
-        .expect_valid     (host_expect_valid),
-        .expect_entry     (host_expect_entry),
-        .expect_count     (host_expect_count),
-        .write_valid      (host_write_valid),
-        .write_beat       (host_write_beat),
-        .write_data       (host_write_data),
-        .sector_end       (host_sector_end),
-        .sector_error     (host_sector_error)
+        .clk                 (clk),
+        .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
+        .host_tvalid         (host_tvalid),
+        .host_tdata          (host_tdata),
+        .host_tlast          (host_tlast),
+        .host_tid            (host_tid),
+        .host_tready         (host_tready),
+        .entry_push          (host_push),
+        .entry_push_count    (host_push_count),
+        .expect_valid        (host_expect_valid),
+        .expect_entry        (host_expect_entry),
+        .expect_count        (host_expect_count),
+        .expect_second_valid (host_expect_second_valid),
+        .expect_second_entry (host_expect_second_entry),
+        .write_valid         (host_write_valid),
+        .write_beat          (host_write_beat),
+        .write_data          (host_write_data),
+        .sector_end          (host_sector_end),
+        .sector_error        (host_sector_error)
     );
 
     logic         drd_push;
     logic         drd_expect_valid;
     logic [7:0]   drd_expect_entry;
+    logic         drd_expect_second_valid;
+    logic [7:0]   drd_expect_second_entry;
     logic         parity_slot_free;
     logic         drd_write_valid;
     logic         drd_write_parity;
@@ -251,27 +257,29 @@ module stromac #(
     logic         drd_sector_error;
 
     drd_port u_drd_port (
-        .clk              (clk),
-        .rst_n            (core_rst_n),
-        .scan_en          (scan_en),
-        .drd_tvalid       (drd_tvalid),
-        .drd_tdata        (drd_tdata),
-        .drd_tlast        (drd_tlast),
-        .drd_tid          (drd_tid),
-        .drd_tuser        (drd_tuser),
-        .drd_tready       (drd_tready),
-        .entry_push       (drd_push),
-        .expect_valid     (drd_expect_valid),
-        .expect_entry     (drd_expect_entry),
-        .parity_slot_free (parity_slot_free),
-        .write_valid      (drd_write_valid),
-        .write_parity     (drd_write_parity),
-        .write_beat       (drd_write_beat),
-        .write_data       (drd_write_data),
-        .parity_bind      (drd_parity_bind),
-        .sector_end       (drd_sector_end),
-        .sector_parity    (drd_sector_parity),
-        .sector_error     (drd_sector_error)
+        .clk                 (clk),
+        .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
+        .drd_tvalid          (drd_tvalid),
+        .drd_tdata           (drd_tdata),
+        .drd_tlast           (drd_tlast),
+        .drd_tid             (drd_tid),
+        .drd_tuser           (drd_tuser),
+        .drd_tready          (drd_tready),
+        .entry_push          (drd_push),
+        .expect_valid        (drd_expect_valid),
+        .expect_entry        (drd_expect_entry),
+        .expect_second_valid (drd_expect_second_valid),
+        .expect_second_entry (drd_expect_second_entry),
+        .parity_slot_free    (parity_slot_free),
+        .write_valid         (drd_write_valid),
+        .write_parity        (drd_write_parity),
+        .write_beat          (drd_write_beat),
+        .write_data          (drd_write_data),
+        .parity_bind         (drd_parity_bind),
+        .sector_end          (drd_sector_end),
+        .sector_parity       (drd_sector_parity),
+        .sector_error        (drd_sector_error)
     );
 
     logic         read_issue;
@@ -281,6 +289,8 @@ module stromac #(
     logic         out_last;
     logic         out_parity;
     logic [7:0]   out_entry;
+    logic         out_slot;
+    logic [1:0]   slot_failed;
     logic         last_parity_sent;
     logic [7:0]   last_parity_entry;
 
@@ -295,6 +305,8 @@ module stromac #(
         .push_last         (out_last),
         .push_parity       (out_parity),
         .push_entry        (out_entry),
+        .push_slot         (out_slot),
+        .slot_failed       (slot_failed),
         .last_parity_sent  (last_parity_sent),
         .last_parity_entry (last_parity_entry),
         .dwr_tvalid        (dwr_tvalid),
@@ -310,52 +322,58 @@ module stromac #(
     // -----------------------------------------------------------------------
 
     buffer_manager u_buffer_manager (
-        .clk               (clk),
-        .rst_n             (core_rst_n),
-        .scan_en           (scan_en),
-        .start_valid       (start_valid),
-        .start_entry       (start_entry),
-        .start_tag         (start_tag),
-        .start_first       (start_first),
-        .start_count       (start_count),
-        .start_opcode      (start_opcode),
-        .start_drive       (start_drive),
-        .slot_free         (slot_free),
-        .release_valid     (release_valid),
-        .release_entry     (release_entry),
-        .release_tag       (release_tag),
-        .release_status    (release_status),
-        .host_push         (host_push),
-        .host_push_count   (host_push_count),
-        .host_expect_valid (host_expect_valid),
-        .host_expect_entry (host_expect_entry),
-        .host_expect_count (host_expect_count),
-        .host_write_valid  (host_write_valid),
-        .host_write_beat   (host_write_beat),
-        .host_write_data   (host_write_data),
-        .host_sector_end   (host_sector_end),
-        .host_sector_error (host_sector_error),
-        .drd_push          (drd_push),
-        .drd_expect_valid  (drd_expect_valid),
-        .drd_expect_entry  (drd_expect_entry),
-        .parity_slot_free  (parity_slot_free),
-        .drd_write_valid   (drd_write_valid),
-        .drd_write_parity  (drd_write_parity),
-        .drd_write_beat    (drd_write_beat),
-        .drd_write_data    (drd_write_data),
-        .drd_parity_bind   (drd_parity_bind),
-        .drd_sector_end    (drd_sector_end),
-        .drd_sector_parity (drd_sector_parity),
-        .drd_sector_error  (drd_sector_error),
-        .read_credit       (read_credit),
-        .read_issue        (read_issue),
-        .out_valid         (out_valid),
-        .out_data          (out_data),
-        .out_last          (out_last),
-        .out_parity        (out_parity),
-        .out_entry         (out_entry),
-        .last_parity_sent  (last_parity_sent),
-        .last_parity_entry (last_parity_entry)
+        .clk                      (clk),
+        .rst_n                    (core_rst_n),
+        .scan_en                  (scan_en),
+        .start_valid              (start_valid),
+        .start_entry              (start_entry),
+        .start_tag                (start_tag),
+        .start_first              (start_first),
+        .start_count              (start_count),
+        .start_opcode             (start_opcode),
+        .start_drive              (start_drive),
+        .slot_free                (slot_free),
+        .release_valid            (release_valid),
+        .release_entry            (release_entry),
+        .release_tag              (release_tag),
+        .release_status           (release_status),
+        .host_push                (host_push),
+        .host_push_count          (host_push_count),
+        .host_expect_valid        (host_expect_valid),
+        .host_expect_entry        (host_expect_entry),
+        .host_expect_count        (host_expect_count),
+        .host_expect_second_valid (host_expect_second_valid),
+        .host_expect_second_entry (host_expect_second_entry),
+        .host_write_valid         (host_write_valid),
+        .host_write_beat          (host_write_beat),
+        .host_write_data          (host_write_data),
+        .host_sector_end          (host_sector_end),
+        .host_sector_error        (host_sector_error),
+        .drd_push                 (drd_push),
+        .drd_expect_valid         (drd_expect_valid),
+        .drd_expect_entry         (drd_expect_entry),
+        .drd_expect_second_valid  (drd_expect_second_valid),
+        .drd_expect_second_entry  (drd_expect_second_entry),
+        .parity_slot_free         (parity_slot_free),
+        .drd_write_valid          (drd_write_valid),
+        .drd_write_parity         (drd_write_parity),
+        .drd_write_beat           (drd_write_beat),
+        .drd_write_data           (drd_write_data),
+        .drd_parity_bind          (drd_parity_bind),
+        .drd_sector_end           (drd_sector_end),
+        .drd_sector_parity        (drd_sector_parity),
+        .drd_sector_error         (drd_sector_error),
+        .read_credit              (read_credit),
+        .read_issue               (read_issue),
+        .out_valid                (out_valid),
+        .out_data                 (out_data),
+        .out_last                 (out_last),
+        .out_parity               (out_parity),
+        .out_entry                (out_entry),
+        .out_slot                 (out_slot),
+        .slot_failed              (slot_failed),
+        .last_parity_sent         (last_parity_sent),
+        .last_parity_entry        (last_parity_entry)
     );
 
     // -----------------------------------------------------------------------

@@ -17,3 +17,6 @@ place-128,2026-12-22,128,placement,-0.222,-0.918,0.042,862,,1480725,first_placem
 place-129,2026-12-22,129,placement,-0.297,-2.223,0.041,1063,,1313073,placement_129.rst
 place-129-noscan,2026-12-23,129,placement,-0.297,-2.223,0.041,1063,,1546869,scan_stitch.rst
 place-129-scan,2026-12-23,129,placement,-0.353,-4.104,0.028,577,,1564286,scan_stitch.rst
+synth-129-stream-ready,2026-12-23,129,synthesis,-0.06,,,,,1321865,synthesis_stream_checks.rst
+synth-129-stream-registered,2026-12-23,129,synthesis,-0.06,,,,,1322432,synthesis_stream_checks.rst
+synth-129-stream,2026-12-23,129,synthesis,-0.06,,,,,1326886,synthesis_stream_checks.rst

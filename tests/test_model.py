@@ -403,6 +403,183 @@ def test_registers():
 
 
 # ---------------------------------------------------------------------------
+# Stream ports
+# ---------------------------------------------------------------------------
+
+A = 5
+B = 9
+
+
+def send(port, entry, kind, length, last_at=None, wrong=None):
+    """Send one sector; ``wrong`` maps a beat number to its (TID, TUSER)."""
+    last_at = length - 1 if last_at is None else last_at
+    outcomes = []
+    for beat in range(length):
+        tid, tuser = (wrong or {}).get(beat, (entry, kind))
+        outcomes.append(port.beat(tid, tuser, beat == last_at, data=entry << 16 | kind << 12 | beat))
+    return outcomes
+
+
+def drive_port(*entries):
+    port = model.StreamPort()
+    sectors = {entry: port.start(entry) for entry in entries}
+    return port, sectors
+
+
+def flags(sectors):
+    return [(sector.ended, sector.failed) for sector in sectors]
+
+
+def test_clean_sectors_are_kept_in_order():
+    port, sectors = drive_port(A, B)
+    for entry in (A, B):
+        assert send(port, entry, 0, SECTOR) == [model.KEPT] * SECTOR
+        assert send(port, entry, 1, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A] + sectors[B]) == [(True, False)] * 4
+    assert sorted(sectors[B][1].beats) == list(range(SECTOR))
+    assert port.expected == [] and not port.discarding
+
+
+def test_first_beat_of_a_later_sector_fails_those_ahead():
+    port, sectors = drive_port(A, B)
+    assert send(port, A, 1, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A]) == [(True, True), (True, False)]
+
+    port, sectors = drive_port(A, B)
+    send(port, B, 0, SECTOR)
+    assert flags(sectors[A]) == [(True, True), (True, True)]
+    assert flags(sectors[B]) == [(True, False), (False, False)]
+
+    port, sectors = drive_port(A, B)
+    send(port, B, 1, SECTOR)
+    assert flags(sectors[A] + sectors[B]) == [(True, True)] * 3 + [(True, False)]
+    assert model.done_status(model.Sector(B, 0, 32), *sectors[B]) == model.STATUS_OLD_DATA
+
+
+@pytest.mark.parametrize("tid, tuser", [(A, 2), (A, 3), (B, 0), (0x7F, 0), (A, 1)])
+def test_first_beat_matching_nothing_is_dropped_through_tlast(tid, tuser):
+    port, sectors = drive_port(A, B)
+    if (tid, tuser) == (A, 1):
+        # the rest of a parity sector that has already failed
+        send(port, A, 0, SECTOR)
+        send(port, A, 1, 51, last_at=50, wrong={50: (0x7F, 1)})
+        assert flags(sectors[A]) == [(True, False), (True, True)]
+    elif (tid, tuser) == (B, 0):
+        # the second entry's data sector is expected, so drop B's Q sector
+        tuser = 2
+    waiting = list(port.expected)
+    outcomes = [port.beat(tid, tuser, beat == 40) for beat in range(41)]
+    assert outcomes == [model.DROPPED] + [model.DISCARDED] * 40
+    assert not port.discarding
+    assert port.expected == waiting
+    assert not any(sector.ended for sector in waiting)
+    head = port.expected[0]
+    assert send(port, head.entry, head.kind, SECTOR) == [model.KEPT] * SECTOR
+    assert (head.ended, head.failed) == (True, False)
+
+
+def test_mismatch_inside_a_sector_ends_it_and_discards_through_tlast():
+    for wrong in ({77: (B, 0)}, {77: (A, 2)}, {77: (A, 1)}):
+        port, sectors = drive_port(A, B)
+        outcomes = send(port, A, 0, SECTOR, wrong=wrong)
+        assert outcomes == [model.KEPT] * 77 + [model.DISCARDED] * (SECTOR - 77)
+        assert flags(sectors[A]) == [(True, True), (False, False)]
+        assert sorted(sectors[A][0].beats) == list(range(77))
+        assert send(port, A, 1, SECTOR) == [model.KEPT] * SECTOR
+        assert flags(sectors[A]) == [(True, True), (True, False)]
+
+
+def test_early_tlast_ends_the_sector_at_that_beat():
+    port, sectors = drive_port(A, B)
+    send(port, A, 0, SECTOR)
+    assert send(port, A, 1, 101, last_at=100) == [model.KEPT] * 101
+    assert flags(sectors[A]) == [(True, False), (True, True)]
+    assert sorted(sectors[A][1].beats) == list(range(101))
+    assert send(port, B, 0, SECTOR) == [model.KEPT] * SECTOR
+
+
+def test_overlong_sector_is_discarded_to_its_tlast_and_the_port_stays_in_step():
+    port, sectors = drive_port(A, B)
+    outcomes = send(port, A, 0, 300)
+    assert outcomes == [model.KEPT] * SECTOR + [model.DISCARDED] * 44
+    assert flags(sectors[A]) == [(True, True), (False, False)]
+    for entry, kind in ((A, 1), (B, 0), (B, 1)):
+        assert send(port, entry, kind, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A] + sectors[B]) == [(True, True)] + [(True, False)] * 3
+
+
+def test_missing_tlast_discards_the_next_sector():
+    port, sectors = drive_port(A, B)
+    send(port, A, 0, SECTOR, last_at=-1)
+    assert send(port, A, 1, SECTOR) == [model.DISCARDED] * SECTOR
+    assert flags(sectors[A]) == [(True, True), (False, False)]
+    send(port, B, 0, SECTOR)
+    assert flags(sectors[A]) == [(True, True), (True, True)]
+    assert model.done_status(model.Sector(A, 0, 32), *sectors[A]) == 6
+
+
+def test_beats_wait_with_no_sector_expected_and_reset_clears():
+    port = model.StreamPort()
+    assert port.beat(A, 0, False) == model.WAITS
+    port.start(A)
+    send(port, A, 0, 20)
+    port.reset()
+    assert port.expected == [] and port.current is None
+    assert port.beat(A, 0, False) == model.WAITS
+    with pytest.raises(ValueError):
+        for entry in (1, 2, 3):
+            port.start(entry)
+
+
+def test_host_port_checks_tid_and_length():
+    port = model.StreamPort(check_kind=False)
+    first = port.start(A, host_length=64)[0]
+    second = port.start(B, host_length=32)[0]
+    assert send(port, B, 3, 32) == [model.KEPT] * 32
+    assert (first.ended, first.failed, second.ended, second.failed) == (True, True, True, False)
+
+    port = model.StreamPort(check_kind=False)
+    first = port.start(A, host_length=64)[0]
+    second = port.start(B, host_length=32)[0]
+    assert send(port, A, 0, 70) == [model.KEPT] * 64 + [model.DISCARDED] * 6
+    assert send(port, B, 0, 32) == [model.KEPT] * 32
+    assert (first.failed, second.failed) == (True, False)
+
+
+def test_failed_output_sector_marks_its_last_beat():
+    assert model.output_kind(model.KIND_DATA, False, True) == model.KIND_DATA
+    assert model.output_kind(model.KIND_DATA, True, False) == model.KIND_DATA
+    assert model.output_kind(model.KIND_DATA, True, True) == model.KIND_FAILED
+    assert model.output_kind(model.KIND_PARITY, True, True) == 3
+
+
+def test_partial_update_marks_dependent_beats():
+    generator = random.Random(3)
+    command = model.Command(first=2, count=1)
+    host = [generator.getrandbits(128) for _ in range(64)]
+    old_data = [generator.getrandbits(128) for _ in range(SECTOR)]
+    old_parity = [generator.getrandbits(128) for _ in range(SECTOR)]
+    full = model.update(command, host, old_data, old_parity)
+    as_dict = lambda beats: dict(enumerate(beats))
+    assert model.update_partial(command, as_dict(host), as_dict(old_data),
+                                as_dict(old_parity)) == full
+
+    # host beats from 10 on, old data from 200 on and old parity from 100 on missing
+    new_data, new_parity = model.update_partial(
+        command, as_dict(host[:10]), as_dict(old_data[:200]), as_dict(old_parity[:100]))
+    for beat in range(SECTOR):
+        merged = 64 <= beat < 128
+        data_known = (beat - 64 < 10) if merged else beat < 200
+        parity_known = beat < 100 and (not merged or (beat - 64 < 10 and beat < 200))
+        assert (new_data[beat] is not None) == data_known, beat
+        assert (new_parity[beat] is not None) == parity_known, beat
+        if data_known:
+            assert new_data[beat] == full[0][beat]
+        if parity_known:
+            assert new_parity[beat] == full[1][beat]
+
+
+# ---------------------------------------------------------------------------
 # Committed cases
 # ---------------------------------------------------------------------------
 
