@@ -406,18 +406,43 @@ middle band                 690.12 um
 ==========================  ============================
 
 The channels are covered by soft blockages, so that only the SRAMs' pin and
-capture registers and the repair buffers stand in them. Host, command and
-completion pins are spread over the middle band's height on the west edge,
-and the drive stream pins on the east edge. The ring pins use the south row's
-west channel, and the clock, reset and test pins its centre channel. The
-power grid has met1 rails, met4 straps and met5 straps, with one met5 strap
-over each turned SRAM's met4 supply rails.
+capture registers and the repair buffers stand in them. Each read capture
+register is fixed in the row of its ``dout1`` pin, 5 um outside the SRAM,
+before global placement and stays there, and the floorplan check holds it
+within 50 um of the pin. Host, command and completion pins are spread over the
+middle band's height on the west edge, and the drive stream pins on the east
+edge. The ring pins use the south row's west channel, and the clock, reset and
+test pins its centre channel. The power grid has met1 rails, met4 straps and
+met5 straps, with one met5 strap over each turned SRAM's met4 supply rails.
 
-6.3 Deviations
---------------
+6.3 Hazard table arrays
+-----------------------
 
-The table was to be placed as an array of its entries. Fences and seeded
-arrays both overflowed global routing by 150,000 tracks or more, against
-about 1,000 for free placement, so the array script is kept but left off.
-The table's cells then spread over the middle band, and its worst path is the
-release broadcast into the ready reduction (-0.297 ns at placement).
+The table's registers are placed by script as three arrays over the middle
+band and stay fixed through global placement. In each array the entries are
+columns and the register bits are rows, so every broadcast bit (a looked-up
+key bit, a descriptor read, the release and new hazard of matrix column j)
+runs along one row, and an entry's key compare and ready reduction stay in
+its column. An array with fewer bits than the band has rows stacks its
+entries in tiers. The comparators, the matrix logic and the repair buffers
+are placed freely around the registers. The arrays at 129 entries (run
+place-table-arrays) are listed below.
+
+==============  ====  =====  =======  ==========  =============
+array           bits  tiers  columns  pitch (um)  west edge (um)
+==============  ====  =====  =======  ==========  =============
+descriptors     14    17     8        21.13       160.0
+keys            72    3      43       20.22       329.1
+wait rows       129   1      129      12.07       1,198.4
+==============  ====  =====  =======  ==========  =============
+
+The floorplan check holds the placed registers to the arrays. The registers
+of one entry in one array must lie within 40 um of each other across the
+band. Along each register bit, at least 95% of neighbouring entries must
+stand east of each other within 40 um and two rows (5.44 um), apart from the
+starts of new tiers, which may be at most a quarter of the pairs.
+
+With the arrays, placement reaches a worst setup slack of -0.462 ns and
+global routing overflows by 133 tracks, against -0.297 ns and 1,063 tracks
+for the free placement of run place-129. The worst path is the lookup into
+the sector hit, followed by the release into the ready reduction.

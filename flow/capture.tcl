@@ -4,8 +4,8 @@
 
 # Each read capture register is set down in the row at the height of its
 # macro's dout1 pin, just outside the keep-out, because the pin may drive
-# only 27.6 fF. It stays fixed through global placement, so that no buffer
-# comes between, and detailed placement then legalizes it where it stands.
+# only 27.6 fF. It stays fixed from here on, so that neither global nor
+# detailed placement moves it away from the pin.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set keep_out [expr {round(5.0 * $dbu)}]
@@ -80,8 +80,11 @@ foreach macro $macros {
                 set x [expr {$east ? $x + $width : $x - $width}]
             }
             dict set taken "$y0 $x" 1
-            $register setLocation $x $y0
+
+            # A mirrored cell keeps its origin when turned, so the
+            # orientation goes first or the register drops a row.
             $register setOrient $orient
+            $register setLocation $x $y0
             $register setPlacementStatus FIRM
             lappend captured $register
         }

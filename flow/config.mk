@@ -47,10 +47,9 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # Placement
 # ---------------------------------------------------------------------------
 
-# The hazard table's entries can be set down as an array over the middle
-# band before the last placement. It raised global routing overflow from
-# about 3,000 to 157,000 and more, so it is off until the table changes.
-export TABLE_ARRAY ?= 0
+# The hazard table's registers stand as arrays over the middle band through
+# global placement. TABLE_ARRAY = 0 places the table freely.
+export TABLE_ARRAY ?= 1
 
 export PRE_GLOBAL_PLACE_TCL   = flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/place_post.tcl

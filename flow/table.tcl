@@ -1,5 +1,5 @@
 # ===========================================================================
-# table.tcl  Hazard table entries as an array in the middle band
+# table.tcl  Hazard table registers as arrays in the middle band
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -25,140 +25,143 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The arrays leave MOUTH free next to each SRAM row for the slices and the
+# channel mouths, and MARGIN at each end for the port registers.
+set mouth  [expr {round(20.0 * $dbu)}]
+set margin [expr {round(150.0 * $dbu)}]
+set x0 [expr {[$core xMin] + $margin}]
+set x1 [expr {[$core xMax] - $margin}]
+
+set band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_y0 + $mouth && [$box yMax] <= $band_y1 - $mouth &&
+            [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+        lappend band_rows [list [$box yMin] [$box xMin] [$row getOrient] [[$row getSite] getWidth]]
+    }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+set row_count [llength $band_rows]
+
 # ---------------------------------------------------------------------------
-# Entries by name and connection
+# Entry registers by section
 # ---------------------------------------------------------------------------
 
-# Each entry's registers (wait row, keys, descriptor) seed one group. The
-# flat netlist names no logic, so a gate joins an entry when all its
-# readers, or all its drivers, belong to that entry. Nets of more than
-# BROADCAST pins (the looked-up keys, column clears, clock, reset) count
-# as neither. Gates that join several entries, such as the hit reduction,
-# stay outside.
-set broadcast 24
+# Three arrays stand side by side from west to east: the descriptors, the
+# two keys and the dependency matrix. In each, entries are columns and
+# register bits are rows, so a broadcast bit (a looked-up key bit, a
+# descriptor read, a release or new hazard for matrix column j) runs along
+# one row, and an entry's own logic (key compare, ready reduction of its
+# wait row) stays in its column.
+set sections {{descriptor} {sector_key row_key} {wait_row}}
 
-# Buffers that synthesis put on the broadcast nets would hide them.
-remove_buffers
-set label [dict create]
+set registers [dict create]
+set bits [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^u_hazard_table\.gen_entry\\?\[([0-9]+)\\?\]\.} [$inst getName] -> entry]} {
-        dict set label [$inst getName] $entry
+    if {![regexp {^u_hazard_table\.gen_entry\\?\[([0-9]+)\\?\]\.(\w+)\\?\[([0-9]+)\\?\]} [$inst getName] -> entry name bit]} {
+        continue
     }
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    dict lappend registers $entry [list $name $bit $inst]
+    dict set bits "$name $bit" 1
 }
-if {[dict size $label] == 0} {
-    error "table: no hazard table entries found"
+if {[dict size $registers] == 0} {
+    error "table: no hazard table entry registers found"
 }
+set entries [lsort -integer [dict keys $registers]]
+set entry_count [llength $entries]
 
-proc net_entries {net self label broadcast} {
-    set found {}
-    set open 0
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $broadcast} {
-        return [list {} 0 1]
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getName] eq $self} {
-            continue
+# Every bit that synthesis kept in some entry gets a row of its section.
+# Constant descriptor fields are gone from every entry and get none.
+set slots [dict create]
+set section_of [dict create]
+set section_bits {}
+foreach section $sections {
+    set count 0
+    foreach name $section {
+        dict set section_of $name [llength $section_bits]
+        set present {}
+        foreach key [dict keys $bits "$name *"] {
+            lappend present [lindex $key 1]
         }
-        if {[dict exists $label [$inst getName]]} {
-            lappend found [dict get $label [$inst getName]]
-        } else {
-            incr open
+        foreach bit [lsort -integer $present] {
+            dict set slots "$name $bit" $count
+            incr count
         }
     }
-    return [list [lsort -unique $found] $open 0]
+    lappend section_bits $count
 }
-
-for {set pass 0} {$pass < 12} {incr pass} {
-    set added 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [$inst getMaster]
-        if {[dict exists $label $name] || [$master getType] ne "CORE" || [$master isSequential]} {
-            continue
-        }
-        set drivers {}
-        set drivers_open 0
-        set readers {}
-        set readers_open 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [net_entries [$iterm getNet] $name $label $broadcast] found open wide
-                lappend drivers {*}$found
-                if {!$wide} {
-                    incr drivers_open $open
-                }
-            } elseif {[$iterm isOutputSignal]} {
-                lassign [net_entries [$iterm getNet] $name $label $broadcast] found open wide
-                lappend readers {*}$found
-                incr readers_open $open
-            }
-        }
-        set drivers [lsort -unique $drivers]
-        set readers [lsort -unique $readers]
-        set all [lsort -unique [concat $drivers $readers]]
-        if {[llength $all] != 1} {
-            continue
-        }
-        if {([llength $readers] == 1 && $readers_open == 0) || ([llength $drivers] == 1 && $drivers_open == 0)} {
-            dict set label $name $all
-            incr added
-        }
-    }
-    if {$added == 0} {
-        break
-    }
-}
-
-set entries [dict create]
-set entry_area 0.0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $label $name]} {
-        set master [$inst getMaster]
-        dict lappend entries [dict get $label $name] $inst
-        set entry_area [expr {$entry_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-}
-set count [dict size $entries]
 
 # ---------------------------------------------------------------------------
-# Array
+# Section sizes
 # ---------------------------------------------------------------------------
 
-# The array is sized for DENSITY. It starts MARGIN in from the west core
-# edge, past the host and command port registers, and keeps clear of the
-# channel mouths above and below.
-set density 0.70
-set margin   [expr {round(80.0 * $dbu)}]
-set mouth    [expr {round(40.0 * $dbu)}]
-set area   [expr {$entry_area / $density}]
-set x0     [expr {[$core xMin] + $margin}]
-set y0     [expr {$band_y0 + $mouth}]
-set height [expr {$band_y1 - $band_y0 - 2 * $mouth}]
-set width  [expr {$area / $height}]
-set rows [expr {max(1, round(sqrt($count * $height / $width)))}]
-set columns [expr {int(ceil(double($count) / $rows))}]
-set box_width  [expr {int($width / $columns)}]
-set box_height [expr {int($height / $rows)}]
+# A section stacks its entries in as many tiers as the band has rows for,
+# which shortens its broadcast rows by as much. The sections share the
+# width in proportion to their registers.
+set total_bits [tcl::mathop::+ {*}$section_bits]
+set layout {}
+set left $x0
+foreach count $section_bits {
+    if {$count > $row_count} {
+        error "table: $count register bits in a section but only $row_count rows in the middle band"
+    }
+    set tiers    [expr {$row_count / $count}]
+    set per_tier [expr {int(ceil(double($entry_count) / $tiers))}]
+    set width    [expr {($x1 - $x0) * double($count) / $total_bits}]
+    lappend layout [list $left $count $tiers $per_tier [expr {double($row_count) / $tiers}] [expr {$width / $per_tier}]]
+    set left [expr {$left + $width}]
+}
 
-# Entries run north to south down each column, columns west to east. The
-# boxes are kept for the placement hook, which sets each entry's cells down
-# over its box once the first global placement is done and then places
-# incrementally from there. Fences were tried and cost a third more cell
-# area in repair buffers, which may not enter them.
-set ::table_boxes [dict create]
-set ::table_cells [dict create]
-foreach entry [lsort -integer [dict keys $entries]] {
-    set column [expr {$entry / $rows}]
-    set row    [expr {$entry % $rows}]
-    set left   [expr {$x0 + $column * $box_width}]
-    set bottom [expr {$y0 + $height - ($row + 1) * $box_height}]
-    dict set ::table_boxes $entry [list $left $bottom $box_width $box_height]
-    foreach inst [dict get $entries $entry] {
-        dict set ::table_cells [$inst getName] $entry
+# ---------------------------------------------------------------------------
+# Registers on their sites
+# ---------------------------------------------------------------------------
+
+set wanted [dict create]
+set rank 0
+foreach entry $entries {
+    foreach register [dict get $registers $entry] {
+        lassign $register name bit inst
+        if {![dict exists $section_of $name]} {
+            continue
+        }
+        set index [dict get $section_of $name]
+        lassign [lindex $layout $index] left count tiers per_tier tier_rows pitch
+        set tier   [expr {$rank / $per_tier}]
+        set column [expr {$rank % $per_tier}]
+        set row [expr {int($tier * $tier_rows + ([dict get $slots "$name $bit"] + 0.5) * $tier_rows / $count)}]
+        set x [expr {$left + ($column + 0.5) * $pitch - [[$inst getMaster] getWidth] / 2.0}]
+        dict lappend wanted $row [list [expr {round($x)}] $inst]
+    }
+    incr rank
+}
+
+# Each register goes to the site nearest its place, east of its west
+# neighbour. Well taps are not avoided: legalization after global placement
+# moves a register off a tap by a few sites. A register takes the row's
+# orientation before its location, because a mirrored cell keeps its origin
+# and would otherwise drop into the row below.
+set ::table_registers {}
+dict for {row list} $wanted {
+    lassign [lindex $band_rows $row] y row_x orient site
+    set least $row_x
+    foreach item [lsort -integer -index 0 $list] {
+        lassign $item x inst
+        set x [expr {max($least, $row_x + (($x - $row_x) / $site) * $site)}]
+        set least [expr {$x + [[$inst getMaster] getWidth]}]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ::table_registers $inst
     }
 }
-puts [format "table: %d cells in %d entries (%.0f um2), %d rows by %d columns of %.1f x %.1f um, west %.1f to %.1f um" \
-    [dict size $label] $count [expr {$entry_area / $dbu / $dbu}] $rows $columns [expr {double($box_width) / $dbu}] [expr {double($box_height) / $dbu}] \
-    [expr {double($x0) / $dbu}] [expr {double($x0 + $columns * $box_width) / $dbu}]]
+
+puts [format "table: %d registers of %d entries over %d rows from %.1f to %.1f um" \
+    [llength $::table_registers] $entry_count $row_count [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+foreach section $sections section_layout $layout {
+    lassign $section_layout left count tiers per_tier tier_rows pitch
+    puts [format "table: %s from %.1f um, %d bits, %d tiers of %d columns %.2f um apart" \
+        [join $section /] [expr {$left / $dbu}] $count $tiers $per_tier [expr {$pitch / $dbu}]]
+}

@@ -20,3 +20,9 @@ place-129-scan,2026-12-23,129,placement,-0.353,-4.104,0.028,577,,1564286,scan_st
 synth-129-stream-ready,2026-12-23,129,synthesis,-0.06,,,,,1321865,synthesis_stream_checks.rst
 synth-129-stream-registered,2026-12-23,129,synthesis,-0.06,,,,,1322432,synthesis_stream_checks.rst
 synth-129-stream,2026-12-23,129,synthesis,-0.06,,,,,1326886,synthesis_stream_checks.rst
+place-table-columns,2026-12-23,129,placement,-0.875,-37.339,0.041,6353,,1537458,table_array.rst
+place-table-split,2026-12-23,129,placement,-0.782,-2.422,0.041,79,,1534292,table_array.rst
+place-table-arrays,2026-12-23,129,placement,-0.462,-4.193,0.041,133,,1527117,table_array.rst
+place-table-keys-west,2026-12-23,129,placement,-1.859,-87.174,0.041,1957,,1523571,table_array.rst
+place-table-command-centred,2026-12-23,129,placement,-1.012,-6.598,0.041,169,,1531571,table_array.rst
+place-capture-fixed,2026-12-23,129,placement,-0.827,-9.009,0.041,806,,1541358,capture_reach.rst

@@ -29,6 +29,14 @@ SOUTH = re.compile(r"^(ring_|scan_|test_mode$|clk$|rst_n$)")
 CENTRE = re.compile(r"^(clk|rst_n)$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df|edf)\w+$")
 
+# hazard table arrays: descriptors, keys and dependency matrix
+TABLE_REGISTER = re.compile(r"^u_hazard_table\.gen_entry\\?\[(\d+)\\?\]\.(\w+)\\?\[(\d+)\\?\]")
+TABLE_ARRAYS = {"descriptor": 0, "sector_key": 1, "row_key": 1, "wait_row": 2}
+COLUMN_WIDTH = 40.0
+ROW_STEP = 5.44
+IN_ORDER = 0.95
+TIER_STARTS = 0.25
+
 
 class Check:
     def __init__(self):
@@ -210,6 +218,48 @@ def main():
                  "%d capture registers, farthest %.1f um from its dout1 pin (%s)" % (count, worst[0], worst[1]))
 
     # -----------------------------------------------------------------------
+    # Table arrays
+    # -----------------------------------------------------------------------
+
+    # Each entry's registers of one array stand in one column. Along each
+    # register bit, the next entry stands east of the last within a column
+    # step and two rows, except where a new tier starts further west.
+    columns = {}
+    bits = {}
+    expected = netlist_table(args.netlist)
+    for name, (master, status, x, y, orient) in layout.components.items():
+        match = TABLE_REGISTER.match(name)
+        if not match or match.group(2) not in TABLE_ARRAYS or x is None:
+            continue
+        entry, register, bit = int(match.group(1)), match.group(2), int(match.group(3))
+        width, height = turned_size(orient, *lef.sizes[master])
+        centre = (x + width / 2, y + height / 2)
+        columns.setdefault((entry, TABLE_ARRAYS[register]), []).append(centre[0])
+        bits.setdefault((register, bit), {})[entry] = centre
+    found = sum(len(entries) for entries in bits.values())
+    widest = max(((max(xs) - min(xs), entry) for (entry, array), xs in columns.items()), default=(0.0, None))
+    check.expect(found > 0 and found == expected and widest[0] <= COLUMN_WIDTH, "table columns",
+                 "%d of %d table registers placed, widest entry column %.1f um (entry %s)"
+                 % (found, expected, widest[0], widest[1]))
+    pairs = 0
+    ordered = 0
+    tiers = 0
+    for entries in bits.values():
+        order = sorted(entries)
+        for first, second in zip(order, order[1:]):
+            step = entries[second][0] - entries[first][0]
+            rise = abs(entries[second][1] - entries[first][1])
+            pairs += 1
+            if step < -COLUMN_WIDTH:
+                tiers += 1
+            elif 0.0 < step <= COLUMN_WIDTH and rise <= ROW_STEP + 1e-6:
+                ordered += 1
+    share = ordered / (pairs - tiers) if pairs > tiers else 0.0
+    check.expect(pairs > 0 and tiers <= pairs * TIER_STARTS and share >= IN_ORDER, "table order",
+                 "%.1f%% of %d neighbouring entries in order along their bit rows, %d new tiers"
+                 % (100 * share, pairs - tiers, tiers))
+
+    # -----------------------------------------------------------------------
     # Scan
     # -----------------------------------------------------------------------
 
@@ -223,6 +273,16 @@ def main():
     for item in sorted(set(check.failures) - set(unlisted)):
         print("listed miss: %s" % item)
     return 1 if unlisted else 0
+
+
+def netlist_table(path):
+    count = 0
+    with open(path) as handle:
+        for match in re.finditer(r"^\s+sky130_\w+ \\?(\S+)", handle.read(), re.M):
+            register = TABLE_REGISTER.match(match.group(1))
+            if register and register.group(2) in TABLE_ARRAYS:
+                count += 1
+    return count
 
 
 def pending_keys(path):

@@ -35,7 +35,7 @@ def test_bad_layout_fails(result):
 
 @pytest.mark.parametrize("item", [
     "utilization", "macro count", "macro orientation", "keep-out", "channel blockages",
-    "pin sides", "routing layers", "capture reach", "scan flops",
+    "pin sides", "routing layers", "capture reach", "table columns", "table order", "scan flops",
 ])
 def test_each_fault_is_named(result, item):
     failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
