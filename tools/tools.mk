@@ -15,3 +15,6 @@ export OPENROAD_EXE
 
 # simulation: SIM_RUN TOP FILES..., four states, cell models without timing
 SIM_RUN      = poppy sim -nospecify --threads 2 --top
+
+# bench: BENCH_RUN FILELIST then the top and plusargs
+BENCH_RUN    = poppy sim --threads 1 --cache build/sim/cache -f
