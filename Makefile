@@ -29,7 +29,7 @@ KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yos
 PLACED   := $(BUILD)/place/stromac.def
 PLACED_NETLIST := $(BUILD)/place/stromac.v
 
-.PHONY: all views synth equiv floorplan place trial-route report-place report-scan check-floorplan early \
+.PHONY: all views synth equiv sim floorplan place trial-route report-place report-scan check-floorplan early \
         scan-shift scan-shift-broken reset-check reset-check-broken clean FORCE
 all: place
 
@@ -79,6 +79,31 @@ $(NETLIST): $(STAMPS)/synth.sum $(VIEWS)
 
 equiv: $(NETLIST)
 	$(EQUIV_RUN) $(BUILD)/equiv $(ENTRIES) $(NETLIST) $(BUILD)/synth/stages $(SOURCES)
+
+# ---------------------------------------------------------------------------
+# Testbench in the four-state simulator
+# ---------------------------------------------------------------------------
+
+BENCH_LIST := tb/stromac_tb.f
+RUNS       := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+$(BENCH_LIST): design.json signoff/stromac.toml scripts/bench_filelist.py
+	$(PYTHON) scripts/bench_filelist.py --output $@
+
+# Every run of design.json. The bench fails a run in which a control
+# output is unknown after reset, and a run passes when the simulator exits
+# with status 0 and the last bench line is BENCH PASS.
+sim: $(BENCH_LIST)
+	mkdir -p $(BUILD)/sim
+	@failed=0; for run in $(RUNS); do \
+	    log=$(BUILD)/sim/$$(echo $$run | tr -d '+').log; \
+	    $(BENCH_RUN) $(BENCH_LIST) --top stromac_tb $$(echo $$run | tr ',' ' ') +period_ns=10 > $$log 2>&1; \
+	    status=$$?; \
+	    result=$$(grep -h "^BENCH" $$log | tail -1); \
+	    [ $$status -eq 0 ] || result="exit status $$status, $${result:-no result}"; \
+	    echo "$$run: $${result:-no result}"; \
+	    case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
 
 # ---------------------------------------------------------------------------
 # Floorplan and placement

@@ -61,9 +61,10 @@ The findings are listed below, serious ones first.
      - A stream error hangs the beat guard, writes the other slot, or is
        taken as the next entry's data.
      - serious
-     - The ports check TID, TUSER and TLAST, discard to the sector's end,
-       take the slot from the entry's register and flag the done status.
-     - bench runs ``test=errors`` and ``test=resets``
+     - The ports check TID, TUSER and TLAST, discard through the next
+       TLAST, take the slot from the entry's register and flag the done
+       status.
+     - bench runs ``test=errors``, ``test=resets`` and ``test=random``
    * - R6
      - RAID-6 updates starve behind RAID-5 ones or lose the 768-cycle rate.
      - serious
@@ -75,14 +76,16 @@ The findings are listed below, serious ones first.
        request or repeats an access.
      - serious
      - A reset clears only its own strobe, receivers act on strobes that
-       rise after their reset, and each reset has a minimum length.
-     - bench run ``test=resets``
+       rise after their reset, the ring side lowers its request when it ends
+       an access as aborted, and each reset has a minimum length.
+     - bench runs ``test=resets`` and ``test=random``
    * - R8
      - A registered ``cmd_ready`` with a threshold of two accepts a command
        that finds no entry.
      - serious
      - ``cmd_ready`` follows the next-state credits.
-     - bench run ``test=full``; pipeline model
+     - bench run ``test=full``, which also releases every entry of a full
+       table alone; pipeline model
    * - R9
      - SRAM read data captured 300 um from the macro breaks the 27.6 fF
        load limit.
@@ -154,3 +157,47 @@ The findings are listed below, serious ones first.
      - minor
      - The plan's clock scope includes them.
      - crossing check of the full sign-off run (not yet run)
+   * - R21
+     - An old data sector with TLAST on beat 256 ends at beat 255, and its
+       extra beat is taken as the first beat of the next sector, so the
+       error spreads to the next update. A sector sent out of order fails
+       every update after it.
+     - serious
+     - Each port keeps the sectors that it expects in start order, matches
+       every first beat by TID and TUSER, fails the sectors that a match
+       skips, and drops unmatched beats through the next TLAST.
+     - bench run ``test=errors``
+   * - R22
+     - The old parity sector ends at beat 100 after the new data sector has
+       left. The drive write DMA commits both output sectors, and the row's
+       parity is left undefined.
+     - serious
+     - The last beat of a failed output sector carries TUSER 3, and the
+       drive write DMA commits an entry's sectors only after a done message
+       with status zero.
+     - bench run ``test=errors``
+   * - R23
+     - A core reset alone while a neighbour still offers a beat. Entry
+       indexes start again from 0, so the beat is taken for a new entry and
+       merged into another sector without an error.
+     - serious
+     - The command, host and drive neighbours drop all held work before
+       ``rst_n`` rises, and ``rst_n`` stays low until they have.
+     - bench run ``test=resets``
+   * - R24
+     - The port budgets assume that the neighbours' clock arrives with the
+       block's own insertion delay, but the neighbours' arrival is fixed, so
+       a port register clocked earlier or later loses the difference.
+     - serious
+     - The port registers' clock arrival is set against the neighbours'
+       fixed arrival when the clock tree is built.
+     - clock tree run
+   * - R25
+     - A ring update is in flight when ``rst_n`` falls, before the ring side
+       has seen an acknowledge. The request stays high through the core
+       reset, and the core performs the old request once the reset ends.
+     - serious
+     - The ring side ends the access as aborted and lowers its request at
+       once, and the minimum reset length lets the core see the request low
+       before it acts on the next one.
+     - bench run ``test=resets``

@@ -24,25 +24,29 @@ module stromac_cmd_driver (
         rng = mix64(seed ^ 64'h636D_64);
     end
 
-    // A command stays on the port through a core reset, so that the reset
-    // and the first cycle after it are tried with a command waiting.
-    always @(posedge clk) begin
-        if (core_armed && $isunknown(cmd_ready)) begin
-            fail("cmd_ready is unknown");
-        end
+    // A command that waits when rst_n falls is withdrawn and offered
+    // again once rst_n is high, as a new command.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_valid <= 1'b0;
+        end else begin
+            if (core_armed && $isunknown(cmd_ready)) begin
+                fail("cmd_ready is unknown");
+            end
 
-        if (cmd_valid && cmd_ready && rst_n) begin
-            on_accept(cmd_current, cycle);
-            cmd_current = -1;
-        end
+            if (cmd_valid && cmd_ready) begin
+                on_accept(cmd_current, cycle);
+                cmd_current = -1;
+            end
 
-        if (cmd_current < 0 && cmd_q.size() > 0 && !chance(rng, cmd_gap_pct)) begin
-            cmd_current = cmd_q.pop_front();
-        end
+            if (cmd_current < 0 && cmd_q.size() > 0 && !chance(rng, cmd_gap_pct)) begin
+                cmd_current = cmd_q.pop_front();
+            end
 
-        cmd_valid <= cmd_current >= 0;
-        if (cmd_current >= 0) begin
-            cmd_data <= cmd_desc[cmd_current];
+            cmd_valid <= cmd_current >= 0;
+            if (cmd_current >= 0) begin
+                cmd_data <= cmd_desc[cmd_current];
+            end
         end
     end
 

@@ -233,8 +233,7 @@ module stromac_cpl_monitor (
 
         cmd_state[seq]  = STARTED;
         start_edge[seq] = transfer;
-        host_ended_early = 1'b0;
-        drd_ended_early  = 1'b0;
+        expect_sectors(seq);
         host_q.push_back(seq);
         drd_q.push_back(seq);
         dwr_q.push_back(seq);
@@ -271,6 +270,11 @@ module stromac_cpl_monitor (
             fail($sformatf("done of seq %0d (entry %0d) has status %b, expected %b",
                            seq, cmd_entry[seq], data[13:10], expected));
         end
+        if ((expected != 0) != will_fail(seq)) begin
+            fail($sformatf("seq %0d: the test meant it to %s, the stream rules give status %b",
+                           seq, will_fail(seq) ? "fail" : "pass", expected));
+        end
+        settle_writes(seq, data[13:10] == 0, transfer);
         cmd_state[seq] = DONE;
         n_active--;
         dones_since_reset++;

@@ -26,7 +26,8 @@ module stromac_drive_model (
 
     bit [63:0]    rng;
 
-    // read side
+    // read side: sectors as seq * 4 + kind, in the order they are sent
+    int           sectors[$];
     int           job        = -1;
     int           kind       = 0;
     int           beat       = 0;
@@ -39,6 +40,7 @@ module stromac_drive_model (
     logic         last_valid    = 1'b0;
     logic         last_transfer = 1'b0;
     logic [138:0] last_beat     = '0;
+    longint       present_edge  = 0;
 
     initial begin
         drd_tvalid = 1'b0;
@@ -65,8 +67,12 @@ module stromac_drive_model (
             check_listed(kind, desc_key(cmd_desc[job], kind));
         end
         drd_tvalid <= 1'b1;
-        drd_tdata  <= store_read(kind, desc_key(cmd_desc[job], kind), beat);
-        drd_tlast  <= beat == sector_last(fault, 256) && fault.kind != FAULT_NO_LAST;
+        if (beat < 256) begin
+            drd_tdata <= store_read(kind, desc_key(cmd_desc[job], kind), beat);
+        end else begin
+            drd_tdata <= {4{32'h0BAD_D000 | 32'(beat)}};
+        end
+        drd_tlast <= sends_last(fault, 256, beat);
         if (fault.kind == FAULT_TID && beat == fault.beat) begin
             drd_tid <= 8'(wrong_tid(job, fault.value));
         end else begin
@@ -80,56 +86,79 @@ module stromac_drive_model (
         presenting = 1'b1;
     endfunction
 
+    // Sectors are sent in start order, or in the order that a directed
+    // test scripts. A sector of an entry whose done message has arrived is
+    // not begun.
+    function automatic bit script_ready();
+        foreach (drd_script[i]) begin
+            if (cmd_state[drd_script[i] / 4] != STARTED) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
     function automatic void pick();
-        while (drd_q.size() > 0 && drd_taken.exists(drd_q[0])) begin
-            void'(drd_q.pop_front());
+        int next;
+        if (sectors.size() == 0 && drd_script.size() > 0) begin
+            if (!script_ready()) begin
+                return;
+            end
+            foreach (drd_script[i]) begin
+                sectors.push_back(drd_script[i]);
+                drd_taken[drd_script[i] / 4] = 1'b1;
+            end
+            drd_script.delete();
         end
-        if (drd_q.size() > 0) begin
-            job = drd_q.pop_front();
-        end else if (early_seq >= 0 && !drd_taken.exists(early_seq) && cmd_state[early_seq] == HELD &&
-                     n_drd_pending == 1) begin
-            job = early_seq;
-        end else begin
-            return;
+        if (sectors.size() == 0) begin
+            while (drd_q.size() > 0 && drd_taken.exists(drd_q[0])) begin
+                void'(drd_q.pop_front());
+            end
+            if (drd_q.size() > 0) begin
+                next = drd_q.pop_front();
+            end else if (early_seq >= 0 && !drd_taken.exists(early_seq) && cmd_state[early_seq] == HELD &&
+                         n_drd_pending == 1) begin
+                next = early_seq;
+            end else begin
+                return;
+            end
+            drd_taken[next] = 1'b1;
+            sectors.push_back(next * 4);
+            sectors.push_back(next * 4 + 1);
         end
-        drd_taken[job] = 1'b1;
-        kind = 0;
-        beat = 0;
+        while (sectors.size() > 0 && cmd_state[sectors[0] / 4] >= DONE) begin
+            void'(sectors.pop_front());
+        end
+        if (sectors.size() > 0) begin
+            job  = sectors[0] / 4;
+            kind = sectors[0] % 4;
+            beat = 0;
+            void'(sectors.pop_front());
+        end
     endfunction
 
     function automatic void took_beat(logic [127:0] data);
-        fault_t fault;
         longint index;
-        fault = read_fault();
         index = (longint'(job) * 2 + kind) * 256 + beat;
         if (kind == 0 && beat == 0) begin
             drd_first_edge[job] = cycle;
         end
-        if (beat_kept(fault, beat)) begin
-            rx_old[index] = data;
-        end
+        port_beat(1, int'(drd_tid), int'(drd_tuser), drd_tlast, data, cycle);
 
         // The served beat must be the sector as every earlier update on
         // its key left it; a stale beat means a read overtook a write.
-        if (exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index] && drive_rule_off) begin
+        if (beat < 256 && exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index] && drive_rule_off) begin
             stale_seen++;
             exp_valid[longint'(job) * 2 + kind] = 1'b0;
-        end else if (exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index]) begin
+        end else if (beat < 256 && exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index]) begin
             fail($sformatf("drive ordering: seq %0d (entry %0d) read a stale %s beat %0d of key %h",
                            job, cmd_entry[job], kind == 0 ? "data" : "parity", beat,
                            desc_key(cmd_desc[job], kind)));
             exp_valid[longint'(job) * 2 + kind] = 1'b0;
         end
 
-        if (beat == sector_last(fault, 256)) begin
-            drd_ended_early |= fault.kind == FAULT_EARLY_LAST;
-            if (kind == 0) begin
-                kind = 1;
-                beat = 0;
-            end else begin
-                job = -1;
-                n_drd_pending--;
-            end
+        if (beat == sector_last(read_fault(), 256)) begin
+            job = -1;
         end else begin
             beat++;
         end
@@ -141,12 +170,13 @@ module stromac_drive_model (
             drd_tlast  <= 1'b0;
             job        = -1;
             presenting = 1'b0;
+            sectors.delete();
         end else begin
             apply_due_writes(cycle, 1'b0);
             if (core_armed && $isunknown(drd_tready)) begin
                 fail("drd_tready is unknown");
             end
-            if (drd_tready === 1'b1 && n_drd_pending == 0 && !drd_ended_early) begin
+            if (drd_tready === 1'b1 && !port_open(1)) begin
                 fail("drd_tready is high while no entry awaits drive data");
             end
 
@@ -201,6 +231,8 @@ module stromac_drive_model (
         pw_emit.push_back(now);
         pw_apply.push_back(now + delay);
         pw_id.push_back(id);
+        pw_seq.push_back(seq);
+        pw_commit.push_back(1'b0);
 
         // every later command on this key must still be waiting
         for (int t = 0; t < n_seq; t++) begin
@@ -210,8 +242,28 @@ module stromac_drive_model (
                                t, seq, key));
             end
         end
-        if (delay == 0) begin
-            apply_due_writes(now, 1'b0);
+    endfunction
+
+    // The last beat of an output sector carries TUSER 3 once its entry has
+    // an error flag. The flag may lag the faulty input beat by a few
+    // cycles, so either code is taken within 16 cycles of the fault.
+    function automatic void check_tuser(int seq, int sector_kind, int index, int tuser, longint presented);
+        bit known;
+        bit settled;
+        known   = fail_edge.exists(seq) && fail_edge[seq] <= presented;
+        settled = fail_edge.exists(seq) && fail_edge[seq] + 16 <= presented;
+        if (index != 255 || !known) begin
+            if (tuser != sector_kind) begin
+                fail($sformatf("drive write TUSER %0d at beat %0d of entry %0d, expected %0d",
+                               tuser, index, cmd_entry[seq], sector_kind));
+            end
+        end else if (sector_kind == 1 || settled) begin
+            if (tuser != 3) begin
+                fail($sformatf("drive write TUSER %0d on the last %s beat of failed entry %0d, expected 3",
+                               tuser, sector_kind == 0 ? "data" : "parity", cmd_entry[seq]));
+            end
+        end else if (tuser != 3 && tuser != sector_kind) begin
+            fail($sformatf("drive write TUSER %0d on the last data beat of entry %0d", tuser, cmd_entry[seq]));
         end
     endfunction
 
@@ -237,6 +289,10 @@ module stromac_drive_model (
                 end
             end
 
+            if (dwr_tvalid && (!last_valid || last_transfer)) begin
+                present_edge = cycle - 1;
+            end
+
             if (transfer) begin
                 if (dwr_cur_seq < 0) begin
                     if (dwr_q.size() == 0) begin
@@ -253,9 +309,7 @@ module stromac_drive_model (
                     if (int'(dwr_tid) != cmd_entry[seq]) begin
                         fail($sformatf("drive write TID %0d, expected entry %0d (seq %0d)", dwr_tid, cmd_entry[seq], seq));
                     end
-                    if (int'(dwr_tuser) != dwr_cur_kind) begin
-                        fail($sformatf("drive write TUSER %0d at beat %0d, expected %0d", dwr_tuser, dwr_cur_index, dwr_cur_kind));
-                    end
+                    check_tuser(seq, dwr_cur_kind, dwr_cur_index, int'(dwr_tuser), present_edge);
                     if (dwr_tlast != (dwr_cur_index == 255)) begin
                         fail($sformatf("drive write TLAST %0d at beat %0d of entry %0d", dwr_tlast, dwr_cur_index, cmd_entry[seq]));
                     end

@@ -20,6 +20,7 @@ module stromac_host_dma (
     bit [63:0] rng;
     int        job        = -1;
     int        beat       = 0;
+    bit        stray      = 1'b0;
     bit        presenting = 1'b0;
 
     initial begin
@@ -33,24 +34,34 @@ module stromac_host_dma (
 
     function automatic void present();
         fault_t fault;
-        int last;
-        fault = host_fault[job];
-        last  = sector_last(fault, host_beats(job));
+        int length;
+        fault  = host_fault[job];
+        length = host_beats(job);
         host_tvalid <= 1'b1;
-        host_tdata  <= host_data[longint'(job) * 256 + desc_first(cmd_desc[job]) * 32 + beat];
-        host_tlast  <= beat == last && fault.kind != FAULT_NO_LAST;
-        if (fault.kind == FAULT_TID && beat == fault.beat) begin
-            host_tid <= 8'(wrong_tid(job, fault.value));
+        if (beat < length) begin
+            host_tdata <= host_data[longint'(job) * 256 + desc_first(cmd_desc[job]) * 32 + beat];
         end else begin
-            host_tid <= 8'(cmd_entry[job]);
+            host_tdata <= {4{32'h0BAD_0000 | 32'(beat)}};
+        end
+        if (stray) begin
+            host_tlast <= beat == length - 1;
+            host_tid   <= 8'(fault.value);
+        end else begin
+            host_tlast <= sends_last(fault, length, beat);
+            if (fault.kind == FAULT_TID && beat == fault.beat) begin
+                host_tid <= 8'(wrong_tid(job, fault.value));
+            end else begin
+                host_tid <= 8'(cmd_entry[job]);
+            end
         end
         presenting = 1'b1;
     endfunction
 
-    // A job is taken in start order. The early job of a directed test is
-    // begun after its verdict, ahead of its start message.
+    // A job is taken in start order, and dropped once its entry is done.
+    // The early job of a directed test is begun after its verdict, ahead
+    // of its start message.
     function automatic void pick();
-        while (host_q.size() > 0 && host_taken.exists(host_q[0])) begin
+        while (host_q.size() > 0 && (host_taken.exists(host_q[0]) || cmd_state[host_q[0]] >= DONE)) begin
             void'(host_q.pop_front());
         end
         if (host_q.size() > 0) begin
@@ -62,7 +73,8 @@ module stromac_host_dma (
             return;
         end
         host_taken[job] = 1'b1;
-        beat = 0;
+        beat  = 0;
+        stray = host_fault[job].kind == FAULT_STRAY;
     endfunction
 
     always @(posedge clk or negedge rst_n) begin
@@ -75,24 +87,21 @@ module stromac_host_dma (
             if (core_armed && $isunknown(host_tready)) begin
                 fail("host_tready is unknown");
             end
-            if (host_tready === 1'b1 && n_host_pending == 0 && !host_ended_early) begin
+            if (host_tready === 1'b1 && !port_open(0)) begin
                 fail("host_tready is high while no entry awaits host data");
             end
 
             if (host_tvalid && host_tready) begin
-                fault_t fault;
-                fault = host_fault[job];
-                if (beat == 0) begin
+                if (beat == 0 && !stray) begin
                     host_first_edge[job] = cycle;
                 end
-                if (beat_kept(fault, beat)) begin
-                    rx_host[longint'(job) * 256 + desc_first(cmd_desc[job]) * 32 + beat] = host_tdata;
-                end
+                port_beat(0, int'(host_tid), 0, host_tlast, host_tdata, cycle);
                 presenting = 1'b0;
-                if (beat == sector_last(fault, host_beats(job))) begin
-                    host_ended_early |= fault.kind == FAULT_EARLY_LAST;
+                if (stray && beat == host_beats(job) - 1) begin
+                    stray = 1'b0;
+                    beat  = 0;
+                end else if (!stray && beat == sector_last(host_fault[job], host_beats(job))) begin
                     job = -1;
-                    n_host_pending--;
                 end else begin
                     beat++;
                 end

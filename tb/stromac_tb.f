@@ -1,6 +1,8 @@
 // ===========================================================================
-// stromac_tb.f  File list of the four-state testbench run
+// stromac_tb.f  Testbench file list, generated from design.json
 // ===========================================================================
+
+// Written by scripts/bench_filelist.py; edit design.json instead.
 
 +define+FUNCTIONAL
 +define+UNIT_DELAY=

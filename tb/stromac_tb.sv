@@ -175,6 +175,7 @@ module stromac_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed_value));
         void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("max_errors=%d", max_errors));
         seed = mix64(64'(seed_value));
         rng  = mix64(seed ^ 64'h746F70);
         init_state(seed);
@@ -224,6 +225,25 @@ module stromac_tb;
         if (core_in_reset) begin
             check_core_quiet("during core reset");
         end
+    end
+
+    // No neighbour may offer a command or beat while rst_n is low, nor
+    // hold one across its rise, or it would be taken for a new entry.
+    function automatic void check_neighbours_quiet(string when);
+        if (cmd_valid !== 1'b0 || host_tvalid !== 1'b0 || drd_tvalid !== 1'b0) begin
+            fail($sformatf("%s: cmd_valid %b host_tvalid %b drd_tvalid %b",
+                           when, cmd_valid, host_tvalid, drd_tvalid));
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b0) begin
+            check_neighbours_quiet("a neighbour offers while rst_n is low");
+        end
+    end
+
+    always @(posedge rst_n) begin
+        check_neighbours_quiet("a neighbour offers as rst_n rises");
     end
 
     always @(negedge ring_clk) begin
@@ -430,15 +450,21 @@ module stromac_tb;
         fault_t fault;
         int choice;
         choice = below(rng, stream == 0 ? 3 : 4);
-        fault.beat  = below(rng, length - 1);
+        fault.beat  = 1 + below(rng, length - 2);
         fault.value = 0;
         case (choice)
             0: begin
                 fault.kind  = FAULT_TID;
                 fault.value = OTHER_ENTRY;
             end
-            1: fault.kind = FAULT_EARLY_LAST;
-            2: fault.kind = FAULT_NO_LAST;
+            1: begin
+                fault.kind = FAULT_EARLY_LAST;
+                fault.beat = below(rng, length - 1);
+            end
+            2: begin
+                fault.kind  = FAULT_NO_LAST;
+                fault.value = 1 + below(rng, 3);
+            end
             default: begin
                 fault.kind  = FAULT_TUSER;
                 fault.value = stream == 1 ? 2 + below(rng, 2) : (below(rng, 2) == 0 ? 0 : 2 + below(rng, 2));
@@ -447,8 +473,9 @@ module stromac_tb;
         return fault;
     endfunction
 
-    // A random command from the pools. Faulty commands take fresh keys,
-    // because the sectors they write are undefined afterwards.
+    // A random command from the pools. A wrong TID or TUSER falls inside
+    // the sector, since on a first beat it would be matched against other
+    // entries' sectors. Faulty commands take fresh keys.
     function automatic int random_command(int sector_pool_size, int row_pool_size,
                                           int reject_pct, int fault_pct, bit single);
         bit [39:0] sector;
@@ -784,6 +811,40 @@ module stromac_tb;
             submit(new_command(below(rng, 2), 6, 0, 0, fresh_sector(), fresh_row()));
         end
         wait_idle(3 * 3000);
+
+        // the slow host stream from every first sub-sector to the last
+        for (int first = 0; first < 8; first++) begin
+            submit(new_command(first, 7 - first, 0, 0, fresh_sector(), fresh_row()));
+        end
+        wait_idle(8 * 3000);
+
+        // Two updates of one sub-sector take both buffers, and all their old
+        // sectors are in before the first host beat. The first one's host
+        // beats come at full rate and the second one's slowly, so that the
+        // second buffer's merge waits on the host stream from its first beat.
+        for (int first = 0; first < 4; first++) begin
+            int pair[2];
+            longint deadline;
+            host_pause = 1'b1;
+            host_gap_pct = 0;
+            for (int i = 0; i < 2; i++) begin
+                pair[i] = new_command(first, 0, 0, 0, fresh_sector(), fresh_row());
+                submit(pair[i]);
+            end
+            deadline = cycle + 3000;
+            while (!(cmd_state[pair[1]] == STARTED && n_drd_pending == 0) && cycle < deadline) begin
+                @(negedge clk);
+            end
+            if (cmd_state[pair[1]] != STARTED || n_drd_pending != 0) begin
+                fail("two updates did not take both buffers with their old sectors in");
+            end
+            host_pause = 1'b0;
+            while (n_host_pending > 1 && cycle < deadline + 3000) begin
+                @(negedge clk);
+            end
+            host_gap_pct = 95;
+            wait_idle(4000);
+        end
         host_gap_pct = 0;
         drd_gap_pct = 75;
         for (int i = 0; i < 3; i++) begin
@@ -965,6 +1026,50 @@ module stromac_tb;
             fail($sformatf("only %0d of %0d probe entries were probed again", probed, half));
         end
         wait_idle(int'(entries) * 2 * 560 + 4000);
+
+        // Each entry of a full table is released alone and given at once to
+        // a command on the released entry's sector key, which must see no
+        // hit, and on the row key of the next entry due on the drive write
+        // stream, which must see a hit. Every index is then seen released,
+        // and seen held while its sectors leave.
+        targets.delete();
+        host_pause = 1'b1;
+        for (int i = 0; i < int'(entries); i++) begin
+            targets.push_back(plain_command(fresh_sector(), fresh_row(), 1'b1));
+            submit(targets[i]);
+        end
+        begin
+            longint deadline;
+            deadline = cycle + 20 * entries + 2000;
+            while (n_held < int'(entries) && cycle < deadline) begin
+                @(negedge clk);
+            end
+        end
+        if (n_held != int'(entries)) begin
+            fail($sformatf("table filled to %0d of %0d entries before the release probes", n_held, entries));
+        end
+        host_pause = 1'b0;
+        checked.delete();
+        probed = 0;
+        while (probed < int'(entries)) begin
+            @(negedge clk);
+            foreach (targets[i]) begin
+                if (!checked.exists(i) && cmd_state[targets[i]] >= RELEASED) begin
+                    checked[i] = 1'b1;
+                    probed++;
+                    submit(plain_command(desc_sector(cmd_desc[targets[i]]),
+                                         dwr_q.size() > 0 ? cmd_desc[dwr_q[0]][95:64] : fresh_row(), 1'b1));
+                end
+            end
+        end
+
+        // the probes are dropped by a core reset once their verdicts are in
+        while (cmd_q.size() > 0 || cmd_current >= 0 || n_verdict_wait > 0) begin
+            @(negedge clk);
+        end
+        wait_cycles(4);
+        #(1.3);
+        core_reset(MIN_RESET_NS);
         clear_knobs();
         check_counters();
     endtask
@@ -973,16 +1078,23 @@ module stromac_tb;
     // Test: stream errors
     // ------------------------------------------------------------------------
 
+    // A beat of -1 is drawn: inside the sector for a wrong TID or TUSER,
+    // anywhere before the last beat for an early TLAST.
     function automatic int faulty_command(int stream, int kind, int beat, int value);
         int seq;
         int first;
         int count;
+        int length;
         fault_t fault;
         draw_range(first, count, 1'b0);
         seq = new_command(first, count, 0, 0, fresh_sector(), fresh_row());
+        length = stream == 0 ? host_beats(seq) : 256;
         fault.kind  = kind;
-        fault.beat  = beat < 0 ? below(rng, (stream == 0 ? host_beats(seq) : 256) - 1) : beat;
+        fault.beat  = beat;
         fault.value = value;
+        if (beat < 0) begin
+            fault.beat = kind == FAULT_EARLY_LAST ? below(rng, length - 1) : 1 + below(rng, length - 2);
+        end
         case (stream)
             0: host_fault[seq] = fault;
             1: data_fault[seq] = fault;
@@ -991,33 +1103,67 @@ module stromac_tb;
         return seq;
     endfunction
 
+    function automatic void check_drive(bit [39:0] sector, bit [31:0] row, string what);
+        int wrong;
+        wrong = 0;
+        for (int b = 0; b < 256; b++) begin
+            if (store_read(0, sector, b) !== golden_read(0, sector, b) ||
+                store_read(1, row, b) !== golden_read(1, row, b)) begin
+                wrong++;
+            end
+        end
+        if (wrong != 0) begin
+            fail($sformatf("%s: %0d beats of sector %h or row %h differ from the updates that passed",
+                           what, wrong, sector, row));
+        end
+    endfunction
+
+    function automatic void expect_status(int seq, bit [3:0] status, string what);
+        if (cmd_state[seq] != DONE) begin
+            fail($sformatf("%s: seq %0d ended in state %0d", what, seq, cmd_state[seq]));
+        end else if (expected_status(seq) != status) begin
+            fail($sformatf("%s: seq %0d failed with flags %b, the case means %b", what, seq,
+                           expected_status(seq), status));
+        end
+    endfunction
+
+    // Each faulty command stands between clean ones, so that the other
+    // buffer is in use on both sides of every error. The discard after an
+    // error lasts through the next TLAST, so a sector without TLAST on its
+    // last beat is followed by overrun beats that end with one, and a
+    // first beat that matches no expected sector is dropped without
+    // failing anything (interface, section 5.4).
     task automatic test_errors();
         int faulty[$];
         int seq;
+        int a;
+        int b;
+        int c;
+        bit [39:0] sector;
+        bit [31:0] row;
         faulty.push_back(faulty_command(0, FAULT_TID, -1, OTHER_ENTRY));
-        faulty.push_back(faulty_command(0, FAULT_TID, 0, 255));
+        faulty.push_back(faulty_command(0, FAULT_STRAY, 0, 255));
         faulty.push_back(faulty_command(0, FAULT_EARLY_LAST, -1, 0));
         faulty.push_back(faulty_command(0, FAULT_EARLY_LAST, 0, 0));
-        faulty.push_back(faulty_command(0, FAULT_NO_LAST, 0, 0));
+        faulty.push_back(faulty_command(0, FAULT_NO_LAST, 0, 1));
         faulty.push_back(faulty_command(1, FAULT_TID, -1, OTHER_ENTRY));
         faulty.push_back(faulty_command(1, FAULT_TUSER, -1, 2));
         faulty.push_back(faulty_command(1, FAULT_TUSER, -1, 3));
+        faulty.push_back(faulty_command(1, FAULT_TUSER, 0, 3));
         faulty.push_back(faulty_command(1, FAULT_TUSER, 0, 1));
         faulty.push_back(faulty_command(1, FAULT_EARLY_LAST, -1, 0));
-        faulty.push_back(faulty_command(1, FAULT_NO_LAST, 0, 0));
+        faulty.push_back(faulty_command(1, FAULT_NO_LAST, 0, 2));
         faulty.push_back(faulty_command(2, FAULT_TID, -1, OTHER_ENTRY));
         faulty.push_back(faulty_command(2, FAULT_TUSER, -1, 2));
         faulty.push_back(faulty_command(2, FAULT_TUSER, -1, 3));
         faulty.push_back(faulty_command(2, FAULT_TUSER, 0, 0));
         faulty.push_back(faulty_command(2, FAULT_EARLY_LAST, -1, 0));
-        faulty.push_back(faulty_command(2, FAULT_NO_LAST, 0, 0));
-        seq = faulty_command(0, FAULT_NO_LAST, 0, 0);
+        faulty.push_back(faulty_command(2, FAULT_NO_LAST, 0, 3));
+        seq = faulty_command(0, FAULT_NO_LAST, 0, 1);
         data_fault[seq]   = '{kind: FAULT_TUSER, beat: 17, value: 2};
         parity_fault[seq] = '{kind: FAULT_EARLY_LAST, beat: 200, value: 0};
         faulty.push_back(seq);
 
-        // each faulty command between clean ones, so that the other buffer
-        // is in use on both sides of every error
         dwr_stall_pct = 10;
         drd_gap_pct = 5;
         submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
@@ -1027,6 +1173,53 @@ module stromac_tb;
         end
         wait_idle(40 * 800);
         clear_knobs();
+        check_counters();
+
+        // Good old data and a parity sector with TLAST on beat 100: both
+        // output sectors leave in full, and the next update of the row
+        // reads the old data and parity that the drive kept.
+        sector = fresh_sector();
+        row = fresh_row();
+        a = new_command(0, 7, 0, 0, sector, row);
+        parity_fault[a] = '{kind: FAULT_EARLY_LAST, beat: 100, value: 0};
+        b = new_command(2, 3, 0, 0, sector, row);
+        submit(a);
+        submit(b);
+        submit(plain_command(fresh_sector(), fresh_row(), 1'b0));
+        wait_idle(4000);
+        expect_status(a, 4'b0100, "parity sector ended on beat 100");
+        expect_status(b, 4'b0000, "update after a failed one on its row");
+        check_drive(sector, row, "update after a failed one on its row");
+
+        // An overlong old data sector between good sectors fails its own
+        // update alone.
+        a = new_command(0, 0, 0, 0, fresh_sector(), fresh_row());
+        data_fault[a] = '{kind: FAULT_NO_LAST, beat: 0, value: 1};
+        b = new_command(3, 4, 0, 0, fresh_sector(), fresh_row());
+        submit(a);
+        submit(b);
+        wait_idle(4000);
+        expect_status(a, 4'b0010, "old data sector of 257 beats");
+        expect_status(b, 4'b0000, "update after an overlong sector");
+
+        // B's old data ahead of A's: A's two sectors fail when B's first
+        // beat arrives, and A's sectors sent after it are dropped.
+        a = new_command(1, 2, 0, 0, fresh_sector(), fresh_row());
+        b = new_command(0, 7, 0, 0, fresh_sector(), fresh_row());
+        c = new_command(4, 1, 0, 0, fresh_sector(), fresh_row());
+        doomed[a] = 1'b1;
+        drd_script = '{b * 4, a * 4, a * 4 + 1, b * 4 + 1};
+        submit(a);
+        submit(b);
+        wait_idle(5000);
+        if (drd_script.size() != 0) begin
+            fail("the drive read stream never sent the reordered sectors");
+        end
+        expect_status(a, 4'b0110, "old sectors skipped by a later entry's");
+        expect_status(b, 4'b0000, "old sectors sent ahead of an earlier entry's");
+        submit(c);
+        wait_idle(2000);
+        expect_status(c, 4'b0000, "update after reordered sectors");
         check_counters();
     endtask
 
@@ -1219,6 +1412,120 @@ module stromac_tb;
         scratch_old = value;
     endtask
 
+    // A core reset with entry A started and B's old data beat offered
+    // ahead of B's start. The neighbours drop both before rst_n rises, so
+    // the commands after the reset, on entries 0 and 1 again, take only
+    // their own beats, and the drive keeps B's sectors as they were.
+    task automatic reset_with_offered_beat();
+        int a;
+        int b;
+        int c;
+        int d;
+        int e;
+        longint deadline;
+        bit [39:0] sector;
+        bit [31:0] row;
+        sector = fresh_sector();
+        row = fresh_row();
+        a = plain_command(fresh_sector(), row, 1'b0);
+        b = plain_command(sector, row, 1'b0);
+        host_pause = 1'b1;
+        early_seq = b;
+        submit(a);
+        submit(b);
+        deadline = cycle + 3000;
+        while (!(cmd_state[a] == STARTED && cmd_state[b] == HELD && drd_tvalid === 1'b1 &&
+                 int'(drd_tid) == cmd_entry[b]) && cycle < deadline) begin
+            @(negedge clk);
+        end
+        wait_cycles(6);
+        if (cmd_state[a] != STARTED || drd_tvalid !== 1'b1 || int'(drd_tid) != cmd_entry[b] || drd_first_edge.exists(b)) begin
+            fail("no old data beat was left waiting ahead of its start message before the core reset");
+        end
+        #(1.3);
+        core_reset(MIN_RESET_NS);
+        host_pause = 1'b0;
+        early_seq = -1;
+
+        c = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        d = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        e = plain_command(sector, row, 1'b0);
+        submit(c);
+        submit(d);
+        submit(e);
+        wait_idle(6000);
+        if (cmd_entry[c] != 0) begin
+            fail($sformatf("the first command after a core reset took entry %0d, expected 0", cmd_entry[c]));
+        end
+        expect_status(c, 4'b0000, "first command after a core reset");
+        expect_status(d, 4'b0000, "second command after a core reset");
+        expect_status(e, 4'b0000, "update of a sector whose update a core reset cut");
+        check_drive(sector, row, "update of a sector whose update a core reset cut");
+    endtask
+
+    // A SCRATCH write whose request is up when the core is reset ends
+    // aborted and is not performed, and the next accesses are. With
+    // launch set the update comes on the first or second ring_clk edge
+    // after rst_n falls, before the ring side can have seen the reset.
+    task automatic aborted_write(input bit launch, input real delay_ns);
+        bit [1:0]    status;
+        bit [31:0]   value;
+        bit [31:0]   written;
+        logic [40:0] frame;
+        string       what;
+        what = $sformatf("%s %0.1f ns", launch ? "update after rst_n fell, edge" : "rst_n fell after the update by",
+                         launch ? delay_ns + 1.0 : delay_ns);
+        written = draw(rng) | 32'h1;
+        ring_wait_edge();
+        ring_frame({1'b1, REG_SCRATCH, written}, frame);
+        if (!launch) begin
+            u_ring.set_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            fork
+                begin
+                    #(delay_ns);
+                    core_reset(MIN_RESET_NS);
+                end
+                begin
+                    @(negedge ring_clk);
+                    u_ring.set_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                end
+            join
+        end else begin
+            fork
+                core_reset(MIN_RESET_NS);
+                begin
+                    #(0.5);
+                    if (ring_clk) begin
+                        @(negedge ring_clk);
+                    end
+                    if (delay_ns > 0.0) begin
+                        @(negedge ring_clk);
+                    end
+                    u_ring.set_controls(1'b0, 1'b0, 1'b1, 1'b0);
+                    @(negedge ring_clk);
+                    u_ring.set_controls(1'b0, 1'b0, 1'b0, 1'b0);
+                end
+            join
+        end
+
+        ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, what);
+        for (int i = 0; i < 10 && status == RING_BUSY; i++) begin
+            ring_result({1'b0, REG_SCRATCH, 32'h0}, status, value, what);
+        end
+        if (status != RING_ABORTED) begin
+            fail($sformatf("ring write cut by a core reset (%s) gave status %0d, expected aborted", what, status));
+        end
+
+        // first accesses after the reset, once the ring side has seen it end
+        ring_idle(4);
+        ring_expect(REG_SCRATCH, 32'h0, $sformatf("SCRATCH after an aborted write (%s)", what));
+        ring_expect(REG_ID, ID_VALUE, $sformatf("ID after an aborted write (%s)", what));
+        ring_write(REG_SCRATCH, ~written);
+        ring_expect(REG_SCRATCH, ~written, $sformatf("SCRATCH written after an aborted write (%s)", what));
+        ring_write(REG_SCRATCH, 32'h0);
+    endtask
+
     task automatic test_resets();
         bit [1:0]    status;
         bit [31:0]   value;
@@ -1263,7 +1570,17 @@ module stromac_tb;
             end
         join
         ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after core reset");
+
+        // accesses cut by a core reset of the shortest length
+        for (int i = 0; i < 4; i++) begin
+            aborted_write(1'b0, 1.3 + 10.0 * real'(i));
+        end
+        aborted_write(1'b1, 0.0);
+        aborted_write(1'b1, 40.0);
         scratch_old = 32'h0;
+
+        // neighbours dropping their work over a core reset
+        reset_with_offered_beat();
 
         // resets in mid-traffic
         fill_pools();
@@ -1803,7 +2120,7 @@ module stromac_tb;
         clear_knobs();
         case (test_name)
             "workload": run_limit = 60000;
-            "full":     run_limit = 200000;
+            "full":     run_limit = 400000;
             "resets":   run_limit = 120000;
             "hazards", "ordering", "errors", "ring", "commands", "random", "vectors", "murphi": run_limit = 100000;
             default: begin

@@ -16,6 +16,7 @@ package stromac_tb_pkg;
     localparam int FAULT_TUSER      = 2;
     localparam int FAULT_EARLY_LAST = 3;
     localparam int FAULT_NO_LAST    = 4;
+    localparam int FAULT_STRAY      = 5;
 
     // A faulty TID of this value is replaced by the entry of another
     // command in flight, so that a wrong beat aims at a live buffer.
@@ -170,10 +171,28 @@ package stromac_tb_pkg;
     int            dwr_q[$];
     longint        done_edges[$];
 
-    // After a sector that ended on an early TLAST a port may take beats of
-    // the next entry before its start, so its ready is not judged until then.
-    bit            host_ended_early = 1'b0;
-    bit            drd_ended_early  = 1'b0;
+    // Stream port reference. Expected sectors are held as seq * 4 + kind
+    // (0 data, 1 parity, 2 host) in start order, for both streams.
+    localparam int PORT_FIRST  = 0;
+    localparam int PORT_SECTOR = 1;
+    localparam int PORT_DROP   = 2;
+    localparam int KIND_HOST   = 2;
+
+    int            expected_sectors[$];
+    int            port_mode  [0:1] = '{PORT_FIRST, PORT_FIRST};
+    int            port_item  [0:1] = '{-1, -1};
+    int            port_index [0:1] = '{0, 0};
+    int            drd_ended [int];
+    bit            sectors_expected [int];
+    bit            sector_failed [longint];
+    longint        fail_edge [int];
+
+    // An update that a directed test makes fail through another entry's
+    // beats; its writes are dropped like those of a faulty command.
+    bit            doomed [int];
+
+    // drive read sectors in an order that a directed test sets
+    int            drd_script[$];
 
     int            n_active       = 0;
     int            n_verdict_wait = 0;
@@ -185,14 +204,16 @@ package stromac_tb_pkg;
     // must be after every accepted update, in acceptance order)
     logic [127:0]  store  [bit [48:0]];
     logic [127:0]  golden [bit [48:0]];
-    bit            poisoned [bit [40:0]];
 
-    // drive writes held until due, in emission order
+    // Drive writes held until due, in emission order. A write is committed
+    // by its entry's done message with status zero, and dropped otherwise.
     int            pw_kind  [$];
     bit [39:0]     pw_key   [$];
     longint        pw_emit  [$];
     longint        pw_apply [$];
     int            pw_id    [$];
+    int            pw_seq   [$];
+    bit            pw_commit[$];
     logic [127:0]  pw_data  [longint];
     int            pw_next_id = 0;
 
@@ -435,12 +456,21 @@ package stromac_tb_pkg;
                parity_fault[seq].kind != FAULT_NONE;
     endfunction
 
+    function automatic bit will_fail(int seq);
+        return (is_faulty(seq) && host_fault[seq].kind != FAULT_STRAY) || doomed.exists(seq);
+    endfunction
+
+    function automatic bit failed_sector(int seq, int kind);
+        return sector_failed.exists(longint'(seq) * 4 + kind);
+    endfunction
+
+    // status flags as the port reference found them
     function automatic bit [3:0] expected_status(int seq);
         bit [3:0] status;
         status    = 4'd0;
-        status[0] = host_fault[seq].kind != FAULT_NONE;
-        status[1] = data_fault[seq].kind != FAULT_NONE;
-        status[2] = parity_fault[seq].kind != FAULT_NONE;
+        status[0] = failed_sector(seq, KIND_HOST);
+        status[1] = failed_sector(seq, 0);
+        status[2] = failed_sector(seq, 1);
         return status;
     endfunction
 
@@ -466,16 +496,17 @@ package stromac_tb_pkg;
         n_held++;
         n_host_pending++;
         n_drd_pending++;
+        drd_ended[seq] = 0;
         mask = desc_mask(desc);
-        exp_valid[longint'(seq) * 2]     = !poisoned.exists({1'b0, sector});
-        exp_valid[longint'(seq) * 2 + 1] = !poisoned.exists({1'b1, row});
+        exp_valid[longint'(seq) * 2]     = 1'b1;
+        exp_valid[longint'(seq) * 2 + 1] = 1'b1;
         for (int b = 0; b < 256; b++) begin
             exp_old[(longint'(seq) * 2) * 256 + b]     = golden_read(0, sector, b);
             exp_old[(longint'(seq) * 2 + 1) * 256 + b] = golden_read(1, row, b);
         end
-        if (is_faulty(seq)) begin
-            poisoned[{1'b0, sector}] = 1'b1;
-            poisoned[{1'b1, row}]    = 1'b1;
+
+        // a failed update leaves the drive as it was
+        if (will_fail(seq)) begin
             return;
         end
         for (int b = 0; b < 256; b++) begin
@@ -499,20 +530,158 @@ package stromac_tb_pkg;
     // Stream faults
     // ------------------------------------------------------------------------
 
+    // Last beat that the source sends with its sector, counting the overrun
+    // beats of a sector without TLAST on its last beat.
     function automatic int sector_last(fault_t fault, int length);
         if (fault.kind == FAULT_EARLY_LAST) begin
             return fault.beat;
         end
+        if (fault.kind == FAULT_NO_LAST) begin
+            return length - 1 + fault.value;
+        end
         return length - 1;
     endfunction
 
-    function automatic bit beat_kept(fault_t fault, int beat);
-        case (fault.kind)
-            FAULT_TID:        return beat < fault.beat;
-            FAULT_TUSER:      return beat < fault.beat;
-            FAULT_EARLY_LAST: return beat <= fault.beat;
-            default:          return 1'b1;
-        endcase
+    function automatic bit sends_last(fault_t fault, int length, int beat);
+        if (fault.kind == FAULT_NO_LAST) begin
+            return beat == length - 1 + fault.value && fault.value > 0;
+        end
+        return beat == sector_last(fault, length);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stream port reference
+    // ------------------------------------------------------------------------
+
+    function automatic int item_seq(int item);
+        return item / 4;
+    endfunction
+
+    function automatic int item_kind(int item);
+        return item % 4;
+    endfunction
+
+    function automatic bit item_on(int item, int stream);
+        return (item_kind(item) == KIND_HOST) == (stream == 0);
+    endfunction
+
+    function automatic int item_length(int item);
+        return item_kind(item) == KIND_HOST ? host_beats(item_seq(item)) : 256;
+    endfunction
+
+    function automatic void expect_sectors(int seq);
+        if (sectors_expected.exists(seq)) begin
+            return;
+        end
+        sectors_expected[seq] = 1'b1;
+        expected_sectors.push_back(seq * 4 + KIND_HOST);
+        expected_sectors.push_back(seq * 4);
+        expected_sectors.push_back(seq * 4 + 1);
+    endfunction
+
+    function automatic void sector_ended(int item, bit failed, longint now);
+        int seq;
+        seq = item_seq(item);
+        if (failed) begin
+            sector_failed[longint'(item)] = 1'b1;
+            if (!fail_edge.exists(seq)) begin
+                fail_edge[seq] = now;
+            end
+        end
+        if (item_kind(item) == KIND_HOST) begin
+            n_host_pending--;
+        end else begin
+            drd_ended[seq]++;
+            if (drd_ended[seq] == 2) begin
+                n_drd_pending--;
+            end
+        end
+    endfunction
+
+    // A beat that transferred on the host (stream 0) or drive read (stream
+    // 1) port, judged as the stream error rules say. Kept beats are stored
+    // at their place in the sector that took them.
+    function automatic void port_beat(int stream, int tid, int tuser, bit last, logic [127:0] data, longint now);
+        int item;
+        int seq;
+        int index;
+        if (port_mode[stream] == PORT_DROP) begin
+            if (last) begin
+                port_mode[stream] = PORT_FIRST;
+            end
+            return;
+        end
+
+        if (port_mode[stream] == PORT_FIRST) begin
+            int found;
+
+            // The port is ready only for started entries, so a beat that a
+            // test sends ahead of the start message shows that the block has
+            // started the entry, though the message may still wait.
+            if (early_seq >= 0 && cmd_state[early_seq] == HELD && cmd_entry[early_seq] == tid) begin
+                expect_sectors(early_seq);
+            end
+            found = -1;
+            foreach (expected_sectors[i]) begin
+                if (found < 0 && item_on(expected_sectors[i], stream) &&
+                    cmd_entry[item_seq(expected_sectors[i])] == tid &&
+                    (stream == 0 || item_kind(expected_sectors[i]) == tuser)) begin
+                    found = i;
+                end
+            end
+            if (found < 0) begin
+                if (!last) begin
+                    port_mode[stream] = PORT_DROP;
+                end
+                return;
+            end
+
+            // sectors ahead of the matched one fail
+            item = expected_sectors[found];
+            for (int i = found; i >= 0; i--) begin
+                if (item_on(expected_sectors[i], stream)) begin
+                    int skipped;
+                    skipped = expected_sectors[i];
+                    expected_sectors.delete(i);
+                    if (skipped != item) begin
+                        sector_ended(skipped, 1'b1, now);
+                    end
+                end
+            end
+            port_item[stream]  = item;
+            port_index[stream] = 0;
+            port_mode[stream]  = PORT_SECTOR;
+        end
+
+        item  = port_item[stream];
+        seq   = item_seq(item);
+        index = port_index[stream];
+        if (index > 0 && (tid != cmd_entry[seq] || (stream == 1 && tuser != item_kind(item)))) begin
+            sector_ended(item, 1'b1, now);
+            port_mode[stream] = last ? PORT_FIRST : PORT_DROP;
+            return;
+        end
+
+        if (stream == 0) begin
+            rx_host[longint'(seq) * 256 + desc_first(cmd_desc[seq]) * 32 + index] = data;
+        end else begin
+            rx_old[(longint'(seq) * 2 + item_kind(item)) * 256 + index] = data;
+        end
+        if (index == item_length(item) - 1 || last) begin
+            sector_ended(item, index != item_length(item) - 1 || !last, now);
+            port_mode[stream] = (index == item_length(item) - 1 && !last) ? PORT_DROP : PORT_FIRST;
+        end else begin
+            port_index[stream]++;
+        end
+    endfunction
+
+    // a port may be ready while an accepted entry awaits its data or while
+    // it drops or discards beats
+    function automatic bit port_open(int stream);
+        if (port_mode[stream] != PORT_FIRST) begin
+            return 1'b1;
+        end
+        return stream == 0 ? n_host_pending > 0 : n_drd_pending > 0;
     endfunction
 
     function automatic int wrong_tid(int seq, int value);
@@ -532,47 +701,58 @@ package stromac_tb_pkg;
     // Output reference
     // ------------------------------------------------------------------------
 
+    // An input beat that an output beat needs is either taken, or its
+    // sector has failed and the output beat is undefined.
+    function automatic int input_state(int seq, int kind, longint index);
+        bit taken;
+        taken = kind == KIND_HOST ? rx_host.exists(index) : rx_old.exists(index);
+        if (taken) begin
+            return 0;
+        end
+        return failed_sector(seq, kind) ? 1 : 2;
+    endfunction
+
     // Checks one drive write beat against the old sectors and host beats
     // that the block took. A beat that depends on a discarded input is
     // left unchecked, as the stream error rules allow.
     function automatic void check_output(int seq, int kind, int beat, logic [127:0] value);
-        logic [95:0] desc;
         bit [7:0] mask;
         bit v;
-        bit host_good;
-        bit data_good;
-        bit parity_good;
-        bit depends_ok;
+        int state;
         longint host_index;
         longint data_index;
         longint parity_index;
         logic [127:0] expected;
-        desc  = cmd_desc[seq];
-        mask  = desc_mask(desc);
-        v     = mask[beat / 32];
+        mask = desc_mask(cmd_desc[seq]);
+        v    = mask[beat / 32];
         host_index   = longint'(seq) * 256 + beat;
         data_index   = (longint'(seq) * 2) * 256 + beat;
         parity_index = (longint'(seq) * 2 + 1) * 256 + beat;
-        host_good    = v && beat_kept(host_fault[seq], beat - desc_first(desc) * 32);
-        data_good    = beat_kept(data_fault[seq], beat);
-        parity_good  = beat_kept(parity_fault[seq], beat);
-        if (kind == 0) begin
-            depends_ok = v ? host_good : data_good;
-        end else begin
-            depends_ok = parity_good && (!v || (host_good && data_good));
+        state = 0;
+        if (v) begin
+            state = input_state(seq, KIND_HOST, host_index);
+        end
+        if ((kind == 1 || !v) && input_state(seq, 0, data_index) > state) begin
+            state = input_state(seq, 0, data_index);
+        end
+        if (kind == 1 && input_state(seq, 1, parity_index) > state) begin
+            state = input_state(seq, 1, parity_index);
         end
         total_beats_out++;
-        if (!depends_ok) begin
-            return;
-        end
-        if ((v && !rx_host.exists(host_index)) || (kind == 0 && !v && !rx_old.exists(data_index)) ||
-            (kind == 1 && v && !rx_old.exists(data_index)) || (kind == 1 && !rx_old.exists(parity_index))) begin
+        if (state == 2) begin
             fail($sformatf("entry %0d (seq %0d) %s beat %0d left before its input beats were taken",
                            cmd_entry[seq], seq, kind == 0 ? "data" : "parity", beat));
             return;
         end
-        if (kind == 0) begin
-            expected = v ? rx_host[host_index] : rx_old[data_index];
+        if (state == 1) begin
+            return;
+        end
+        // Each read is guarded, since reading a missing key of an
+        // associative array may create it in some simulators.
+        if (kind == 0 && v) begin
+            expected = rx_host[host_index];
+        end else if (kind == 0) begin
+            expected = rx_old[data_index];
         end else begin
             expected = rx_old[parity_index];
             if (v) begin
@@ -594,8 +774,41 @@ package stromac_tb_pkg;
     function automatic void apply_write(int kind, bit [39:0] key, int id);
         for (int b = 0; b < 256; b++) begin
             store[beat_index(kind, key, b)] = pw_data[longint'(id) * 256 + b];
-            pw_data.delete(longint'(id) * 256 + b);
         end
+    endfunction
+
+    function automatic void drop_write(int i);
+        for (int b = 0; b < 256; b++) begin
+            pw_data.delete(longint'(pw_id[i]) * 256 + b);
+        end
+        pw_kind.delete(i);
+        pw_key.delete(i);
+        pw_emit.delete(i);
+        pw_apply.delete(i);
+        pw_id.delete(i);
+        pw_seq.delete(i);
+        pw_commit.delete(i);
+    endfunction
+
+    // The done message of an entry commits its held writes, or drops them
+    // when its status is not zero.
+    function automatic void settle_writes(int seq, bit good, longint now);
+        int i;
+        i = 0;
+        while (i < pw_kind.size()) begin
+            if (pw_seq[i] == seq && good) begin
+                pw_commit[i] = 1'b1;
+                if (pw_apply[i] < now) begin
+                    pw_apply[i] = now;
+                end
+                i++;
+            end else if (pw_seq[i] == seq) begin
+                drop_write(i);
+            end else begin
+                i++;
+            end
+        end
+        apply_due_writes(now, 1'b0);
     endfunction
 
     // Writes to different keys complete in any order, those to one key in
@@ -611,13 +824,9 @@ package stromac_tb_pkg;
                     blocked = 1'b1;
                 end
             end
-            if (!blocked && (all || pw_apply[i] <= now)) begin
+            if (!blocked && pw_commit[i] && (all || pw_apply[i] <= now)) begin
                 apply_write(pw_kind[i], pw_key[i], pw_id[i]);
-                pw_kind.delete(i);
-                pw_key.delete(i);
-                pw_emit.delete(i);
-                pw_apply.delete(i);
-                pw_id.delete(i);
+                drop_write(i);
             end else begin
                 i++;
             end
@@ -669,11 +878,19 @@ package stromac_tb_pkg;
         n_host_pending = 0;
         n_drd_pending  = 0;
         dwr_cur_seq    = -1;
-        host_ended_early = 1'b0;
-        drd_ended_early  = 1'b0;
+        expected_sectors.delete();
+        drd_script.delete();
+        port_mode  = '{PORT_FIRST, PORT_FIRST};
+        port_item  = '{-1, -1};
+
+        // updates without a done message have failed
+        for (int i = pw_kind.size() - 1; i >= 0; i--) begin
+            if (!pw_commit[i]) begin
+                drop_write(i);
+            end
+        end
         apply_due_writes(cycle, 1'b1);
         golden.delete();
-        poisoned.delete();
         dones_since_reset   = 0;
         rejects_since_reset = 0;
         errors_since_reset  = 0;
