@@ -6,12 +6,18 @@
 SYNTH_RUN    = gatesyn tools/synth.tcl
 SYNTH_REPORT = gatesyn tools/synth_report.tcl
 
-# equivalence: EQUIV_RUN FOLDER ENTRIES NETLIST STAGES SOURCES...
-EQUIV_RUN    = tools/equiv.sh
+# equivalence: EQUIV_RUN FOLDER ENTRIES NETLIST STAGES SOURCES..., the same
+# for EQUIV_ROUTED_RUN
+EQUIV_RUN        = tools/equiv.sh synth
+EQUIV_ROUTED_RUN = tools/equiv.sh routed
 
 # layout: the flow's OpenROAD
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
+
+# The tree builder spends skew on timing unless it is bounded, and the
+# tree's non-default rules stop repair after the tree (ODB-0445).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.20 -apply_ndr none
 
 # simulation: SIM_RUN TOP FILES..., four states, cell models without timing
 SIM_RUN      = poppy sim -nospecify --threads 2 --top
