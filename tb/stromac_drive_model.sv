@@ -133,13 +133,24 @@ module stromac_drive_model (
             job  = sectors[0] / 4;
             kind = sectors[0] % 4;
             beat = 0;
+            drd_cur_seq = job;
             void'(sectors.pop_front());
         end
     endfunction
 
+    function automatic void end_sector();
+        if (job >= 0 && cmd_state[job] == DONE) begin
+            forget_old(job);
+        end
+        job = -1;
+        drd_cur_seq = -1;
+    endfunction
+
     function automatic void took_beat(logic [127:0] data);
         longint index;
-        index = (longint'(job) * 2 + kind) * 256 + beat;
+        longint slot;
+        slot  = longint'(job) * 2 + kind;
+        index = slot * 256 + beat;
         if (kind == 0 && beat == 0) begin
             drd_first_edge[job] = cycle;
         end
@@ -147,18 +158,21 @@ module stromac_drive_model (
 
         // The served beat must be the sector as every earlier update on
         // its key left it; a stale beat means a read overtook a write.
-        if (beat < 256 && exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index] && drive_rule_off) begin
+        if (beat < 256 && !exp_valid.exists(slot)) begin
+            fail($sformatf("no golden old %s sector for seq %0d, beat %0d served unchecked",
+                           kind == 0 ? "data" : "parity", job, beat));
+        end else if (beat < 256 && exp_valid[slot] && data !== exp_old[index] && drive_rule_off) begin
             stale_seen++;
-            exp_valid[longint'(job) * 2 + kind] = 1'b0;
-        end else if (beat < 256 && exp_valid[longint'(job) * 2 + kind] && data !== exp_old[index]) begin
+            exp_valid[slot] = 1'b0;
+        end else if (beat < 256 && exp_valid[slot] && data !== exp_old[index]) begin
             fail($sformatf("drive ordering: seq %0d (entry %0d) read a stale %s beat %0d of key %h",
                            job, cmd_entry[job], kind == 0 ? "data" : "parity", beat,
                            desc_key(cmd_desc[job], kind)));
-            exp_valid[longint'(job) * 2 + kind] = 1'b0;
+            exp_valid[slot] = 1'b0;
         end
 
         if (beat == sector_last(read_fault(), 256)) begin
-            job = -1;
+            end_sector();
         end else begin
             beat++;
         end
@@ -168,7 +182,7 @@ module stromac_drive_model (
         if (!rst_n) begin
             drd_tvalid <= 1'b0;
             drd_tlast  <= 1'b0;
-            job        = -1;
+            end_sector();
             presenting = 1'b0;
             sectors.delete();
         end else begin

@@ -226,6 +226,9 @@ package stromac_tb_pkg;
     int            dwr_cur_kind  = 0;
     int            dwr_cur_index = 0;
 
+    // command whose old sector the drive read stream is sending
+    int            drd_cur_seq   = -1;
+
     // ------------------------------------------------------------------------
     // Reporting
     // ------------------------------------------------------------------------
@@ -907,14 +910,27 @@ package stromac_tb_pkg;
         return cmd_q.size() + (cmd_current >= 0 ? 1 : 0) + n_active;
     endfunction
 
+    function automatic void forget_old(int seq);
+        for (int b = 0; b < 256; b++) begin
+            exp_old.delete(longint'(seq) * 512 + b);
+            exp_old.delete(longint'(seq) * 512 + 256 + b);
+        end
+        exp_valid.delete(longint'(seq) * 2);
+        exp_valid.delete(longint'(seq) * 2 + 1);
+    endfunction
+
+    // A failed entry's done message can arrive while the drive still sends
+    // one of its skipped sectors. Its golden old sectors are then kept until
+    // the drive model ends that sector, so that every served beat is checked.
     function automatic void forget(int seq);
         for (int b = 0; b < 256; b++) begin
             host_data.delete(longint'(seq) * 256 + b);
             rx_host.delete(longint'(seq) * 256 + b);
-            exp_old.delete(longint'(seq) * 512 + b);
-            exp_old.delete(longint'(seq) * 512 + 256 + b);
             rx_old.delete(longint'(seq) * 512 + b);
             rx_old.delete(longint'(seq) * 512 + 256 + b);
+        end
+        if (seq != drd_cur_seq) begin
+            forget_old(seq);
         end
     endfunction
 
