@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include model/model.mk
+include flow/route.mk
 
 .DEFAULT_GOAL := all
 
@@ -14,7 +15,7 @@ PYTHON   ?= python3
 
 SOURCES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC      := constraints/func.sdc
-SDC_ALL  := $(wildcard constraints/*.sdc)
+SDC_ALL  := $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc))
 VIEWS    := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
             $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST  := $(BUILD)/synth/stromac.v
@@ -29,7 +30,8 @@ KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yos
 PLACED   := $(BUILD)/place/stromac.def
 PLACED_NETLIST := $(BUILD)/place/stromac.v
 
-.PHONY: all views synth equiv sim floorplan place trial-route report-place report-scan check-floorplan early \
+.PHONY: all views synth equiv sim floorplan place cts grt route eco final gds handoff equiv-routed check-grid \
+        report-route trial-route report-place report-scan check-floorplan early \
         scan-shift scan-shift-broken reset-check reset-check-broken clean FORCE
 all: place
 
@@ -51,6 +53,11 @@ $(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT)))
 $(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_report.tcl $(STAMPS)/views.sum,ENTRIES=$(ENTRIES)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))
+$(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
+$(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl,$(GRT_SETTINGS)))
+$(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl,))
+$(eval $(call stamp,final,$(STAMPS)/eco.sum,$(FINAL_SETTINGS)))
 
 # ---------------------------------------------------------------------------
 # Kit views
@@ -79,6 +86,10 @@ $(NETLIST): $(STAMPS)/synth.sum $(VIEWS)
 
 equiv: $(NETLIST)
 	$(EQUIV_RUN) $(BUILD)/equiv $(ENTRIES) $(NETLIST) $(BUILD)/synth/stages $(SOURCES)
+
+# the final netlist, which leaves out fill, tap, decap and diode cells
+equiv-routed: $(RESULTS)/6_final.def
+	$(EQUIV_ROUTED_RUN) $(BUILD)/equiv-routed $(ENTRIES) $(RESULTS)/6_final.v $(BUILD)/synth/stages $(SOURCES)
 
 # ---------------------------------------------------------------------------
 # Testbench in the four-state simulator
@@ -128,6 +139,52 @@ $(PLACED): $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$@ PLACED_NETLIST=$(PLACED_NETLIST) \
 	    $(OPENROAD_EXE) -exit flow/write_def.tcl
 
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+
+# Each stage removes the results of its own and later stages only, so a run
+# goes on from the first stage whose inputs changed.
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(PLACED)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) $(KEEP) do-cts
+
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) $(KEEP) do-5_1_grt
+
+# detailed route and filler cells
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(FLOW) $(KEEP) do-5_2_route do-5_3_fillcell
+
+# The repair round reads parasitics extracted from the routed database, and
+# its result takes the place of the flow's routed database.
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
+	rm -rf $(RESULTS)/5_route.* $(RESULTS)/6_* $(BUILD)/eco
+	mkdir -p $(BUILD)/eco
+	EXTRACT_DB=$(RESULTS)/5_3_fillcell.odb EXTRACT_FOLDER=$(BUILD)/eco/spef \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1
+	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SDC=$(FLOW_MODE_SDC) \
+	    ECO_SPEF=$(BUILD)/eco/spef $(OPENROAD_EXE) -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	grep "^eco:" $(BUILD)/eco/eco.log
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+# metal fill, final database, netlist and DEF, then the merged GDS
+final: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.def: $(STAMPS)/final.sum $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(FLOW) $(KEEP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) $(KEEP) do-gds
+
 # trial route of the turned SRAMs' pins and supplies alone
 trial-route: $(NETLIST) $(VIEWS)
 	mkdir -p $(BUILD)/trial
@@ -160,6 +217,45 @@ report-scan: $(PLACED)
 	grep "^scan_en tree" $(BUILD)/place/scan_report.log
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The timing views are written one corner a session, from the block's own
+# constraints less the driving cells, which name the slow library.
+HANDOFF := $(BUILD)/handoff
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/stromac.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/stromac.v
+	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_FOLDER=$(HANDOFF)/spef \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(HANDOFF)/work/extract.log 2>&1
+	HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(SDC) HANDOFF_FOLDER=$(HANDOFF) \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1
+	grep -v "^set_driving_cell" $(HANDOFF)/stromac.sdc > $(HANDOFF)/work/views.sdc
+	for corner in slow fast; do \
+	    HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/work/views.sdc HANDOFF_CORNER=$$corner \
+	    HANDOFF_FOLDER=$(HANDOFF) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/handoff_view.tcl \
+	        > $(HANDOFF)/work/view_$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(HANDOFF)
+
+# clock arrivals of the routed layout at both corners, and a picture of it
+report-route: $(RESULTS)/6_final.def
+	rm -rf $(BUILD)/route
+	mkdir -p $(BUILD)/route
+	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_FOLDER=$(BUILD)/route/spef \
+	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/route/extract.log 2>&1
+	CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SDC=$(SDC) CLOCK_REPORT=$(BUILD)/route/clocks \
+	    CLOCK_SPEF_SLOW=$(BUILD)/route/spef/slow.spef CLOCK_SPEF_FAST=$(BUILD)/route/spef/fast.spef \
+	    openroad -threads $(THREADS) -exit scripts/clock_report.tcl > $(BUILD)/route/clocks.log 2>&1 \
+	    || { grep -E "FAIL|Error" $(BUILD)/route/clocks.log; exit 1; }
+	cat $(BUILD)/route/clocks/summary.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_WIDTH=3000 PICTURE_DEF=$(abspath $(RESULTS)/6_final.def) \
+	    PICTURE_PNG=$(abspath $(BUILD)/route/layout.png) PICTURE_LEFS="$(abspath $(LEFS))" \
+	    openroad -exit scripts/layout_picture.tcl > $(BUILD)/route/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -167,6 +263,11 @@ check-floorplan: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED) --config flow/config.mk \
 	    --netlist $(NETLIST) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	    --lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --pending signoff/pending
+
+check-grid: $(RESULTS)/6_final.def
+	GRID_DB=$(RESULTS)/6_final.odb $(OPENROAD_EXE) -threads $(THREADS) -exit flow/check_grid.tcl \
+	    > $(BUILD)/check_grid.log 2>&1 || { grep "check grid" $(BUILD)/check_grid.log; exit 1; }
+	grep "check grid" $(BUILD)/check_grid.log
 
 early: $(PLACED)
 	signoff run signoff/stromac.toml --early $(PLACED)

@@ -26,3 +26,8 @@ place-table-arrays,2026-12-23,129,placement,-0.462,-4.193,0.041,133,,1527117,tab
 place-table-keys-west,2026-12-23,129,placement,-1.859,-87.174,0.041,1957,,1523571,table_array.rst
 place-table-command-centred,2026-12-23,129,placement,-1.012,-6.598,0.041,169,,1531571,table_array.rst
 place-capture-fixed,2026-12-23,129,placement,-0.827,-9.009,0.041,806,,1541358,capture_reach.rst
+cts-129,2026-12-23,129,clock tree,0.419,0.000,0.100,,,1545970,clock_tree.rst
+grt-layers-first,2026-12-23,129,global route,,,,7005,,,route_first.rst
+grt-layers-0.25-0.20-0-0,2026-12-23,129,global route,,,,810,,,route_first.rst
+route-129,2026-12-23,129,detailed route,-0.084,-0.3,0.012,864,0,,route_first.rst
+eco-129,2026-12-23,129,final (after repair round),-0.001,-0.001,0.106,864,0,1621972,route_first.rst
