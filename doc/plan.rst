@@ -166,6 +166,17 @@ max transition                0.5 ns    0.5 ns    the SRAM's own input limit
 
 Every budget counts from the mean clock arrival at the port registers, so the
 budgets hold once the neighbours' insertion delay matches the block's own.
+Because sign-off moves the neighbours' clock with the block's own, the port
+registers of both clocks are balanced to the arrival that the neighbours are
+told to assume, 4.0 ns at the slow corner. A chain of clock delay cells at
+each tree root moves every sink together until the mean arrival at the port
+registers lies between 3.7 and 4.0 ns at the slow corner, with no sink later
+than 4.0 ns. The neighbours are told to assume 1.5 ns at the fast corner,
+which is the arrival that such a tree gives there. An own clock report of
+the routed layout holds both limits. In the first routed pass (run route-full)
+``ring_clk`` reaches 3.80 ns at the slow corner and 1.38 ns at the fast one,
+while the ``clk`` tree alone arrives at 4.06 to 4.44 ns, so its port
+registers stand at 4.26 ns and the limit is missed.
 The external delays are listed below, with the time left inside the block at
 10 ns.
 
@@ -391,15 +402,15 @@ the north and south core edges, each row holding S, S, D, D, P, P from west
 to east. The north row holds lanes 0 and 1 of each class and the south row
 lanes 2 and 3. The bottom margin is chosen so that both rows stand flush and
 their top edges lie about 1 um above a 6.9 um line of the routing grid. The
-sizes at 129 entries are listed below.
+sizes of the frozen base netlist (section 6.4) are listed below.
 
 ==========================  ============================
 item                        value
 ==========================  ============================
-standard cells              1,320,593 um2
+standard cells              1,326,886 um2
 macros                      3,414,462 um2
-die                         2,915.94 x 2,088.08 um
-core                        2,895.70 x 2,056.32 um
+die                         2,921.92 x 2,088.08 um
+core                        2,901.68 x 2,056.32 um
 fill of core less macros    51.99%
 channel between macros      56.58 um
 middle band                 690.12 um
@@ -446,3 +457,28 @@ With the arrays, placement reaches a worst setup slack of -0.462 ns and
 global routing overflows by 133 tracks, against -0.297 ns and 1,063 tracks
 for the free placement of run place-129. The worst path is the lookup into
 the sector hit, followed by the release into the ready reduction.
+
+6.4 RTL freeze
+--------------
+
+The base revision's RTL is frozen at the netlist of the first full pass,
+after the stream checks were made to resynchronize and the table was placed
+as arrays. Its figures are listed below, and the outline that they give is
+fixed from then on in the floorplan script, so that the final drop is placed
+in the same outline with the same pins.
+
+==================================  ==================================
+item                                frozen value
+==================================  ==================================
+cells after synthesis               85,303
+scan-mapped standard-cell area      1,326,886 um2 (1.327 mm2)
+scan flops                          34,015
+die width x height                  2,921.92 x 2,088.08 um
+die area                            6.101 mm2
+die aspect ratio                    1.399 to 1
+core width x height                 2,901.68 x 2,056.32 um
+fill of core less macros            51.99%
+==================================  ==================================
+
+Later RTL changes to the base revision are made only as ECOs on the frozen
+database.

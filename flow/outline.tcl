@@ -97,6 +97,19 @@ lassign $best miss margin_y core_width core_height
 set die_width  [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$margin_y + $core_height + $margin}]
 
+# The outline was frozen with the RTL: the base netlist of 85,303 cells and
+# 1,326,886 um2 gave the figures below, and every later netlist is placed in
+# the same outline. The derivation above still runs, so a changed netlist
+# shows how far it has moved.
+set frozen {2901.680 2056.320 10.120 21.760}
+if {abs($core_width - [lindex $frozen 0]) > 0.001 || abs($core_height - [lindex $frozen 1]) > 0.001} {
+    puts [format "outline: the netlist asks for a core of %.3f x %.3f um, the frozen outline is kept" \
+        $core_width $core_height]
+}
+lassign $frozen core_width core_height margin_x margin_y
+set die_width  [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$margin_y + $core_height + $margin}]
+
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
