@@ -32,7 +32,7 @@ PLACED_NETLIST := $(BUILD)/place/stromac.v
 
 .PHONY: all views synth equiv sim floorplan place cts grt route eco final gds handoff equiv-routed check-grid \
         report-route trial-route report-place report-scan check-floorplan early \
-        scan-shift scan-shift-broken reset-check reset-check-broken clean FORCE
+        scan-shift scan-shift-broken reset-check reset-check-broken verdict-latency ci signoff clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -330,9 +330,27 @@ reset-check-broken:
 	@grep -q "^RESET CHECK FAIL" $(RESET_FOLDER)/broken/reset.log
 	@echo "reset-check-broken: PASS, the missing reset was caught"
 
+# The verdict of every command without contention must leave within 4
+# cycles of its acceptance. The bench fails a run on a later one and prints
+# the largest, which this target reads from the runs in the simulator.
+verdict-latency: $(BENCH_LIST)
+	mkdir -p $(BUILD)/sim
+	@for run in "+test=commands +seed=8" "+test=hazards +seed=2" "+test=random +seed=11"; do \
+	    log=$(BUILD)/sim/latency_$$(echo $$run | tr -d '+= ').log; \
+	    $(BENCH_RUN) $(BENCH_LIST) --top stromac_tb $$run +period_ns=10 > $$log 2>&1 || { echo "verdict-latency: FAIL, $$run did not pass"; exit 1; }; \
+	    most=$$(sed -n 's/.*verdict latencies checked (max \([0-9]*\)).*/\1/p' $$log); \
+	    [ -n "$$most" ] || { echo "verdict-latency: FAIL, no latency figure in $$log"; exit 1; }; \
+	    echo "$$run: verdict latency at most $$most cycles"; \
+	    [ $$most -le 4 ] || { echo "verdict-latency: FAIL, $$most cycles"; exit 1; }; \
+	done
+
 # the test command of every landing
 ci:
 	scripts/ci_steps.sh
+
+# every stage from a clean checkout, the whole sign-off run and the own checks
+signoff:
+	scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/flow $(BUILD)/place \

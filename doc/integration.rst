@@ -21,8 +21,10 @@ from above.
 ====================
 
 The block has two clocks, which must be treated as asynchronous to each other.
-The budgets of the block's ports assume that the neighbours' clock insertion
-delay matches the block's own of at most 4.0 ns.
+The budgets of the block's ports assume that the neighbours' port registers
+are clocked 4.0 ns after the clock's source at the slow corner and 1.5 ns
+after it at the fast corner. The block's own port registers are balanced to
+the same arrivals.
 
 ==============  ===========  ==================================================
 port            frequency    requirement

@@ -1,31 +1,13 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# ci_steps.sh  Integration steps with a pass and fail count
+# ci_steps.sh  Integration steps of every landing
 # ===========================================================================
 set -u
 cd "$(dirname "$0")/.."
-
-passed=0
-failed=0
-failures=""
-
-# one step: a name and a command; its output goes to the log as it runs
-step() {
-    local name=$1
-    shift
-    echo "=== step ${name}: $*"
-    local started=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== step ${name} passed in $((SECONDS - started)) s"
-    else
-        failed=$((failed + 1))
-        failures="${failures} ${name}"
-        echo "=== step ${name} FAILED in $((SECONDS - started)) s"
-    fi
-}
+source scripts/steps.sh
 
 mkdir -p build/signoff
+FINAL=build/flow/results/sky130hd/stromac/base
 
 # model and floorplan-check tests
 step model-tests python3 -m pytest -q tests
@@ -34,12 +16,22 @@ step model-tests python3 -m pytest -q tests
 step function signoff run signoff/stromac.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4
 
-# full-size flow through placement, equivalence and the placed-layout checks
-step place make place report-place THREADS=8
-step equivalence make equiv
+# full-size flow through detailed routing, and the placed-layout checks
+step flow make gds report-place THREADS=8
 step floorplan make check-floorplan
 step early make early
 
-echo "failed steps:${failures:- none}"
-echo "ci: ${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+# The routed layout is held to its constraints, legality, supplies,
+# routing and slack. Misses listed in signoff/pending leave it OPEN.
+step route signoff run signoff/stromac.toml --only constrained,sdc,exceptions,placement,macros,grid,routing,antenna,slack \
+    --out build/signoff/route -j 8
+
+# equivalence of the synthesized and the routed netlists
+step equivalence make equiv
+step equivalence-routed make equiv-routed
+
+# scan chains of the routed netlist, and the trial route of the SRAM pins
+step scan-shift make scan-shift NETLIST=$FINAL/6_final.v CHAINS=$FINAL/scan_chains.txt
+step trial-route make trial-route
+
+finish ci
