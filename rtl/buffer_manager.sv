@@ -268,9 +268,10 @@ module buffer_manager (
     assign parity_write_slot = drd_parity_bind ? parity_pick : slot_parity[drd_queue_head];
 
     for (genvar p = 0; p < 2; p++) begin : g_parity
-        logic bind_here;
-        logic write_here;
-        logic free_here;
+        logic       bind_here;
+        logic       write_here;
+        logic       free_here;
+        logic [8:0] count;
 
         assign bind_here  = drd_parity_bind & (parity_pick == 1'(p));
         assign write_here = parity_write_slot == 1'(p);
@@ -288,17 +289,21 @@ module buffer_manager (
             end
         end
 
+        // The count is a register of the slot's own, so that the netlist
+        // names it as the RTL does.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                parity_count[p] <= 9'd0;
+                count <= 9'd0;
             end else if (write_here & drd_sector_end & drd_sector_parity) begin
-                parity_count[p] <= 9'd256;
+                count <= 9'd256;
             end else if (bind_here) begin
-                parity_count[p] <= {8'd0, drd_write_valid};
+                count <= {8'd0, drd_write_valid};
             end else if (write_here & drd_write_valid & drd_write_parity) begin
-                parity_count[p] <= parity_count[p] + 9'd1;
+                count <= count + 9'd1;
             end
         end
+
+        assign parity_count[p] = count;
     end
 
     // -----------------------------------------------------------------------
