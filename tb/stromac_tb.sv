@@ -1220,6 +1220,36 @@ module stromac_tb;
         submit(c);
         wait_idle(2000);
         expect_status(c, 4'b0000, "update after reordered sectors");
+
+        // The same reordering with the first beat of the early sector at
+        // each of the four places of the port's input buffer. Each round is
+        // led by an update whose old data sector ends with TLAST on beat
+        // 100, which moves that place on by one (101 beats, then 256 or
+        // none), and gaps on the stream leave the buffer's other places
+        // holding beats of earlier sectors. The script waits for both of its
+        // entries to start, so each lead ends first.
+        drd_gap_pct = 50;
+        for (int round = 0; round < 4; round++) begin
+            int lead;
+            lead = new_command(0, 0, 0, 0, fresh_sector(), fresh_row());
+            data_fault[lead] = '{kind: FAULT_EARLY_LAST, beat: 100, value: 0};
+            a = new_command(1, 2, 0, 0, fresh_sector(), fresh_row());
+            b = new_command(0, 7, 0, 0, fresh_sector(), fresh_row());
+            doomed[a] = 1'b1;
+            submit(lead);
+            wait_idle(4000);
+            drd_script = '{b * 4, a * 4, a * 4 + 1, b * 4 + 1};
+            submit(a);
+            submit(b);
+            wait_idle(5000);
+            if (drd_script.size() != 0) begin
+                fail($sformatf("round %0d: the drive read stream never sent the reordered sectors", round));
+            end
+            expect_status(lead, 4'b0010, $sformatf("round %0d: old data sector of 101 beats", round));
+            expect_status(a, 4'b0110, $sformatf("round %0d: old sectors skipped by a later entry's", round));
+            expect_status(b, 4'b0000, $sformatf("round %0d: old sectors sent ahead of an earlier entry's", round));
+        end
+        clear_knobs();
         check_counters();
     endtask
 
