@@ -16,7 +16,8 @@ PYTHON   ?= python3
 SOURCES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC      := constraints/func.sdc
 SDC_ALL  := $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc))
-VIEWS    := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+VIEWS    := $(BUILD)/views/sky130hd.lyt \
+            $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
             $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 NETLIST  := $(BUILD)/synth/stromac.v
 STAMPS   := $(BUILD)/stamps
@@ -49,7 +50,7 @@ $(STAMPS)/$(1).sum: FORCE $(filter $(STAMPS)/%,$(2))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT)))
+$(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT) $(FLOW_HOME)))
 $(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_report.tcl $(STAMPS)/views.sum,ENTRIES=$(ENTRIES)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))

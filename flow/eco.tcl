@@ -34,11 +34,6 @@ proc worst_slack {side} {
 set setup [worst_slack max]
 set hold  [worst_slack min]
 puts "eco: before, setup $setup ns, hold $hold ns"
-if {$setup >= 0.0 && $hold >= 0.0} {
-    puts "eco: nothing to repair"
-    write_db $::env(ECO_OUTPUT)
-    exit
-}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -72,6 +67,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Repair after the tree leaves a few long nets whose slew only the extracted
+# parasitics show, so slew and capacitance are repaired before timing.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Cells that kept their master are locked while the new and resized ones

@@ -48,6 +48,8 @@ ROUTE_SETTINGS = $(DETAILED_ROUTE_ARGS)
 # ---------------------------------------------------------------------------
 
 export USE_FILL = 1
+# A copy of the platform's stream map that also maps the metal fill.
+export KLAYOUT_TECH_FILE = $(BUILD)/views/sky130hd.lyt
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 FINAL_SETTINGS = $(USE_FILL)

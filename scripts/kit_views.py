@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# kit_views.py  Run-time copies of the SRAM's kit views
+# kit_views.py  Run-time copies of the SRAM's kit views and the stream map
 # ===========================================================================
 
 import argparse
@@ -13,6 +13,13 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref"
                    "sky130_sram_macros")
 LIBERTY = os.path.join(KIT, "lib", MACRO + "_TT_1p8V_25C.lib")
 LEF = os.path.join(KIT, "lef", MACRO + ".lef")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd")
+TECH = os.path.join(PLATFORM, "sky130hd.lyt")
+
+# The platform's stream map has no entry for the metal fill that the flow
+# draws, so its shapes would leave on layers of their own. The kit puts
+# each metal's fill on the number of its mask layer with datatype 28.
+FILL_LAYERS = {"met1": 36, "met2": 41, "met3": 34, "met4": 51, "met5": 59}
 
 # The kit sets 0.04 ns on these buses, which no cell of the library meets at
 # the slow corner. The constraints hold the pins to their own limit instead.
@@ -49,6 +56,17 @@ def add_gate_areas(text):
     return text, pins
 
 
+def add_fill_layers(text):
+    pattern = re.compile(r"(<lefdef>.*?<layer-map>layer_map\()(.*?)(\)</layer-map>)", re.S)
+    entries = ";".join("'%s.FILL : %d/28'" % (name, number)
+                       for name, number in sorted(FILL_LAYERS.items()))
+    text, count = pattern.subn(lambda m: m.group(1) + m.group(2) + ";" + entries + m.group(3),
+                               text, count=1)
+    if count != 1:
+        sys.exit("kit_views: no LEF/DEF layer map found in %s" % TECH)
+    return text
+
+
 def write(path, text):
     with open(path + ".tmp", "w") as handle:
         handle.write(text)
@@ -72,8 +90,15 @@ def main():
     lef = ("# Copy of %s made by scripts/kit_views.py: ANTENNAGATEAREA %s on %d inputs\n"
            % (os.path.basename(LEF), GATE_AREA, len(pins))) + lef
     write(os.path.join(args.folder, MACRO + ".lef"), lef)
-    print("kit_views: %s.lib without the limit on %s, %s.lef with %d gate areas"
-          % (MACRO, ", ".join(buses), MACRO, len(pins)))
+
+    with open(TECH) as handle:
+        tech = add_fill_layers(handle.read())
+    tech = tech.replace("<technology>", "<!-- Copy of %s made by scripts/kit_views.py: "
+                        "metal fill mapped to datatype 28 -->\n<technology>" % os.path.basename(TECH), 1)
+    write(os.path.join(args.folder, "sky130hd.lyt"), tech)
+    print("kit_views: %s.lib without the limit on %s, %s.lef with %d gate areas, "
+          "sky130hd.lyt with fill on %s"
+          % (MACRO, ", ".join(buses), MACRO, len(pins), ", ".join(sorted(FILL_LAYERS))))
 
 
 if __name__ == "__main__":
