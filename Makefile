@@ -22,9 +22,12 @@ VIEWS    := $(BUILD)/views/sky130hd.lyt \
 NETLIST  := $(BUILD)/synth/stromac.v
 STAMPS   := $(BUILD)/stamps
 
+# The stream map is given on the command line, since the platform's
+# settings would replace it otherwise.
 FLOW     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD)/flow BUILD=$(BUILD) \
-            NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE)
+            NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+            KLAYOUT_TECH_FILE=$(BUILD)/views/sky130hd.lyt
 RESULTS  := $(BUILD)/flow/results/sky130hd/stromac/base
 # The flow must not redo synthesis: its two results are taken as given.
 KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
@@ -57,7 +60,7 @@ $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.
 $(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl,$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl,))
+$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,$(STAMPS)/eco.sum,$(FINAL_SETTINGS)))
 
 # ---------------------------------------------------------------------------
@@ -166,14 +169,21 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 # its result takes the place of the flow's routed database.
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
-	rm -rf $(RESULTS)/5_route.* $(RESULTS)/6_* $(BUILD)/eco
+	rm -rf $(RESULTS)/5_route.* $(RESULTS)/5_4_eco* $(RESULTS)/6_* $(BUILD)/eco
 	mkdir -p $(BUILD)/eco
-	EXTRACT_DB=$(RESULTS)/5_3_fillcell.odb EXTRACT_FOLDER=$(BUILD)/eco/spef \
-	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/eco/extract.log 2>&1
-	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_SDC=$(FLOW_MODE_SDC) \
-	    ECO_SPEF=$(BUILD)/eco/spef $(OPENROAD_EXE) -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
-	    || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
-	grep "^eco:" $(BUILD)/eco/eco.log
+	@input=$(RESULTS)/5_3_fillcell.odb; for round in 1 2 3; do \
+	    output=$(RESULTS)/5_4_eco$$round.odb; \
+	    echo "repair round $$round on $$input"; \
+	    EXTRACT_DB=$$input EXTRACT_FOLDER=$(BUILD)/eco/spef$$round \
+	        $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/eco/extract$$round.log 2>&1 \
+	        || { tail -20 $(BUILD)/eco/extract$$round.log; exit 1; }; \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SDC=$(FLOW_MODE_SDC) ECO_SPEF=$(BUILD)/eco/spef$$round \
+	        $(OPENROAD_EXE) -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/eco/eco$$round.log 2>&1 \
+	        || { tail -20 $(BUILD)/eco/eco$$round.log; exit 1; }; \
+	    grep "^eco:" $(BUILD)/eco/eco$$round.log; \
+	    input=$$output; \
+	done
+	cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # metal fill, final database, netlist and DEF, then the merged GDS
@@ -183,7 +193,8 @@ $(RESULTS)/6_final.def: $(STAMPS)/final.sum $(RESULTS)/5_route.odb
 	$(FLOW) $(KEEP) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(VIEWS)
+	rm -f $(BUILD)/flow/objects/sky130hd/stromac/base/klayout*.lyt
 	$(FLOW) $(KEEP) do-gds
 
 # trial route of the turned SRAMs' pins and supplies alone

@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # environment: ECO_INPUT, ECO_OUTPUT (databases), ECO_SDC, ECO_SPEF (folder
-# of slow.spef and fast.spef from the input), SETUP_SLACK_MARGIN,
-# HOLD_SLACK_MARGIN, DETAILED_ROUTE_ARGS
+# of slow.spef and fast.spef from the input), ECO_SETUP_SLACK_MARGIN,
+# ECO_HOLD_SLACK_MARGIN, DETAILED_ROUTE_ARGS. The Makefile runs three rounds:
+# each repairs what the last one's new wires show once extracted.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
@@ -66,12 +67,63 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The repair below judges some long nets faster than the timer does on the
+# extracted wires: one net of the first routed layout stayed at 0.504 ns
+# against 0.5 ns after three rounds. The driver of each net that the timer
+# finds within 10% of the slew limit here is given the next drive strength
+# first. The 10% is for the metal fill, drawn after these rounds, whose
+# coupling took that net from under 0.5 ns to 0.509 ns. The limit is the
+# one that constraints/stromac.sdc sets on the whole design.
+set slew_limit 0.50
+proc upsize_slew_drivers {limit} {
+    set_max_transition [expr {0.9 * $limit}] [current_design]
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+    set_max_transition $limit [current_design]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            error "eco: no pin $name of the slew report"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
+            continue
+        }
+        foreach bigger {2 4 6 8 12 16} {
+            if {$bigger > $size && [llength [get_lib_cells -quiet */$base$bigger]]} {
+                replace_cell $cell $base$bigger
+                puts "eco: $name from $master to $base$bigger for slew"
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
+puts "eco: [upsize_slew_drivers $slew_limit] drivers of nets near their slew limit resized"
+
 global_route -start_incremental
 
 # Repair after the tree leaves a few long nets whose slew only the extracted
-# parasitics show, so slew and capacitance are repaired before timing.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# parasitics show, so slew and capacitance are repaired before timing. The
+# repair judges some long nets faster than the timer does: at 10% of margin
+# one net stayed at 0.514 ns after three rounds. A margin of 25% repaired
+# 562 nets in place of 98 and cost 1 ns of setup slack, so it is 15%.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+# Hold buffers are the smallest cells, and some land on long nets, such as
+# an SRAM's data input, so slew is repaired once more behind them.
+repair_design -slew_margin 15 -cap_margin 15
 
 # Cells that kept their master are locked while the new and resized ones
 # are legalized, so that only those move.

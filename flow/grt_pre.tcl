@@ -9,7 +9,7 @@ source flow/padding.tcl
 # met1 and met2 keep a share for pin access. Set here and not for
 # placement, which would read them as cell inflation.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00

@@ -44,12 +44,27 @@ export DETAILED_ROUTE_ARGS = -bottom_routing_layer met1 -top_routing_layer met4 
 ROUTE_SETTINGS = $(DETAILED_ROUTE_ARGS)
 
 # ---------------------------------------------------------------------------
+# Repair rounds on the routed database
+# ---------------------------------------------------------------------------
+
+# With any hold margin of zero or more, the router's repair also pads every
+# endpoint that it judges close for coupling and variation (RSZ-9495), which
+# no limit of the specification asks for: 5,670 buffers in two rounds, with
+# the worst hold slack already +0.082 ns before them. A margin just under
+# zero leaves that padding out and still repairs every real hold miss.
+export ECO_HOLD_SLACK_MARGIN = -0.001
+
+# The metal fill, drawn after the rounds, took 8 ps of setup slack from a
+# crossing path that the last round had left at -0.002 ns by its estimates.
+export ECO_SETUP_SLACK_MARGIN = 0.05
+
+ECO_SETTINGS = $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN)
+
+# ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
 
 export USE_FILL = 1
-# A copy of the platform's stream map that also maps the metal fill.
-export KLAYOUT_TECH_FILE = $(BUILD)/views/sky130hd.lyt
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 FINAL_SETTINGS = $(USE_FILL)
