@@ -57,17 +57,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The database escapes the brackets of register names and the timer does
+# not, so both sides are compared without the escapes.
+proc plain_name {name} {
+    return [string map {\\ ""} $name]
+}
 set ports {}
 foreach inst [port_registers $block] {
-    dict set ports [$inst getName] 1
+    dict set ports [plain_name [$inst getName]] 1
 }
+puts "clock report: [dict size $ports] port registers"
 
 set table [open $folder/sinks.tsv w]
 puts $table "pin\tkind\tclock\tslow_ns\tfast_ns"
 set times {}
 foreach pin [concat $sinks $macro_sinks] {
     set name [get_full_name $pin]
-    set instance [get_full_name [get_cells -of_objects $pin]]
+    set instance [plain_name [get_full_name [get_cells -of_objects $pin]]]
     if {$pin in $macro_sinks} {
         set kind macro
     } elseif {[dict exists $ports $instance]} {
