@@ -106,6 +106,33 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout; the RTL ties the scan outputs low"
 
 # ---------------------------------------------------------------------------
+# Registers that synthesis restructured
+# ---------------------------------------------------------------------------
+
+# Synthesis simplified these registers' next states by relations that hold
+# from reset on (the SRAM read and write controls of the buffer manager and
+# the drive write credit count), so the register-by-register comparison with
+# the RTL cannot match them, while the sequential equivalence check proves
+# the synthesized and the routed netlists equal to the RTL.
+[[retimed]]
+registers = [
+    "u_buffer_manager.parity_done_q",
+    "u_buffer_manager.parity_read_address_q*",
+    "u_buffer_manager.parity_read_enable_q",
+    "u_buffer_manager.read_beat*",
+    "u_buffer_manager.read_parity",
+    "u_buffer_manager.read_queue_count*",
+    "u_buffer_manager.read_queue_head",
+    "u_buffer_manager.side_valid*",
+    "u_buffer_manager.slot_parity*",
+    "u_buffer_manager.u_sram_*.read_en_q",
+    "u_buffer_manager.u_sram_p*.write_addr_q*",
+    "u_buffer_manager.g_parity*.count*",
+    "u_dwr_port.credit*",
+]
+reason = "next states simplified by relations that hold from reset on; eqcheck proves the netlists equal to the RTL"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
