@@ -240,12 +240,12 @@ handoff: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/work
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/stromac.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/stromac.v
-	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_FOLDER=$(HANDOFF)/spef \
+	EXTRACT_DB=$(RESULTS)/6_final.odb EXTRACT_FOLDER=$(HANDOFF)/spef EXTRACT_CORNERS="slow typical fast" \
 	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(HANDOFF)/work/extract.log 2>&1
 	HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(SDC) HANDOFF_FOLDER=$(HANDOFF) \
 	    $(OPENROAD_EXE) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1
 	grep -v "^set_driving_cell" $(HANDOFF)/stromac.sdc > $(HANDOFF)/work/views.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/work/views.sdc HANDOFF_CORNER=$$corner \
 	    HANDOFF_FOLDER=$(HANDOFF) $(OPENROAD_EXE) -threads $(THREADS) -exit flow/handoff_view.tcl \
 	        > $(HANDOFF)/work/view_$$corner.log 2>&1 || exit 1; \

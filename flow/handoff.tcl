@@ -28,6 +28,20 @@ set die   [$block getDieArea]
 set pins [open $folder/stromac.pins w]
 puts $pins "# written by flow/handoff.tcl: port, die edge, layer, pin centre x and y in um"
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    # The supplies are the grid's straps over the whole block, as the LEF
+    # gives them, and are listed by layer alone.
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        set layers [dict create]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict incr layers [[$box getTechLayer] getName]
+            }
+        }
+        dict for {layer count} $layers {
+            puts $pins [format "%-18s %-5s %-4s %d shapes" [$bterm getName] grid $layer $count]
+        }
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
