@@ -42,7 +42,9 @@ The findings are listed below, serious ones first.
      - Two rows of six rotated macros leave a 608 um middle band for the
        table, with the array as the fallback.
      - trial route record (clean); placement records with density map and
-       overflow over the table
+       overflow over the table; run route-full (global route 5 tracks over
+       the derated met1 capacity, on edges with free tracks; no router
+       violation)
    * - R3
      - The macro stack fits only at the estimated cell count.
      - serious
@@ -91,8 +93,8 @@ The findings are listed below, serious ones first.
        load limit.
      - serious
      - The capture registers are placed beside the macro pins by script.
-     - floorplan check item capture reach (50.8 um, listed miss);
-       electrical check of the first routed layout (not yet run)
+     - floorplan check item capture reach (10.4 um at run
+       place-table-arrays); sign-off electrical check of run route-full
    * - R10
      - Port 1 pins lie on three edges of a rotated macro.
      - minor
@@ -105,7 +107,8 @@ The findings are listed below, serious ones first.
      - minor
      - The pins are listed as macro pins, the SDC sets the limit, and the
        flow reads a copy of the view without it.
-     - electrical check of the first routed layout (not yet run)
+     - sign-off electrical check of run route-full (264 listed macro pins
+       held to the constraints' 0.5 ns)
    * - R12
      - Writing the matrix row in the lookup cycle doubles the broadcast.
      - minor
@@ -156,7 +159,7 @@ The findings are listed below, serious ones first.
      - The ring clock's scope left out the bridge's ring-side registers.
      - minor
      - The plan's clock scope includes them.
-     - crossing check of the full sign-off run (not yet run)
+     - sign-off crossing check of runs signoff-second and route-full
    * - R21
      - An old data sector with TLAST on beat 256 ends at beat 255, and its
        extra beat is taken as the first beat of the next sector, so the
@@ -189,15 +192,58 @@ The findings are listed below, serious ones first.
        block's own insertion delay, but the neighbours' arrival is fixed, so
        a port register clocked earlier or later loses the difference.
      - serious
-     - The port registers' clock arrival is set against the neighbours'
-       fixed arrival when the clock tree is built.
-     - clock tree run
+     - The port registers of both clocks are balanced to the neighbours'
+       assumed arrival of 4.0 ns at the slow corner (3.7 to 4.0 ns) by delay
+       cells at the tree roots, and the fast-corner arrival is stated.
+     - clock report of run route-full: ``ring_clk`` port registers at
+       3.969 ns; ``clk`` port registers at 4.090 ns (missed, listed in the
+       pending list)
    * - R25
-     - A ring update is in flight when ``rst_n`` falls, before the ring side
-       has seen an acknowledge. The request stays high through the core
-       reset, and the core performs the old request once the reset ends.
+     - A ring update is in flight when ``rst_n`` falls alone, before the
+       ring side has seen an acknowledge. The request stays high through the
+       core reset, the core ignores it afterwards because it did not rise
+       after the reset, and every later capture returns busy.
      - serious
      - The ring side ends the access as aborted and lowers its request at
        once, and the minimum reset length lets the core see the request low
        before it acts on the next one.
      - bench run ``test=resets``
+
+3. Surviving mutants
+====================
+
+The sign-off mutant check meets its bars (29 of 30 drawn over all modules,
+17 of 20 in control logic, in run route-full). Its draw left four
+survivors that no bench run catches. Each was worked through the RTL; none
+was proved by a tool, since the check's own proof did not finish within its
+minute, so each stays listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reading of the RTL
+   * - ``rtl/cmd_intake.sv`` line 60: ``lookup_reject[0]`` cleared instead
+       of held in cycles without ``accept``
+     - ``lookup_reject`` is read only with ``lookup_valid`` (allocation,
+       entry count) and through ``verdict_reject``, which the completion
+       arbiter writes to its queue or output register only with
+       ``verdict_valid``. Both valids follow an ``accept`` in the cycle that
+       loaded the register, so a value changed in other cycles is never
+       used.
+   * - ``rtl/buffer_manager.sv`` line 75: ``host_sector_end`` held low in
+       ``pop && count == 2'd1`` of the host queue's next head
+     - With one slot queued, a start in the same cycle takes the other data
+       slot, so ``push_slot`` equals ``~head`` and both branches give the
+       same head.
+   * - ``rtl/sram_512x32.sv`` line 26: ``write_en_q`` of ``u_sram_p3``
+       without reset
+     - The register follows ``write_en``, which the buffer manager holds low
+       in reset, so one clock edge within the minimum reset length clears
+       it. Before that edge it can write one SRAM word, and an update reads
+       only words that its own sectors wrote, so the reset runs from a
+       random start state cannot see it.
+   * - ``rtl/dispatch.sv`` line 76: ``data_valid`` without reset
+     - The register follows ``read_valid``, which is reset, so one clock
+       edge within the minimum reset length clears it.

@@ -173,10 +173,11 @@ each tree root moves every sink together until the mean arrival at the port
 registers lies between 3.7 and 4.0 ns at the slow corner, with no sink later
 than 4.0 ns. The neighbours are told to assume 1.5 ns at the fast corner,
 which is the arrival that such a tree gives there. An own clock report of
-the routed layout holds both limits. In the first routed pass (run route-full)
-``ring_clk`` reaches 3.80 ns at the slow corner and 1.38 ns at the fast one,
-while the ``clk`` tree alone arrives at 4.06 to 4.44 ns, so its port
-registers stand at 4.26 ns and the limit is missed.
+the routed layout holds both limits. In run route-full the ``ring_clk``
+port registers arrive at 3.969 ns at the slow corner and 1.436 ns at the
+fast one, while the ``clk`` tree alone arrives at 3.81 to 4.28 ns, so its
+port registers stand at 4.090 ns (1.444 ns fast) and both limits are
+missed (clock tree record, sections 4 to 6).
 The external delays are listed below, with the time left inside the block at
 10 ns.
 
@@ -480,5 +481,9 @@ core width x height                 2,901.68 x 2,056.32 um
 fill of core less macros            51.99%
 ==================================  ==================================
 
+One RTL change followed the freeze, and it changed names alone: each parity
+slot's sector count became a register of the slot's own, because the
+netlist named the earlier array differently from the RTL and sign-off's RTL
+comparison could not pair 34 registers. The cell count stayed at 85,303.
 Later RTL changes to the base revision are made only as ECOs on the frozen
 database.

@@ -60,3 +60,108 @@ among them host and command inputs, which reach their registers near the
 mean arrival. The hook ends at setup +0.419 ns and hold +0.100 ns on
 placement estimates. These figures are not extracted; the routed figures
 are in the routing record.
+
+4. Routed result (run route-full)
+=================================
+
+The clock report of the routed layout (``make report-route``: extraction
+with the kit's maximum and minimum RC rules, arrivals midway between early
+and late) gives the figures below. Its first version matched the port
+registers by name and missed every name with brackets, because the
+database escapes them and the timer does not; it counted 13 port registers
+of ``clk`` where the tree step finds 590. Names are now compared without the
+escapes, and the report prints the count it found.
+
+=================================  ==============  ==============
+figure (slow corner unless named)  clk             ring_clk
+=================================  ==============  ==============
+port registers                     590             120
+port registers, mean (ns)          4.090           3.969
+port registers, range (ns)         3.820 to 4.269  3.964 to 3.977
+port registers, mean at ff (ns)    1.444           1.436
+other registers, range (ns)        3.812 to 4.284  3.964 to 3.965
+SRAM clock pins, range (ns)        3.896 to 4.204  none
+latest sink (ns)                   4.284           3.977
+=================================  ==============  ==============
+
+Both ``clk`` figures miss: the latest sink arrives 0.284 ns after the
+specification's 4.0 ns limit, and the port registers' mean lies 0.090 ns
+above the 3.7 to 4.0 ns window that the neighbours' assumed arrival sets.
+Both are listed in the pending list. ``ring_clk`` meets both.
+
+5. Diagnosis of the ``clk`` latency
+===================================
+
+The tree step put no delay cell at the ``clk`` root: before the hook the
+port registers were already at 3.738 ns and the latest sink at 3.907 ns by
+placement estimates. Routing then added about 0.35 ns everywhere (3.738 to
+4.090 ns at the port registers). The tree itself is therefore too slow,
+and no root setting can meet both the limit and the window.
+
+The expanded clock path to the latest sink shows where the time goes:
+
+::
+
+  0.468  clkbuf_0_clk/X  buf_16 (0.246 pF)            top tree, levels 0 to 5
+  2.051  clkbuf_leaf_1_clk/X  buf_8                    drives the clock gate
+  2.400  u_dwr_port.g_entry[5].u_gate.u_cell/GCLK  sdlclkp_2
+  2.823  clkbuf_0__000775_/X  buf_12 (0.217 pF)        tree behind the gate,
+  3.228  clkbuf_2_0_0__000775_/X  buf_8                four levels
+  3.672  clkbuf_3_1__f__000775_/X  buf_16 (0.250 pF)
+  4.069  clkbuf_leaf_5__000775_/X  buf_4
+  4.070  u_dwr_port.g_entry[5].data_q[94]/CLK
+
+(times in ns after the clock edge, less 10 ns). The tree builder reaches
+the 148 clock gates through a top tree of seven levels, about 2.05 ns. Each
+gate then drives its own tree, and the ungated registers hang below a leaf
+of the top tree behind seven more levels that pad them to the gated
+branches. The gated trees are slow because their registers are spread:
+
+=============================  =========  ===========================
+gate                           registers  box of its registers (um)
+=============================  =========  ===========================
+``u_dwr_port.g_entry[5]``      139        1,408 x 459
+``u_drd_port.g_entry[1]``      139        1,711 x 674
+``u_host_port.g_entry[1]``     137        341 x 666
+``u_hazard_table.gen_entry[7]``  215      995 x 645
+``u_hazard_table.gen_entry[70]`` 215      1,774 x 642
+=============================  =========  ===========================
+
+A stream port's entry holds 128 data bits, which the placer puts beside
+the 128 data pins along an edge, and a table entry's registers lie in the
+three arrays of the middle band. The tree builder reports the gates reached
+2.04 ns before the last register (CTS-0927).
+
+6. Experiments on the tree (all failed)
+=======================================
+
+Each try below built the tree again on the placed database of the run
+before it and was judged by the tree builder's latency at placement
+estimates, against the same run without the change. None was kept.
+
+================================================  =====================
+change                                            clk latency (ns)
+================================================  =====================
+none (tree as in the flow)                        3.62 to 3.76
+larger buffers only in the buffer list            3.73 to 4.00
+``sdlclkp_4`` for every clock gate                3.73 to 3.92
+the tree builder's own cloning of clock gates     4.11 to 4.24
+gates of the drive ports bypassed (probe only)    3.62 to 3.73
+sink clusters of 32                               3.67 to 3.81
+400 um between trunk buffers                      4.73 to 4.87
+================================================  =====================
+
+On the final placement of run route-full a pre-tree script then cut each
+gate's registers in halves along the longer side of their box until each
+group spanned at most 400 um, and gave each group beyond the first a copy
+of the gate at its centre: 456 copies of the 148 gates. The gated trees
+shrank (the gates were reached 1.25 ns before the last register, against
+2.04 ns), but the top tree grew from 16 to 23 levels, and the latency by
+placement estimates rose from 3.67 to 3.80 ns to 4.93 to 5.19 ns (5,128
+buffers against 5,075). The run was stopped after the tree step and the
+script was not kept.
+
+What is left open: gated branches shorter than 1.67 ns need the registers
+of one gate placed together, which the floorplan's pin and array plan
+works against, or another split of the clock gates in the RTL, which is
+frozen. Both misses stand in the pending list with the figures above.
