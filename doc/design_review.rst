@@ -196,7 +196,7 @@ The findings are listed below, serious ones first.
        assumed arrival of 4.0 ns at the slow corner (3.7 to 4.0 ns) by delay
        cells at the tree roots, and the fast-corner arrival is stated.
      - clock report of run route-full: ``ring_clk`` port registers at
-       3.969 ns; ``clk`` port registers at 4.090 ns (missed, listed in the
+       3.943 ns; ``clk`` port registers at 4.100 ns (missed, listed in the
        pending list)
    * - R25
      - A ring update is in flight when ``rst_n`` falls alone, before the

@@ -11,7 +11,8 @@ Stromac-RMW integration notes
 
 The controller carries one instance of ``stromac``, delivered as a hardened
 block with its GDS, LEF, Liberty views for the slow, typical and fast
-corners, gate-level netlist, SPEF and SDC. The block is built with
+corners, gate-level netlist, SPEF and SDC, and a pin list by edge and
+layer, which ``make handoff`` writes into ``build/handoff``. The block is built with
 ``ENTRIES`` at the value given in the plan, and the parameter must not be
 overridden at the top. Signals use met1 to met4 inside the block. The supply
 pins are the met5 straps of ``VDD`` and ``VSS``, which the chip grid joins
@@ -24,7 +25,12 @@ The block has two clocks, which must be treated as asynchronous to each other.
 The budgets of the block's ports assume that the neighbours' port registers
 are clocked 4.0 ns after the clock's source at the slow corner and 1.5 ns
 after it at the fast corner. The block's own port registers are balanced to
-the same arrivals.
+the same arrivals. In the current layout (run route-full) the ``ring_clk``
+port registers arrive at 3.943 ns (1.432 ns fast), but those of ``clk``
+arrive at 4.100 ns on average (3.797 to 4.265 ns; 1.447 ns fast). A path
+out of the block then starts up to 0.27 ns late and takes that from the
+neighbour's setup budget, and a path into the block takes as much from its
+hold margin; this miss is open.
 
 ==============  ===========  ==================================================
 port            frequency    requirement

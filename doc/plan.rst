@@ -174,9 +174,9 @@ registers lies between 3.7 and 4.0 ns at the slow corner, with no sink later
 than 4.0 ns. The neighbours are told to assume 1.5 ns at the fast corner,
 which is the arrival that such a tree gives there. An own clock report of
 the routed layout holds both limits. In run route-full the ``ring_clk``
-port registers arrive at 3.969 ns at the slow corner and 1.436 ns at the
-fast one, while the ``clk`` tree alone arrives at 3.81 to 4.28 ns, so its
-port registers stand at 4.090 ns (1.444 ns fast) and both limits are
+port registers arrive at 3.943 ns at the slow corner and 1.432 ns at the
+fast one, while the ``clk`` tree alone arrives at 3.79 to 4.27 ns, so its
+port registers stand at 4.100 ns (1.447 ns fast) and both limits are
 missed (clock tree record, sections 4 to 6).
 The external delays are listed below, with the time left inside the block at
 10 ns.

@@ -30,3 +30,10 @@ record        the run record in this folder
 Placement timing uses ideal clocks, the function-mode constraints with 5%
 OCV and 0.3 ns setup uncertainty, and placement parasitics. The SRAM has a
 typical view only, so every path through an SRAM is an estimate.
+
+From the clock tree on, figures are propagated-clock figures. For runs
+that reached sign-off, wns_ns and hold_ns are the sign-off command's worst
+setup slack over the modes at the slow corner and worst hold slack at the
+fast corner, on parasitics extracted from the final layout; area_um2 is
+its standard-cell area of the final layout. ``signoff.csv`` holds the
+figures that the recorded sign-off run of run route-full wrote.

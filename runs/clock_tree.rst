@@ -76,16 +76,16 @@ escapes, and the report prints the count it found.
 figure (slow corner unless named)  clk             ring_clk
 =================================  ==============  ==============
 port registers                     590             120
-port registers, mean (ns)          4.090           3.969
-port registers, range (ns)         3.820 to 4.269  3.964 to 3.977
-port registers, mean at ff (ns)    1.444           1.436
-other registers, range (ns)        3.812 to 4.284  3.964 to 3.965
-SRAM clock pins, range (ns)        3.896 to 4.204  none
-latest sink (ns)                   4.284           3.977
+port registers, mean (ns)          4.100           3.943
+port registers, range (ns)         3.797 to 4.265  3.939 to 3.949
+port registers, mean at ff (ns)    1.447           1.432
+other registers, range (ns)        3.789 to 4.274  3.939 to 3.940
+SRAM clock pins, range (ns)        3.888 to 4.200  none
+latest sink (ns)                   4.274           3.949
 =================================  ==============  ==============
 
-Both ``clk`` figures miss: the latest sink arrives 0.284 ns after the
-specification's 4.0 ns limit, and the port registers' mean lies 0.090 ns
+Both ``clk`` figures miss: the latest sink (``u_dwr_port.g_entry[5].data_q[77]``) arrives 0.274 ns after the
+specification's 4.0 ns limit, and the port registers' mean lies 0.100 ns
 above the 3.7 to 4.0 ns window that the neighbours' assumed arrival sets.
 Both are listed in the pending list. ``ring_clk`` meets both.
 
@@ -95,10 +95,12 @@ Both are listed in the pending list. ``ring_clk`` meets both.
 The tree step put no delay cell at the ``clk`` root: before the hook the
 port registers were already at 3.738 ns and the latest sink at 3.907 ns by
 placement estimates. Routing then added about 0.35 ns everywhere (3.738 to
-4.090 ns at the port registers). The tree itself is therefore too slow,
+4.100 ns at the port registers). The tree itself is therefore too slow,
 and no root setting can meet both the limit and the window.
 
-The expanded clock path to the latest sink shows where the time goes:
+The expanded clock path to the latest sink of run signoff-second, whose
+tree run route-full keeps (its latest sink is the neighbouring bit 77 of the
+same entry, at 4.274 ns), shows where the time goes:
 
 ::
 
@@ -117,15 +119,15 @@ gate then drives its own tree, and the ungated registers hang below a leaf
 of the top tree behind seven more levels that pad them to the gated
 branches. The gated trees are slow because their registers are spread:
 
-=============================  =========  ===========================
-gate                           registers  box of its registers (um)
-=============================  =========  ===========================
-``u_dwr_port.g_entry[5]``      139        1,408 x 459
-``u_drd_port.g_entry[1]``      139        1,711 x 674
-``u_host_port.g_entry[1]``     137        341 x 666
-``u_hazard_table.gen_entry[7]``  215      995 x 645
-``u_hazard_table.gen_entry[70]`` 215      1,774 x 642
-=============================  =========  ===========================
+================================  =========  ===========================
+gate                              registers  box of its registers (um)
+================================  =========  ===========================
+``u_dwr_port.g_entry[5]``         139        1,408 x 459
+``u_drd_port.g_entry[1]``         139        1,711 x 674
+``u_host_port.g_entry[1]``        137        341 x 666
+``u_hazard_table.gen_entry[7]``   215        995 x 645
+``u_hazard_table.gen_entry[70]``  215        1,774 x 642
+================================  =========  ===========================
 
 A stream port's entry holds 128 data bits, which the placer puts beside
 the 128 data pins along an edge, and a table entry's registers lie in the

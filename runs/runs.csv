@@ -31,3 +31,7 @@ grt-layers-first,2026-12-23,129,global route,,,,7005,,,route_first.rst
 grt-layers-0.25-0.20-0-0,2026-12-23,129,global route,,,,810,,,route_first.rst
 route-129,2026-12-23,129,detailed route,-0.084,-0.3,0.012,864,0,,route_first.rst
 eco-129,2026-12-23,129,final (after repair round),-0.001,-0.001,0.106,864,0,1621972,route_first.rst
+signoff-first,2026-12-23,129,sign-off (cut before its report),,,,18,0,,route_full.rst
+signoff-second,2026-12-23,129,sign-off,0.213,0.000,0.129,10,0,1678196,route_full.rst
+cts-clone-gates,2026-12-23,129,clock tree (stopped),,,,,,,clock_tree.rst
+route-full,2026-12-23,129,sign-off,0.206,0.000,0.090,5,0,1641663,route_full.rst
