@@ -169,6 +169,14 @@ in the clock tree record. The hand-off views (``make handoff``) were built:
 GDS, LEF, Liberty at ss and ff (the typical view was added afterwards and
 was built by its scripts alone), netlist, SPEF, SDC and the pin order.
 
+The other own checks of ``make signoff`` were run one by one on this
+layout, not as one ``make signoff``: the four-state reset check on the RTL
+and on the routed netlist (every control output known 64 core and 16 ring
+cycles after the shortest reset), its broken copy (caught), scan shift of
+the routed netlist (in CI) and its broken chain (caught), verdict latency
+(at most 3 cycles in all three runs), the floorplan check (51 items
+passed) and routed equivalence (in CI, eqcheck exit 0).
+
 The routed layout (``runs/route_full.png``, and the small copy the README
 shows) was drawn by OpenROAD from the final DEF.
 
