@@ -48,7 +48,7 @@ ROUTE_SETTINGS = $(DETAILED_ROUTE_ARGS)
 # ---------------------------------------------------------------------------
 
 # With any hold margin of zero or more, the router's repair also pads every
-# endpoint that it judges close for coupling and variation (RSZ-9495), which
+# endpoint that it judges close for coupling and variation, which
 # no limit of the specification asks for: 5,670 buffers in two rounds, with
 # the worst hold slack already +0.082 ns before them. A margin just under
 # zero leaves that padding out and still repairs every real hold miss.

@@ -132,7 +132,7 @@ gate                              registers  box of its registers (um)
 A stream port's entry holds 128 data bits, which the placer puts beside
 the 128 data pins along an edge, and a table entry's registers lie in the
 three arrays of the middle band. The tree builder reports the gates reached
-2.04 ns before the last register (CTS-0927).
+2.04 ns before the last register.
 
 6. Experiments on the tree (all failed)
 =======================================

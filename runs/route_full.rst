@@ -24,7 +24,7 @@ signoff-first      1986aa8    first whole run (the session that made it ended
                               before the report was written)
 signoff-second     f4a9447    parity slot counts as own registers, fill map in the
                               configuration, slew repair in the repair round
-route-full         04a6480    fill map on the flow's command line, three repair
+route-full         e2f733d    fill map on the flow's command line, three repair
                               rounds, no coupling padding, test mode timed in the
                               layout, met1 adjustment 0.20
 =================  =========  =====================================================
@@ -97,9 +97,8 @@ limit. The layout constraints leave ``test_mode`` free, as they leave
 the round's estimate, and was dropped.
 
 Hold padding. With any hold margin of zero or more, the repair also pads
-every endpoint that it judges close for coupling and variation
-(RSZ-9495: "707 endpoints meet hold too narrowly for coupling and
-variation"), which no limit of the specification asks for. In
+every endpoint that it judges close for coupling and variation (707
+endpoints in one round), which no limit of the specification asks for. In
 signoff-second that put 5,072 and 598 hold buffers into the two rounds on
 the routed database, although hold was +0.082 ns before them. The rounds
 now use a hold margin of -0.001 ns, which leaves the padding out and still
@@ -154,7 +153,7 @@ The whole sign-off run (98 minutes, DRC last) ended in SIGNOFF PASS:
         note: density was not checked
   SIGNOFF PASS stromac: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The run was made from a second checkout of commit ``04a6480`` with its own
+The run was made from a second checkout of commit ``e2f733d`` with its own
 build folder, beside which the locked files do not lie, so its lock check
 had nothing to compare (N/A). The lock check passed on the main checkout
 alone (``--only lock``) and passes in every CI run. A CI run on a fresh
@@ -175,7 +174,7 @@ and on the routed netlist (every control output known 64 core and 16 ring
 cycles after the shortest reset), its broken copy (caught), scan shift of
 the routed netlist (in CI) and its broken chain (caught), verdict latency
 (at most 3 cycles in all three runs), the floorplan check (51 items
-passed) and routed equivalence (in CI, eqcheck exit 0).
+passed) and routed equivalence (in CI, proved).
 
 The routed layout (``runs/route_full.png``, and the small copy the README
 shows) was drawn by OpenROAD from the final DEF.

@@ -130,7 +130,7 @@ registers = [
     "u_buffer_manager.g_parity*.count*",
     "u_dwr_port.credit*",
 ]
-reason = "next states simplified by relations that hold from reset on; eqcheck proves the netlists equal to the RTL"
+reason = "next states simplified by relations that hold from reset on; the sequential equivalence check proves the netlists equal to the RTL"
 
 # ---------------------------------------------------------------------------
 # Crossings

@@ -29,12 +29,12 @@ drop (RAID-6 Q) is not started.
 ## Targets and results
 
 Layout and sign-off figures come from the run `route-full` on commit
-`04a6480` (record `runs/route_full.rst`, sign-off figures in
+`e2f733d` (record `runs/route_full.rst`, sign-off figures in
 `runs/signoff.csv`). The later commits up to the one that carries this
 README change only records, documents, the pending list and the hand-off
 scripts (a typical-corner view, an extraction option that only the
 hand-off uses, and the supplies in the pin order). CI on a fresh clone of
-the commit `cfb0022`, which carries them, built a final DEF identical to
+the commit `a8591ec`, which carries them, built a final DEF identical to
 that of `route-full`.
 
 | target | specification | measured | source |
@@ -58,7 +58,7 @@ that of `route-full`.
 | cells | about 85,000 | 85,303 by synthesis (frozen); 132,305 placed with taps, tree and repair | `doc/plan.rst` section 6.4; `route-full` |
 | die | 1.4 to 1, 52% at freeze | 2,921.92 x 2,088.08 um (1.399 to 1, 6.101 mm2), 51.99% | `doc/plan.rst` section 6.4 |
 | scan chains | 16, by domain, none ending on a synchronizer | 15 on `clk`, 1 of 125 flops on `ring_clk`, flushed on the routed netlist | `runs/scan_stitch.rst`; CI scan-shift step |
-| equivalence of the routed netlist | proved | eqcheck exit 0 | CI equivalence-routed step |
+| equivalence of the routed netlist | proved | proved | CI equivalence-routed step |
 
 ## What is closed and what is open
 
@@ -103,7 +103,7 @@ routed layout, which fail on any miss that `signoff/pending` does not list;
 equivalence of the synthesized and of the routed netlist against the RTL; a
 scan shift simulation of the routed netlist; and the trial route of the SRAM
 pins. It ends with a line that counts passed and failed steps, and took
-59 minutes on this machine for commit `cfb0022`, on a fresh clone with an
+59 minutes on this machine for commit `a8591ec`, on a fresh clone with an
 empty home folder (`ci: 10 passed, 0 failed`).
 
 `make signoff` rebuilds everything, writes the hand-off views, runs the
