@@ -18,6 +18,13 @@ overridden at the top. Signals use met1 to met4 inside the block. The supply
 pins are the met5 straps of ``VDD`` and ``VSS``, which the chip grid joins
 from above.
 
+Both revisions are delivered in the same outline with the same pins and pin
+order, so the final revision's views replace the base revision's without a
+change to the chip's floorplan or routing. Software tells them apart by the
+``ID`` register (0x524D0100 in the base revision, 0x524D0200 in the final
+one), and must send RAID-6 commands only to the final revision, because the
+base revision rejects them.
+
 2. Clocks and resets
 ====================
 
@@ -63,6 +70,13 @@ verdict, and each accepted descriptor later with a start and a done message.
 The host stream and the drive read stream must send an entry's data only
 after its start message, in the order of the start messages.
 
+The descriptor is the same in both revisions, apart from two fields. In the
+final revision opcode 1 requests a RAID-6 update, and the drive index (bits
+23:16) then carries the index of the data drive within the row's Q code,
+from 0 to 254. Software must use the same index for every update of one data
+drive in one row, the index that its own Q code gives that drive, because the
+block cannot check it. A RAID-5 command carries index 0 in both revisions.
+
 3.2 Drive DMA ordering rule
 ---------------------------
 
@@ -70,20 +84,41 @@ A done message means that the block has handed the new data and parity to
 the drive write stream. It does not mean that the drives hold them. The drive
 DMAs must serve every drive read after each drive write to the same 4K sector
 that the block emitted before the start message of the reading entry. The
-testbench's drive model delays writes and checks this rule.
+testbench's drive model delays writes and checks this rule. In the final
+revision the rule applies to Q sectors in the same way as to parity sectors.
 
 3.3 Errors
 ----------
 
 A done message with a non-zero status reports a stream error. The drive write
-stream still carries the entry's two sectors, so that it stays framed, but
-their beats that depend on the faulty input are undefined. The last beat of
-a failed output sector carries TUSER 3, which the new parity sector of a
-failed entry always does. The drive write DMA must hold an entry's two
-sectors and commit them to the drives only after the entry's done message
-has arrived with status zero, and drop them otherwise, so that a failed
-update leaves the old data and parity in place and the next update of the
-row reads them.
+stream still carries all of the entry's output sectors, so that it stays
+framed, but their beats that depend on the faulty input are undefined. The
+last beat of a failed output sector carries TUSER 3, which the entry's last
+output sector (new parity, or new Q for a RAID-6 entry) always does. The drive
+write DMA must hold an entry's output sectors and commit them to the drives
+only after the entry's done message has arrived with status zero, and drop
+them otherwise, so that a failed update leaves the old data, parity and Q in
+place and the next update of the row reads them.
+
+3.4 RAID-6 updates (final revision)
+-----------------------------------
+
+The DMAs handle the Q sector of a RAID-6 update by the rules below.
+
+* The drive read DMA sends the row's old Q sector (TUSER 2, 256 beats, TLAST
+  on the last) after the old parity sector of each RAID-6 entry and before
+  any sector of the next entry, and for no other entry. The block drops a Q sector of a RAID-5 entry without a
+  trace in any done status, so the DMA cannot rely on the block to report
+  such a mistake.
+* The drive write DMA takes the new Q sector (TUSER 2) after the new parity
+  sector of a RAID-6 entry and writes it to the row's Q drive. It commits the
+  three output sectors together, after a done message with status zero.
+* Done status bit 13 reports an error in the old Q sector. The update is then
+  failed like any other, and its three output sectors are dropped.
+* A RAID-6 update takes 768 cycles of each drive stream, against 512 for a
+  RAID-5 update, so a DMA that feeds the block without gaps sees one update
+  every 768 cycles in RAID-6 traffic and every 640 cycles on average with the
+  two kinds alternating.
 
 4. Test
 =======
@@ -97,10 +132,11 @@ synchronizer's first stage, and every flop samples on the rising edge, so no
 chain has a lockup latch. In functional use ``test_mode`` and ``scan_en``
 must be tied low.
 
-The chains of the placement run ``place-129-scan`` are listed below. A bit on
-``scan_in[k]`` is taken by the first flop of chain k, and ``scan_out[k]`` is
-the output of its last flop, so a bit appears on ``scan_out[k]`` after as
-many rising edges as the chain has flops.
+The chains of the base revision's placement run ``place-129-scan`` are listed
+below. The final revision has more flops, and its chains are listed by its
+own placement run. A bit on ``scan_in[k]`` is taken by the first flop of chain
+k, and ``scan_out[k]`` is the output of its last flop, so a bit appears on
+``scan_out[k]`` after as many rising edges as the chain has flops.
 
 =========  ============  ==========  ==========================
 chain      clock         flops       ports

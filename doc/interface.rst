@@ -20,8 +20,15 @@ Every command is held in a hazard table from acceptance until its release.
 Commands that share a 4K physical sector or a stripe row are started in
 acceptance order, and independent commands may start in any order.
 
+The block is delivered in two revisions with the same ports and pins. The
+base revision takes RAID-5 updates alone. The final revision also takes
+RAID-6 updates, which in addition read the row's old Q sector and write its
+new Q sector (section 5.6). A RAID-5 update behaves the same in both
+revisions. Where the revisions differ, the text names the revision that a
+rule belongs to, and a rule without a name holds in both.
+
 This document gives everything that can be seen at the ports of the top module
-``stromac`` (base revision). A beat is 128 bits (16 bytes), a sub-sector is 32
+``stromac`` in both revisions. A beat is 128 bits (16 bytes), a sub-sector is 32
 beats and a sector is 256 beats. All data ports use ``clk``. The register ring
 uses ``ring_clk``.
 
@@ -32,6 +39,7 @@ uses ``ring_clk``.
 -------------
 
 The ports are listed below by interface. Directions are seen from the block.
+The final revision has the same ports, widths and pin positions.
 
 ====================  =====  ======  ============================================
 port                  dir    width   function
@@ -109,9 +117,10 @@ bits       field             size  meaning
 7:0        host tag          8     returned in every message of the command
 10:8       first sub-sector  3     first valid 512-byte sub-sector, 0 to 7
 13:11      count less one    3     number of valid sub-sectors less one
-15:14      opcode            2     0 RAID-5 update, 1 RAID-6 update, 2 and 3
-                                   reserved
-23:16      drive index       8     reserved in the base revision, must be 0
+15:14      opcode            2     0 RAID-5 update, 1 RAID-6 update (final
+                                   revision), 2 and 3 reserved
+23:16      drive index       8     base revision: reserved, must be 0; final
+                                   revision: section 3.4
 63:24      sector key        40    4K physical sector address
 95:64      row key           32    stripe row address
 =========  ================  ====  ==========================================
@@ -131,7 +140,8 @@ code  condition
 ====  ============================================================
 0     accepted
 1     opcode 2 or 3, or opcode 1 (RAID-6) in the base revision
-2     drive index not zero
+2     base revision: drive index not zero; final revision: drive
+      index not zero in a RAID-5 command, or 255 in a RAID-6 command
 3     first sub-sector + count less one greater than 7
 ====  ============================================================
 
@@ -150,6 +160,18 @@ cycle's acceptance, rejections, releases and sent verdicts, are at least one.
 It follows that with ``ENTRIES`` commands held and no release, ``cmd_ready``
 stays low, and that no accepted command is ever lost. ``cmd_ready`` is low in
 the first cycle after the end of a core reset and rises in the next one.
+
+3.4 Drive index (final revision)
+--------------------------------
+
+A RAID-6 command (opcode 1) carries the index i of the data drive that holds
+its sector, as numbered in the row's Q code, and the new Q sector uses the
+multiplier g^i (section 5.6). The index runs from 0 to 254. Because g^255
+equals g^0, index 255 would alias index 0 and is rejected with code 2. A
+RAID-5 command must carry index 0, as in the base revision. The block takes
+the index as given: it does not check it against the row's width or against
+the sector key, and two commands of one row with the same index are not
+flagged.
 
 4. Completion messages
 ======================
@@ -216,7 +238,8 @@ TUSER  sector kind
 =====  ================================================================
 0      data sector
 1      parity sector (P)
-2      Q sector; illegal in the base revision
+2      Q sector; illegal in the base revision, and in the final
+       revision sent and expected for RAID-6 entries only
 3      reserved and illegal on the drive read stream; on the drive write
        stream, the last beat of a failed output sector (section 5.4)
 =====  ================================================================
@@ -234,16 +257,18 @@ stream         transfers of one entry
 host           (count less one + 1) x 32 beats, TLAST on the last. Host beat
                h is frame beat first x 32 + h of the 4K sector.
 drive read     old data sector (TUSER 0, 256 beats), then old parity sector
-               (TUSER 1, 256 beats), TLAST on beat 255 of each
+               (TUSER 1, 256 beats), then for a RAID-6 entry the old Q sector
+               (TUSER 2, 256 beats), TLAST on beat 255 of each
 drive write    new data sector (TUSER 0), then new parity sector (TUSER 1),
-               256 beats each, TLAST on beat 255 of each
+               then for a RAID-6 entry the new Q sector (TUSER 2), 256 beats
+               each, TLAST on beat 255 of each
 =============  =================================================================
 
 The block holds ``host_tready`` and ``drd_tready`` low while no started entry
 awaits data on that stream, so a beat sent ahead of its start message waits.
-It may also hold ``drd_tready`` low at the first beat of a parity sector
-until a parity buffer is free. Inside a sector without an error both readies
-stay high.
+It may also hold ``drd_tready`` low at the first beat of a parity sector, or
+in the final revision of a Q sector, until a parity buffer is free. Inside a
+sector without an error both readies stay high.
 
 5.3 Beat values
 ---------------
@@ -258,12 +283,18 @@ output sector      beat b
 =================  ===========================================
 new data           v ? S : D
 new parity         P XOR (v ? S XOR D : 0)
+new Q              Q XOR g^i x (v ? S XOR D : 0)
 =================  ===========================================
+
+Q is the old Q beat, i the command's drive index, and the product is taken
+byte by byte as section 5.6 defines. New Q exists in the final revision for
+RAID-6 entries alone.
 
 New data beats can leave as soon as the matching old data beat and host beat
 have arrived, so the drive write stream follows the drive read stream by a few
 cycles. With no back-pressure and the streams fed without gaps, the block
-releases one update every 512 cycles.
+releases one RAID-5 update every 512 cycles, and the final revision one
+RAID-6 update every 768 cycles (section 5.6).
 
 5.4 Stream errors
 -----------------
@@ -271,11 +302,12 @@ releases one update every 512 cycles.
 The host and drive read ports each keep the list of sectors that they still
 expect, in the order of the start messages. For the drive read stream that is
 the old data sector and then the old parity sector of every started entry
-that has not yet sent them. For the host stream it is the host transfer of
-every started entry that has not yet sent it. At most two entries wait on
-each stream. A first beat is the first beat after the end of a core reset
-or after a beat with TLAST. The port matches every first beat by TID (and
-TUSER on the drive read stream) against the expected sectors, as listed
+that has not yet sent them, and in the final revision the old Q sector after
+the old parity sector of a RAID-6 entry. For the host stream it is the host
+transfer of every started entry that has not yet sent it. At most two entries
+wait on each stream. A first beat is the first beat after the end of a core
+reset or after a beat with TLAST. The port matches every first beat by TID
+(and TUSER on the drive read stream) against the expected sectors, as listed
 below.
 
 ========================================  =======================================
@@ -287,8 +319,9 @@ matches a later expected sector           every expected sector ahead of it
                                           beat is taken as the first beat of the
                                           matched sector
 matches no expected sector (includes      dropped with every beat through the
-TUSER 2 and 3, and the rest of a sector   next TLAST, and no expected sector
-that has already failed)                  advances or fails
+TUSER 3, TUSER 2 of an entry that         next TLAST, and no expected sector
+expects no Q sector, and the rest of a    advances or fails
+sector that has already failed)
 ========================================  =======================================
 
 Once a sector is under way, each later beat is checked against it. The
@@ -323,37 +356,106 @@ its done message reports an error.
 A failed sector counts as ended, its entry completes with the error's status
 flag in its done message, and the other entry's buffers are never written.
 The block does not wait for the missing beats of a failed input sector. The
-drive write stream always carries both output sectors of an entry in full,
-so that the stream stays framed and the entry is released (section 5.5).
-Their beats that depend on a missing or discarded input beat are undefined.
-The last beat of an output sector carries TUSER 3 instead of its kind when its
-entry has an error flag by the time that beat is presented. Every input error
-of an entry is known before the last beat of its new parity sector, so that
-beat always carries TUSER 3 for a failed entry, while the new data sector may
-already have left with TUSER 0. The drive write DMA must therefore commit an
-entry's two output sectors to the drive only after its done message has
-arrived with status zero, and drop them otherwise, so that a failed update
-leaves the old data and parity in place. The done status flags are given
-below.
+drive write stream always carries every output sector of an entry in full
+(two, or three for a RAID-6 entry), so that the stream stays framed and the
+entry is released (section 5.5). Their beats that depend on a missing or
+discarded input beat are undefined. The last beat of an output sector carries
+TUSER 3 instead of its kind when its entry has an error flag by the time that
+beat is presented. Every input error of an entry is known before the last
+beat of its last output sector (new parity, or new Q for a RAID-6 entry), so
+that beat always carries TUSER 3 for a failed entry, while the earlier output
+sectors may already have left with their own kind. The drive write DMA must
+therefore commit an entry's output sectors to the drive only after its done
+message has arrived with status zero, and drop them otherwise, so that a
+failed update leaves the old data, parity and Q in place. The done status
+flags are given below.
 
-===  ===================================================
+===  ===========================================================
 bit  flag
-===  ===================================================
+===  ===========================================================
 10   host stream error
 11   drive read error in the old data sector
 12   drive read error in the old parity sector
-13   zero in the base revision
-===  ===================================================
+13   base revision: zero; final revision: drive read error in the
+     old Q sector, always zero for a RAID-5 entry
+===  ===========================================================
 
 5.5 Release
 -----------
 
 An entry is released one cycle after the edge at which the last beat of its
-new parity sector transfers on the drive write stream, so that
-``dwr_tready`` feeds only the output register. If that edge is edge R, the
+last output sector (new parity, or new Q for a RAID-6 entry) transfers on the
+drive write stream, so that ``dwr_tready`` feeds only the output register. If that edge is edge R, the
 release takes effect at edge R+1: the entry is freed, its done message is
 queued, and a command looked up between R and R+1 no longer counts it as a
 hit. The entries that waited for it may start from then on.
+
+5.6 RAID-6 updates (final revision)
+-----------------------------------
+
+A RAID-6 update keeps the row's P and Q sectors in step with one changed data
+sector. Its new data and new parity sectors are formed as in a RAID-5 update,
+and its new Q sector from the old Q sector and the same data change, scaled
+by the drive's multiplier g^i.
+
+The Q arithmetic is GF(2^8) with the polynomial 0x11D (x^8 + x^4 + x^3 + x^2
++ 1) and the generator g = 2. Byte k of a beat is bits 8k+7:8k, and bit 8k+j
+is the coefficient of x^j. The product of two bytes is their polynomial
+product over GF(2) reduced modulo 0x11D. The product g^i x B of a beat B
+multiplies each of its 16 bytes by g^i alone, so it is the same whether the
+beat is handled whole or in lanes of 32 bits or any other whole number of
+bytes. For example, g x 0x80 = 0x1D, g^8 = 0x1D, g^25 = 0x03, g^254 = 0x8E
+and g^255 = 0x01.
+
+A RAID-6 update moves 768 beats on each drive stream, against 512 for a RAID-5
+update. With no back-pressure, the host stream keeping up and the drive read
+stream fed without gaps, back-to-back RAID-6 updates are released every 768
+cycles, and RAID-5 and RAID-6 updates that alternate every 640 cycles on
+average. RAID-5 updates alone still take 512 cycles each.
+
+The block has two parity buffers. The first beat of an old parity or old Q
+sector takes a free one, and the buffer is free again once that sector has
+been read for its output sector. A RAID-6 entry can therefore hold both
+buffers while its old Q sector arrives. If its reads then wait for host beats
+or for space on the drive write stream, ``drd_tready`` is held low at the
+first beat of the next old parity or old Q sector until a buffer is free.
+
+The outcomes of the cases that concern Q are listed below. Each follows from
+the rules of sections 3.2, 5.4 and 7.1.
+
+=====================================  =============================================
+case                                   outcome
+=====================================  =============================================
+RAID-6 command with drive index 255    Rejecting verdict with code 2. The command
+                                       takes no entry and has no start or done
+                                       message, nothing is read or written, and
+                                       ``REJECT_COUNT`` counts it.
+RAID-5 command with a non-zero drive   Rejecting verdict with code 2, as in the
+index                                  base revision.
+old Q sector that fails a check (TID   The sector ends as section 5.4 states, and
+or TUSER mismatch, early or missing    the done status has bit 13 set. All three
+TLAST, skipped by the first beat of a  output sectors are sent in full. New Q beats
+later sector)                          that depend on a missing old Q beat are
+                                       undefined, and the last beat of new Q
+                                       carries TUSER 3. The drive write DMA drops
+                                       the three sectors, so old data, parity and Q
+                                       stay on the drives.
+Q sector offered for a RAID-5 entry    No expected sector matches, so the sector is
+(TUSER 2 with the TID of an entry      dropped with every beat through its TLAST.
+that expects no Q sector)              The RAID-5 entry completes with the status
+                                       of its own sectors, and no beat of the Q
+                                       sector is written anywhere.
+old Q sector sent ahead of the old     Its first beat matches a later expected
+parity sector of its entry             sector, so the old parity sector fails (bit
+                                       12) and the Q sector is taken.
+core reset during a Q sector, on       As for any core reset (section 7.1). The
+either stream                          transfer ends, no done message is sent for
+                                       any held entry, and the neighbours drop
+                                       their held beats and treat those updates as
+                                       failed. The drive write DMA drops the output
+                                       sectors that it holds, so old data, parity
+                                       and Q stay on the drives.
+=====================================  =============================================
 
 6. Hazards and ordering
 =======================
@@ -381,6 +483,9 @@ a release in the lookup cycle of a matching command     the released entry is no
                                                         and the command does not wait for it
 a release in the cycle after the lookup                 the hit is reported, and the command does not
                                                         wait for the released entry
+RAID-5 and RAID-6 commands on one stripe row            as two commands on one row; the row key
+                                                        covers the row's Q sector as well as its
+                                                        parity sector
 independent commands                                    start in any order; the pick is round-robin
                                                         over ready entries, so a ready entry waits
                                                         for at most ``ENTRIES`` starts
@@ -398,7 +503,9 @@ must therefore serve a drive read after every drive write to the same 4K
 sector that the block emitted before the start message of the reading entry
 transferred on the completion port.
 Without this rule, an update that starts just after another one's release
-can read stale data and lose the other's sub-sectors and parity change.
+can read stale data and lose the other's sub-sectors and parity change. In
+the final revision the rule covers Q sectors in the same way as parity
+sectors.
 
 7. Resets
 =========
@@ -537,7 +644,8 @@ core reset sets every register to its reset value.
 =======  ================  ====  ============  ====================================
 address  name              type  reset         contents
 =======  ================  ====  ============  ====================================
-0x00     ``ID``            RO    0x524D0100    block and revision
+0x00     ``ID``            RO    0x524D0100    block and revision; 0x524D0200 in the
+                                               final revision
 0x01     ``CONFIG``        RO    ``ENTRIES``   bits 7:0 hold ``ENTRIES``
 0x02     ``SCRATCH``       RW    0             free for software
 0x04     ``IN_USE``        RO    0             entries held now

@@ -16,6 +16,8 @@ are specified in the Stromac-RMW interface document. This plan gives the
 units, their boundaries and pipelines, the clocking, and the floorplan with
 its derived sizes. The block is implemented flat on sky130hd at 100 MHz (ss,
 1.60 V, 100 C) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+Sections 2 to 6 describe the base revision. The final revision adds the
+RAID-6 Q update in the same outline and is planned in section 7.
 
 2. Clocks, resets and modes
 ===========================
@@ -137,6 +139,10 @@ SRAM read data is valid after the falling edge of ``clk`` and is captured on
 the next rising edge by a register beside the macro. Each ``rmw_slice``
 combines S and D beside its D macro and the parity beside its P macro, and
 registers the result for the drive write stage near the east edge.
+
+In the final revision the P class holds old Q sectors as well, a RAID-6 entry
+reads S and D a third time for its new Q sector, and the multiply by g^i is
+done in the merge stage of each ``rmw_slice`` (section 7).
 
 4. Constraints
 ==============
@@ -263,6 +269,16 @@ offers one of three key pairs (a sector hit, a row hit alone, no hit), a
 malformed command or nothing, and any combination of stream events and
 ``cpl_ready``.
 
+For the final revision the model also offers a RAID-6 command on a fourth key
+pair, which hits the first pair by sector and the third by row. A RAID-6
+entry reads an old Q sector after its old parity sector and writes a new Q
+sector after its new parity sector, and its release follows the new Q
+sector. Old parity and old Q sectors each take a parity slot, and the drive
+read stream waits at either while both slots are taken. A RAID-6 entry frees
+its parity slot when its new parity sector has left and its Q slot at the
+release, and a RAID-5 entry frees its parity slot at the release. The
+constant ``RAID6_OFFERS`` removes the RAID-6 command.
+
 5.3 Sizes
 ---------
 
@@ -276,6 +292,7 @@ entries              3                                3
 sector keys          2                                2
 row keys             2, second sector in either row   2
 sub-sectors          2                                not modeled
+RAID-6 commands      not modeled                      one key pair
 S and D slot pairs   2                                2
 parity slots         2                                2
 verdict places       4                                4
@@ -298,6 +315,10 @@ order                  releases and done messages of conflicting   starts and re
                        updates follow acceptance order             follow acceptance order
 dependencies           not modeled                                 a written row holds exactly the older
                                                                    conflicting entries still held
+parity slots           not modeled                                 the slots in use equal the bound old
+                                                                   parity and old Q sectors, and without a
+                                                                   RAID-6 entry they never exceed the S and
+                                                                   D pairs in use
 acceptance             no queue overflow                           no lost command, no allocation of a held
                                                                    entry, no queue overflow, at most four
                                                                    verdicts and one start message wait
@@ -309,6 +330,9 @@ Cover points confirm that the cases of interest are reached, among them a
 release in the lookup cycle of a matching command and in the cycle after it,
 four waiting verdicts, a full table, a drive read waiting for a held write, and
 a verdict naming a reused entry waiting ahead of the previous holder's done.
+The pipeline model's RAID-6 covers are a RAID-6 entry holding both parity
+slots, a parity or Q sector waiting for a slot, and RAID-5 and RAID-6 entries
+started together.
 
 5.5 Results
 -----------
@@ -330,6 +354,12 @@ are enough. The first is released while its two drive writes are still held,
 the second starts, and its old data read is served ahead of the first write,
 so the first update's sub-sector is lost (design review case R4). With the
 rule, that read waits and every check passes.
+
+The pipeline model gained the RAID-6 command after these runs, and the
+extended model has not been run, because Rumur was not installed where it
+was written. Its result, state count and time are open, and the figures above
+hold for the base model. If the run passes five minutes, the RAID-6 offer is
+the first thing to cut down.
 
 5.6 Rules fixed by the models
 -----------------------------
@@ -358,19 +388,25 @@ state.
   message at the same edge. Entries release in start order.
 * The parity-slot stall of the drive read stream cannot occur in the base
   revision, since parity slots in use never exceed S and D pairs in use.
+* In the final revision it can, because a RAID-6 entry can hold both parity
+  slots while its old Q sector arrives. It stalls only the drive read
+  stream, and it ends when the RAID-6 entry's old parity sector has been read.
 
 5.7 Limits
 ----------
 
-The models leave out resets, stream errors, the register ring, beat timing,
-the verdict latency and the RAID-6 Q sector. Chains of more than three
-conflicting commands are not explored. In the message model a command writes
-one sub-sector, acceptance and lookup are one step, the release comes with the
-last parity beat, rejected commands are absent and the host has at most three
-commands outstanding. In the pipeline model stream sectors may follow each
-other in consecutive cycles, which is faster than the streams allow, and the
-DMAs react at once. Each property that these limits touch is left to the
-testbench.
+The models leave out resets, stream errors, the register ring, beat timing
+and the verdict latency, and the message model leaves out the RAID-6 Q
+sector. Chains of more than three conflicting commands are not explored. In
+the message model a command writes one sub-sector, acceptance and lookup are
+one step, the release comes with the last parity beat, rejected commands are
+absent and the host has at most three commands outstanding. In the pipeline
+model stream sectors may follow each other in consecutive cycles, which is
+faster than the streams allow, and the DMAs react at once. A parity slot is
+freed when the output sector that reads it has left or at the release, which
+is later than the last read that frees it in the RTL, so the model stalls the
+drive read stream more often than the block does. Each property that these
+limits touch is left to the testbench.
 
 6. Size and floorplan
 =====================
@@ -487,3 +523,236 @@ netlist named the earlier array differently from the RTL and sign-off's RTL
 comparison could not pair 34 registers. The cell count stayed at 85,303.
 Later RTL changes to the base revision are made only as ECOs on the frozen
 database.
+
+7. Final revision (RAID-6 Q)
+============================
+
+7.1 Delivery
+------------
+
+The final revision is the same top module ``stromac`` with the RAID-6 update
+of the interface specification, section 5.6, added. It is delivered as an
+ECO on the frozen base. The base RTL, testbench and scripts stay as they are,
+so that make still rebuilds the base database, and the drop's RTL and
+testbench changes are a patch in ``eco/`` that make applies to a copy. The
+drop has its own sign-off configuration, ``stromac_q``, with the base's
+limits, a ``[frozen]`` table that holds its outline, pins and pin order to the
+base DEF, and the goals of section 7.7. No port, width or pin changes, and
+the clocks, resets, register ring and test ports are untouched.
+
+7.2 Control units
+-----------------
+
+The changes to the units outside the buffer manager are listed below.
+
+==================  ==========================================================
+unit                final revision
+==================  ==========================================================
+``cmd_intake``      reject codes 1 and 2 of the interface specification,
+                    section 3.2, which depend on the revision
+``hazard_table``    keeps descriptor bit 14 (RAID-6) and bits 23:16 (drive
+                    index) of every entry for the start. The base netlist
+                    drops these nine bits because nothing reads them, so the
+                    descriptor array grows from 14 to 23 bits.
+``dispatch``        none, the start already carries opcode and drive index
+``cpl_arbiter``     none, the done status is already four bits wide
+``csr``             ``ID`` reads 0x524D0200
+``drd_port``        expects an old Q sector after the old parity sector of a
+                    RAID-6 entry and matches TUSER 2 against it, waits for a
+                    parity slot at the first beat of a Q sector as of a
+                    parity sector, and counts 768 awaited beats for a RAID-6
+                    start
+``dwr_port``        keeps a two-bit kind per buffer place, sends TUSER 2 for
+                    new Q, and takes the release from the last beat of the
+                    entry's last output sector instead of its parity sector
+==================  ==========================================================
+
+7.3 Buffer plan
+---------------
+
+The final revision adds no SRAM. The classes, slots and addressing of section
+3.5 stay, and a RAID-6 entry uses them as listed below.
+
+=================  =====  ===================================  =======================
+sector             class  slot                                 held until
+=================  =====  ===================================  =======================
+staged host data   S      the entry's S and D slot pair        the entry's release
+old data           D      the entry's S and D slot pair        the entry's release
+old parity         P      a free parity slot, taken at the     the read of its last
+                          sector's first beat                  beat
+old Q              P      a free parity slot, taken at the     the read of its last
+                          sector's first beat                  beat
+=================  =====  ===================================  =======================
+
+The parity slot is picked as in the base, the lower-numbered free one. While
+a RAID-6 entry's old parity sector is held, its old Q sector takes the other
+slot, and in steady RAID-6 traffic old parity always lands in slot 0 and old
+Q in slot 1, the class's second slot. Next to the base's parity slot
+register, each S and D slot keeps a bound flag and a slot register for its
+old Q sector, so the slot of every beat still comes from the entry's
+registers. A start needs a free S and D slot pair alone, never a parity slot,
+so a RAID-6 entry starts among RAID-5 entries in round-robin order and is
+never passed over for want of a parity slot.
+
+The read sequencer makes two passes of 256 beats for a RAID-5 entry and three
+for a RAID-6 entry: new data (S and D), new parity (S, D and the parity slot,
+one cycle later) and new Q (S, D and the Q slot, one cycle later). S and D are
+read again for the Q pass because the data change S XOR D is not kept between
+passes. The Q pass waits on the Q slot's beat counter as the parity pass waits
+on the parity slot's. Each parity slot is freed after the read of its last
+beat, and the S and D slot pair at the release, after the last beat of new Q.
+
+The SRAM accesses of one update, per macro, are listed below. The read port
+of every S and D macro is busy in every cycle of back-to-back traffic of
+either kind, as in the base revision.
+
+=====  ==========================  ==========================  ====================
+class  words written (port 0)      words read (port 1)         port 1 busy
+=====  ==========================  ==========================  ====================
+S      32 to 256                   512 (RAID-5), 768 (RAID-6)  every cycle
+D      256                         512 (RAID-5), 768 (RAID-6)  every cycle
+P      256 (RAID-5), 512 (RAID-6)  256 (RAID-5), 512 (RAID-6)  half (RAID-5), two
+                                                               thirds (RAID-6)
+=====  ==========================  ==========================  ====================
+
+Back-to-back RAID-6 updates without back-pressure run as listed below, counted
+from the first old data beat of update k. The read passes and the drive write
+stream follow the drive read stream by d cycles, about ten (pin register,
+skid buffer, SRAM write, beat guard, five read stages and the output
+register).
+
+============  ===================  ==========================================
+cycles        drive read           parity slots
+============  ===================  ==========================================
+0 to 255      old data k
+256 to 511    old parity k         slot 0 taken at 256
+512 to 767    old Q k              slot 1 taken at 512, slot 0 free at 512 + d
+768 to 1023   old data k+1         slot 1 free at 768 + d, k released then
+1024 to 1279  old parity k+1       slot 0 taken at 1024
+1280 to 1535  old Q k+1            slot 1 taken at 1280
+============  ===================  ==========================================
+
+Each parity slot is therefore free for about 500 cycles before it is needed
+again. The S and D slot pair of update k, free from its release near cycle
+768 + d, is needed by update k+2, whose old data follows at cycle 1,536. That
+leaves about 750 cycles for the release, the start pipeline, the start
+message and the DMAs' reaction, against about 500 in back-to-back RAID-5
+traffic. With RAID-5 and RAID-6 updates alternating, every slot is again free
+at least about 500 cycles before it is needed, so the mixed rate is set by
+the streams alone at (512 + 768) / 2 = 640 cycles.
+
+7.4 Q datapath
+--------------
+
+At a start, the buffer manager turns the drive index into g^i with a constant
+table of 255 bytes and keeps the byte and the RAID-6 bit in the S and D slot's
+descriptor registers. During a Q pass the beat sideband carries a Q flag and
+the byte along with each beat.
+
+Each ``rmw_slice`` multiplies its four bytes in its merge stage, beside its D
+macro, where the data change is formed. For a byte d and the coefficient c
+the product is the XOR of the columns c x^j over the bits j set in d, so each
+lane registers the 8 by 8 bit matrix of the columns c x^0 to c x^7 at stage 3,
+and only the AND and XOR tree of the product lies in the stage 4 path. In a Q
+pass the delta register takes the product. Stage 5 then forms old Q XOR
+product with the XOR that forms new parity, reading the Q slot instead of the
+parity slot, so stage 5 and the wires between the D and P macros do not
+change. The stages of a beat, counted from its read issue, are listed below.
+
+=====  ============================  =============================================
+stage  place                         final revision
+=====  ============================  =============================================
+0      read sequencer                a Q pass reads S and D, and the Q slot one
+                                     cycle later, and sets the Q flag and the
+                                     coefficient in the sideband
+1      SRAM pin registers            none
+2      SRAM read                     none
+3      capture registers             each lane registers its coefficient matrix
+4      merge registers beside D      the data change is multiplied by g^i in a
+                                     Q pass
+5      result registers beside P     none, old Q XOR product on the parity path
+=====  ============================  =============================================
+
+The multiply thus adds no stage. A beat still reaches the drive write buffer
+five cycles after its read issue, and the drive write port's eight credits
+still cover the loop.
+
+A trial synthesis of one lane's merge stage alone checked the stage at the
+slow corner (ss, 1.60 V, 100 C) with a 10 ns clock, 0.3 ns of uncertainty and
+wires estimated from the kit's LEF. Its input registers stand for the capture
+registers. The figures, estimates before placement, are listed below.
+
+==========================================  =====  ========  ==============
+lane merge stage                            cells  area um2  latest arrival
+==========================================  =====  ========  ==============
+base revision                               227    3,202     3.89 ns
+final, matrix registered at stage 3         832    8,026     3.12 ns
+final, matrix formed in stage 4             781    6,810     6.75 ns
+==========================================  =====  ========  ==============
+
+With the registered matrix the stage is no slower than the base one, whose
+latest path is the merge select's fanout. Forming the matrix inside stage 4
+would leave about 2.6 ns for the wires from the capture registers to the
+merge registers, which cross the S and D macros, so the 64 matrix flops per
+lane are spent to keep that margin.
+
+7.5 Size and utilization
+------------------------
+
+The growth of the netlist is listed below. The table figure is nine tenths of
+the difference between two syntheses of ``hazard_table`` at 129 entries, with
+and without the ten descriptor bits 23:14 read out, and the lane figure is
+four times the difference of the lane trials of section 7.4. Flops are counted
+as scan flops. The last row is an estimate without synthesis.
+
+===============================================  ============  ==============
+part                                             cells         area um2
+===============================================  ============  ==============
+table, 9 bits of 129 entries and their read-out  +1,750        +36,500
+lanes, multiply and matrix, four lanes           +2,420        +20,900
+buffer manager, ports, intake and registers      about +600    about +8,000
+total                                            about +4,800  about +65,000
+===============================================  ============  ==============
+
+The final netlist is thus expected near 90,100 cells (5.6% more than the
+frozen 85,303) and 1.392 mm2, which fills the frozen core less its macros
+(2.552 mm2) to about 54.6%, against 51.99% for the base. The drop was
+expected near 56%, about 8% more logic, but the function needs less, and no
+logic is added to reach a size. The 1.4 points below 56% are margin
+for the repair buffers of the same outline. The cells are added in the middle
+band, where the descriptor array widens and each lane grows by about 600 cells
+beside its D macro.
+
+7.6 Protocol model
+------------------
+
+The slot protocol changes, because a RAID-6 entry binds two parity slots and
+its release follows a third output sector. The pipeline model carries the
+change (section 5.2), and the message model, which has no slots, does not. As
+section 5.5 states, the extended pipeline model has not been run.
+
+7.7 Sign-off goals
+------------------
+
+The drop's configuration keeps every limit of the base and adds the goals
+below. The bench prints each interval as ``FIGURE name N``, the mean number of
+cycles between consecutive done messages over at least 32 independent
+back-to-back single-sector updates with no back-pressure.
+
+======================================  ===========  ===========================
+figure                                  at most      measured by
+======================================  ===========  ===========================
+``bench_update_interval_cycles``        512          sustained RAID-5 run, as in
+                                                     the base
+``bench_raid6_update_interval_cycles``  768          sustained RAID-6 run
+``bench_mixed_update_interval_cycles``  640          RAID-5 and RAID-6 updates
+                                                     alternating one to one
+``die_area_um2``                        6,101,203    the frozen outline
+======================================  ===========  ===========================
+
+The ``[frozen]`` table holds the outline, the pin positions and the pin order
+to the base DEF. The project's own scripts run as for the base: utilization
+(about 54.6% expected), clock insertion delay, scan shift, the four-state
+reset check and the verdict latency. The drop's bench also runs the reference
+model's ``raid6`` case, every outcome of the interface specification, section
+5.6, and a RAID-6 command amid steady RAID-5 traffic (design review case R6).

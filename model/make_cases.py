@@ -17,6 +17,8 @@ CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 model/make_cases.py"
 RANDOM_SEED = 7
 RANDOM_COMMANDS = 40
+RAID6_SEED = 61
+RAID6_RANDOM_COMMANDS = 24
 
 # ---------------------------------------------------------------------------
 # Beat values
@@ -27,9 +29,9 @@ def drive_sector(generator, kind, key_index):
             for beat in range(model.SECTOR_BEATS)]
 
 
-def host_data(generator, index, command):
+def host_data(generator, index, command, revision=model.BASE):
     return [((0x80 | index) << 24 | 0xA5 << 16 | beat) << 96 | generator.getrandbits(96)
-            for beat in range(model.host_beats(command))]
+            for beat in range(model.host_beats(command, revision))]
 
 
 # ---------------------------------------------------------------------------
@@ -107,6 +109,80 @@ def random_commands(generator):
 
 
 # ---------------------------------------------------------------------------
+# RAID-6 case, final revision
+# ---------------------------------------------------------------------------
+
+ROW_Q = 0x00000600
+ROW_U = 0x80000001
+SECTOR_E = 0x0000002000
+SECTOR_F = 0x8000000001
+
+
+def raid6_directed_commands():
+    c = model.Command
+    r6 = model.OPCODE_RAID6
+    return [
+        # drive indexes at both ends and around powers of two, chained by row
+        c(tag=0x20, first=0, count=0, opcode=r6, drive=0, sector=SECTOR_A, row=ROW_Q),
+        c(tag=0x21, first=1, count=1, opcode=r6, drive=1, sector=SECTOR_B, row=ROW_Q),
+        c(tag=0x22, first=7, count=0, opcode=r6, drive=7, sector=SECTOR_C, row=ROW_Q),
+        c(tag=0x23, first=2, count=2, opcode=r6, drive=8, sector=SECTOR_D, row=ROW_Q),
+        c(tag=0x24, first=0, count=7, opcode=r6, drive=254, sector=SECTOR_E, row=ROW_Q),
+        c(tag=0x25, first=5, count=2, opcode=r6, drive=253, sector=SECTOR_A, row=ROW_Q),
+
+        # rejects of the final revision, with their precedence
+        c(tag=0x26, first=0, count=0, opcode=r6, drive=255, sector=SECTOR_A, row=ROW_Q),
+        c(tag=0x27, first=3, count=0, drive=5, sector=SECTOR_B, row=ROW_Q),
+        c(tag=0x28, first=0, count=0, opcode=2, drive=9, sector=SECTOR_A, row=ROW_Q),
+        c(tag=0x29, first=6, count=3, opcode=3, drive=255, sector=SECTOR_C, row=ROW_U),
+        c(tag=0x2A, first=6, count=3, opcode=r6, drive=255, sector=SECTOR_C, row=ROW_U),
+        c(tag=0x2B, first=4, count=4, opcode=r6, drive=128, sector=SECTOR_F, row=ROW_U),
+
+        # a RAID-5 update between RAID-6 updates of its row and sector
+        c(tag=0x2C, first=3, count=1, sector=SECTOR_A, row=ROW_Q),
+        c(tag=0x2D, first=3, count=0, opcode=r6, drive=127, sector=SECTOR_A, row=ROW_Q),
+
+        # an independent row and a RAID-5 row of equal key value
+        c(tag=0x2E, first=1, count=0, opcode=r6, drive=128, sector=SECTOR_F, row=ROW_U),
+        c(tag=0x2F, first=6, count=1, opcode=r6, drive=2, sector=SECTOR_E, row=ROW_U),
+        c(tag=0x30, first=0, count=1, sector=SECTOR_D, row=ROW_R),
+    ]
+
+
+def raid6_random_command(generator, sectors, rows):
+    fields = {
+        "tag": generator.getrandbits(8),
+        "sector": generator.choice(sectors),
+        "row": generator.choice(rows),
+    }
+    # short transfers keep the case small
+    legal = [(first, count) for first in range(8) for count in range(min(3, 8 - first))]
+    fields["first"], fields["count"] = generator.choice(legal)
+    if generator.random() < 0.6:
+        fields["opcode"] = model.OPCODE_RAID6
+        fields["drive"] = generator.randint(0, model.DRIVE_INDEX_LAST)
+    if generator.random() < 0.15:
+        fault = generator.choice(["opcode", "drive"])
+        if fault == "opcode":
+            fields["opcode"] = generator.randint(2, 3)
+        elif fields.get("opcode") == model.OPCODE_RAID6:
+            fields["drive"] = 255
+        else:
+            fields["drive"] = generator.randint(1, 255)
+    return model.Command(**fields)
+
+
+# The random commands reuse the directed keys, so that the case stays small.
+def raid6_commands(generator):
+    sectors = [SECTOR_A, SECTOR_B, SECTOR_C, SECTOR_E, SECTOR_F]
+    rows = [ROW_Q, ROW_U]
+    commands = raid6_directed_commands()
+    commands += [raid6_random_command(generator, sectors, rows)
+                 for _ in range(RAID6_RANDOM_COMMANDS)]
+    return commands
+
+
+# ---------------------------------------------------------------------------
 # Case files
 # ---------------------------------------------------------------------------
 
@@ -114,14 +190,14 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def case_files(commands, generator):
-    keys = model.used_keys(commands)
+def case_files(commands, generator, revision=model.BASE):
+    keys = model.used_keys(commands, revision)
     drive = model.Drive()
     for index, (kind, key) in enumerate(keys):
-        store = drive.data if kind == model.KIND_DATA else drive.parity
-        store[key] = drive_sector(generator, kind, index)
-    host = [host_data(generator, index, command) for index, command in enumerate(commands)]
-    result = model.run(commands, host, drive)
+        drive.store(kind)[key] = drive_sector(generator, kind, index)
+    host = [host_data(generator, index, command, revision)
+            for index, command in enumerate(commands)]
+    result = model.run(commands, host, drive, revision)
 
     beats = [beat for beats in host for beat in beats]
     before = [beat for kind, key in keys for beat in drive.sector(kind, key)]
@@ -142,10 +218,19 @@ CASES_README = f"""\
 .. README.rst  Test cases of the project
 .. ===========================================================================
 
-The folders ``directed`` and ``random`` and this file are generated by
-``{COMMAND}``, run from the repository root, and must not be edited by hand.
-Their format and contents are described in the model's README. The folder
-``floorplan_bad`` is written by hand and described in its own README.
+The folders ``directed``, ``random`` and ``raid6`` and this file are
+generated by ``{COMMAND}``, run from the repository root,
+and must not be edited by hand. Their format and contents are described in
+the model's README. The folder ``floorplan_bad`` is written by hand and
+described in its own README.
+
+``raid6`` follows the final revision's rules. It has {len(raid6_directed_commands())} directed
+commands (RAID-6 updates at drive indexes 0, 1, 2, 7, 8, 127, 128, 253 and
+254, RAID-5 and RAID-6 updates chained on one row, and every reject of the
+final revision with its precedence) and {RAID6_RANDOM_COMMANDS} random ones (seed {RAID6_SEED}),
+about three in five of them RAID-6. Its ``keys.hex`` also lists Q row keys,
+with kind 2, after the parity row key of the same row, and ``rejects.hex``
+holds the final revision's codes.
 """
 
 
@@ -155,6 +240,8 @@ def all_cases():
     }
     generator = random.Random(RANDOM_SEED)
     cases["random"] = case_files(random_commands(generator), generator)
+    generator = random.Random(RAID6_SEED)
+    cases["raid6"] = case_files(raid6_commands(generator), generator, model.FINAL)
     return cases
 
 

@@ -7,29 +7,39 @@ const
   SLOTS          : 2;
   PARITY_SLOTS   : 2;
   VERDICT_PLACES : 4;
+  -- false leaves the base revision's commands alone
+  RAID6_OFFERS   : true;
 
 type
   Entry : 0..ENTRIES-1;
   Key   : 0..1;
 
   -- Commands offered on the port. The key pairs give a sector hit, a row
-  -- hit without a sector hit, and an independent command.
+  -- hit without a sector hit, and an independent command. The RAID-6
+  -- command of the final revision hits the first pair by sector and the
+  -- third by row.
   Offer : enum { OFFER_NONE, OFFER_SECTOR0_ROW0, OFFER_SECTOR1_ROW0,
-                 OFFER_SECTOR1_ROW1, OFFER_MALFORMED };
+                 OFFER_SECTOR1_ROW1, OFFER_MALFORMED, OFFER_RAID6_SECTOR0_ROW1 };
 
   MessageKind : enum { MESSAGE_VERDICT, MESSAGE_DONE, MESSAGE_START };
 
+  -- next sector of the drive read stream's head entry
+  ReadPhase : enum { PHASE_DATA, PHASE_PARITY, PHASE_Q };
+
   EntryState : record
-    valid     : boolean;
-    sector    : Key;
-    row       : Key;
-    started   : boolean;
-    waits     : array[Entry] of boolean;
-    announced : boolean;
-    host_in   : boolean;
-    data_in   : boolean;
-    parity_in : boolean;
-    data_out  : boolean;
+    valid      : boolean;
+    sector     : Key;
+    row        : Key;
+    raid6      : boolean;
+    started    : boolean;
+    waits      : array[Entry] of boolean;
+    announced  : boolean;
+    host_in    : boolean;
+    data_in    : boolean;
+    parity_in  : boolean;
+    q_in       : boolean;
+    data_out   : boolean;
+    parity_out : boolean;
     -- checks only
     before       : array[Entry] of boolean;
     verdict_sent : boolean;
@@ -41,6 +51,7 @@ type
     malformed : boolean;
     sector    : Key;
     row       : Key;
+    raid6     : boolean;
   end;
 
   Lookup : record
@@ -92,7 +103,7 @@ var
   parity_busy : 0..PARITY_SLOTS;
   host_order  : EntryQueue;
   read_order  : EntryQueue;
-  read_parity : boolean;
+  read_phase  : ReadPhase;
   write_order : EntryQueue;
 
   -- completion arbiter
@@ -140,6 +151,7 @@ begin
   table[entry].valid := false;
   undefine table[entry].sector;
   undefine table[entry].row;
+  undefine table[entry].raid6;
   undefine table[entry].started;
   for other : Entry do
     undefine table[entry].waits[other];
@@ -149,7 +161,9 @@ begin
   undefine table[entry].host_in;
   undefine table[entry].data_in;
   undefine table[entry].parity_in;
+  undefine table[entry].q_in;
   undefine table[entry].data_out;
+  undefine table[entry].parity_out;
   undefine table[entry].verdict_sent;
   undefine table[entry].passed;
 end;
@@ -178,12 +192,13 @@ begin
   return host_order.count > 0 & table[host_order.items[0]].announced;
 end;
 
--- drd_tready is held low at a parity sector until a parity slot is free.
+-- drd_tready is held low at a parity or Q sector until a parity slot is
+-- free.
 function read_can() : boolean;
 begin
   return read_order.count > 0
          & table[read_order.items[0]].announced
-         & (read_parity -> parity_busy < PARITY_SLOTS);
+         & (read_phase != PHASE_DATA -> parity_busy < PARITY_SLOTS);
 end;
 
 function write_can() : boolean;
@@ -193,10 +208,52 @@ begin
     return false;
   end;
   head := write_order.items[0];
+  if table[head].parity_out then
+    return table[head].q_in;
+  end;
   if table[head].data_out then
     return table[head].parity_in;
   end;
   return table[head].host_in & table[head].data_in;
+end;
+
+-- After an entry leaves the drive read stream, the next one starts with
+-- its data sector.
+procedure next_read_entry();
+begin
+  pop(read_order);
+  if read_order.count > 0 then
+    read_phase := PHASE_DATA;
+  else
+    undefine read_phase;
+  end;
+end;
+
+-- Parity slots held: an old parity sector until its new parity sector
+-- has left (RAID-6) or its entry is released (RAID-5), and an old Q sector
+-- until its entry is released.
+function parity_slots_bound() : 0..2 * ENTRIES;
+var count : 0..2 * ENTRIES;
+begin
+  count := 0;
+  for entry : Entry do
+    if table[entry].valid then
+      if table[entry].started then
+        if table[entry].parity_in & !table[entry].parity_out then
+          count := count + 1;
+        end;
+        if table[entry].q_in then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function raid6_held() : boolean;
+begin
+  return exists entry : Entry do table[entry].valid & table[entry].raid6 end;
 end;
 
 function free_count() : 0..ENTRIES;
@@ -228,8 +285,11 @@ procedure clock(offer : Offer; cpl_ready : boolean;
                 host_go : boolean; read_go : boolean; write_go : boolean);
 var release_now   : boolean;
 var release_entry : Entry;
+var write_head    : Entry;
 var data_out_now  : boolean;
 var parity_out_now : boolean;
+var q_out_now     : boolean;
+var last_out_now  : boolean;
 var allocate      : boolean;
 var new_entry     : Entry;
 var match         : array[Entry] of boolean;
@@ -245,7 +305,8 @@ var old_sd_busy   : 0..SLOTS;
 var old_start     : boolean;
 var pipeline      : 0..2;
 begin
-  -- The release takes effect one edge after the last new parity beat.
+  -- The release takes effect one edge after the last beat of the entry's
+  -- last output sector, new parity (RAID-5) or new Q (RAID-6).
   release_now := release_next.valid;
   if release_now then
     release_entry := release_next.entry;
@@ -256,8 +317,13 @@ begin
   -- drive write stream
   data_out_now := false;
   parity_out_now := false;
+  q_out_now := false;
+  undefine write_head;
   if write_go then
-    if table[write_order.items[0]].data_out then
+    write_head := write_order.items[0];
+    if table[write_head].parity_out then
+      q_out_now := true;
+    elsif table[write_head].data_out then
       parity_out_now := true;
     else
       data_out_now := true;
@@ -411,6 +477,7 @@ begin
     table[new_entry].valid := true;
     table[new_entry].sector := intake.sector;
     table[new_entry].row := intake.row;
+    table[new_entry].raid6 := intake.raid6;
     table[new_entry].started := false;
     table[new_entry].verdict_sent := false;
     table[new_entry].passed := 0;
@@ -459,7 +526,9 @@ begin
     table[start_entry].host_in := false;
     table[start_entry].data_in := false;
     table[start_entry].parity_in := false;
+    table[start_entry].q_in := false;
     table[start_entry].data_out := false;
+    table[start_entry].parity_out := false;
     undefine table[start_entry].passed;
     start_wait.valid := true;
     start_wait.entry := start_entry;
@@ -467,7 +536,7 @@ begin
     push(host_order, start_entry);
     push(read_order, start_entry);
     if read_order.count = 1 then
-      read_parity := false;
+      read_phase := PHASE_DATA;
     end;
     push(write_order, start_entry);
   end;
@@ -479,27 +548,43 @@ begin
     pop(host_order);
   end;
   if read_go then
-    if read_parity then
-      parity_busy := parity_busy + 1;
-      table[read_order.items[0]].parity_in := true;
-      pop(read_order);
-      if read_order.count > 0 then
-        read_parity := false;
-      else
-        undefine read_parity;
-      end;
-    else
-      table[read_order.items[0]].data_in := true;
-      read_parity := true;
+    switch read_phase
+      case PHASE_DATA:
+        table[read_order.items[0]].data_in := true;
+        read_phase := PHASE_PARITY;
+      case PHASE_PARITY:
+        parity_busy := parity_busy + 1;
+        table[read_order.items[0]].parity_in := true;
+        if table[read_order.items[0]].raid6 then
+          read_phase := PHASE_Q;
+        else
+          next_read_entry();
+        end;
+      case PHASE_Q:
+        parity_busy := parity_busy + 1;
+        table[read_order.items[0]].q_in := true;
+        next_read_entry();
     end;
   end;
+
+  -- A RAID-6 entry frees its parity slot once its new parity sector has
+  -- left, and its Q slot at the release.
+  last_out_now := q_out_now;
   if data_out_now then
-    table[write_order.items[0]].data_out := true;
+    table[write_head].data_out := true;
   end;
   if parity_out_now then
+    if table[write_head].raid6 then
+      table[write_head].parity_out := true;
+      parity_busy := parity_busy - 1;
+    else
+      last_out_now := true;
+    end;
+  end;
+  if last_out_now then
     assert !release_next.valid | release_now "release overrun";
     release_next.valid := true;
-    release_next.entry := write_order.items[0];
+    release_next.entry := write_head;
     pop(write_order);
   elsif release_now then
     release_next.valid := false;
@@ -531,22 +616,32 @@ begin
       undefine intake.malformed;
       undefine intake.sector;
       undefine intake.row;
+      undefine intake.raid6;
     case OFFER_MALFORMED:
       intake.malformed := true;
       undefine intake.sector;
       undefine intake.row;
+      undefine intake.raid6;
     case OFFER_SECTOR0_ROW0:
       intake.malformed := false;
       intake.sector := 0;
       intake.row := 0;
+      intake.raid6 := false;
     case OFFER_SECTOR1_ROW0:
       intake.malformed := false;
       intake.sector := 1;
       intake.row := 0;
+      intake.raid6 := false;
     case OFFER_SECTOR1_ROW1:
       intake.malformed := false;
       intake.sector := 1;
       intake.row := 1;
+      intake.raid6 := false;
+    case OFFER_RAID6_SECTOR0_ROW1:
+      intake.malformed := false;
+      intake.sector := 0;
+      intake.row := 1;
+      intake.raid6 := true;
   end;
 end;
 
@@ -561,6 +656,7 @@ begin
   undefine intake.malformed;
   undefine intake.sector;
   undefine intake.row;
+  undefine intake.raid6;
   lookup.valid := false;
   undefine lookup.reject;
   undefine lookup.entry;
@@ -583,7 +679,7 @@ begin
   clear_queue(host_order);
   clear_queue(read_order);
   clear_queue(write_order);
-  undefine read_parity;
+  undefine read_phase;
 
   for i : 0..VERDICT_PLACES-1 do
     undefine verdicts[i];
@@ -606,6 +702,7 @@ end;
 ruleset offer : Offer; cpl_ready : boolean; host_go : boolean; read_go : boolean; write_go : boolean do
   rule "cycle"
     (offer = OFFER_NONE | cmd_ready)
+    & (RAID6_OFFERS | offer != OFFER_RAID6_SECTOR0_ROW1)
     & (cpl_ready -> output.valid)
     & (host_go -> host_can())
     & (read_go -> read_can())
@@ -640,8 +737,32 @@ invariant "no stale or missing dependency"
 invariant "at most one start message waits"
   !(start_wait.valid & output.valid & output.kind = MESSAGE_START);
 
+-- Without a RAID-6 entry the parity-slot stall cannot occur.
 invariant "parity slots follow S and D slots"
-  parity_busy <= sd_busy;
+  !raid6_held() -> parity_busy <= sd_busy;
+
+invariant "parity slots match the bound sectors"
+  parity_busy = parity_slots_bound();
+
+cover "a RAID-6 entry holds both parity slots"
+  exists entry : Entry do
+    table[entry].valid & table[entry].raid6 & table[entry].started
+    & table[entry].q_in & !table[entry].parity_out
+  end;
+
+cover "a parity sector waits for a parity slot"
+  read_order.count > 0
+  & table[read_order.items[0]].announced
+  & read_phase != PHASE_DATA
+  & parity_busy = PARITY_SLOTS;
+
+cover "RAID-5 and RAID-6 entries started together"
+  exists a : Entry do
+    exists b : Entry do
+      table[a].valid & table[b].valid & table[a].started & table[b].started
+      & table[a].raid6 & !table[b].raid6
+    end
+  end;
 
 cover "release in the lookup cycle of a matching command"
   released_last.valid & lookup.valid & !lookup.reject

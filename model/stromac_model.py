@@ -2,6 +2,7 @@
 # stromac_model.py  Transaction-level reference model of Stromac-RMW
 # ===========================================================================
 
+import functools
 from dataclasses import dataclass, field
 
 # ---------------------------------------------------------------------------
@@ -17,6 +18,12 @@ DESCRIPTOR_BITS = 96
 SECTOR_KEY_BITS = 40
 ROW_KEY_BITS = 32
 
+# The base revision takes RAID-5 updates alone, the final revision RAID-6
+# updates as well. Every function that differs takes the revision.
+BASE = "base"
+FINAL = "final"
+REVISIONS = (BASE, FINAL)
+
 OPCODE_RAID5 = 0
 OPCODE_RAID6 = 1
 
@@ -27,6 +34,7 @@ REJECT_RANGE = 3
 
 KIND_DATA = 0
 KIND_PARITY = 1
+KIND_Q = 2
 
 # ---------------------------------------------------------------------------
 # Command descriptor
@@ -78,10 +86,21 @@ class Command:
         return cls(**values)
 
 
-def reject_code(command):
-    if command.opcode != OPCODE_RAID5:
+def _check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {REVISIONS}")
+
+
+def is_raid6(command, revision=BASE):
+    _check_revision(revision)
+    return revision == FINAL and command.opcode == OPCODE_RAID6
+
+
+def reject_code(command, revision=BASE):
+    raid6 = is_raid6(command, revision)
+    if command.opcode != OPCODE_RAID5 and not raid6:
         return REJECT_OPCODE
-    if command.drive != 0:
+    if command.drive > (DRIVE_INDEX_LAST if raid6 else 0):
         return REJECT_DRIVE_INDEX
     if command.first + command.count > SUBSECTORS - 1:
         return REJECT_RANGE
@@ -95,8 +114,8 @@ def valid_mask(command):
     return mask & ((1 << SUBSECTORS) - 1)
 
 
-def host_beats(command):
-    if reject_code(command) != REJECT_NONE:
+def host_beats(command, revision=BASE):
+    if reject_code(command, revision) != REJECT_NONE:
         return 0
     return (command.count + 1) * SUBSECTOR_BEATS
 
@@ -106,7 +125,64 @@ def conflicts(first, second):
 
 
 # ---------------------------------------------------------------------------
-# Merge and parity
+# Q arithmetic
+# ---------------------------------------------------------------------------
+
+# GF(2^8) with bit j of a byte as the coefficient of x^j
+GF_POLYNOMIAL = 0x11D
+GF_GENERATOR = 0x02
+DRIVE_INDEX_LAST = 254
+BEAT_BYTES = BEAT_BITS // 8
+
+
+def gf_multiply(a, b):
+    """Product of two bytes: the carry-less product reduced by the polynomial."""
+    _check_range("factor", a, 8)
+    _check_range("factor", b, 8)
+    product = 0
+    for bit in range(8):
+        if b >> bit & 1:
+            product ^= a << bit
+    for bit in range(14, 7, -1):
+        if product >> bit & 1:
+            product ^= GF_POLYNOMIAL << (bit - 8)
+    return product
+
+
+def gf_power(exponent):
+    """The generator raised to ``exponent``, by repeated multiplication."""
+    if exponent < 0:
+        raise ValueError(f"exponent {exponent} is negative")
+    value = 1
+    for _ in range(exponent):
+        value = gf_multiply(value, GF_GENERATOR)
+    return value
+
+
+def q_coefficient(drive):
+    """Multiplier g^i of drive index i in a RAID-6 update."""
+    if not 0 <= drive <= DRIVE_INDEX_LAST:
+        raise ValueError(f"drive index {drive} outside 0 to {DRIVE_INDEX_LAST}")
+    return gf_power(drive)
+
+
+@functools.lru_cache(maxsize=None)
+def _products(coefficient):
+    return bytes(gf_multiply(coefficient, value) for value in range(256))
+
+
+def gf_scale(coefficient, beat):
+    """Every byte of a beat (byte k is bits 8k+7:8k) multiplied by ``coefficient``."""
+    _check_range("coefficient", coefficient, 8)
+    if not 0 <= beat <= BEAT_MASK:
+        raise ValueError(f"beat {beat:#x} is wider than 128 bits")
+    products = _products(coefficient)
+    scaled = bytes(products[value] for value in beat.to_bytes(BEAT_BYTES, "little"))
+    return int.from_bytes(scaled, "little")
+
+
+# ---------------------------------------------------------------------------
+# Merge, parity and Q
 # ---------------------------------------------------------------------------
 
 def _check_sector(name, beats):
@@ -117,12 +193,20 @@ def _check_sector(name, beats):
             raise ValueError(f"{name} beat {beat:#x} is wider than 128 bits")
 
 
-def update(command, host, old_data, old_parity):
-    """New data and new parity sectors of one accepted command."""
-    if reject_code(command) != REJECT_NONE:
+def _check_host(command, host, revision):
+    if reject_code(command, revision) != REJECT_NONE:
         raise ValueError("a rejected command makes no update")
-    if len(host) != host_beats(command):
-        raise ValueError(f"command needs {host_beats(command)} host beats, got {len(host)}")
+    needed = host_beats(command, revision)
+    if len(host) != needed:
+        raise ValueError(f"command needs {needed} host beats, got {len(host)}")
+    for staged in host:
+        if not 0 <= staged <= BEAT_MASK:
+            raise ValueError(f"host beat {staged:#x} is wider than 128 bits")
+
+
+def update(command, host, old_data, old_parity, revision=BASE):
+    """New data and new parity sectors of one accepted command."""
+    _check_host(command, host, revision)
     _check_sector("old data", old_data)
     _check_sector("old parity", old_parity)
 
@@ -135,8 +219,6 @@ def update(command, host, old_data, old_parity):
         parity = old_parity[beat]
         if mask >> (beat // SUBSECTOR_BEATS) & 1:
             staged = host[beat - offset]
-            if not 0 <= staged <= BEAT_MASK:
-                raise ValueError(f"host beat {staged:#x} is wider than 128 bits")
             new_data.append(staged)
             new_parity.append(parity ^ staged ^ data)
         else:
@@ -145,26 +227,56 @@ def update(command, host, old_data, old_parity):
     return new_data, new_parity
 
 
+def update_q(command, host, old_data, old_q):
+    """New Q sector of one accepted RAID-6 command (final revision)."""
+    if not is_raid6(command, FINAL):
+        raise ValueError("only a RAID-6 command makes a new Q sector")
+    _check_host(command, host, FINAL)
+    _check_sector("old data", old_data)
+    _check_sector("old Q", old_q)
+
+    coefficient = q_coefficient(command.drive)
+    mask = valid_mask(command)
+    offset = command.first * SUBSECTOR_BEATS
+    new_q = []
+    for beat in range(SECTOR_BEATS):
+        if mask >> (beat // SUBSECTOR_BEATS) & 1:
+            delta = host[beat - offset] ^ old_data[beat]
+            new_q.append(old_q[beat] ^ gf_scale(coefficient, delta))
+        else:
+            new_q.append(old_q[beat])
+    return new_q
+
+
 # ---------------------------------------------------------------------------
 # Drive and command sequence
 # ---------------------------------------------------------------------------
 
+_STORE_NAMES = {KIND_DATA: "data sector", KIND_PARITY: "parity row", KIND_Q: "Q row"}
+
+
 @dataclass
 class Drive:
-    """Data sectors by sector key and parity sectors by row key."""
+    """Data sectors by sector key, parity and Q sectors by row key."""
 
     data: dict = field(default_factory=dict)
     parity: dict = field(default_factory=dict)
+    q: dict = field(default_factory=dict)
 
     def copy(self):
         return Drive({key: list(beats) for key, beats in self.data.items()},
-                     {key: list(beats) for key, beats in self.parity.items()})
+                     {key: list(beats) for key, beats in self.parity.items()},
+                     {key: list(beats) for key, beats in self.q.items()})
+
+    def store(self, kind):
+        if kind not in _STORE_NAMES:
+            raise ValueError(f"sector kind {kind} is not stored on a drive")
+        return {KIND_DATA: self.data, KIND_PARITY: self.parity, KIND_Q: self.q}[kind]
 
     def sector(self, kind, key):
-        store = self.data if kind == KIND_DATA else self.parity
+        store = self.store(kind)
         if key not in store:
-            name = "data sector" if kind == KIND_DATA else "parity row"
-            raise KeyError(f"{name} {key:#x} has no contents")
+            raise KeyError(f"{_STORE_NAMES[kind]} {key:#x} has no contents")
         return store[key]
 
 
@@ -175,12 +287,14 @@ class Result:
     drive: Drive
 
 
-def run(commands, host, drive):
+def run(commands, host, drive, revision=BASE):
     """Apply the commands in acceptance order.
 
     ``host`` holds one list of beats per command, empty for a rejected one.
-    The result lists, per command, its reject code and its (new data, new
-    parity) pair or None, and gives the final drive without touching ``drive``.
+    The result lists, per command, its reject code and its output sectors in
+    drive write order, (new data, new parity) or for a RAID-6 update (new
+    data, new parity, new Q), or None, and gives the final drive without
+    touching ``drive``.
     """
     if len(host) != len(commands):
         raise ValueError("host data must be given for every command")
@@ -188,7 +302,7 @@ def run(commands, host, drive):
     rejects = []
     new_sectors = []
     for command, beats in zip(commands, host):
-        code = reject_code(command)
+        code = reject_code(command, revision)
         rejects.append(code)
         if code != REJECT_NONE:
             if beats:
@@ -197,20 +311,27 @@ def run(commands, host, drive):
             continue
         old_data = final.sector(KIND_DATA, command.sector)
         old_parity = final.sector(KIND_PARITY, command.row)
-        new_data, new_parity = update(command, beats, old_data, old_parity)
-        final.data[command.sector] = new_data
-        final.parity[command.row] = new_parity
-        new_sectors.append((new_data, new_parity))
+        sectors = update(command, beats, old_data, old_parity, revision)
+        if is_raid6(command, revision):
+            old_q = final.sector(KIND_Q, command.row)
+            sectors += (update_q(command, beats, old_data, old_q),)
+            final.q[command.row] = sectors[2]
+        final.data[command.sector] = sectors[0]
+        final.parity[command.row] = sectors[1]
+        new_sectors.append(sectors)
     return Result(rejects, new_sectors, final)
 
 
-def used_keys(commands):
+def used_keys(commands, revision=BASE):
     """(kind, key) of every accepted command, in order of first use."""
     keys = []
     for command in commands:
-        if reject_code(command) != REJECT_NONE:
+        if reject_code(command, revision) != REJECT_NONE:
             continue
-        for key in ((KIND_DATA, command.sector), (KIND_PARITY, command.row)):
+        kinds = [(KIND_DATA, command.sector), (KIND_PARITY, command.row)]
+        if is_raid6(command, revision):
+            kinds.append((KIND_Q, command.row))
+        for key in kinds:
             if key not in keys:
                 keys.append(key)
     return keys
@@ -220,7 +341,6 @@ def used_keys(commands):
 # Stream ports
 # ---------------------------------------------------------------------------
 
-KIND_Q = 2
 KIND_FAILED = 3
 
 KEPT = "kept"
@@ -258,11 +378,18 @@ class StreamPort:
         self.position = 0
         self.discarding = False
 
-    def start(self, entry, host_length=None):
-        """Add the sectors of a started entry, a host transfer when a length is given."""
+    def start(self, entry, host_length=None, raid6=False):
+        """Add the sectors of a started entry, a host transfer when a length is given.
+
+        A RAID-6 entry (final revision) adds its old Q sector to the drive
+        read sectors.
+        """
         _check_range("entry", entry, 8)
         if host_length is None:
-            sectors = [Sector(entry, KIND_DATA, SECTOR_BEATS), Sector(entry, KIND_PARITY, SECTOR_BEATS)]
+            kinds = (KIND_DATA, KIND_PARITY, KIND_Q) if raid6 else (KIND_DATA, KIND_PARITY)
+            sectors = [Sector(entry, kind, SECTOR_BEATS) for kind in kinds]
+        elif raid6:
+            raise ValueError("a host transfer has no Q sector")
         else:
             sectors = [Sector(entry, KIND_DATA, host_length)]
         if len({sector.entry for sector in self.expected} | {entry}) > 2:
@@ -314,11 +441,12 @@ class StreamPort:
         return KEPT
 
 
-def done_status(host, old_data, old_parity):
-    """Done status flags of an entry from its three input sectors."""
+def done_status(host, old_data, old_parity, old_q=None):
+    """Done status flags of an entry from its input sectors, old Q for RAID-6."""
     return ((STATUS_HOST if host.failed else 0)
             | (STATUS_OLD_DATA if old_data.failed else 0)
-            | (STATUS_OLD_PARITY if old_parity.failed else 0))
+            | (STATUS_OLD_PARITY if old_parity.failed else 0)
+            | (STATUS_OLD_Q if old_q is not None and old_q.failed else 0))
 
 
 def output_kind(kind, last, failed):
@@ -351,6 +479,25 @@ def update_partial(command, host, old_data, old_parity):
     return new_data, new_parity
 
 
+def update_q_partial(command, host, old_data, old_q):
+    """New Q sector from the beats that arrived, None where one is missing."""
+    coefficient = q_coefficient(command.drive)
+    mask = valid_mask(command)
+    offset = command.first * SUBSECTOR_BEATS
+    new_q = []
+    for beat in range(SECTOR_BEATS):
+        q = old_q.get(beat)
+        if mask >> (beat // SUBSECTOR_BEATS) & 1:
+            staged = host.get(beat - offset)
+            data = old_data.get(beat)
+            if None in (staged, data, q):
+                q = None
+            else:
+                q ^= gf_scale(coefficient, staged ^ data)
+        new_q.append(q)
+    return new_q
+
+
 # ---------------------------------------------------------------------------
 # Completion messages
 # ---------------------------------------------------------------------------
@@ -362,6 +509,7 @@ MESSAGE_DONE = 2
 STATUS_HOST = 0x1
 STATUS_OLD_DATA = 0x2
 STATUS_OLD_PARITY = 0x4
+STATUS_OLD_Q = 0x8
 
 
 @dataclass(frozen=True)
@@ -399,16 +547,22 @@ def encode_start(entry, tag):
     return MESSAGE_START << 30 | entry << 22 | tag << 14
 
 
-def encode_done(entry, tag, status=0):
+def _status_bits(revision):
+    _check_revision(revision)
+    return 4 if revision == FINAL else 3
+
+
+def encode_done(entry, tag, status=0, revision=BASE):
     _check_range("entry", entry, 8)
     _check_range("tag", tag, 8)
-    _check_range("status", status, 3)
+    _check_range("status", status, _status_bits(revision))
     return MESSAGE_DONE << 30 | entry << 22 | tag << 14 | status << 10
 
 
-def decode_message(word):
+def decode_message(word, revision=BASE):
     """Fields of a 32-bit message. ``spare`` holds every bit that must be zero."""
     _check_range("message", word, 32)
+    status_mask = (1 << _status_bits(revision)) - 1
     kind = word >> 30
     entry = (word >> 22) & 0xFF
     tag = (word >> 14) & 0xFF
@@ -421,8 +575,8 @@ def decode_message(word):
         return Message(kind, entry, tag, spare=low)
     if kind == MESSAGE_DONE:
         # status bit 13 is zero in the base revision
-        return Message(kind, entry, tag, status=(low >> 10) & 0x7,
-                       spare=low & 0x23FF)
+        return Message(kind, entry, tag, status=(low >> 10) & status_mask,
+                       spare=low & ~(status_mask << 10))
     return Message(kind, entry, tag, spare=low)
 
 
@@ -438,7 +592,8 @@ class _Progress:
     done: int = -1
 
 
-def check_completions(commands, messages, entries=128, statuses=None, complete=True):
+def check_completions(commands, messages, entries=128, statuses=None, complete=True,
+                      revision=BASE):
     """Rule violations of an observed completion message sequence.
 
     ``messages`` are the 32-bit words in transfer order. ``statuses`` maps a
@@ -448,11 +603,11 @@ def check_completions(commands, messages, entries=128, statuses=None, complete=T
     statuses = statuses or {}
     errors = []
     progress = [_Progress() for _ in commands]
-    accepted = [reject_code(command) == REJECT_NONE for command in commands]
+    accepted = [reject_code(command, revision) == REJECT_NONE for command in commands]
     next_verdict = 0
 
     for position, word in enumerate(messages):
-        message = decode_message(word)
+        message = decode_message(word, revision)
         where = f"message {position} ({word:08x})"
         if message.spare:
             errors.append(f"{where}: unused bits not zero")
@@ -469,7 +624,7 @@ def check_completions(commands, messages, entries=128, statuses=None, complete=T
             if message.tag != command.tag:
                 errors.append(f"{where}: verdict of command {index} has tag "
                               f"{message.tag:#x}, expected {command.tag:#x}")
-            expected = reject_code(command)
+            expected = reject_code(command, revision)
             if message.reject != expected:
                 errors.append(f"{where}: command {index} reject code "
                               f"{message.reject}, expected {expected}")
@@ -536,7 +691,7 @@ def check_completions(commands, messages, entries=128, statuses=None, complete=T
         state = progress[index]
         if not accepted[index] or state.verdict < 0:
             continue
-        message = decode_message(messages[state.verdict])
+        message = decode_message(messages[state.verdict], revision)
         for hit, name, same in ((message.sector_hit, "sector",
                                  lambda other: other.sector == command.sector),
                                 (message.row_hit, "row",
@@ -642,15 +797,18 @@ REG_REJECT_COUNT = 0x06
 REG_ERROR_COUNT = 0x07
 
 ID_VALUE = 0x524D0100
+ID_VALUE_FINAL = 0x524D0200
 
 
 class Registers:
     """Core registers as seen through the ring, updated by block events."""
 
-    def __init__(self, entries=128):
+    def __init__(self, entries=128, revision=BASE):
         if not 64 <= entries <= 160:
             raise ValueError(f"ENTRIES {entries} outside 64 to 160")
+        _check_revision(revision)
         self.entries = entries
+        self.identity = ID_VALUE_FINAL if revision == FINAL else ID_VALUE
         self.reset()
 
     def reset(self):
@@ -663,7 +821,7 @@ class Registers:
     def read(self, address):
         _check_range("address", address, 8)
         values = {
-            REG_ID: ID_VALUE,
+            REG_ID: self.identity,
             REG_CONFIG: self.entries,
             REG_SCRATCH: self.scratch,
             REG_IN_USE: self.in_use,
