@@ -17,7 +17,8 @@ export OPENROAD_EXE
 
 # The tree builder spends skew on timing unless it is bounded, and the
 # tree's non-default rules stop repair after the tree (ODB-0445).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.20 -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.20 -apply_ndr none \
+                -sink_clustering_size 30 -sink_clustering_max_diameter 150
 
 # simulation: SIM_RUN TOP FILES..., four states, cell models without timing
 SIM_RUN      = poppy sim -nospecify --threads 2 --top
