@@ -86,6 +86,9 @@ proc upsize_slew_drivers {limit} {
         }
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
             error "eco: no pin $name of the slew report"
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
