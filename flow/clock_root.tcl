@@ -10,6 +10,12 @@
 set low    3.72
 set high   3.95
 set limit  3.97
+
+# Placement estimates miss what routing adds to each tree at the slow
+# corner: the routed clock report of run clock-diameter read 0.33 ns more
+# at the clk port registers and 0.05 ns more on ring_clk. The window is
+# held against the estimate plus that allowance.
+set ::routing_allowance {clk 0.33 ring_clk 0.05}
 set scene  slow
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -70,6 +76,7 @@ proc clock_sinks {block registers clock} {
 # each midway between early and late. The timer names the sink with the
 # latest late arrival, which is also the latest midway.
 proc measure {register_pins macro_pins clock scene} {
+    set allowance [expr {$scene eq "slow" ? [dict get $::routing_allowance $clock] : 0.0}]
     set total 0.0
     foreach pin $register_pins {
         set total [expr {$total + [clock_arrival $pin $clock $scene]}]
@@ -83,7 +90,7 @@ proc measure {register_pins macro_pins clock scene} {
     foreach pin $macro_pins {
         set latest [expr {max($latest, [clock_arrival $pin $clock $scene])}]
     }
-    return [list $mean $latest]
+    return [list [expr {$mean + $allowance}] [expr {$latest + $allowance}]]
 }
 
 # ---------------------------------------------------------------------------

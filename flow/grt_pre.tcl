@@ -13,3 +13,34 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00
+
+# ---------------------------------------------------------------------------
+# Clock nets above the leaves
+# ---------------------------------------------------------------------------
+
+# Coupling to neighbours at minimum spacing made the routed tree's nets
+# about 30% heavier than their estimates. Nets that drive only other clock
+# cells get twice the spacing on met3 and met4; the leaf nets keep the
+# default rule, since their pins sit in full rows.
+create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![string match *clkp* [$master getName]]} {
+                set leaf 1
+                break
+            }
+        }
+    }
+    if {!$leaf && [llength [$net getITerms]] > 1} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "clock trunk rule on $trunk_nets nets"

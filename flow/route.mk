@@ -13,8 +13,13 @@ export PRE_CTS_TCL            = flow/padding.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export FLOW_MODE_SDC          = constraints/flow.sdc
 
+# At the fast corner the extracted hold slack of an endpoint lay up to
+# 0.034 ns below its global-route estimate for 99% of endpoints (route-full,
+# 55,000 endpoints within 0.4 ns), so the tree and global-route stages
+# repair hold to 0.04 ns. The repair rounds on the routed database take the
+# rest on extracted parasitics.
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN  = 0.10
+export HOLD_SLACK_MARGIN  = 0.04
 
 CTS_SETTINGS = $(SKIP_CTS_REPAIR_TIMING) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_MODE_SDC) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
