@@ -12,19 +12,25 @@ FINAL=build/flow/results/sky130hd/stromac/base
 # model and floorplan-check tests
 step model-tests python3 -m pytest -q tests
 
-# lock, design, bench, coverage and mutants on the RTL
-step function signoff run signoff/stromac.toml --only lock,design,bench,coverage,mutants \
+# The RTL checks need no layout, so they run beside the flow.
+background function signoff run signoff/stromac.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4
 
-# full-size flow through detailed routing, and the placed-layout checks
+# full-size flow through detailed routing
 step flow make gds report-place THREADS=8
-step floorplan make check-floorplan
-step early make early
 
 # The routed layout is held to its constraints, legality, supplies,
-# routing and slack. Misses listed in signoff/pending leave it OPEN.
-step route signoff run signoff/stromac.toml --only constrained,sdc,exceptions,placement,macros,grid,routing,antenna,slack \
-    --out build/signoff/route -j 8
+# routing and slack. Misses listed in signoff/pending leave it OPEN. The
+# router's own check is the longest part and runs in a sign-off run of its
+# own beside the timing.
+background route signoff run signoff/stromac.toml --only constrained,sdc,exceptions,placement,macros,grid,slack \
+    --out build/signoff/route -j 6
+background route-check signoff run signoff/stromac.toml --only routing,antenna \
+    --out build/signoff/route-check -j 2
+
+# placed-layout checks
+step floorplan make check-floorplan
+step early make early
 
 # equivalence of the synthesized and the routed netlists
 step equivalence make equiv
@@ -34,4 +40,5 @@ step equivalence-routed make equiv-routed
 step scan-shift make scan-shift NETLIST=$FINAL/6_final.v CHAINS=$FINAL/scan_chains.txt
 step trial-route make trial-route
 
+collect
 finish ci
