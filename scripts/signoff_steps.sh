@@ -12,8 +12,9 @@ FINAL=build/flow/results/sky130hd/stromac/base
 # every stage to GDS and the hand-off views
 step build make gds handoff THREADS=$THREADS
 
-# the sign-off command, every check
-step signoff signoff run signoff/stromac.toml
+# the sign-off command, every check, renewing the recorded figures in
+# runs/signoff.csv
+step signoff signoff run signoff/stromac.toml --record
 
 # own checks of what sign-off does not measure
 step utilization make check-floorplan
