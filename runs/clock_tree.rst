@@ -167,3 +167,105 @@ What is left open: gated branches shorter than 1.67 ns need the registers
 of one gate placed together, which the floorplan's pin and array plan
 works against, or another split of the clock gates in the RTL, which is
 frozen. Both misses stand in the pending list with the figures above.
+
+7. Closure attempts
+===================
+
+Each attempt below was run from the placed database of run route-full
+through the tree, global and detailed routing, the repair rounds and the
+fill, and judged by the routed clock report (``make report-route``, slow
+corner with the maximum RC rules, arrivals midway between early and late).
+The flow's worktree for each is named after the run.
+
+7.1 Where routing adds to the tree
+----------------------------------
+
+The expanded path to the latest sink of run route-full, by placement
+estimates after the tree step and on the routed, extracted layout, shows
+that the routed nets above the leaves are 25 to 36% heavier than their
+estimates (late arrivals, with the 5% derate):
+
+::
+
+  stage                                    estimate           routed
+                                           cap pF   time ns   cap pF   time ns
+  clkbuf_0_clk/X          buf_16           0.196    0.431     0.246    0.468
+  clkbuf_3_4_0_clk/X      buf_16           0.180    1.352     0.233    1.515
+  clkbuf_4_9__f_clk/X     buf_16           0.127    1.758     0.147    1.974
+  u_gate.u_cell/GCLK      sdlclkp_2        0.014    2.398     0.016    2.653
+  clkbuf_0__000775_/X     buf_12           0.168    2.805     0.217    3.121
+  clkbuf_3_1__f__000775_/X buf_16          0.184    3.595     0.250    4.059
+  g_entry[5].data_q[77]/CLK                         3.965              4.499
+
+Of the clock wiring of route-full, 259 mm of 608 mm lies on met1 and met2
+(leaf connections and pin access; 44,434 li1 to met1 and 7,641 met2 to
+met3 vias), and the rest on met3 and met4, as the routing layers set.
+
+7.2 Attempts
+------------
+
+The attempts and their routed figures for ``clk`` are listed below. The
+``ring_clk`` tree met both figures in every run.
+
+=====================  ===============================================  =========  ==========  =============
+run                    change                                           port mean  latest      hold buffers
+                                                                        (ns)       sink (ns)   (tree, route)
+=====================  ===============================================  =========  ==========  =============
+route-full             none                                             4.100      4.274       1,188, 4,019
+clock-trunk-ndr        twice the spacing on met3 and met4 for the       4.045      4.272
+                       1,704 clock nets above the leaves
+clock-diameter         leaf clusters of up to 30 sinks within 150 um;   4.185      4.410       769, 3,271
+                       a root ``clkbuf_8`` put in on estimates
+clock-allowance        clusters, spacing rule on 1,004 nets, root       3.901      4.073       181, 3,575
+                       delays judged against the estimate plus 0.33 ns,
+                       hold margin 0.04 ns at the tree and route stages
+grt-padding            the same, with the global-route cell padding     3.896      4.057       181, 3,574
+=====================  ===============================================  =========  ==========  =============
+
+The wider clusters cut the trees behind the clock gates from four levels to
+two or three (the tree builder now reaches the gates 1.52 ns before the last
+register, against 2.04 ns) and brought the estimated latency down from 3.67
+to 3.80 ns to 3.59 to 3.72 ns. Run clock-diameter then put a ``clkbuf_8``
+at the root to lift the port registers from 3.653 to 3.850 ns by estimates,
+and routing added 0.33 ns at the port registers and 0.50 ns at the latest
+sink. The clock root script now judges its window against the estimate
+plus the 0.33 ns that this run measured (0.05 ns on ``ring_clk``), so it put
+no cell at the ``clk`` root in the runs that followed.
+
+The tree builder's repair of the routed tree of run clock-allowance
+(run clock-tree-repair: skew limit 0.15 ns, two rounds, judged by skew) took
+the skew from 309 to 294 ps and undid its second round; it was not kept. A
+skew limit of 0.15 ns in place of 0.20 ns left the tree unchanged (the
+tree builder's skew was already 122 ps).
+
+7.3 What remains
+----------------
+
+The port registers of ``clk`` now arrive within the 3.7 to 4.0 ns window.
+The latest sink still misses the 4.0 ns limit by 0.057 ns in run
+grt-padding. It is a register behind no gate (``u_hazard_table.hazard[38]``),
+which the tree pads to the gated branches: in run clock-allowance its path
+runs through four buffers of fanout one (``clkbuf_2``, ``buf_6``,
+``buf_16``, ``clkbuf_1``), 1.12 ns that balance it against the gated
+branches, and routing adds 0.36 ns to the latest sinks against 0.25 ns on
+average, so the padded branches end later than the gated ones they follow.
+
+::
+
+  1.603  clkbuf_3_1_0_clk/Y   clkinv_16 (0.311 pF)   top tree, levels 0 to 3
+  1.933  clkbuf_4_5_0_clk/X   clkbuf_2, fanout 1     balancing
+  2.140  clkbuf_5_5_0_clk/X   buf_6, fanout 1
+  2.528  clkbuf_6_6__f_clk/X  buf_16
+  2.811  clkbuf_7_10__f_clk/X buf_16, fanout 1
+  3.071  clkbuf_leaf_58_clk/X buf_16
+  3.367  clkbuf_9_15_0_clk/X  clkbuf_1, fanout 1
+  3.891  clkbuf_10_10__f_clk/X clkbuf_8 (0.129 pF)
+  4.273  clkbuf_leaf_201_clk/X buf_16
+  4.277  u_hazard_table.hazard[38]/CLK   (late, with the 5% derate)
+
+Three structurally different attempts (the spacing rule on the trunk, wider
+leaf clusters under the gates, and the root decision held to the routed
+figure), on top of the seven of section 6, leave the latest sink at
+4.057 ns. The row stays in the pending list with this figure. A tree whose
+ungated branches are built against the gated branches' routed latency, or
+gates split in the RTL by array and bit group, are the next steps.
