@@ -35,5 +35,8 @@ From the clock tree on, figures are propagated-clock figures. For runs
 that reached sign-off, wns_ns and hold_ns are the sign-off command's worst
 setup slack over the modes at the slow corner and worst hold slack at the
 fast corner, on parasitics extracted from the final layout; area_um2 is
-its standard-cell area of the final layout. ``signoff.csv`` holds the
-figures that the recorded sign-off run of run route-full wrote.
+its standard-cell area of the final layout. For runs that stopped at the
+routed clock report, wns_ns and hold_ns are the last repair round's own
+figures on extracted parasitics (function constraints with the scan enable
+free), not sign-off figures. ``signoff.csv`` holds the figures that the
+last recorded sign-off run wrote.

@@ -35,3 +35,9 @@ signoff-first,2026-12-23,129,sign-off (cut before its report),,,,18,0,,route_ful
 signoff-second,2026-12-23,129,sign-off,0.213,0.000,0.129,10,0,1678196,route_full.rst
 cts-clone-gates,2026-12-23,129,clock tree (stopped),,,,,,,clock_tree.rst
 route-full,2026-12-23,129,sign-off,0.206,0.000,0.090,5,0,1641663,route_full.rst
+clock-trunk-ndr,2026-12-23,129,final (clock report),,,,24,0,,clock_tree.rst
+clock-diameter,2026-12-23,129,final (clock report),0.053,,0.095,8,0,,clock_tree.rst
+clock-tree-repair,2026-12-23,129,repair of the routed tree (not kept),,,,,,,clock_tree.rst
+clock-allowance,2026-12-23,129,final (clock report),0.053,,0.083,6,0,,clock_tree.rst
+grt-padding,2026-12-23,129,final (clock report),0.094,,0.080,3,0,,clock_tree.rst
+grt-padding-wide,2026-12-23,129,global route (stopped),,,,9,,,clock_tree.rst
