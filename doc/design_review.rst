@@ -247,3 +247,160 @@ minute, so each stays listed here.
    * - ``rtl/dispatch.sv`` line 76: ``data_valid`` without reset
      - The register follows ``read_valid``, which is reset, so one clock
        edge within the minimum reset length clears it.
+
+4. Final revision review
+========================
+
+The final revision's specification, plan, integration notes and reference
+model were reviewed in the same way before its RTL was written. Bench runs
+of the final revision's testbench are named by their plusargs, and none of
+them has been run yet. Flow runs of the drop are to be recorded in
+``runs/`` and have not been made either. The findings are listed below,
+serious ones first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A RAID-6 entry A and the next entry B are started. B's old parity
+       sector waits at its first beat for a parity slot that A holds, and A
+       frees it only after reads that wait for A's host beats or for drive
+       write beats. A data mover shared by the host and drive read DMAs, or
+       one engine for both drive streams, holds those behind B's offered
+       beat, and all three streams stop. Such neighbours are correct for
+       the base revision.
+     - serious
+     - The host and drive write streams must never wait for a drive read
+       transfer (interface specification, section 5.2, integration notes,
+       section 3.4). Lowest-free binding of old parity is kept, because
+       reserving slots at the start would break the 768-cycle rate. The
+       integration notes no longer say that the final views replace the
+       base's without a change for the DMAs.
+     - pipeline model copies with ``HOST_WAITS_FOR_READ`` and
+       ``WRITE_WAITS_FOR_READ``, which ``make model`` requires to fail on
+       liveness (790,065 and 942,312 states), while the same copies of the
+       base configuration pass; bench ``test=raid6_neighbours`` (final
+       revision), not yet run
+   * - Q2
+     - The growth lands in the middle band, which holds nearly every cell
+       and is 82.6% full in the routed base (run signoff-second), while the
+       plan judged the drop by the whole free core at 54.6%. The drop takes
+       the band to about 85% to 87%, with the densest stretches of the base
+       already at 86% to 87%.
+     - serious
+     - The plan gives the band's fill at synthesis and after routing for
+       base and drop, places the descriptor growth at the west end and the
+       lanes along the D and P macros, sets a band limit of 87% after
+       routing, and opens the channels beside the D and P macros to the
+       lane logic if the limit is exceeded (plan, section 7.5).
+     - the drop's placed and routed trial (``make q-route``), to be
+       recorded; a band fill item in the floorplan check, not yet written
+   * - Q3
+     - A Q sector sent for a RAID-5 entry while no started entry awaits a
+       drive read sector waits at the port. If the next entry to start is a
+       RAID-6 entry with the same index, the sector is taken as its old Q,
+       and that entry fails with status 6.
+     - minor
+     - The condition is stated (interface specification, section 5.6,
+       integration notes, section 3.4). No drop logic is added, because only
+       illegal traffic is concerned.
+     - model test ``test_stray_q_sector_held_at_the_port_fails_a_later_raid6_entry``;
+       bench ``test=raid6_stray_q`` (final revision), not yet run
+   * - Q4
+     - A RAID-5 update and then a RAID-6 update of one row leave Q stale in
+       the RAID-5 update's 32 beats, although the hazards are right. The
+       committed ``raid6`` case used RAID-5 commands on rows with Q.
+     - minor
+     - Every update of a row that keeps Q must be RAID-6, which the block
+       cannot check (interface specification, sections 3.4 and 6.1,
+       integration notes, section 3.4). The ``raid6`` case uses RAID-5
+       updates only on a row without Q and one drive index per sector.
+     - model tests ``test_raid6_case_keeps_every_row_consistent`` and
+       ``test_raid5_update_of_a_q_row_leaves_q_stale`` (32 beats of Q
+       differ)
+   * - Q5
+     - A block that takes exactly 512 and 768 cycles gives 644.1 cycles over
+       32 alternating updates that start with a RAID-5 update, when the mean
+       is taken over consecutive done messages, and so misses the 640-cycle
+       goal.
+     - minor
+     - ``bench_mixed_update_interval_cycles`` (at most 640) is taken over
+       whole RAID-5 and RAID-6 pairs, an even number of intervals, beside
+       ``bench_raid6_update_interval_cycles`` (at most 768) (plan, section
+       7.8).
+     - model tests of ``update_interval`` on 32, 33 and 65 updates; bench
+       ``test=workload`` (final revision), not yet run
+   * - Q6
+     - The lane trial that timed the multiply had no wires. In the routed
+       base the worst stage 4 path, ``u_sram_s3.read_capture[20]`` to
+       ``u_slice3.delta_q[20]``, runs 2.1 mm with 2.200 ns of slack, and the
+       multiply adds about 1.2 to 1.5 ns to it.
+     - minor
+     - The path is listed with a budget of 0.5 ns after placement, and the
+       merge, delta and matrix registers of each lane are placed by script
+       beside its D macro (plan, section 7.6).
+     - the drop's placed and routed trial, timing of the
+       ``u_slice*.delta_q`` endpoints, to be recorded
+   * - Q7
+     - The drive read match path, ``g_slot[1].entry_q[4]`` to
+       ``g_parity[0].count[5]`` with 0.761 ns of slack in the routed base,
+       gains the old Q match terms and the Q slot select.
+     - minor
+     - The path is listed with a budget of 0.4 ns after placement. The
+       expected entries' RAID-6 flags and awaited kinds are registered, and
+       the fixed Q slot of Q9 makes the slot choice two-way (plan, section
+       7.6).
+     - the drop's placed and routed trial, timing of ``g_parity*.count``
+       and ``u_sram_p*.write_addr_q``, to be recorded
+   * - Q8
+     - With a sector kind per drive write place alone, ``dwr_port``
+       releases a RAID-6 entry at the last beat of its new parity and frees
+       its S and D pair while the Q pass still reads it. The signals that
+       ``drd_port`` needs were not listed.
+     - minor
+     - The plan lists a last-sector flag per drive write place, the RAID-6
+       flags of both expected entries to ``drd_port``, the two-bit sector
+       kind back to the buffer manager and status bit 3 (plan, sections 3.2
+       and 7.2).
+     - bench ``test=raid6_release`` (final revision), a RAID-6 entry
+       followed at once by another, release one cycle after the last beat
+       of new Q; not yet run
+   * - Q9
+     - Lowest-free binding puts old Q in slot 0 whenever a RAID-6 entry's
+       old parity finds slot 0 held, against the requirements.
+     - minor
+     - Old Q always takes slot 1 and old parity the lowest free slot. The
+       stall this adds (old parity in slot 1, old Q waiting for the
+       entry's own parity pass) is stated and cannot deadlock under the
+       obligation of Q1 (interface specification, section 5.6, plan,
+       section 7.3).
+     - pipeline model covers of an old Q waiting for slot 1 while slot 0 is
+       free and of a RAID-6 old parity in slot 1, with the liveness
+       property; model test ``test_parity_slot_binding``; bench
+       ``test=raid6_q_slot`` (final revision), not yet run
+   * - Q10
+     - The plan delivered the drop as an ECO on the frozen database, while
+       the drop needs a new netlist, re-tiered table arrays and new scan
+       chains.
+     - minor
+     - The drop runs the whole flow with the base's scripts inside the
+       die, pins, pin order, macro places and supply grid of the base's
+       routed database, by the targets ``q-synth`` to ``q-gds`` (plan,
+       section 7.1).
+     - the drop's targets from a clean checkout and the drop's sign-off
+       run with its ``[frozen]`` table, not yet run
+   * - Q11
+     - The plan called the extended pipeline model not run, and with
+       ``RAID6_OFFERS`` false the run failed on three RAID-6 covers that
+       the base cannot reach.
+     - minor
+     - The RAID-6 covers count as hit when ``RAID6_OFFERS`` is false, and
+       the results are recorded (plan, section 5.5).
+     - ``make model``: pipeline model 1,095,102 states and its base
+       configuration 429,907 states, no error

@@ -20,10 +20,13 @@ from above.
 
 Both revisions are delivered in the same outline with the same pins and pin
 order, so the final revision's views replace the base revision's without a
-change to the chip's floorplan or routing. Software tells them apart by the
-``ID`` register (0x524D0100 in the base revision, 0x524D0200 in the final
-one), and must send RAID-6 commands only to the final revision, because the
-base revision rejects them.
+change to the chip's floorplan or routing. The DMAs, however, must keep the
+stream rule of section 3.4, which the base revision does not need. A DMA that
+holds host or drive write beats behind a waiting drive read beat works with
+the base revision but can deadlock the final one. Software tells the revisions
+apart by the ``ID`` register (0x524D0100 in the base revision, 0x524D0200 in
+the final one), and must send RAID-6 commands only to the final revision,
+because the base revision rejects them.
 
 2. Clocks and resets
 ====================
@@ -105,11 +108,24 @@ place and the next update of the row reads them.
 
 The DMAs handle the Q sector of a RAID-6 update by the rules below.
 
+* The host stream and the drive write stream must never wait for a drive
+  read transfer. The host DMA offers an entry's host beats, and the drive
+  write DMA accepts drive write beats, while a drive read beat waits for
+  ``drd_tready``, and the drive read DMA never holds back drive write beats.
+  A data mover shared by the host and drive read DMAs, or one engine for both
+  drive streams, must serve each stream on its own. The block can hold
+  ``drd_tready`` low at an old parity or old Q sector until a parity buffer
+  is freed, and that needs host beats and room on the drive write stream
+  (interface specification, sections 5.2 and 5.6).
 * The drive read DMA sends the row's old Q sector (TUSER 2, 256 beats, TLAST
   on the last) after the old parity sector of each RAID-6 entry and before
-  any sector of the next entry, and for no other entry. The block drops a Q sector of a RAID-5 entry without a
-  trace in any done status, so the DMA cannot rely on the block to report
-  such a mistake.
+  any sector of the next entry, and for no other entry. A Q sector sent by
+  mistake for a RAID-5 entry is dropped without a trace only while another
+  started entry awaits a drive read sector. Otherwise it waits at the port,
+  and if the next entry to start is a RAID-6 entry with the same index, it
+  is taken as that entry's old Q sector and fails it with status 6.
+* Every update of a row whose Q is kept must be a RAID-6 update. A RAID-5
+  update of such a row leaves Q stale, and the block cannot detect it.
 * The drive write DMA takes the new Q sector (TUSER 2) after the new parity
   sector of a RAID-6 entry and writes it to the row's Q drive. It commits the
   three output sectors together, after a done message with status zero.
@@ -117,7 +133,7 @@ The DMAs handle the Q sector of a RAID-6 update by the rules below.
   failed like any other, and its three output sectors are dropped.
 * A RAID-6 update takes 768 cycles of each drive stream, against 512 for a
   RAID-5 update, so a DMA that feeds the block without gaps sees one update
-  every 768 cycles in RAID-6 traffic and every 640 cycles on average with the
+  every 768 cycles in RAID-6 traffic and one pair every 1,280 cycles with the
   two kinds alternating.
 
 4. Test

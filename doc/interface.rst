@@ -173,6 +173,11 @@ the index as given: it does not check it against the row's width or against
 the sector key, and two commands of one row with the same index are not
 flagged.
 
+Every update of a row whose Q sector is kept must be a RAID-6 update. A
+RAID-5 update of such a row writes new data and new parity and leaves the Q
+sector as it was, so Q no longer matches the row's data. The block cannot
+detect this, because it does not know which rows keep Q.
+
 4. Completion messages
 ======================
 
@@ -267,8 +272,22 @@ drive write    new data sector (TUSER 0), then new parity sector (TUSER 1),
 The block holds ``host_tready`` and ``drd_tready`` low while no started entry
 awaits data on that stream, so a beat sent ahead of its start message waits.
 It may also hold ``drd_tready`` low at the first beat of a parity sector, or
-in the final revision of a Q sector, until a parity buffer is free. Inside a
-sector without an error both readies stay high.
+in the final revision of a Q sector, until a parity buffer is free (section
+5.6). Inside a sector without an error both readies stay high.
+
+In the final revision the host stream and the drive write stream must never
+wait for a drive read transfer. While a drive read beat waits for
+``drd_tready``, the host DMA must go on offering host beats and the drive
+write DMA must go on accepting drive write beats, and the drive read DMA must
+hold back neither. A neighbour that serves two of these streams with one
+engine (for example a data mover shared by the host and drive read DMAs, or
+one drive engine for both drive streams) must meet this for each stream on
+its own. The reason is that a parity buffer is freed only after reads that
+wait for host beats and for room on the drive write stream, so a neighbour
+that holds these back behind a waiting drive read beat stops all three
+streams for good. In the base revision a parity buffer is always free when
+an old parity sector arrives, so the base does not need the rule, and a
+neighbour that keeps it can serve either revision.
 
 5.3 Beat values
 ---------------
@@ -410,15 +429,26 @@ and g^255 = 0x01.
 A RAID-6 update moves 768 beats on each drive stream, against 512 for a RAID-5
 update. With no back-pressure, the host stream keeping up and the drive read
 stream fed without gaps, back-to-back RAID-6 updates are released every 768
-cycles, and RAID-5 and RAID-6 updates that alternate every 640 cycles on
-average. RAID-5 updates alone still take 512 cycles each.
+cycles, and alternating RAID-5 and RAID-6 updates every 1,280 cycles per
+pair, 640 cycles on average. RAID-5 updates alone still take 512 cycles
+each.
 
-The block has two parity buffers. The first beat of an old parity or old Q
-sector takes a free one, and the buffer is free again once that sector has
-been read for its output sector. A RAID-6 entry can therefore hold both
-buffers while its old Q sector arrives. If its reads then wait for host beats
-or for space on the drive write stream, ``drd_tready`` is held low at the
-first beat of the next old parity or old Q sector until a buffer is free.
+The block has two parity buffers, 0 and 1. The first beat of an old parity
+sector takes the lower-numbered free buffer, and the first beat of an old Q
+sector always takes buffer 1. A buffer is free again once the last beat of
+its sector has been read for the output sector. ``drd_tready`` is held low
+at the first beat of an old parity sector while both buffers are held, and
+at the first beat of an old Q sector while buffer 1 is held.
+
+A RAID-6 entry therefore holds both buffers while its old Q sector arrives,
+and the next entry's old parity sector waits until the RAID-6 entry's new
+parity sector has been read. If buffer 0 is still held by an earlier entry
+when a RAID-6 entry's old parity sector arrives (its reads wait for host
+beats or for room on the drive write stream), that old parity takes buffer
+1, and the entry's old Q sector waits until the entry's own new parity
+sector has been read. Every such wait ends once the earlier reads have their
+host beats and their room on the drive write stream, which the obligation of
+section 5.2 provides.
 
 The outcomes of the cases that concern Q are listed below. Each follows from
 the rules of sections 3.2, 5.4 and 7.1.
@@ -440,14 +470,24 @@ later sector)                          that depend on a missing old Q beat are
                                        carries TUSER 3. The drive write DMA drops
                                        the three sectors, so old data, parity and Q
                                        stay on the drives.
-Q sector offered for a RAID-5 entry    No expected sector matches, so the sector is
-(TUSER 2 with the TID of an entry      dropped with every beat through its TLAST.
-that expects no Q sector)              The RAID-5 entry completes with the status
-                                       of its own sectors, and no beat of the Q
-                                       sector is written anywhere.
+Q sector offered for a RAID-5 entry    While another started entry awaits a drive
+(TUSER 2 with the TID of an entry      read sector, no expected sector matches, so
+that expects no Q sector)              the sector is dropped with every beat through
+                                       its TLAST, and no beat of it is written
+                                       anywhere. While no started entry awaits one,
+                                       its first beat waits (section 5.2). If the
+                                       next entry to start is a RAID-6 entry with
+                                       the same index, the beat matches that
+                                       entry's old Q sector, its old data and old
+                                       parity sectors fail, and its done status is
+                                       6 (bits 11 and 12). Otherwise it is dropped
+                                       as above. The RAID-5 entry completes with
+                                       the status of its own sectors in both cases.
 old Q sector sent ahead of the old     Its first beat matches a later expected
 parity sector of its entry             sector, so the old parity sector fails (bit
                                        12) and the Q sector is taken.
+RAID-5 update of a row that keeps Q    The update completes normally, and the row's
+                                       Q sector is left stale (section 3.4).
 core reset during a Q sector, on       As for any core reset (section 7.1). The
 either stream                          transfer ends, no done message is sent for
                                        any held entry, and the neighbours drop
@@ -483,9 +523,10 @@ a release in the lookup cycle of a matching command     the released entry is no
                                                         and the command does not wait for it
 a release in the cycle after the lookup                 the hit is reported, and the command does not
                                                         wait for the released entry
-RAID-5 and RAID-6 commands on one stripe row            as two commands on one row; the row key
-                                                        covers the row's Q sector as well as its
-                                                        parity sector
+RAID-5 and RAID-6 commands on one stripe row            ordered as two commands on one row, with
+                                                        the row key covering the Q sector as well
+                                                        as the parity sector; on a row that keeps
+                                                        Q this traffic is not allowed (section 3.4)
 independent commands                                    start in any order; the pick is round-robin
                                                         over ready entries, so a ready entry waits
                                                         for at most ``ENTRIES`` starts

@@ -104,6 +104,36 @@ completion arbiter shows ``start_free`` when no start message waits. Both
 reflect every start up to the previous cycle, and ``dispatch`` leaves at least
 one idle cycle after each start so that neither is read stale.
 
+Inside the data units the buffer manager and the two drive ports exchange
+the signals below in the base revision. The final revision widens them as
+listed, and section 7.2 gives the reasons.
+
+=========================  ==================  =================================
+base revision              direction           final revision
+=========================  ==================  =================================
+``expect_entry``,          buffer manager to   adds ``expect_raid6`` and
+``expect_second_entry``    ``drd_port``        ``expect_second_raid6``, the
+                                               RAID-6 flag of each expected
+                                               entry
+``entry_push``             buffer manager to   adds ``entry_push_raid6``, so
+                           ``drd_port``        that a RAID-6 start counts 768
+                                               awaited beats
+``parity_slot_free``       buffer manager to   adds ``q_slot_free`` (parity
+                           ``drd_port``        slot 1 free)
+``write_parity``,          ``drd_port`` to     become ``write_kind[1:0]`` and
+``sector_parity``          buffer manager      ``sector_kind[1:0]``, the kind
+                                               of the beat and of the ending
+                                               sector
+``push_parity``            buffer manager to   becomes ``push_kind[1:0]``, and
+                           ``dwr_port``        ``push_entry_last`` marks the
+                                               last output sector of its entry
+``last_parity_sent``,      ``dwr_port`` to     become ``last_sector_sent`` and
+``last_parity_entry``      buffer manager      ``last_sector_entry``, the last
+                                               beat of an entry's last sector
+status bit 3, always 0     buffer manager to   set by an error in the old Q
+                           release event       sector
+=========================  ==================  =================================
+
 3.3 Command pipeline
 --------------------
 
@@ -140,9 +170,10 @@ the next rising edge by a register beside the macro. Each ``rmw_slice``
 combines S and D beside its D macro and the parity beside its P macro, and
 registers the result for the drive write stage near the east edge.
 
-In the final revision the P class holds old Q sectors as well, a RAID-6 entry
-reads S and D a third time for its new Q sector, and the multiply by g^i is
-done in the merge stage of each ``rmw_slice`` (section 7).
+In the final revision the P class holds old Q sectors as well, always in
+its second slot (slot 1), a RAID-6 entry reads S and D a third time for its
+new Q sector, and the multiply by g^i is done in the merge stage of each
+``rmw_slice`` (section 7).
 
 4. Constraints
 ==============
@@ -273,11 +304,21 @@ For the final revision the model also offers a RAID-6 command on a fourth key
 pair, which hits the first pair by sector and the third by row. A RAID-6
 entry reads an old Q sector after its old parity sector and writes a new Q
 sector after its new parity sector, and its release follows the new Q
-sector. Old parity and old Q sectors each take a parity slot, and the drive
-read stream waits at either while both slots are taken. A RAID-6 entry frees
-its parity slot when its new parity sector has left and its Q slot at the
-release, and a RAID-5 entry frees its parity slot at the release. The
-constant ``RAID6_OFFERS`` removes the RAID-6 command.
+sector. An old parity sector takes the lower-numbered free parity slot and
+an old Q sector always slot 1. The drive read stream waits at an old parity
+sector while both slots are taken and at an old Q sector while slot 1 is
+taken. A RAID-6 entry frees its parity slot when its new parity sector has
+left and its Q slot at the release, and a RAID-5 entry frees its parity
+slot at the release. The constant ``RAID6_OFFERS`` removes the RAID-6
+command.
+
+The neighbours meet the stream obligation of the interface specification,
+section 5.2: host beats and drive write beats move whenever the block takes
+them. Two constants replace them with neighbours that break it.
+``HOST_WAITS_FOR_READ`` holds host beats while the drive read DMA offers a
+beat, as a data mover shared by the two streams does, and
+``WRITE_WAITS_FOR_READ`` holds drive write beats in the same way, as one
+engine for both drive streams does.
 
 5.3 Sizes
 ---------
@@ -315,10 +356,9 @@ order                  releases and done messages of conflicting   starts and re
                        updates follow acceptance order             follow acceptance order
 dependencies           not modeled                                 a written row holds exactly the older
                                                                    conflicting entries still held
-parity slots           not modeled                                 the slots in use equal the bound old
-                                                                   parity and old Q sectors, and without a
-                                                                   RAID-6 entry they never exceed the S and
-                                                                   D pairs in use
+parity slots           not modeled                                 a slot holds one sector at most, and
+                                                                   without a RAID-6 entry the slots in use
+                                                                   never exceed the S and D pairs in use
 acceptance             no queue overflow                           no lost command, no allocation of a held
                                                                    entry, no queue overflow, at most four
                                                                    verdicts and one start message wait
@@ -331,23 +371,35 @@ release in the lookup cycle of a matching command and in the cycle after it,
 four waiting verdicts, a full table, a drive read waiting for a held write, and
 a verdict naming a reused entry waiting ahead of the previous holder's done.
 The pipeline model's RAID-6 covers are a RAID-6 entry holding both parity
-slots, a parity or Q sector waiting for a slot, and RAID-5 and RAID-6 entries
-started together.
+slots, an old parity sector waiting for a slot, an old Q sector waiting for
+slot 1 while slot 0 is free, a RAID-6 old parity sector in slot 1, and
+RAID-5 and RAID-6 entries started together. They count as hit when
+``RAID6_OFFERS`` is false, so that the base configuration passes, and in the
+copies with neighbours that break the obligation, which deadlock before some
+of them.
 
 5.5 Results
 -----------
 
-The runs below used Rumur 2025.02.02 with two threads. Times are the range
-of three runs on the project machine, and the state counts of the failing
-variant vary with thread timing.
+The runs below were made by ``make model`` with Rumur 2025.02.02 on two
+threads, on the project machine, which other jobs shared. Times are the
+range of the runs made of each model as it now stands, and the state counts
+of a failing copy vary with thread timing. The whole target takes about 18
+minutes.
 
-==========================  ==================  ==========  ===========  ============
-run                         result              states      rules        time
-==========================  ==================  ==========  ===========  ============
-message model               no error            5,877,494   26,335,484   123 to 145 s
-pipeline model              no error            332,899     2,466,667    39 to 48 s
-message model, no ordering  data check fails    about 22k   about 60k    under 1 s
-==========================  ==================  ==========  ===========  ============
+===========================================  ================  ==========  ===========  ============
+run                                          result            states      rules        time
+===========================================  ================  ==========  ===========  ============
+message model                                no error          5,877,494   26,335,484   150 to 153 s
+pipeline model                               no error          1,095,102   8,509,257    188 to 227 s
+pipeline model, ``RAID6_OFFERS`` false       no error          429,907     3,169,177    70 to 90 s
+message model, no ordering                   data check fails  about 20k   about 56k    under 1 s
+pipeline model, host waits for drive read    liveness fails    790,065     4,363,314    136 to 150 s
+pipeline model, drive write waits for drive  liveness fails    942,312     6,446,508    221 s
+read
+both copies above, ``RAID6_OFFERS`` false    no error          341,026     1,873,045    57 s
+                                                               399,616     2,620,021    75 s
+===========================================  ================  ==========  ===========  ============
 
 Without the ordering rule, two updates of different sub-sectors of one sector
 are enough. The first is released while its two drive writes are still held,
@@ -355,11 +407,18 @@ the second starts, and its old data read is served ahead of the first write,
 so the first update's sub-sector is lost (design review case R4). With the
 rule, that read waits and every check passes.
 
-The pipeline model gained the RAID-6 command after these runs, and the
-extended model has not been run, because Rumur was not installed where it
-was written. Its result, state count and time are open, and the figures above
-hold for the base model. If the run passes five minutes, the RAID-6 offer is
-the first thing to cut down.
+With neighbours that hold host or drive write beats behind an offered drive
+read beat, the final configuration breaks the liveness property and the base
+configuration keeps it. Two started entries are enough. The later entry's
+old parity (or an old Q) sector waits at its first beat for a parity slot
+that the earlier entry holds, the earlier entry's reads wait for its host
+beats or for drive write beats, and the neighbour holds those behind the
+waiting drive read beat. ``make model`` requires both final copies to fail
+in this way and both base copies to pass.
+
+The pipeline model takes under four minutes, against the five-minute limit.
+If a later change takes it past the limit, the RAID-6 offer is the first
+thing to cut down.
 
 5.6 Rules fixed by the models
 -----------------------------
@@ -388,9 +447,13 @@ state.
   message at the same edge. Entries release in start order.
 * The parity-slot stall of the drive read stream cannot occur in the base
   revision, since parity slots in use never exceed S and D pairs in use.
-* In the final revision it can, because a RAID-6 entry can hold both parity
-  slots while its old Q sector arrives. It stalls only the drive read
-  stream, and it ends when the RAID-6 entry's old parity sector has been read.
+* In the final revision it can, because a RAID-6 entry holds both parity
+  slots while its old Q sector arrives, and an old Q sector waits for slot 1
+  even while slot 0 is free. The stall holds only the drive read stream. It
+  ends when the sector in the wanted slot has been read, which needs host
+  beats and room on the drive write stream, so the neighbours must move
+  those while a drive read beat waits (interface specification, section
+  5.2).
 
 5.7 Limits
 ----------
@@ -405,8 +468,11 @@ model stream sectors may follow each other in consecutive cycles, which is
 faster than the streams allow, and the DMAs react at once. A parity slot is
 freed when the output sector that reads it has left or at the release, which
 is later than the last read that frees it in the RTL, so the model stalls the
-drive read stream more often than the block does. Each property that these
-limits touch is left to the testbench.
+drive read stream more often than the block does. The copies with coupled
+neighbours model a data mover shared by the host and drive read streams and
+one engine for both drive streams, not every way in which neighbours can
+couple the streams. Each property that these limits touch is left to the
+testbench.
 
 6. Size and floorplan
 =====================
@@ -531,13 +597,41 @@ database.
 ------------
 
 The final revision is the same top module ``stromac`` with the RAID-6 update
-of the interface specification, section 5.6, added. It is delivered as an
-ECO on the frozen base. The base RTL, testbench and scripts stay as they are,
-so that make still rebuilds the base database, and the drop's RTL and
-testbench changes are a patch in ``eco/`` that make applies to a copy. The
-drop has its own sign-off configuration, ``stromac_q``, with the base's
+of the interface specification, section 5.6, added. The base RTL, testbench
+and scripts stay as they are, so that make still rebuilds the base database,
+and the drop's RTL and testbench changes are a patch in ``eco/`` that make
+applies to a copy. The requirements call the drop an ECO for that reason,
+but its layout is not an incremental change of the routed base. The drop
+grows the descriptor array and the lanes and adds about 1,500 flops, which
+must be placed in the table arrays and stitched into the scan chains, so it
+runs the whole flow again with the base's scripts. Its new netlist is
+placed, given a clock tree and routed anew inside the die, pins, pin order,
+macro places and supply grid that are taken from the base's routed
+database.
+
+The drop's make targets are listed below. Each runs the stage of the base
+target of the same name on the patched copy, in a results folder of its
+own, and the base targets are unchanged.
+
+================  =============================================================
+target            stage
+================  =============================================================
+``q-synth``       synthesis of the patched RTL with scan-mapped flops
+``q-floorplan``   die, pins, pin order, macro places and supply grid from the
+                  base's routed database, then the channel blockages and
+                  capture registers as in the base
+``q-place``       table arrays, global and detailed placement, scan stitching
+``q-cts``         clock tree
+``q-grt``         global route
+``q-route``       detailed route and fill
+``q-eco``         repair rounds on the routed database
+``q-final``       final database, DEF and netlist
+``q-gds``         merged GDS
+================  =============================================================
+
+The drop has its own sign-off configuration, ``stromac_q``, with the base's
 limits, a ``[frozen]`` table that holds its outline, pins and pin order to the
-base DEF, and the goals of section 7.7. No port, width or pin changes, and
+base DEF, and the goals of section 7.8. No port, width or pin changes, and
 the clocks, resets, register ring and test ports are untouched.
 
 7.2 Control units
@@ -557,15 +651,24 @@ unit                final revision
 ``dispatch``        none, the start already carries opcode and drive index
 ``cpl_arbiter``     none, the done status is already four bits wide
 ``csr``             ``ID`` reads 0x524D0200
-``drd_port``        expects an old Q sector after the old parity sector of a
-                    RAID-6 entry and matches TUSER 2 against it, waits for a
-                    parity slot at the first beat of a Q sector as of a
-                    parity sector, and counts 768 awaited beats for a RAID-6
-                    start
-``dwr_port``        keeps a two-bit kind per buffer place, sends TUSER 2 for
-                    new Q, and takes the release from the last beat of the
-                    entry's last output sector instead of its parity sector
+``drd_port``        takes the RAID-6 flag of both expected entries, expects
+                    an old Q sector after the old parity sector of a RAID-6
+                    entry and matches TUSER 2 against it, waits at the first
+                    beat of a Q sector for ``q_slot_free``, returns the
+                    two-bit kind of every written beat and ending sector, and
+                    counts 768 awaited beats for a RAID-6 start
+``dwr_port``        keeps a two-bit kind and a last-sector flag per buffer
+                    place, sends TUSER 2 for new Q, and signals the release
+                    at the last beat of a place whose last-sector flag is set
 ==================  ==========================================================
+
+The kind of a beat alone does not tell whether its entry is RAID-6. Without
+the last-sector flag, ``dwr_port`` would release a RAID-6 entry at the last
+beat of its new parity sector and free its S and D pair while the Q pass
+still reads it. The buffer manager uses the sector kind that ``drd_port``
+returns for its pops, its choice between the parity slot and the Q slot, and
+status bit 3 (done message bit 13), which an error in the old Q sector sets.
+The new signals at the unit boundaries are listed in section 3.2.
 
 7.3 Buffer plan
 ---------------
@@ -578,21 +681,35 @@ sector             class  slot                                 held until
 =================  =====  ===================================  =======================
 staged host data   S      the entry's S and D slot pair        the entry's release
 old data           D      the entry's S and D slot pair        the entry's release
-old parity         P      a free parity slot, taken at the     the read of its last
-                          sector's first beat                  beat
-old Q              P      a free parity slot, taken at the     the read of its last
+old parity         P      the lower-numbered free parity       the read of its last
+                          slot, taken at the sector's first    beat
+                          beat
+old Q              P      parity slot 1, taken at the          the read of its last
                           sector's first beat                  beat
 =================  =====  ===================================  =======================
 
-The parity slot is picked as in the base, the lower-numbered free one. While
-a RAID-6 entry's old parity sector is held, its old Q sector takes the other
-slot, and in steady RAID-6 traffic old parity always lands in slot 0 and old
-Q in slot 1, the class's second slot. Next to the base's parity slot
-register, each S and D slot keeps a bound flag and a slot register for its
-old Q sector, so the slot of every beat still comes from the entry's
-registers. A start needs a free S and D slot pair alone, never a parity slot,
-so a RAID-6 entry starts among RAID-5 entries in round-robin order and is
-never passed over for want of a parity slot.
+Old parity is bound as in the base, to the lower-numbered free slot, and old
+Q always to slot 1, the class's second slot, as the requirements place it.
+Next to the base's parity slot register, each S and D slot keeps a bound
+flag for its old Q sector, whose slot is a constant, so the slot of every
+beat still comes from the entry's registers. A start needs a free S and D
+slot pair alone, never a parity slot, so a RAID-6 entry starts among RAID-5
+entries in round-robin order and is never passed over for want of a parity
+slot.
+
+The fixed Q slot adds one stall to the drive read stream. When a RAID-6 entry
+A's old parity sector arrives while slot 0 still holds the old parity of the
+entry Z before it (Z's reads wait for host beats or for the drive write
+stream), A's old parity takes slot 1. A's old Q sector then waits at its first
+beat until slot 1 is free, which is after A's own parity pass. That pass
+follows Z's passes and A's data pass, and these wait only for host beats, for
+read credits from the drive write stream and for sectors already held. The
+interface specification, section 5.2, obliges the neighbours to deliver host
+beats and to take drive write beats while a drive read beat waits, so every
+one of these waits ends, and the stall cannot deadlock. The pipeline model
+checks this case (sections 5.2 and 5.5). Without back-pressure, and with the
+host stream keeping up, the stall does not occur, because slot 0 is then free
+again before the next old parity sector arrives.
 
 The read sequencer makes two passes of 256 beats for a RAID-5 entry and three
 for a RAID-6 entry: new data (S and D), new parity (S, D and the parity slot,
@@ -637,9 +754,12 @@ again. The S and D slot pair of update k, free from its release near cycle
 768 + d, is needed by update k+2, whose old data follows at cycle 1,536. That
 leaves about 750 cycles for the release, the start pipeline, the start
 message and the DMAs' reaction, against about 500 in back-to-back RAID-5
-traffic. With RAID-5 and RAID-6 updates alternating, every slot is again free
-at least about 500 cycles before it is needed, so the mixed rate is set by
-the streams alone at (512 + 768) / 2 = 640 cycles.
+traffic. With RAID-5 and RAID-6 updates alternating, the S and D pairs are
+free at least about 512 - d cycles ahead, as in the base. Slot 0 is taken
+by a RAID-6 old parity sector about 256 - d cycles after the RAID-5 update
+before it has freed it, and slot 1 is free for its old Q sector at least
+about 500 cycles ahead. The mixed rate is therefore set by the streams alone
+at 512 + 768 = 1,280 cycles per pair.
 
 7.4 Q datapath
 --------------
@@ -694,10 +814,12 @@ With the registered matrix the stage is no slower than the base one, whose
 latest path is the merge select's fanout. Forming the matrix inside stage 4
 would leave about 2.6 ns for the wires from the capture registers to the
 merge registers, which cross the S and D macros, so the 64 matrix flops per
-lane are spent to keep that margin.
+lane are spent to keep that margin. The trial has no wires, however, and in
+the routed base the stage 4 paths are decided by their wires, so the stage
+keeps the budget of section 7.6.
 
-7.5 Size and utilization
-------------------------
+7.5 Size and band fill
+----------------------
 
 The growth of the netlist is listed below. The table figure is nine tenths of
 the difference between two syntheses of ``hazard_table`` at 129 entries, with
@@ -715,29 +837,136 @@ total                                            about +4,800  about +65,000
 ===============================================  ============  ==============
 
 The final netlist is thus expected near 90,100 cells (5.6% more than the
-frozen 85,303) and 1.392 mm2, which fills the frozen core less its macros
-(2.552 mm2) to about 54.6%, against 51.99% for the base. The drop was
-expected near 56%, about 8% more logic, but the function needs less, and no
-logic is added to reach a size. The 1.4 points below 56% are margin
-for the repair buffers of the same outline. The cells are added in the middle
-band, where the descriptor array widens and each lane grows by about 600 cells
-beside its D macro.
+frozen 85,303) and 1.392 mm2. That is 54.5% of the frozen core less its
+macros (2.552 mm2), against 51.99% for the base, but the whole free core is
+not the figure that decides, because the channels (about 0.55 mm2) are
+under soft blockages and hold 4.5% of their area in cells in the routed
+base. Nearly every cell stands in the middle band, 2,901.68 by 690.12 um
+(2.003 mm2), and the band's fill is the figure that the drop is held to.
 
-7.6 Protocol model
+The band's fill by standard cells, taps and fill left out, is listed below.
+The routed base figures were counted from the DEF of run signoff-second,
+whose cells cover 1,678,196 um2, and the route-full layout has 2.2% less
+cell area. The drop's figures are estimates, with the growth of the table
+above scaled by the flow's growth from synthesis to the routed layout
+(1.26 in signoff-second, 1.24 in route-full).
+
+==================================  ==================  ==================
+band fill                           base                drop (estimate)
+==================================  ==================  ==================
+at synthesis (whole netlist)        66.3%               69.5%
+after routing, signoff-second       82.6%               86.7%
+after routing, route-full           about 81%           about 85%
+==================================  ==================  ==================
+
+The base band is not even. Its interior between y 805 and 1,295 um is 87.0%
+full, the stretches of the key and wait row arrays 86.5% and 84.2%, the
+descriptor stretch 78.6%, and 100 um strips along the D and P macros 72% to
+74%. The growth is placed as follows.
+
+* The descriptor array, at the west end of the band, grows from 14 to 23
+  bits. The array script shares the arrays' span (2,595 um) in proportion to
+  their register bits, so the descriptor array widens from about 169 to
+  about 267 um and stacks 10 tiers instead of 17, and the key and wait row
+  arrays narrow by 4% (wait row pitch from 12.07 to about 11.6 um).
+* The lane growth (about 21,000 um2 before the flow's growth) goes into the
+  strips along the D and P macros, the emptiest part of the band. The
+  merge, delta and matrix registers of each lane are placed by script
+  beside their D macro, as the capture registers are beside theirs,
+  because in the base the placer put them beside the P macros or spread
+  them along the band (section 7.6).
+* The buffer manager, port and register changes (about 8,000 um2) stay with
+  their units near the east end of the band.
+
+The drop's band must not be filled beyond 87% after routing, the fill of
+the base's band interior, which routed without router violations. The
+estimate lies between 85% and 87%, so the limit is close. If the drop's
+trial exceeds it, the soft blockages of the channels beside the D and P
+macros (ten channels of about 39,000 um2 each) are opened to the lane
+logic, which moves about 26,000 um2 of routed cells, 1.3 points of the band,
+out of it. If that is not enough, the lanes' base merge logic follows them.
+
+These figures are confirmed only by the drop's own placed and routed trial
+(``make q-route`` on the patched RTL), whose band density map and global
+route overflow are to be recorded in ``runs/`` before the drop's RTL is
+frozen. That run has not been made.
+
+7.6 Widened paths
+-----------------
+
+Two paths of the routed base gain logic in the drop. Their slack in the
+sign-off timing of run signoff-second at the slow corner, what the drop
+adds, and the budget that the drop's placement must keep are listed below.
+All registers named lie in ``u_buffer_manager``.
+
+======================================  =========  ===============================  ==========
+path                                    base       drop adds                        budget
+                                        slack
+======================================  =========  ===============================  ==========
+``u_sram_s3.read_capture[20]`` to       2.200 ns   AND, three XOR levels and the    0.5 ns
+``u_slice3.delta_q[20]``, stage 4                  Q select, about 1.2 to 1.5 ns
+(from ``u_sram_s*.read_capture`` to
+``u_slice*.delta_q``)
+``g_slot[1].entry_q[4]`` to             0.761 ns   later-match terms for the old    0.4 ns
+``g_parity[0].count[5]``, drive read               Q of both expected entries and
+match to the parity slot count                     the kind select of the slot,
+                                                   at most one gate level
+                                                   (0.3 ns)
+``g_slot[1].entry_q[4]`` to             1.373 ns   the same                         0.4 ns
+``u_sram_p0.write_addr_q[8]``
+======================================  =========  ===============================  ==========
+
+The budget is the least setup slack at the slow corner after the drop's
+placement, and every path must still meet sign-off's limit after routing.
+The 0.5 ns of the stage 4 path is how far the worst slack of one placement
+moved for a small change elsewhere in the table array run. The 0.4 ns of the
+match path is its base slack less the one gate level allowed.
+
+The stage 4 path is a wire. In the base the capture register of
+``u_sram_s3`` stands at (961.9, 310.1) um and ``u_slice3.delta_q`` at
+(2,659.3, 734.4) um, about 2.1 mm apart, because the placer put the merge
+registers of lanes 1 and 3 beside the P macros and spread those of lane 0
+over x 1,324 to 2,412 um. The multiply would leave well under 1 ns there. The
+drop therefore places the merge, delta and matrix registers of each lane by
+script beside its D macro, which halves the distance from the S capture
+registers (about 1.15 mm for lane 3).
+
+The drive read match path is kept as the base keeps its head compare. The
+RAID-6 flag of each expected entry is registered with the entry at the
+start, and the kind that each expected entry awaits next is registered at
+every sector end, so the match of every input buffer place compares TID and
+TUSER with registers alone and is formed a cycle ahead, as the base does for
+the head entry. Because old Q always uses slot 1, the slot of a P-class
+write is a two-way choice by sector kind, between the bound parity slot and
+a constant, rather than a three-way select.
+
+Both budgets are confirmed only by the drop's placed and routed trial of
+section 7.5, which has not been run.
+
+7.7 Protocol model
 ------------------
 
-The slot protocol changes, because a RAID-6 entry binds two parity slots and
-its release follows a third output sector. The pipeline model carries the
-change (section 5.2), and the message model, which has no slots, does not. As
-section 5.5 states, the extended pipeline model has not been run.
+The slot protocol changes, because a RAID-6 entry binds two parity slots,
+its old Q sector always binds slot 1, and its release follows a third output
+sector. The pipeline model carries the change (section 5.2), and the message
+model, which has no slots, does not, so Q data and the ordering rule for Q
+rest on their likeness to P. The extended pipeline model passes, and the
+neighbour obligation that it needs is checked by its two failing copies
+(section 5.5).
 
-7.7 Sign-off goals
+7.8 Sign-off goals
 ------------------
 
 The drop's configuration keeps every limit of the base and adds the goals
 below. The bench prints each interval as ``FIGURE name N``, the mean number of
 cycles between consecutive done messages over at least 32 independent
-back-to-back single-sector updates with no back-pressure.
+back-to-back single-sector updates with no back-pressure. The mixed figure
+is taken over whole RAID-5 and RAID-6 pairs, that is over an even number of
+intervals, at least 32, with the last done message left out when the count
+of intervals is odd. Over consecutive done messages alone a block that takes
+exactly 512 and 768 cycles would give 644.1 cycles for 32 updates that start
+with a RAID-5 update. The reference model's ``update_interval`` computes
+both kinds of figure.
 
 ======================================  ===========  ===========================
 figure                                  at most      measured by
@@ -746,13 +975,16 @@ figure                                  at most      measured by
                                                      the base
 ``bench_raid6_update_interval_cycles``  768          sustained RAID-6 run
 ``bench_mixed_update_interval_cycles``  640          RAID-5 and RAID-6 updates
-                                                     alternating one to one
+                                                     alternating one to one,
+                                                     over whole pairs
 ``die_area_um2``                        6,101,203    the frozen outline
 ======================================  ===========  ===========================
 
 The ``[frozen]`` table holds the outline, the pin positions and the pin order
 to the base DEF. The project's own scripts run as for the base: utilization
-(about 54.6% expected), clock insertion delay, scan shift, the four-state
-reset check and the verdict latency. The drop's bench also runs the reference
-model's ``raid6`` case, every outcome of the interface specification, section
-5.6, and a RAID-6 command amid steady RAID-5 traffic (design review case R6).
+(about 54.5% expected), clock insertion delay, scan shift, the four-state
+reset check and the verdict latency. The drop is further held to the band
+fill limit of section 7.5 (87% after routing), for which the floorplan check
+needs an item of its own. The drop's bench also runs the reference model's
+``raid6`` case, every outcome of the interface specification, section 5.6,
+and a RAID-6 command amid steady RAID-5 traffic (design review case R6).

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import dataclasses
 import pathlib
 import random
 import sys
@@ -18,7 +19,7 @@ COMMAND = "python3 model/make_cases.py"
 RANDOM_SEED = 7
 RANDOM_COMMANDS = 40
 RAID6_SEED = 61
-RAID6_RANDOM_COMMANDS = 24
+RAID6_RANDOM_COMMANDS = 14
 
 # ---------------------------------------------------------------------------
 # Beat values
@@ -116,69 +117,86 @@ ROW_Q = 0x00000600
 ROW_U = 0x80000001
 SECTOR_E = 0x0000002000
 SECTOR_F = 0x8000000001
+SECTOR_G = 0x0000002001
+SECTOR_H = 0x0000002002
+SECTOR_I = 0x0000002003
+SECTOR_J = 0x0000003000
+
+# Data drives of the rows that keep Q, by sector key: row and drive index.
+# A row that keeps Q takes RAID-6 updates alone, so the RAID-5 updates use
+# a row of their own.
+Q_MEMBERS = {
+    SECTOR_A: (ROW_Q, 0),
+    SECTOR_B: (ROW_Q, 1),
+    SECTOR_I: (ROW_Q, 2),
+    SECTOR_C: (ROW_Q, 7),
+    SECTOR_D: (ROW_Q, 8),
+    SECTOR_H: (ROW_Q, 127),
+    SECTOR_G: (ROW_Q, 253),
+    SECTOR_E: (ROW_Q, 254),
+    SECTOR_F: (ROW_U, 128),
+}
+RAID5_MEMBERS = {SECTOR_J: ROW_R}
+
+
+def raid6_update(tag, sector, first, count):
+    row, drive = Q_MEMBERS[sector]
+    return model.Command(tag=tag, first=first, count=count, opcode=model.OPCODE_RAID6,
+                         drive=drive, sector=sector, row=row)
 
 
 def raid6_directed_commands():
     c = model.Command
     r6 = model.OPCODE_RAID6
+    u = raid6_update
     return [
         # drive indexes at both ends and around powers of two, chained by row
-        c(tag=0x20, first=0, count=0, opcode=r6, drive=0, sector=SECTOR_A, row=ROW_Q),
-        c(tag=0x21, first=1, count=1, opcode=r6, drive=1, sector=SECTOR_B, row=ROW_Q),
-        c(tag=0x22, first=7, count=0, opcode=r6, drive=7, sector=SECTOR_C, row=ROW_Q),
-        c(tag=0x23, first=2, count=2, opcode=r6, drive=8, sector=SECTOR_D, row=ROW_Q),
-        c(tag=0x24, first=0, count=7, opcode=r6, drive=254, sector=SECTOR_E, row=ROW_Q),
-        c(tag=0x25, first=5, count=2, opcode=r6, drive=253, sector=SECTOR_A, row=ROW_Q),
+        u(0x20, SECTOR_A, 0, 0),
+        u(0x21, SECTOR_B, 1, 1),
+        u(0x22, SECTOR_C, 7, 0),
+        u(0x23, SECTOR_D, 2, 1),
+        u(0x24, SECTOR_E, 0, 7),
+        u(0x25, SECTOR_G, 5, 1),
 
         # rejects of the final revision, with their precedence
         c(tag=0x26, first=0, count=0, opcode=r6, drive=255, sector=SECTOR_A, row=ROW_Q),
-        c(tag=0x27, first=3, count=0, drive=5, sector=SECTOR_B, row=ROW_Q),
+        c(tag=0x27, first=3, count=0, drive=5, sector=SECTOR_J, row=ROW_R),
         c(tag=0x28, first=0, count=0, opcode=2, drive=9, sector=SECTOR_A, row=ROW_Q),
-        c(tag=0x29, first=6, count=3, opcode=3, drive=255, sector=SECTOR_C, row=ROW_U),
-        c(tag=0x2A, first=6, count=3, opcode=r6, drive=255, sector=SECTOR_C, row=ROW_U),
+        c(tag=0x29, first=6, count=3, opcode=3, drive=255, sector=SECTOR_F, row=ROW_U),
+        c(tag=0x2A, first=6, count=3, opcode=r6, drive=255, sector=SECTOR_F, row=ROW_U),
         c(tag=0x2B, first=4, count=4, opcode=r6, drive=128, sector=SECTOR_F, row=ROW_U),
 
-        # a RAID-5 update between RAID-6 updates of its row and sector
-        c(tag=0x2C, first=3, count=1, sector=SECTOR_A, row=ROW_Q),
-        c(tag=0x2D, first=3, count=0, opcode=r6, drive=127, sector=SECTOR_A, row=ROW_Q),
-
-        # an independent row and a RAID-5 row of equal key value
-        c(tag=0x2E, first=1, count=0, opcode=r6, drive=128, sector=SECTOR_F, row=ROW_U),
-        c(tag=0x2F, first=6, count=1, opcode=r6, drive=2, sector=SECTOR_E, row=ROW_U),
-        c(tag=0x30, first=0, count=1, sector=SECTOR_D, row=ROW_R),
+        # RAID-5 updates of a row without Q between RAID-6 updates
+        c(tag=0x2C, first=3, count=1, sector=SECTOR_J, row=ROW_R),
+        u(0x2D, SECTOR_H, 3, 0),
+        u(0x2E, SECTOR_F, 1, 0),
+        u(0x2F, SECTOR_I, 6, 1),
+        c(tag=0x30, first=0, count=1, sector=SECTOR_J, row=ROW_R),
     ]
 
 
-def raid6_random_command(generator, sectors, rows):
-    fields = {
-        "tag": generator.getrandbits(8),
-        "sector": generator.choice(sectors),
-        "row": generator.choice(rows),
-    }
-    # short transfers keep the case small
-    legal = [(first, count) for first in range(8) for count in range(min(3, 8 - first))]
-    fields["first"], fields["count"] = generator.choice(legal)
+def raid6_random_command(generator):
+    tag = generator.getrandbits(8)
+    first = generator.randrange(8)
+    # one sub-sector each keeps the case small
     if generator.random() < 0.6:
-        fields["opcode"] = model.OPCODE_RAID6
-        fields["drive"] = generator.randint(0, model.DRIVE_INDEX_LAST)
+        command = raid6_update(tag, generator.choice(list(Q_MEMBERS)), first, 0)
+    else:
+        sector, row = generator.choice(list(RAID5_MEMBERS.items()))
+        command = model.Command(tag=tag, first=first, sector=sector, row=row)
     if generator.random() < 0.15:
         fault = generator.choice(["opcode", "drive"])
         if fault == "opcode":
-            fields["opcode"] = generator.randint(2, 3)
-        elif fields.get("opcode") == model.OPCODE_RAID6:
-            fields["drive"] = 255
-        else:
-            fields["drive"] = generator.randint(1, 255)
-    return model.Command(**fields)
+            return dataclasses.replace(command, opcode=generator.randint(2, 3))
+        if command.opcode == model.OPCODE_RAID6:
+            return dataclasses.replace(command, drive=255)
+        return dataclasses.replace(command, drive=generator.randint(1, 255))
+    return command
 
 
-# The random commands reuse the directed keys, so that the case stays small.
 def raid6_commands(generator):
-    sectors = [SECTOR_A, SECTOR_B, SECTOR_C, SECTOR_E, SECTOR_F]
-    rows = [ROW_Q, ROW_U]
     commands = raid6_directed_commands()
-    commands += [raid6_random_command(generator, sectors, rows)
-                 for _ in range(RAID6_RANDOM_COMMANDS)]
+    commands += [raid6_random_command(generator) for _ in range(RAID6_RANDOM_COMMANDS)]
     return commands
 
 
@@ -224,13 +242,16 @@ and must not be edited by hand. Their format and contents are described in
 the model's README. The folder ``floorplan_bad`` is written by hand and
 described in its own README.
 
-``raid6`` follows the final revision's rules. It has {len(raid6_directed_commands())} directed
-commands (RAID-6 updates at drive indexes 0, 1, 2, 7, 8, 127, 128, 253 and
-254, RAID-5 and RAID-6 updates chained on one row, and every reject of the
-final revision with its precedence) and {RAID6_RANDOM_COMMANDS} random ones (seed {RAID6_SEED}),
-about three in five of them RAID-6. Its ``keys.hex`` also lists Q row keys,
-with kind 2, after the parity row key of the same row, and ``rejects.hex``
-holds the final revision's codes.
+``raid6`` follows the final revision's rules. Every data sector in it
+belongs to one row, and a row that keeps Q takes RAID-6 updates alone, each
+data sector with one drive index. It has {len(raid6_directed_commands())} directed commands (RAID-6
+updates at drive indexes 0, 1, 2, 7, 8, 127, 128, 253 and 254 on two rows
+that keep Q, RAID-5 updates of a third row without Q between them, and
+every reject of the final revision with its precedence) and
+{RAID6_RANDOM_COMMANDS} random ones of one sub-sector each (seed {RAID6_SEED}), most of them
+RAID-6. Its ``keys.hex`` also lists Q row keys, with kind 2, after
+the parity row key of the same row, and ``rejects.hex`` holds the final
+revision's codes.
 """
 
 

@@ -6,13 +6,20 @@ const
   ENTRIES        : 3;
   SLOTS          : 2;
   PARITY_SLOTS   : 2;
+  Q_SLOT         : 1;
   VERDICT_PLACES : 4;
   -- false leaves the base revision's commands alone
   RAID6_OFFERS   : true;
+  -- Neighbours that break the stream obligation of the interface: true
+  -- holds host beats, or drive write beats, while a drive read beat is
+  -- offered.
+  HOST_WAITS_FOR_READ  : false;
+  WRITE_WAITS_FOR_READ : false;
 
 type
-  Entry : 0..ENTRIES-1;
-  Key   : 0..1;
+  Entry      : 0..ENTRIES-1;
+  Key        : 0..1;
+  ParitySlot : 0..PARITY_SLOTS-1;
 
   -- Commands offered on the port. The key pairs give a sector hit, a row
   -- hit without a sector hit, and an independent command. The RAID-6
@@ -40,6 +47,8 @@ type
     q_in       : boolean;
     data_out   : boolean;
     parity_out : boolean;
+    -- slot of the old parity sector while it is held
+    parity_slot : ParitySlot;
     -- checks only
     before       : array[Entry] of boolean;
     verdict_sent : boolean;
@@ -100,7 +109,6 @@ var
 
   -- buffer manager
   sd_busy     : 0..SLOTS;
-  parity_busy : 0..PARITY_SLOTS;
   host_order  : EntryQueue;
   read_order  : EntryQueue;
   read_phase  : ReadPhase;
@@ -164,6 +172,7 @@ begin
   undefine table[entry].q_in;
   undefine table[entry].data_out;
   undefine table[entry].parity_out;
+  undefine table[entry].parity_slot;
   undefine table[entry].verdict_sent;
   undefine table[entry].passed;
 end;
@@ -187,24 +196,95 @@ begin
          & forall other : Entry do !table[entry].waits[other] end;
 end;
 
-function host_can() : boolean;
+-- Parity slots held: an old parity sector until its new parity sector
+-- has left (RAID-6) or its entry is released (RAID-5), and an old Q sector
+-- until its entry is released. Old Q always uses the Q slot.
+function parity_slot_holders(slot : ParitySlot) : 0..ENTRIES * 2;
+var count : 0..ENTRIES * 2;
 begin
-  return host_order.count > 0 & table[host_order.items[0]].announced;
+  count := 0;
+  for entry : Entry do
+    if table[entry].valid then
+      if table[entry].started then
+        if table[entry].parity_in & !table[entry].parity_out then
+          if table[entry].parity_slot = slot then
+            count := count + 1;
+          end;
+        end;
+        if table[entry].q_in & slot = Q_SLOT then
+          count := count + 1;
+        end;
+      end;
+    end;
+  end;
+  return count;
 end;
 
--- drd_tready is held low at a parity or Q sector until a parity slot is
--- free.
+function parity_slot_busy(slot : ParitySlot) : boolean;
+begin
+  return parity_slot_holders(slot) > 0;
+end;
+
+function parity_slots_busy() : 0..PARITY_SLOTS;
+var count : 0..PARITY_SLOTS;
+begin
+  count := 0;
+  for slot : ParitySlot do
+    if parity_slot_busy(slot) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- An old parity sector binds the lowest free slot.
+function free_parity_slot() : ParitySlot;
+begin
+  for slot : ParitySlot do
+    if !parity_slot_busy(slot) then
+      return slot;
+    end;
+  end;
+  error "no free parity slot";
+end;
+
+-- The drive read DMA has a beat to offer once the head entry's start
+-- message has been sent.
+function read_offered() : boolean;
+begin
+  return read_order.count > 0 & table[read_order.items[0]].announced;
+end;
+
+function host_can() : boolean;
+begin
+  return host_order.count > 0 & table[host_order.items[0]].announced
+         & !(HOST_WAITS_FOR_READ & read_offered());
+end;
+
+-- drd_tready is held low at a parity sector until a parity slot is free,
+-- and at a Q sector until the Q slot is free.
 function read_can() : boolean;
 begin
-  return read_order.count > 0
-         & table[read_order.items[0]].announced
-         & (read_phase != PHASE_DATA -> parity_busy < PARITY_SLOTS);
+  if !read_offered() then
+    return false;
+  end;
+  switch read_phase
+    case PHASE_DATA:
+      return true;
+    case PHASE_PARITY:
+      return parity_slots_busy() < PARITY_SLOTS;
+    case PHASE_Q:
+      return !parity_slot_busy(Q_SLOT);
+  end;
 end;
 
 function write_can() : boolean;
 var head : Entry;
 begin
   if write_order.count = 0 then
+    return false;
+  end;
+  if WRITE_WAITS_FOR_READ & read_offered() then
     return false;
   end;
   head := write_order.items[0];
@@ -227,28 +307,6 @@ begin
   else
     undefine read_phase;
   end;
-end;
-
--- Parity slots held: an old parity sector until its new parity sector
--- has left (RAID-6) or its entry is released (RAID-5), and an old Q sector
--- until its entry is released.
-function parity_slots_bound() : 0..2 * ENTRIES;
-var count : 0..2 * ENTRIES;
-begin
-  count := 0;
-  for entry : Entry do
-    if table[entry].valid then
-      if table[entry].started then
-        if table[entry].parity_in & !table[entry].parity_out then
-          count := count + 1;
-        end;
-        if table[entry].q_in then
-          count := count + 1;
-        end;
-      end;
-    end;
-  end;
-  return count;
 end;
 
 function raid6_held() : boolean;
@@ -467,7 +525,6 @@ begin
     assert done_count < ENTRIES "done queue overflow";
     done_count := done_count + 1;
     sd_busy := sd_busy - 1;
-    parity_busy := parity_busy - 1;
     clear_entry(release_entry);
   end;
 
@@ -553,7 +610,7 @@ begin
         table[read_order.items[0]].data_in := true;
         read_phase := PHASE_PARITY;
       case PHASE_PARITY:
-        parity_busy := parity_busy + 1;
+        table[read_order.items[0]].parity_slot := free_parity_slot();
         table[read_order.items[0]].parity_in := true;
         if table[read_order.items[0]].raid6 then
           read_phase := PHASE_Q;
@@ -561,7 +618,7 @@ begin
           next_read_entry();
         end;
       case PHASE_Q:
-        parity_busy := parity_busy + 1;
+        assert !parity_slot_busy(Q_SLOT) "old Q sector without its slot";
         table[read_order.items[0]].q_in := true;
         next_read_entry();
     end;
@@ -576,7 +633,7 @@ begin
   if parity_out_now then
     if table[write_head].raid6 then
       table[write_head].parity_out := true;
-      parity_busy := parity_busy - 1;
+      undefine table[write_head].parity_slot;
     else
       last_out_now := true;
     end;
@@ -675,7 +732,6 @@ begin
   start_free := true;
 
   sd_busy := 0;
-  parity_busy := 0;
   clear_queue(host_order);
   clear_queue(read_order);
   clear_queue(write_order);
@@ -739,30 +795,54 @@ invariant "at most one start message waits"
 
 -- Without a RAID-6 entry the parity-slot stall cannot occur.
 invariant "parity slots follow S and D slots"
-  !raid6_held() -> parity_busy <= sd_busy;
+  !raid6_held() -> parity_slots_busy() <= sd_busy;
 
-invariant "parity slots match the bound sectors"
-  parity_busy = parity_slots_bound();
+invariant "a parity slot holds one sector at most"
+  forall slot : ParitySlot do
+    parity_slot_holders(slot) <= 1
+  end;
+
+-- The RAID-6 covers count as hit in the base revision, which never reaches
+-- them, and in the copies whose neighbours break the stream obligation,
+-- which deadlock before reaching some of them.
+function raid6_covered() : boolean;
+begin
+  return !RAID6_OFFERS | HOST_WAITS_FOR_READ | WRITE_WAITS_FOR_READ;
+end;
 
 cover "a RAID-6 entry holds both parity slots"
-  exists entry : Entry do
-    table[entry].valid & table[entry].raid6 & table[entry].started
-    & table[entry].q_in & !table[entry].parity_out
-  end;
+  raid6_covered()
+  | exists entry : Entry do
+      table[entry].valid & table[entry].raid6 & table[entry].started
+      & table[entry].q_in & !table[entry].parity_out
+    end;
 
 cover "a parity sector waits for a parity slot"
-  read_order.count > 0
-  & table[read_order.items[0]].announced
-  & read_phase != PHASE_DATA
-  & parity_busy = PARITY_SLOTS;
+  raid6_covered()
+  | (read_offered() & read_phase = PHASE_PARITY
+     & parity_slots_busy() = PARITY_SLOTS);
+
+cover "an old Q sector waits for the Q slot while the other slot is free"
+  raid6_covered()
+  | (read_offered() & read_phase = PHASE_Q
+     & parity_slot_busy(Q_SLOT) & parity_slots_busy() < PARITY_SLOTS);
+
+cover "a RAID-6 old parity sector in the Q slot"
+  raid6_covered()
+  | exists entry : Entry do
+      table[entry].valid & table[entry].raid6 & table[entry].started
+      & table[entry].parity_in & !table[entry].parity_out
+      & table[entry].parity_slot = Q_SLOT
+    end;
 
 cover "RAID-5 and RAID-6 entries started together"
-  exists a : Entry do
-    exists b : Entry do
-      table[a].valid & table[b].valid & table[a].started & table[b].started
-      & table[a].raid6 & !table[b].raid6
-    end
-  end;
+  raid6_covered()
+  | exists a : Entry do
+      exists b : Entry do
+        table[a].valid & table[b].valid & table[a].started & table[b].started
+        & table[a].raid6 & !table[b].raid6
+      end
+    end;
 
 cover "release in the lookup cycle of a matching command"
   released_last.valid & lookup.valid & !lookup.reject

@@ -248,6 +248,18 @@ def update_q(command, host, old_data, old_q):
     return new_q
 
 
+def syndromes(sectors):
+    """P and Q of a row from its data sectors, given by drive index."""
+    parity = [0] * SECTOR_BEATS
+    q = [0] * SECTOR_BEATS
+    for drive, beats in sectors.items():
+        _check_sector(f"data sector of drive {drive}", beats)
+        coefficient = q_coefficient(drive)
+        parity = [p ^ d for p, d in zip(parity, beats)]
+        q = [s ^ gf_scale(coefficient, d) for s, d in zip(q, beats)]
+    return parity, q
+
+
 # ---------------------------------------------------------------------------
 # Drive and command sequence
 # ---------------------------------------------------------------------------
@@ -439,6 +451,27 @@ class StreamPort:
         else:
             self.position += 1
         return KEPT
+
+
+PARITY_SLOTS = 2
+Q_SLOT = 1
+
+
+def parity_slot(kind, busy):
+    """Parity slot that the first beat of an old parity or old Q sector takes.
+
+    ``busy`` gives each slot's state. Old parity takes the lowest free slot
+    and old Q always the Q slot. None means that ``drd_tready`` stays low at
+    that beat until the slot is free.
+    """
+    if len(busy) != PARITY_SLOTS:
+        raise ValueError(f"{len(busy)} slot states, not {PARITY_SLOTS}")
+    if kind == KIND_PARITY:
+        free = [slot for slot in range(PARITY_SLOTS) if not busy[slot]]
+        return free[0] if free else None
+    if kind == KIND_Q:
+        return None if busy[Q_SLOT] else Q_SLOT
+    raise ValueError(f"sector kind {kind} takes no parity slot")
 
 
 def done_status(host, old_data, old_parity, old_q=None):
@@ -727,6 +760,28 @@ def legal_order(commands, order):
                 return False
         seen.append(index)
     return True
+
+
+# ---------------------------------------------------------------------------
+# Update interval figures
+# ---------------------------------------------------------------------------
+
+def update_interval(done_cycles, pairs=False):
+    """Mean number of cycles between consecutive done messages.
+
+    With ``pairs`` the mean is taken over an even number of intervals, so
+    over whole RAID-5 and RAID-6 pairs of an alternating run. The last done
+    message is left out when the number of intervals is odd.
+    """
+    cycles = list(done_cycles)
+    if any(later <= earlier for earlier, later in zip(cycles, cycles[1:])):
+        raise ValueError("done cycles must rise")
+    intervals = len(cycles) - 1
+    if pairs:
+        intervals -= intervals % 2
+    if intervals < 1:
+        raise ValueError("too few done messages for an interval")
+    return (cycles[intervals] - cycles[0]) / intervals
 
 
 # ---------------------------------------------------------------------------

@@ -341,6 +341,53 @@ def test_q_sector_for_a_raid5_entry_is_dropped():
     assert all(s.ended and not s.failed for s in sectors)
 
 
+def test_stray_q_sector_held_at_the_port_fails_a_later_raid6_entry():
+    """A Q sector for a RAID-5 entry while no started entry waits."""
+    port = model.StreamPort()
+    port.start(A)
+    send(port, A, 0, SECTOR)
+    send(port, A, 1, SECTOR)
+    assert port.beat(A, 2, False, data=0) == model.WAITS
+
+    # A is released, and a RAID-6 command takes the same index and starts
+    sectors = port.start(A, raid6=True)
+    assert port.beat(A, 2, False, data=0) == model.KEPT
+    rest = [port.beat(A, 2, beat == SECTOR - 1, data=beat) for beat in range(1, SECTOR)]
+    assert rest == [model.KEPT] * (SECTOR - 1)
+    assert [s.failed for s in sectors] == [True, True, False]
+    host = model.Sector(A, 0, 32)
+    assert model.done_status(host, *sectors) == model.STATUS_OLD_DATA | model.STATUS_OLD_PARITY == 6
+
+    # a RAID-5 entry of that index drops it instead
+    port = model.StreamPort()
+    port.beat(A, 2, False, data=0)
+    sectors = port.start(A)
+    assert send(port, A, 2, SECTOR) == [model.DROPPED] + [model.DISCARDED] * (SECTOR - 1)
+    assert not any(s.failed for s in sectors)
+
+
+@pytest.mark.parametrize("kind, busy, slot", [
+    (model.KIND_PARITY, (False, False), 0),
+    (model.KIND_PARITY, (True, False), 1),
+    (model.KIND_PARITY, (False, True), 0),
+    (model.KIND_PARITY, (True, True), None),
+    (model.KIND_Q, (False, False), 1),
+    (model.KIND_Q, (True, False), 1),
+    # the RAID-6 entry's own old parity holds the Q slot: old Q waits
+    (model.KIND_Q, (False, True), None),
+    (model.KIND_Q, (True, True), None),
+])
+def test_parity_slot_binding(kind, busy, slot):
+    assert model.parity_slot(kind, busy) == slot
+
+
+def test_parity_slot_binding_checks_inputs():
+    with pytest.raises(ValueError):
+        model.parity_slot(model.KIND_DATA, (False, False))
+    with pytest.raises(ValueError):
+        model.parity_slot(model.KIND_Q, (False,))
+
+
 @pytest.mark.parametrize("fault", ["skipped", "early tlast", "wrong tid", "missing tlast"])
 def test_failed_q_sector_sets_its_own_flag(fault):
     port = model.StreamPort()
@@ -394,6 +441,43 @@ def test_identity_register_of_the_final_revision():
 
 
 # ---------------------------------------------------------------------------
+# Update interval figures
+# ---------------------------------------------------------------------------
+
+def alternating_done_cycles(updates, raid6_first):
+    """Done cycles of a block that takes exactly 512 or 768 cycles per update."""
+    cycles = [1000]
+    for update in range(1, updates):
+        raid6 = (update % 2 == 0) == raid6_first
+        cycles.append(cycles[-1] + (768 if raid6 else 512))
+    return cycles
+
+
+@pytest.mark.parametrize("updates", [32, 33, 65])
+@pytest.mark.parametrize("raid6_first", [False, True])
+def test_mixed_interval_over_whole_pairs(updates, raid6_first):
+    done = alternating_done_cycles(updates, raid6_first)
+    assert model.update_interval(done, pairs=True) == 640
+
+
+def test_mixed_interval_over_consecutive_dones_misses_the_goal():
+    assert round(model.update_interval(alternating_done_cycles(32, False)), 1) == 644.1
+    assert round(model.update_interval(alternating_done_cycles(32, True)), 1) == 635.9
+    assert model.update_interval(alternating_done_cycles(33, False)) == 640
+
+
+def test_update_interval_of_one_kind():
+    done = [100 + 768 * k for k in range(33)]
+    assert model.update_interval(done) == model.update_interval(done, pairs=True) == 768
+    with pytest.raises(ValueError):
+        model.update_interval([5])
+    with pytest.raises(ValueError):
+        model.update_interval([5, 600], pairs=True)
+    with pytest.raises(ValueError):
+        model.update_interval([5, 5, 600])
+
+
+# ---------------------------------------------------------------------------
 # Committed RAID-6 case
 # ---------------------------------------------------------------------------
 
@@ -405,22 +489,15 @@ def read_hex(path, digits):
     return [int(line, 16) for line in lines[:-1]]
 
 
-def test_raid6_case_agrees_with_model():
-    folder = CASES / "raid6"
-    assert sum(p.stat().st_size for p in folder.iterdir()) < 300_000
-
+def load_case(name):
+    folder = CASES / name
     commands_count, keys_count, beats_count = read_hex(folder / "meta.hex", 8)
     commands = [model.Command.decode(word) for word in read_hex(folder / "cmds.hex", 24)]
-    rejects = read_hex(folder / "rejects.hex", 1)
     beats = read_hex(folder / "host.hex", 32)
     keys = read_hex(folder / "keys.hex", 12)
     before = read_hex(folder / "before.hex", 32)
-    after = read_hex(folder / "after.hex", 32)
-
-    assert len(commands) == len(rejects) == commands_count
+    assert len(commands) == commands_count
     assert len(keys) == keys_count and len(beats) == beats_count
-    assert rejects == [model.reject_code(c, FINAL) for c in commands]
-    assert commands_count <= 256 and keys_count <= 64 and beats_count <= 8192
 
     drive = model.Drive()
     for index, word in enumerate(keys):
@@ -434,6 +511,20 @@ def test_raid6_case_agrees_with_model():
         host.append(beats[position:position + count])
         position += count
     assert position == beats_count
+    return commands, host, drive, keys
+
+
+def test_raid6_case_agrees_with_model():
+    folder = CASES / "raid6"
+    assert sum(p.stat().st_size for p in folder.iterdir()) < 300_000
+
+    commands, host, drive, keys = load_case("raid6")
+    rejects = read_hex(folder / "rejects.hex", 1)
+    after = read_hex(folder / "after.hex", 32)
+    assert rejects == [model.reject_code(c, FINAL) for c in commands]
+    assert len(commands) <= 256 and len(keys) <= 64 and len(host) == len(commands)
+    assert sum(len(beats) for beats in host) <= 8192
+
     result = model.run(commands, host, drive, FINAL)
     for index, word in enumerate(keys):
         kind, key = word >> 40, word & ((1 << 40) - 1)
@@ -441,13 +532,93 @@ def test_raid6_case_agrees_with_model():
     assert model.used_keys(commands, FINAL) == [(w >> 40, w & ((1 << 40) - 1)) for w in keys]
 
 
+def row_layout(commands):
+    """Row of every data sector, and the drive index of those in RAID-6 updates."""
+    rows = {}
+    indexes = {}
+    for command in commands:
+        if model.reject_code(command, FINAL) != 0:
+            continue
+        assert rows.setdefault(command.sector, command.row) == command.row, command
+        if command.opcode == RAID6:
+            assert indexes.setdefault(command.sector, command.drive) == command.drive, command
+    return rows, indexes
+
+
+def syndrome_faults(rows, indexes, q_rows, before, after):
+    """Beats in which a row's change of P or Q is not the syndrome of its data change.
+
+    The change of P must be the XOR of the changes of the row's data
+    sectors, and in a row that keeps Q the change of Q must be their sum
+    scaled by each drive's g^i.
+    """
+    faults = {}
+    for row in set(rows.values()):
+        members = [sector for sector, member_row in rows.items() if member_row == row]
+        changes = {sector: [b ^ a for b, a in zip(before.data[sector], after.data[sector])]
+                   for sector in members}
+        parity = [0] * SECTOR
+        for change in changes.values():
+            parity = [p ^ c for p, c in zip(parity, change)]
+        stored = [b ^ a for b, a in zip(before.parity[row], after.parity[row])]
+        faults[(model.KIND_PARITY, row)] = sum(p != s for p, s in zip(parity, stored))
+        if row in q_rows:
+            _, q = model.syndromes({indexes[sector]: changes[sector] for sector in members})
+            stored = [b ^ a for b, a in zip(before.q[row], after.q[row])]
+            faults[(model.KIND_Q, row)] = sum(p != s for p, s in zip(q, stored))
+    return {key: count for key, count in faults.items() if count}
+
+
+def test_syndromes_by_hand():
+    generator = random.Random(43)
+    sectors = {0: random_sector(generator), 5: random_sector(generator)}
+    parity, q = model.syndromes(sectors)
+    assert parity == [a ^ b for a, b in zip(sectors[0], sectors[5])]
+    assert q == [a ^ model.gf_scale(model.gf_power(5), b) for a, b in zip(sectors[0], sectors[5])]
+    assert model.syndromes({}) == ([0] * SECTOR, [0] * SECTOR)
+    with pytest.raises(ValueError):
+        model.syndromes({255: sectors[0]})
+
+
+def test_raid6_case_keeps_every_row_consistent():
+    commands, host, drive, _ = load_case("raid6")
+    result = model.run(commands, host, drive, FINAL)
+    rows, indexes = row_layout(commands)
+    q_rows = set(drive.q)
+    for sector, row in rows.items():
+        if row in q_rows:
+            assert sector in indexes
+    for command in commands:
+        if model.reject_code(command, FINAL) == 0 and command.row in q_rows:
+            assert command.opcode == RAID6, command
+    assert syndrome_faults(rows, indexes, q_rows, drive, result.drive) == {}
+
+
+def test_raid5_update_of_a_q_row_leaves_q_stale():
+    """One RAID-5 update of one sub-sector among the RAID-6 updates of a row."""
+    commands, host, drive, _ = load_case("raid6")
+    rows, indexes = row_layout(commands)
+    q_rows = set(drive.q)
+    sector = next(s for s in indexes if rows[s] in q_rows)
+    stray = model.Command(tag=0x99, first=4, count=0, sector=sector, row=rows[sector])
+    generator = random.Random(47)
+    commands = commands[:3] + [stray] + commands[3:]
+    host = host[:3] + [[generator.getrandbits(128) for _ in range(32)]] + host[3:]
+    result = model.run(commands, host, drive, FINAL)
+    assert syndrome_faults(rows, indexes, q_rows, drive, result.drive) == \
+        {(model.KIND_Q, rows[sector]): 32}
+
+
 def test_raid6_case_coverage():
-    lines = (CASES / "raid6" / "cmds.hex").read_text().split()
-    commands = [model.Command.decode(int(line, 16)) for line in lines]
+    commands, _, _, _ = load_case("raid6")
     raid6 = [c for c in commands if c.opcode == RAID6 and model.reject_code(c, FINAL) == 0]
     raid5 = [c for c in commands if c.opcode == 0 and model.reject_code(c, FINAL) == 0]
     assert {0, 1, 2, 7, 8, 127, 128, 253, 254} <= {c.drive for c in raid6}
-    assert raid5 and {c.row for c in raid5} & {c.row for c in raid6}
+    assert len({c.row for c in raid6}) >= 2
+    assert raid5 and not {c.row for c in raid5} & {c.row for c in raid6}
+    assert any(c.count == 7 for c in raid6)
+    sectors = [c.sector for c in raid6]
+    assert max(sectors.count(s) for s in sectors) >= 3
     codes = [model.reject_code(c, FINAL) for c in commands]
     assert {1, 2, 3} <= set(codes)
     assert any(c.opcode == RAID6 and c.drive == 255 for c in commands)
