@@ -25,3 +25,11 @@ SIM_RUN      = poppy sim -nospecify --threads 2 --top
 
 # bench: BENCH_RUN FILELIST then the top and plusargs
 BENCH_RUN    = poppy sim --threads 1 --cache build/sim/cache -f
+
+# mutants: each sign-off survivor against the RTL, in the part of the design
+# that holds it; fails unless every one ends as its reading expects
+MUTANT_FOLDER ?= $(BUILD)/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	tools/mutant_proofs.sh $(MUTANT_FOLDER) $(ENTRIES) 8 95 96 109
