@@ -214,39 +214,77 @@ The findings are listed below, serious ones first.
 
 The sign-off mutant check meets its bars (29 of 30 drawn over all modules,
 17 of 20 in control logic, in run route-full). Its draw left four
-survivors that no bench run catches. Each was worked through the RTL; none
-was proved by a tool, since the check's own proof did not finish within its
-minute, so each stays listed here.
+survivors that no bench run catches. The design is not changed for them.
+
+Each survivor was applied to a copy of the RTL as a patch and compared with
+the RTL by the equivalence check, in the smallest part of the design that
+holds the mutation (``make mutant-proofs``). Every run starts with ``rst_n``
+held low for 16 ``clk`` cycles, the specification's 160 ns minimum, and
+leaves ``rst_n`` free afterwards, so later resets of any length and timing
+are covered. ``test_mode`` is tied to 0 in each part. Each run of the whole
+design ended undecided within its budget, so the parts are compared instead.
+The outcome for each mutant is given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 16 35 35
 
    * - mutant
-     - reading of the RTL
-   * - ``rtl/cmd_intake.sv`` line 60: ``lookup_reject[0]`` cleared instead
-       of held in cycles without ``accept``
-     - ``lookup_reject`` is read only with ``lookup_valid`` (allocation,
-       entry count) and through ``verdict_reject``, which the completion
-       arbiter writes to its queue or output register only with
-       ``verdict_valid``. Both valids follow an ``accept`` in the cycle that
-       loaded the register, so a value changed in other cycles is never
-       used.
-   * - ``rtl/buffer_manager.sv`` line 75: ``host_sector_end`` held low in
-       ``pop && count == 2'd1`` of the host queue's next head
-     - With one slot queued, a start in the same cycle takes the other data
-       slot, so ``push_slot`` equals ``~head`` and both branches give the
-       same head.
-   * - ``rtl/sram_512x32.sv`` line 26: ``write_en_q`` of ``u_sram_p3``
-       without reset
-     - The register follows ``write_en``, which the buffer manager holds low
-       in reset, so one clock edge within the minimum reset length clears
-       it. Before that edge it can write one SRAM word, and an update reads
-       only words that its own sectors wrote, so the reset runs from a
-       random start state cannot see it.
-   * - ``rtl/dispatch.sv`` line 76: ``data_valid`` without reset
-     - The register follows ``read_valid``, which is reset, so one clock
-       edge within the minimum reset length clears it.
+     - outcome
+     - run
+     - what it rests on
+   * - 8, ``lookup_reject[0]`` cleared in cycles without ``accept``
+     - proved in its unit
+     - Command intake behind the reset synchronizer, with the code shown
+       only with ``lookup_valid``. Exit status 0 in 1 s. The whole design
+       was undecided after 990 s.
+     - Every reader takes the code only with ``lookup_valid``, or takes the
+       hazard table's copy only with ``verdict_valid`` (allocation, entry
+       count, completion arbiter, reject counter). The same fault on bit 1
+       is also proved equivalent. Clearing bit 0 on the load path gives
+       exit status 1 and fails the target.
+   * - 95, ``host_sector_end`` held low in the host queue's next head
+     - neither
+     - Whole design undecided after 1070 s (exit status 2). The buffer
+       manager alone differs at ``host_expect_count[1]`` (exit status 1),
+       through starts on consecutive cycles and the release of a slot that
+       still waits for host data, which the dispatch and the drive write
+       port never give.
+     - The head slot stays busy until its entry is released, and a release
+       needs the slot's host sector ended, because the merged beats wait on
+       the staged guard. A start then takes the other slot, so both
+       branches give the same head. In all 12 bench runs these rules held
+       in 89,034 cycles with a queued host sector. The mutated case never
+       occurred, so no bench run covers the branch, and no test can kill
+       the mutant.
+   * - 96, ``write_en_q`` of ``u_sram_p3`` without reset
+     - neither
+     - Parity SRAM wrapper behind the reset synchronizer, macro compared at
+       its pins. It differs at ``u_sram_p3.u_macro.csb0`` in the first
+       cycle of reset (exit status 1), as expected.
+     - The macro can take one write at the first ``clk`` edge of a core
+       reset. At power-up the word is arbitrary, and in mid-traffic it is
+       the parity beat whose write was in flight. A parity slot is read
+       only up to the beats written since its sector began, except after a
+       sector ended early by an error, where the interface specification
+       (section 5.4) leaves the beats undefined. No legal test can see the
+       write, so no test was added.
+   * - 109, ``data_valid`` without reset
+     - proved in its unit
+     - Dispatch behind the reset synchronizer, with the start fields shown
+       only with ``start_valid``. Exit status 0 in 7 s. The whole design was
+       undecided after 850 s.
+     - The synchronizer holds the core reset for at least two ``clk`` edges,
+       and ``read_valid`` clears ``data_valid`` at the first one. With the
+       synchronizer bypassed (``test_mode`` 1) the part differs at the start
+       fields. The hazard table, the completion arbiter and the buffer
+       manager read the start fields only with ``start_valid``.
+
+Mutants 8 and 109 are thus proved only in their unit, under the condition
+on the unit's readers given in the table, which the check does not prove
+at the top. Mutants 95 and 96 stay listed as survivors: 95 by the reading
+above and its uncovered branch, 96 because no legal stimulus can observe
+the write.
 
 4. Final revision review
 ========================
