@@ -13,7 +13,9 @@ ENTRIES  ?= 129
 THREADS  ?= 8
 PYTHON   ?= python3
 
-SOURCES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN   ?= design.json
+SIGNOFF_CONFIG ?= signoff/stromac.toml
+SOURCES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 SDC      := constraints/func.sdc
 SDC_ALL  := $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc))
 VIEWS    := $(BUILD)/views/sky130hd.lyt \
@@ -99,11 +101,11 @@ equiv-routed: $(RESULTS)/6_final.def
 # Testbench in the four-state simulator
 # ---------------------------------------------------------------------------
 
-BENCH_LIST := tb/stromac_tb.f
-RUNS       := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_LIST ?= tb/stromac_tb.f
+RUNS       := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
-$(BENCH_LIST): design.json signoff/stromac.toml scripts/bench_filelist.py
-	$(PYTHON) scripts/bench_filelist.py --output $@
+$(BENCH_LIST): $(DESIGN) $(SIGNOFF_CONFIG) scripts/bench_filelist.py
+	$(PYTHON) scripts/bench_filelist.py --design $(DESIGN) --config $(SIGNOFF_CONFIG) --output $@
 
 # Every run of design.json. The bench fails a run in which a control
 # output is unknown after reset, and a run passes when the simulator exits
@@ -355,6 +357,34 @@ verdict-latency: $(BENCH_LIST)
 	    echo "$$run: verdict latency at most $$most cycles"; \
 	    [ $$most -le 4 ] || { echo "verdict-latency: FAIL, $$most cycles"; exit 1; }; \
 	done
+
+# ---------------------------------------------------------------------------
+# Final revision (RAID-6 Q)
+# ---------------------------------------------------------------------------
+
+# The final revision's RTL and testbench are patches on the base's, applied
+# to copies in build/q. Its layout is built by the same scripts in
+# build/q-flow, within the base's die, pins and pin order.
+Q_BUILD  := $(BUILD)/q
+Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml
+.PHONY: q-sources q-sim q-check q-synth q-gds
+
+q-sources:
+	rm -rf $(Q_BUILD)/rtl $(Q_BUILD)/tb
+	mkdir -p $(Q_BUILD)
+	cp -r rtl tb $(Q_BUILD)/
+	patch -s -p1 -d $(Q_BUILD) < eco/rtl.patch
+	patch -s -p1 -d $(Q_BUILD) < eco/tb.patch
+
+q-sim: q-sources
+	$(Q_MAKE) sim BENCH_LIST=$(Q_BUILD)/tb/stromac_tb.f BUILD=$(BUILD)/q-flow
+
+# the sign-off command's RTL checks of the final revision
+q-check: q-sources
+	signoff run signoff/stromac_q.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/q-function -j 4
+
+q-synth q-gds: q-%: q-sources
+	$(Q_MAKE) $* BUILD=$(BUILD)/q-flow
 
 # the test command of every landing
 ci:
