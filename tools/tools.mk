@@ -24,7 +24,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.20 -app
 SIM_RUN      = poppy sim -nospecify --threads 2 --top
 
 # bench: BENCH_RUN FILELIST then the top and plusargs
-BENCH_RUN    = poppy sim --threads 1 --cache build/sim/cache -f
+BENCH_RUN    = poppy sim --threads 1 --cache $(BUILD)/sim/cache -f
 
 # mutants: each sign-off survivor against the RTL, in the part of the design
 # that holds it; fails unless every one ends as its reading expects
