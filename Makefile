@@ -375,6 +375,7 @@ q-sources:
 	cp -r rtl tb $(Q_BUILD)/
 	patch -s -p1 -d $(Q_BUILD) < eco/rtl.patch
 	patch -s -p1 -d $(Q_BUILD) < eco/tb.patch
+	rm -f $(Q_BUILD)/tb/stromac_tb.f
 
 q-sim: q-sources
 	$(Q_MAKE) sim BENCH_LIST=$(Q_BUILD)/tb/stromac_tb.f BUILD=$(BUILD)/q-flow
