@@ -42,3 +42,4 @@ clock-allowance,2026-12-23,129,final (clock report),0.053,,0.083,6,0,,clock_tree
 grt-padding,2026-12-23,129,final (clock report),0.094,,0.080,3,0,,clock_tree.rst
 grt-padding-wide,2026-12-23,129,global route (stopped),,,,9,,,clock_tree.rst
 closure,2026-12-23,129,sign-off,0.262,0.000,0.080,3,0,1627960,closure.rst
+q-check,2026-12-23,129 (final revision),RTL checks,,,,,,,final_revision.rst

@@ -24,7 +24,7 @@ checks, all passed except the clock report, whose latest `clk` sink arrives at 4
 
 The final revision (RAID-6 Q) has its specification, design review, reference
 model and protocol models, its RTL as a patch in `eco/` and its sign-off
-configuration `signoff/stromac_q.toml`. Its testbench changes are being written as a second patch and have not yet passed on it. Its layout, hand-off and
+configuration `signoff/stromac_q.toml`. Its testbench changes are a second patch in `eco/`, and all 12 of its bench runs pass on the patched RTL in the simulator (`make q-sim`). The sign-off command's RTL checks of the final revision (`make q-check`, run q-check on commit `ceda1b2`) passed lock, design, bench and coverage, with 768 cycles for sustained RAID-6 updates and 640 for alternating RAID-5 and RAID-6 updates (`runs/final_revision.rst`). Its mutant check passed with 28 of 30 and 18 of 20 caught, and one survivor new in the final revision still needs a test. Its layout, hand-off and
 sign-off have not been run, and release 1.0 has not been made.
 
 ## Targets and results
