@@ -36,7 +36,7 @@ KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yos
 PLACED   := $(BUILD)/place/stromac.def
 PLACED_NETLIST := $(BUILD)/place/stromac.v
 
-.PHONY: all views synth equiv sim floorplan place cts grt route eco final gds handoff equiv-routed check-grid \
+.PHONY: all views synth equiv sim floorplan place cts grt route eco final gds handoff handoff-views equiv-routed check-grid \
         report-route trial-route report-place report-scan check-floorplan early \
         scan-shift scan-shift-broken reset-check reset-check-broken verdict-latency ci signoff clean FORCE
 all: place
@@ -236,8 +236,10 @@ report-scan: $(PLACED)
 
 # The timing views are written one corner a session, from the block's own
 # constraints less the driving cells, which name the slow library.
+# make handoff writes both revisions, the final one under build/q-flow.
 HANDOFF := $(BUILD)/handoff
-handoff: $(RESULTS)/6_final.gds
+handoff: handoff-views q-handoff-views
+handoff-views: $(RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/stromac.gds
@@ -273,10 +275,14 @@ report-route: $(RESULTS)/6_final.def
 # Checks
 # ---------------------------------------------------------------------------
 
+# The utilization target is the plan's, and the routed band fill and the
+# SRAM places of a start layout are held when given (ROUTED, START).
+FILL ?= 0.52
 check-floorplan: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED) --config flow/config.mk \
 	    --netlist $(NETLIST) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	    --lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --pending signoff/pending
+	    --lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef --pending signoff/pending --fill $(FILL) \
+	    $(if $(ROUTED),--routed $(ROUTED)) $(if $(START),--start $(START))
 
 check-grid: $(RESULTS)/6_final.def
 	GRID_DB=$(RESULTS)/6_final.odb $(OPENROAD_EXE) -threads $(THREADS) -exit flow/check_grid.tcl \
@@ -284,7 +290,7 @@ check-grid: $(RESULTS)/6_final.def
 	grep "check grid" $(BUILD)/check_grid.log
 
 early: $(PLACED)
-	signoff run signoff/stromac.toml --early $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 
 # ---------------------------------------------------------------------------
 # Scan shift and reset simulations
@@ -333,13 +339,14 @@ reset-check:
 
 # The reset check on a copy of the RTL without the reset of the table's free
 # entry count must fail.
+INTAKE       := $(filter %/cmd_intake.sv,$(SOURCES))
 BROKEN_RESET := $(RESET_FOLDER)/broken/cmd_intake.sv
 reset-check-broken:
 	mkdir -p $(RESET_FOLDER)/broken
-	sed "/entry_count *<= 8'(ENTRIES);/d" rtl/cmd_intake.sv > $(BROKEN_RESET)
-	@! cmp -s rtl/cmd_intake.sv $(BROKEN_RESET) || { echo "reset-check-broken: FAIL, no reset removed"; exit 1; }
+	sed "/entry_count *<= 8'(ENTRIES);/d" $(INTAKE) > $(BROKEN_RESET)
+	@! cmp -s $(INTAKE) $(BROKEN_RESET) || { echo "reset-check-broken: FAIL, no reset removed"; exit 1; }
 	@if $(MAKE) --no-print-directory reset-check RESET_FOLDER=$(RESET_FOLDER)/broken \
-	    DESIGN_FILES="$(filter-out rtl/cmd_intake.sv,$(SOURCES)) $(BROKEN_RESET)"; then \
+	    DESIGN_FILES="$(filter-out $(INTAKE),$(SOURCES)) $(BROKEN_RESET)"; then \
 	    echo "reset-check-broken: FAIL, the missing reset passed"; exit 1; fi
 	@grep -q "^RESET CHECK FAIL" $(RESET_FOLDER)/broken/reset.log
 	@echo "reset-check-broken: PASS, the missing reset was caught"
@@ -364,28 +371,34 @@ verdict-latency: $(BENCH_LIST)
 
 # The final revision's RTL and testbench are patches on the base's, applied
 # to copies in build/q. Its layout is built by the same scripts in
-# build/q-flow, within the base's die, pins and pin order.
+# build/q-flow, within the base's die, pins and pin order. The copies are
+# rewritten only where their content changes, since checks beside a run
+# read them.
 Q_BUILD  := $(BUILD)/q
-Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml
-.PHONY: q-sources q-sim q-check q-synth q-gds
+Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
+            BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545
+Q_STAGES := synth equiv equiv-routed sim floorplan place cts grt route eco final gds handoff-views \
+            report-place report-route check-floorplan check-grid early scan-shift scan-shift-broken \
+            reset-check reset-check-broken verdict-latency
+.PHONY: q-sources q-check $(addprefix q-,$(Q_STAGES))
 
 q-sources:
-	rm -rf $(Q_BUILD)/rtl $(Q_BUILD)/tb
-	mkdir -p $(Q_BUILD)
-	cp -r rtl tb $(Q_BUILD)/
-	patch -s -p1 -d $(Q_BUILD) < eco/rtl.patch
-	patch -s -p1 -d $(Q_BUILD) < eco/tb.patch
-	rm -f $(Q_BUILD)/tb/stromac_tb.f
-
-q-sim: q-sources
-	$(Q_MAKE) sim BENCH_LIST=$(Q_BUILD)/tb/stromac_tb.f BUILD=$(BUILD)/q-flow
+	rm -rf $(Q_BUILD)/new
+	mkdir -p $(Q_BUILD)/new
+	cp -r rtl tb $(Q_BUILD)/new/
+	patch -s -p1 -d $(Q_BUILD)/new < eco/rtl.patch
+	patch -s -p1 -d $(Q_BUILD)/new < eco/tb.patch
+	rm -f $(Q_BUILD)/new/tb/stromac_tb.f
+	rsync -rc --delete $(Q_BUILD)/new/rtl $(Q_BUILD)/new/tb $(Q_BUILD)/
+	rm -rf $(Q_BUILD)/new
 
 # the sign-off command's RTL checks of the final revision
 q-check: q-sources
 	signoff run signoff/stromac_q.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/q-function -j 4
 
-q-synth q-gds: q-%: q-sources
-	$(Q_MAKE) $* BUILD=$(BUILD)/q-flow
+# any stage or check of the final revision, as q-STAGE
+$(addprefix q-,$(Q_STAGES)): q-%: q-sources
+	$(Q_MAKE) $*
 
 # the test command of every landing
 ci:

@@ -11,8 +11,9 @@ import sys
 from layout_data import Def, Lef, netlist_cells, turn, turned_size
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-FILL = 0.52
 FILL_TOLERANCE = 0.01
+BAND_FILL = 0.87
+NOT_LOGIC = re.compile(r"^sky130_(fd|ef)_sc_hd__(tapvpwrvgnd|fill|decap)")
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 KEEP_OUT = 4.0
@@ -77,6 +78,9 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--fill", type=float, default=0.52, help="target fill of the core less the SRAMs")
+    parser.add_argument("--routed", help="routed DEF whose middle band is held to its fill limit")
+    parser.add_argument("--start", help="DEF whose SRAM places the layout must keep")
     parser.add_argument("--pending", help="open-items list whose floorplan-* rows excuse a failure")
     args = parser.parse_args()
 
@@ -97,9 +101,9 @@ def main():
     macro_area = cells[SRAM] * sram_width * sram_height
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     fill = cell_area / (core_area - macro_area)
-    check.expect(abs(fill - FILL) <= FILL_TOLERANCE, "utilization",
-                 "netlist cells %.0f um2 fill %.2f%% of the core less the SRAMs (target %.0f%%)"
-                 % (cell_area, 100 * fill, 100 * FILL))
+    check.expect(abs(fill - args.fill) <= FILL_TOLERANCE, "utilization",
+                 "netlist cells %.0f um2 fill %.2f%% of the core less the SRAMs (target %.1f%%)"
+                 % (cell_area, 100 * fill, 100 * args.fill))
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
     check.expect(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline",
                  "die %.2f x %.2f um, %.3f to 1" % (die_x1 - die_x0, die_y1 - die_y0, aspect))
@@ -129,6 +133,14 @@ def main():
             check.expect(flush, "macro rows", "%s flush with the %s core edge" % (name, row))
             check.expect(TOP_EDGE_ABOVE[0] <= above <= TOP_EDGE_ABOVE[1], "macro grid line",
                          "%s top edge %.2f um, %.2f above a 6.9 um line" % (name, top, above))
+
+    if args.start:
+        kept = macros(Def(args.start))
+        moved = [name for lane, (name, x, y, orient) in sorted(placed.items())
+                 if lane not in kept or kept[lane][1:] != (x, y, orient)]
+        check.expect(len(kept) == 12 and not moved, "macro places",
+                     "%d of %d SRAMs moved against %s%s" % (len(moved), len(kept), args.start,
+                                                            (" (first %s)" % moved[0]) if moved else ""))
 
     # -----------------------------------------------------------------------
     # Keep-outs
@@ -195,6 +207,25 @@ def main():
                  "signal routing %s to %s" % (lowest, highest))
     above = {layer: count for layer, count in layout.wire_layers.items() if layer == "met5"}
     check.expect(not above, "routing layers", "%d signal wire segments on met5" % sum(above.values()))
+
+    # -----------------------------------------------------------------------
+    # Band fill after routing
+    # -----------------------------------------------------------------------
+
+    # Logic cells standing in the middle band between the two SRAM rows, taps,
+    # fill and decaps left out, against the band's area.
+    if args.routed:
+        routed = Def(args.routed)
+        logic = 0.0
+        for name, (master, status, x, y, orient) in routed.components.items():
+            if x is None or master == SRAM or NOT_LOGIC.match(master) or master not in lef.sizes:
+                continue
+            if south_top - 1e-6 <= y < north_bottom - 1e-6:
+                logic += lef.area(master)
+        band = (core_x1 - core_x0) * (north_bottom - south_top)
+        check.expect(band > 0 and logic / band <= BAND_FILL, "band fill",
+                     "%.0f um2 of logic cells in the %.2f um middle band after routing, %.1f%% (limit %.0f%%)"
+                     % (logic, north_bottom - south_top, 100 * logic / band if band else 0, 100 * BAND_FILL))
 
     # -----------------------------------------------------------------------
     # Capture registers

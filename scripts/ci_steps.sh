@@ -9,14 +9,18 @@ source scripts/steps.sh
 mkdir -p build/signoff
 FINAL=build/flow/results/sky130hd/stromac/base
 
-# model and floorplan-check tests
+# model and floorplan-check tests, and the final revision's sources
 step model-tests python3 -m pytest -q tests
+step q-sources make q-sources
 
-# The RTL checks need no layout, so they run beside the flow.
+# The RTL checks of both revisions need no layout, so they run beside the
+# flow.
 background function signoff run signoff/stromac.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4
+background q-function signoff run signoff/stromac_q.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/q-function -j 3
 
-# full-size flow through detailed routing
+# base revision: full-size flow through detailed routing
 step flow make gds report-place THREADS=8
 
 # The routed layout is held to its constraints, legality, supplies,
@@ -27,6 +31,10 @@ background route signoff run signoff/stromac.toml --only constrained,sdc,excepti
     --out build/signoff/route -j 6
 background route-check signoff run signoff/stromac.toml --only routing,antenna \
     --out build/signoff/route-check -j 2
+
+# final revision: the same flow through detailed routing in the base's die
+# and pinout
+step q-flow make q-final q-report-place THREADS=8
 
 # placed-layout checks
 step floorplan make check-floorplan
@@ -39,6 +47,13 @@ step equivalence-routed make equiv-routed
 # scan chains of the routed netlist, and the trial route of the SRAM pins
 step scan-shift make scan-shift NETLIST=$FINAL/6_final.v CHAINS=$FINAL/scan_chains.txt
 step trial-route make trial-route
+
+# the final revision's early check, its pins and outline against the
+# base's, and its equivalence
+step q-early make q-early
+step q-frozen signoff run signoff/stromac_q.toml --only frozen --out build/signoff/q-frozen
+step q-equivalence make q-equiv
+step q-equivalence-routed make q-equiv-routed
 
 collect
 finish ci
