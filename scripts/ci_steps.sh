@@ -33,8 +33,9 @@ background route-check signoff run signoff/stromac.toml --only routing,antenna \
     --out build/signoff/route-check -j 2
 
 # final revision: the same flow through detailed routing in the base's die
-# and pinout
+# and pinout, then its pins, outline and supply grid against the base's
 step q-flow make q-final q-report-place THREADS=8
+background q-frozen signoff run signoff/stromac_q.toml --only frozen --out build/signoff/q-frozen
 
 # placed-layout checks
 step floorplan make check-floorplan
@@ -48,10 +49,8 @@ step equivalence-routed make equiv-routed
 step scan-shift make scan-shift NETLIST=$FINAL/6_final.v CHAINS=$FINAL/scan_chains.txt
 step trial-route make trial-route
 
-# the final revision's early check, its pins and outline against the
-# base's, and its equivalence
+# the final revision's early check and equivalence
 step q-early make q-early
-step q-frozen signoff run signoff/stromac_q.toml --only frozen --out build/signoff/q-frozen
 step q-equivalence make q-equiv
 step q-equivalence-routed make q-equiv-routed
 

@@ -16,10 +16,11 @@ def   = "build/q-flow/flow/results/sky130hd/stromac/base/6_final.def"
 gds   = "build/q-flow/flow/results/sky130hd/stromac/base/6_final.gds"
 
 # The final revision is placed and routed anew in the base revision's die,
-# with its pins and pin order.
+# with its pins, pin order and supply grid. Only the grid uses met5 and via4.
 [frozen]
-start = "build/flow/results/sky130hd/stromac/base/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline"]
+start  = "build/flow/results/sky130hd/stromac/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
 
 # ---------------------------------------------------------------------------
 # Goals of the final revision
