@@ -62,7 +62,7 @@ $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.
 $(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl,$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl,$(ECO_SETTINGS)))
+$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl,$(ECO_STAMP)))
 $(eval $(call stamp,final,$(STAMPS)/eco.sum,$(FINAL_SETTINGS)))
 
 # ---------------------------------------------------------------------------
@@ -167,13 +167,17 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(FLOW) $(KEEP) do-5_2_route do-5_3_fillcell
 
-# The repair round reads parasitics extracted from the routed database, and
-# its result takes the place of the flow's routed database.
+# Each repair round reads parasitics extracted from the routed database, and
+# the last round's result takes the place of the flow's routed database.
+# The base takes three rounds. The final revision takes a fourth, because
+# its third round still adds buffers whose slew only extraction shows.
+ECO_ROUNDS ?= 3
+ECO_STAMP   = $(ECO_SETTINGS)$(if $(filter-out 3,$(ECO_ROUNDS)), rounds=$(ECO_ROUNDS))
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	rm -rf $(RESULTS)/5_route.* $(RESULTS)/5_4_eco* $(RESULTS)/6_* $(BUILD)/eco
 	mkdir -p $(BUILD)/eco
-	@input=$(RESULTS)/5_3_fillcell.odb; for round in 1 2 3; do \
+	@input=$(RESULTS)/5_3_fillcell.odb; for round in $$(seq $(ECO_ROUNDS)); do \
 	    output=$(RESULTS)/5_4_eco$$round.odb; \
 	    echo "repair round $$round on $$input"; \
 	    EXTRACT_DB=$$input EXTRACT_FOLDER=$(BUILD)/eco/spef$$round \
@@ -185,7 +189,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	    grep "^eco:" $(BUILD)/eco/eco$$round.log; \
 	    input=$$output; \
 	done
-	cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco$(ECO_ROUNDS).odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # metal fill, final database, netlist and DEF, then the merged GDS
@@ -376,7 +380,7 @@ verdict-latency: $(BENCH_LIST)
 # read them.
 Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
-            BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545
+            BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=4
 Q_STAGES := synth equiv equiv-routed sim floorplan place cts grt route eco final gds handoff-views \
             report-place report-route check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency

@@ -606,8 +606,12 @@ grows the descriptor array and the lanes and adds about 1,500 flops, which
 must be placed in the table arrays and stitched into the scan chains, so it
 runs the whole flow again with the base's scripts. Its new netlist is
 placed, given a clock tree and routed anew inside the die, pins, pin order,
-macro places and supply grid that are taken from the base's routed
-database.
+macro places and supply grid of the base's routed database. The base's
+floorplan scripts build exactly these from the same settings, so the drop's
+floorplan stage runs them rather than reading the base database. The
+sign-off command's frozen check holds the outline, ports, pins, pin order and
+the grid's met5 straps and via4 cuts to the base's final DEF, and the
+floorplan check holds the twelve SRAM places to it.
 
 The drop's make targets are listed below. Each runs the stage of the base
 target of the same name on the patched copy, in a results folder of its
@@ -617,7 +621,7 @@ own, and the base targets are unchanged.
 target            stage
 ================  =============================================================
 ``q-synth``       synthesis of the patched RTL with scan-mapped flops
-``q-floorplan``   die, pins, pin order, macro places and supply grid from the
+``q-floorplan``   die, pins, pin order, macro places and supply grid as in the
                   base's routed database, then the channel blockages and
                   capture registers as in the base
 ``q-place``       table arrays, global and detailed placement, scan stitching
@@ -629,9 +633,13 @@ target            stage
 ``q-gds``         merged GDS
 ================  =============================================================
 
+Every other target of the base runs for the drop in the same way under the
+prefix ``q-`` (``q-report-route``, ``q-check-floorplan``, ``q-equiv-routed``
+and the rest), and ``make handoff`` and ``make signoff`` cover both revisions.
+
 The drop has its own sign-off configuration, ``stromac_q``, with the base's
-limits, a ``[frozen]`` table that holds its outline, pins and pin order to the
-base DEF, and the goals of section 7.8. No port, width or pin changes, and
+limits, a ``[frozen]`` table that holds its outline, pins, pin order and the
+grid's met5 layer to the base DEF, and the goals of section 7.8. No port, width or pin changes, and
 the clocks, resets, register ring and test ports are untouched.
 
 7.2 Control units
