@@ -45,6 +45,12 @@ all: place
 # Content stamps
 # ---------------------------------------------------------------------------
 
+# Repair rounds on the routed database: the base takes three, the final
+# revision a fourth, because its third round still adds buffers whose slew
+# only extraction shows.
+ECO_ROUNDS ?= 3
+ECO_STAMP  := $(ECO_SETTINGS)$(if $(filter-out 3,$(ECO_ROUNDS)), rounds=$(ECO_ROUNDS))
+
 # A stamp holds the checksums of a stage's inputs and settings, and is
 # rewritten only when they change, so a stage is redone when the content of
 # its inputs changes, not their time.
@@ -168,11 +174,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	$(FLOW) $(KEEP) do-5_2_route do-5_3_fillcell
 
 # Each repair round reads parasitics extracted from the routed database, and
-# the last round's result takes the place of the flow's routed database.
-# The base takes three rounds. The final revision takes a fourth, because
-# its third round still adds buffers whose slew only extraction shows.
-ECO_ROUNDS ?= 3
-ECO_STAMP   = $(ECO_SETTINGS)$(if $(filter-out 3,$(ECO_ROUNDS)), rounds=$(ECO_ROUNDS))
+# the last round's result takes the place of the flow's routed database
+# (ECO_ROUNDS, with the stage's inputs above).
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
 	rm -rf $(RESULTS)/5_route.* $(RESULTS)/5_4_eco* $(RESULTS)/6_* $(BUILD)/eco
