@@ -385,7 +385,7 @@ Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
             BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=4
 Q_STAGES := synth equiv equiv-routed sim floorplan place cts grt route eco final gds handoff-views \
-            report-place report-route check-floorplan check-grid early scan-shift scan-shift-broken \
+            report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency
 .PHONY: q-sources q-check $(addprefix q-,$(Q_STAGES))
 
