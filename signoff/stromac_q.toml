@@ -140,7 +140,6 @@ registers = [
     "u_buffer_manager.parity_read_address_q*",
     "u_buffer_manager.parity_read_enable_q",
     "u_buffer_manager.read_beat*",
-    "u_buffer_manager.read_parity",
     "u_buffer_manager.read_queue_count*",
     "u_buffer_manager.read_queue_head",
     "u_buffer_manager.side_valid*",
