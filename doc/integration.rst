@@ -10,13 +10,34 @@ Stromac-RMW integration notes
 ===========
 
 The controller carries one instance of ``stromac``, delivered as a hardened
-block with its GDS, LEF, Liberty views for the slow, typical and fast
-corners, gate-level netlist, SPEF and SDC, and a pin list by edge and
-layer, which ``make handoff`` writes into ``build/handoff``. The block is built with
+block in two revisions: the base revision for RAID-5 arrays, and the final
+revision, which adds the RAID-6 Q update. For each revision ``make handoff``
+writes the views listed below, the base revision's into ``build/handoff`` and
+the final revision's into ``build/q-flow/handoff``.
+
+=============================  ===============================================
+file                           content
+=============================  ===============================================
+``stromac.gds``                merged layout, SRAMs and fill included
+``stromac.lef``                abstract with pins, obstructions and the met5
+                               supply straps
+``stromac_ss_100C_1v60.lib``   timing view at the slow corner (maximum RC)
+``stromac_tt_025C_1v80.lib``   timing view at the typical corner (nominal RC)
+``stromac_ff_n40C_1v95.lib``   timing view at the fast corner (minimum RC)
+``stromac.v``                  routed gate-level netlist
+``spef/*.spef``                parasitics of the slow, typical and fast
+                               corners
+``stromac.sdc``                the block's functional constraints
+``stromac.pins``               each port's die edge, layer and pin centre,
+                               in pin order
+=============================  ===============================================
+
+Each timing view is written in a session with its own corner alone, from the
+block's constraints without driving cells. The block is built with
 ``ENTRIES`` at the value given in the plan, and the parameter must not be
 overridden at the top. Signals use met1 to met4 inside the block. The supply
-pins are the met5 straps of ``VDD`` and ``VSS``, which the chip grid joins
-from above.
+pins are the met5 straps of ``VDD`` and ``VSS`` (29 shapes each), which the
+chip grid joins from above.
 
 Both revisions are delivered in the same outline with the same pins and pin
 order, so the final revision's views replace the base revision's without a
@@ -35,12 +56,28 @@ The block has two clocks, which must be treated as asynchronous to each other.
 The budgets of the block's ports assume that the neighbours' port registers
 are clocked 4.0 ns after the clock's source at the slow corner and 1.5 ns
 after it at the fast corner. The block's own port registers are balanced to
-the same arrivals. In the current layout (run route-full) the ``ring_clk``
-port registers arrive at 3.943 ns (1.432 ns fast), but those of ``clk``
-arrive at 4.100 ns on average (3.797 to 4.265 ns; 1.447 ns fast). A path
-out of the block then starts up to 0.27 ns late and takes that from the
-neighbour's setup budget, and a path into the block takes as much from its
-hold margin; this miss is open.
+the same arrivals. The routed arrivals of both revisions, from the project's
+clock report on the extracted layouts (base: run closure; final revision:
+run q-signoff), are listed below.
+
+======================================  ==================  ==================
+arrival at the slow corner (fast)       base revision       final revision
+======================================  ==================  ==================
+``clk`` port registers, mean            3.896 ns (1.429)    3.745 ns (1.354)
+``clk`` port registers, range           3.801 to 3.999 ns   3.592 to 3.934 ns
+``clk`` latest sink                     4.057 ns            3.935 ns
+``clk`` latest SRAM clock pin           4.028 ns            3.907 ns
+``ring_clk`` port registers, mean       3.851 ns (1.451)    3.803 ns (1.440)
+``ring_clk`` latest sink                3.857 ns            3.808 ns
+======================================  ==================  ==================
+
+The base revision's latest ``clk`` sinks, a register and an SRAM clock pin
+inside the block, lie up to 0.057 ns beyond the 4.0 ns limit. They limit no
+port, but a chip that balances
+its own tree to the block's insertion delay must allow for it. The final
+revision's ``clk`` port registers arrive 0.15 ns earlier than the base's on
+average, so a chip that swaps the revisions keeps its port budgets, with
+0.15 ns more hold margin into the block and as much less out of it.
 
 ==============  ===========  ==================================================
 port            frequency    requirement
@@ -148,27 +185,49 @@ synchronizer's first stage, and every flop samples on the rising edge, so no
 chain has a lockup latch. In functional use ``test_mode`` and ``scan_en``
 must be tied low.
 
-The chains of the base revision's placement run ``place-129-scan`` are listed
-below. The final revision has more flops, and its chains are listed by its
-own placement run. A bit on ``scan_in[k]`` is taken by the first flop of chain
-k, and ``scan_out[k]`` is the output of its last flop, so a bit appears on
-``scan_out[k]`` after as many rising edges as the chain has flops.
+The chains of both revisions' routed layouts (base: run closure; final
+revision: run q-signoff) are listed below. A bit on ``scan_in[k]`` is taken by
+the first flop of chain k, and ``scan_out[k]`` is the output of its last flop,
+so a bit appears on ``scan_out[k]`` after as many rising edges as the chain
+has flops. The tester's patterns must be generated for each revision's own
+chain order.
 
-=========  ============  ==========  ==========================
-chain      clock         flops       ports
-=========  ============  ==========  ==========================
-0 to 14    ``clk``       2,257 or    ``scan_in[14:0]``,
-                         2,258       ``scan_out[14:0]``
-15         ``ring_clk``  125         ``scan_in[15]``,
-                                     ``scan_out[15]``
-=========  ============  ==========  ==========================
+=========  ============  ============  ============  ==========================
+chain      clock         flops, base   flops, final  ports
+=========  ============  ============  ============  ==========================
+0 to 14    ``clk``       2,259 or      2,358 or      ``scan_in[14:0]``,
+                         2,260         2,359         ``scan_out[14:0]``
+15         ``ring_clk``  125           125           ``scan_in[15]``,
+                                                     ``scan_out[15]``
+=========  ============  ============  ============  ==========================
 
 The stitching writes the order of every chain to ``scan_chains.txt`` in the
 flow's results folder, one flop a line (chain, position from ``scan_in``,
 instance, clock). The 148 clock gates are in no chain, because ``scan_en``
 holds them open.
 
-``scan_en`` reaches the scan enables of every flop and clock gate (34,133
-pins) through a buffer tree whose insertion delay is 12.1 ns at the slow
-corner in the same run. A change of ``scan_en`` must therefore come at least
-that long before the next rising clock edge.
+``scan_en`` reaches the scan enables of every flop and clock gate through a
+buffer tree, 34,163 pins with an insertion delay of 11.47 ns at the slow
+corner in the base revision and 35,657 pins with 11.82 ns in the final
+revision, from the placed layouts of runs closure and q-signoff. A change of
+``scan_en`` must therefore come at least 12 ns before the next rising clock
+edge.
+
+5. Views, corners and estimates
+===============================
+
+Both revisions are signed off at the slow (ss, 1.60 V, 100 C, maximum RC) and
+fast (ff, 1.95 V, -40 C, minimum RC) corners, and the typical view is given
+for power and early planning. Some figures rest on estimates, listed below,
+which the chip's integration must allow for.
+
+* The SRAM macro has a typical timing view only. Paths to and from its pins
+  are timed with the typical view at every corner, so their slack and the
+  SRAMs' share of power and IR drop are estimates.
+* The SRAM view's 0.04 ns slew limit on its address and mask pins cannot be
+  met by any kit cell. These pins are held to the design's 0.5 ns limit
+  instead.
+* Metal density rules were not run on either GDS. The GDS carries the flow's
+  metal fill, but its density is not checked.
+* Power is from a simulated workload without cell delays, so glitch power is
+  left out, and IR drop is static with the supply fed at every met5 strap.
