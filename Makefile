@@ -38,7 +38,7 @@ PLACED_NETLIST := $(BUILD)/place/stromac.v
 
 .PHONY: all views synth equiv sim floorplan place cts grt route eco final gds handoff handoff-views equiv-routed check-grid \
         report-route trial-route report-place report-scan check-floorplan early \
-        scan-shift scan-shift-broken reset-check reset-check-broken verdict-latency ci signoff clean FORCE
+        scan-shift scan-shift-broken reset-check reset-check-broken verdict-latency ci signoff release clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -411,9 +411,15 @@ $(addprefix q-,$(Q_STAGES)): q-%: q-sources
 ci:
 	scripts/ci_steps.sh
 
-# every stage from a clean checkout, the whole sign-off run and the own checks
+# every stage of both revisions from a clean checkout, their whole sign-off
+# runs and the own checks
 signoff:
 	scripts/signoff_steps.sh
+
+# the sign-off command's release bars on both revisions, one run at a time
+release:
+	signoff run signoff/stromac.toml --release --out $(BUILD)/signoff/release
+	signoff run signoff/stromac_q.toml --release --out $(BUILD)/signoff/release-q
 
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/synth.log $(BUILD)/flow $(BUILD)/place \

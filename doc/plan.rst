@@ -878,11 +878,7 @@ descriptor stretch 78.6%, and 100 um strips along the D and P macros 72% to
   about 267 um and stacks 10 tiers instead of 17, and the key and wait row
   arrays narrow by 4% (wait row pitch from 12.07 to about 11.6 um).
 * The lane growth (about 21,000 um2 before the flow's growth) goes into the
-  strips along the D and P macros, the emptiest part of the band. The
-  merge, delta and matrix registers of each lane are placed by script
-  beside their D macro, as the capture registers are beside theirs,
-  because in the base the placer put them beside the P macros or spread
-  them along the band (section 7.6).
+  strips along the D and P macros, the emptiest part of the band.
 * The buffer manager, port and register changes (about 8,000 um2) stay with
   their units near the east end of the band.
 
@@ -894,10 +890,11 @@ macros (ten channels of about 39,000 um2 each) are opened to the lane
 logic, which moves about 26,000 um2 of routed cells, 1.3 points of the band,
 out of it. If that is not enough, the lanes' base merge logic follows them.
 
-These figures are confirmed only by the drop's own placed and routed trial
-(``make q-route`` on the patched RTL), whose band density map and global
-route overflow are to be recorded in ``runs/`` before the drop's RTL is
-frozen. That run has not been made.
+The drop's routed layout (run q-signoff) has 54.20% of the core less the
+SRAMs and 81.9% of the middle band in logic cells, under the estimate and
+the 87% limit, so the channel blockages stay closed. Its global route ends
+181 tracks over the derated capacity, nearly all in the widened descriptor
+array, and the router clears them.
 
 7.6 Widened paths
 -----------------
@@ -935,9 +932,10 @@ The stage 4 path is a wire. In the base the capture register of
 (2,659.3, 734.4) um, about 2.1 mm apart, because the placer put the merge
 registers of lanes 1 and 3 beside the P macros and spread those of lane 0
 over x 1,324 to 2,412 um. The multiply would leave well under 1 ns there. The
-drop therefore places the merge, delta and matrix registers of each lane by
+plan was to place the merge, delta and matrix registers of each lane by
 script beside its D macro, which halves the distance from the S capture
-registers (about 1.15 mm for lane 3).
+registers (about 1.15 mm for lane 3), if the drop's placement missed the
+budget.
 
 The drive read match path is kept as the base keeps its head compare. The
 RAID-6 flag of each expected entry is registered with the entry at the
@@ -948,8 +946,10 @@ the head entry. Because old Q always uses slot 1, the slot of a P-class
 write is a two-way choice by sector kind, between the bound parity slot and
 a constant, rather than a three-way select.
 
-Both budgets are confirmed only by the drop's placed and routed trial of
-section 7.5, which has not been run.
+The routed drop (run q-signoff) meets setup by +0.140 ns at the slow corner,
+and its worst path runs from the drive write port into the hazard table's
+ready flags, not through either widened path. The lane placement script
+above was therefore not written.
 
 7.7 Protocol model
 ------------------

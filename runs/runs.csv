@@ -43,3 +43,6 @@ grt-padding,2026-12-23,129,final (clock report),0.094,,0.080,3,0,,clock_tree.rst
 grt-padding-wide,2026-12-23,129,global route (stopped),,,,9,,,clock_tree.rst
 closure,2026-12-23,129,sign-off,0.262,0.000,0.080,3,0,1627960,closure.rst
 q-check,2026-12-23,129 (final revision),RTL checks,,,,,,,final_revision.rst
+q-layout-first,2026-12-23,129 (final revision),sign-off (slack and electrical),0.150,0.000,0.056,181,0,,final_layout.rst
+release-base,2026-12-23,129,sign-off (release),0.262,0.000,0.080,3,0,1627960,release.rst
+q-signoff,2026-12-23,129 (final revision),sign-off,0.140,0.000,0.056,181,0,1665910,final_layout.rst
