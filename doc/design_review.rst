@@ -72,7 +72,8 @@ The findings are listed below, serious ones first.
      - serious
      - Parity-class slots are bound per sector, and a start needs only S
        and D slots.
-     - final drop's bench figures (not yet run)
+     - final revision's bench run ``test=workload``: 768 cycles for
+       sustained RAID-6 updates (run q-check)
    * - R7
      - A reset on one side of the ring bridge returns stale data, loses a
        request or repeats an access.
@@ -144,7 +145,8 @@ The findings are listed below, serious ones first.
      - minor
      - The drop's configuration holds pins, pin order and outline to the
        base DEF.
-     - final drop's sign-off run (not yet run)
+     - final revision's frozen check, 6 of 6 items with no change (run
+       q-signoff)
    * - R18
      - The ratio must apply to the die, not the core.
      - minor
@@ -291,10 +293,10 @@ the write.
 
 The final revision's specification, plan, integration notes and reference
 model were reviewed in the same way before its RTL was written. Bench runs
-of the final revision's testbench are named by their plusargs, and none of
-them has been run yet. Flow runs of the drop are to be recorded in
-``runs/`` and have not been made either. The findings are listed below,
-serious ones first.
+of the final revision's testbench are named by their plusargs. They passed
+in the sign-off command's bench check of run q-check and again in run
+q-signoff, and the flow runs are recorded in the final layout record. The
+findings are listed below, serious ones first.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +326,7 @@ serious ones first.
        ``WRITE_WAITS_FOR_READ``, which ``make model`` requires to fail on
        liveness (790,065 and 942,312 states), while the same copies of the
        base configuration pass; bench ``test=raid6_neighbours`` (final
-       revision), not yet run
+       revision), passed in run q-check
    * - Q2
      - The growth lands in the middle band, which holds nearly every cell
        and is 82.6% full in the routed base (run signoff-second), while the
@@ -337,8 +339,8 @@ serious ones first.
        lanes along the D and P macros, sets a band limit of 87% after
        routing, and opens the channels beside the D and P macros to the
        lane logic if the limit is exceeded (plan, section 7.5).
-     - the drop's placed and routed trial (``make q-route``), to be
-       recorded; a band fill item in the floorplan check, not yet written
+     - floorplan check item band fill: 81.9% after routing against the
+       87% limit (run q-signoff), seen to fail on a damaged input
    * - Q3
      - A Q sector sent for a RAID-5 entry while no started entry awaits a
        drive read sector waits at the port. If the next entry to start is a
@@ -349,7 +351,8 @@ serious ones first.
        integration notes, section 3.4). No drop logic is added, because only
        illegal traffic is concerned.
      - model test ``test_stray_q_sector_held_at_the_port_fails_a_later_raid6_entry``;
-       bench ``test=raid6_stray_q`` (final revision), not yet run
+       bench ``test=raid6_stray_q`` (final revision), passed in run
+       q-check
    * - Q4
      - A RAID-5 update and then a RAID-6 update of one row leave Q stale in
        the RAID-5 update's 32 beats, although the hazards are right. The
@@ -373,7 +376,7 @@ serious ones first.
        ``bench_raid6_update_interval_cycles`` (at most 768) (plan, section
        7.8).
      - model tests of ``update_interval`` on 32, 33 and 65 updates; bench
-       ``test=workload`` (final revision), not yet run
+       ``test=workload`` (final revision): 640 cycles (run q-check)
    * - Q6
      - The lane trial that timed the multiply had no wires. In the routed
        base the worst stage 4 path, ``u_sram_s3.read_capture[20]`` to
@@ -383,8 +386,10 @@ serious ones first.
      - The path is listed with a budget of 0.5 ns after placement, and the
        merge, delta and matrix registers of each lane are placed by script
        beside its D macro (plan, section 7.6).
-     - the drop's placed and routed trial, timing of the
-       ``u_slice*.delta_q`` endpoints, to be recorded
+     - sign-off slack of the routed final revision, +0.140 ns at its worst
+       path, which does not end at ``u_slice*.delta_q`` (run q-signoff).
+       The lane placement script was not written, and these endpoints'
+       slack after placement was not recorded on its own.
    * - Q7
      - The drive read match path, ``g_slot[1].entry_q[4]`` to
        ``g_parity[0].count[5]`` with 0.761 ns of slack in the routed base,
@@ -394,8 +399,10 @@ serious ones first.
        expected entries' RAID-6 flags and awaited kinds are registered, and
        the fixed Q slot of Q9 makes the slot choice two-way (plan, section
        7.6).
-     - the drop's placed and routed trial, timing of ``g_parity*.count``
-       and ``u_sram_p*.write_addr_q``, to be recorded
+     - sign-off slack of the routed final revision, +0.140 ns at its worst
+       path, which does not end at ``g_parity*.count`` or
+       ``u_sram_p*.write_addr_q`` (run q-signoff). These endpoints' slack
+       after placement was not recorded on its own.
    * - Q8
      - With a sector kind per drive write place alone, ``dwr_port``
        releases a RAID-6 entry at the last beat of its new parity and frees
@@ -408,7 +415,7 @@ serious ones first.
        and 7.2).
      - bench ``test=raid6_release`` (final revision), a RAID-6 entry
        followed at once by another, release one cycle after the last beat
-       of new Q; not yet run
+       of new Q; passed in run q-check
    * - Q9
      - Lowest-free binding puts old Q in slot 0 whenever a RAID-6 entry's
        old parity finds slot 0 held, against the requirements.
@@ -421,7 +428,7 @@ serious ones first.
      - pipeline model covers of an old Q waiting for slot 1 while slot 0 is
        free and of a RAID-6 old parity in slot 1, with the liveness
        property; model test ``test_parity_slot_binding``; bench
-       ``test=raid6_q_slot`` (final revision), not yet run
+       ``test=raid6_q_slot`` (final revision), passed in run q-check
    * - Q10
      - The plan delivered the drop as an ECO on the frozen database, while
        the drop needs a new netlist, re-tiered table arrays and new scan
@@ -431,8 +438,9 @@ serious ones first.
        die, pins, pin order, macro places and supply grid of the base's
        routed database, by the targets ``q-synth`` to ``q-gds`` (plan,
        section 7.1).
-     - the drop's targets from a clean checkout and the drop's sign-off
-       run with its ``[frozen]`` table, not yet run
+     - the final revision's targets from a clean checkout (run
+       q-layout-first) and its sign-off run with the ``[frozen]`` table,
+       6 of 6 items passed (run q-signoff)
    * - Q11
      - The plan called the extended pipeline model not run, and with
        ``RAID6_OFFERS`` false the run failed on three RAID-6 covers that
