@@ -223,7 +223,7 @@ report-place: $(PLACED)
 	mkdir -p $(BUILD)/place
 	RESULTS=$(RESULTS) REPORTS=$(BUILD)/place $(OPENROAD_EXE) -threads $(THREADS) -exit flow/report_place.tcl \
 	    > $(BUILD)/place/report.log 2>&1
-	grep -E "^worst slack|^tns|GRT-9011" $(BUILD)/place/report.log
+	grep -E "^worst slack|^tns|^endpoints|GRT-9011" $(BUILD)/place/report.log
 	$(PYTHON) scripts/density_map.py --def $(PLACED) $(addprefix --lef ,$(wordlist 2,3,$(LEFS))) \
 	    --congestion $(BUILD)/place/congestion.rpt --png $(BUILD)/place/density.png
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=0 PICTURE_WIDTH=3000 PICTURE_DEF=$(abspath $(PLACED)) \

@@ -31,6 +31,34 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
+# worst setup slack into the register groups that the plan budgets
+foreach {group pattern} {
+    lane_delta      *u_slice*.delta_q*
+    parity_count    *g_parity*.count*
+    parity_address  *u_sram_p*.write_addr_q*
+} {
+    set registers [get_cells -quiet -hierarchical $pattern]
+    set worst ""
+    set endpoint none
+    foreach pin [get_pins -quiet -of_objects $registers -filter "direction==input && is_clock==0"] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set endpoint [get_full_name $pin]
+        }
+    }
+    if {$worst ne ""} {
+        set worst [format %.3f $worst]
+    } else {
+        set worst none
+    }
+    puts [format "endpoints %-15s %4d registers  worst setup %s ns  at %s" \
+        $group [llength $registers] $worst $endpoint]
+}
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
