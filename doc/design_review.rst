@@ -386,10 +386,11 @@ findings are listed below, serious ones first.
      - The path is listed with a budget of 0.5 ns after placement, and the
        merge, delta and matrix registers of each lane are placed by script
        beside its D macro (plan, section 7.6).
-     - sign-off slack of the routed final revision, +0.140 ns at its worst
-       path, which does not end at ``u_slice*.delta_q`` (run q-signoff).
-       The lane placement script was not written, and these endpoints'
-       slack after placement was not recorded on its own.
+     - placement report (``make q-report-place``): worst setup slack into
+       ``u_slice*.delta_q`` 1.928 ns after placement, against 1.953 ns in
+       the base (run endpoints); sign-off slack of the routed final
+       revision +0.140 ns, at a path elsewhere (run q-signoff). The lane
+       placement script was not needed and was not written.
    * - Q7
      - The drive read match path, ``g_slot[1].entry_q[4]`` to
        ``g_parity[0].count[5]`` with 0.761 ns of slack in the routed base,
@@ -399,10 +400,11 @@ findings are listed below, serious ones first.
        expected entries' RAID-6 flags and awaited kinds are registered, and
        the fixed Q slot of Q9 makes the slot choice two-way (plan, section
        7.6).
-     - sign-off slack of the routed final revision, +0.140 ns at its worst
-       path, which does not end at ``g_parity*.count`` or
-       ``u_sram_p*.write_addr_q`` (run q-signoff). These endpoints' slack
-       after placement was not recorded on its own.
+     - placement report (``make q-report-place``): worst setup slack into
+       ``g_parity*.count`` 1.074 ns and into ``u_sram_p*.write_addr_q``
+       1.086 ns after placement, against 1.219 ns and 1.713 ns in the base
+       (run endpoints); sign-off slack of the routed final revision
+       +0.140 ns, at a path elsewhere (run q-signoff).
    * - Q8
      - With a sector kind per drive write place alone, ``dwr_port``
        releases a RAID-6 entry at the last beat of its new parity and frees

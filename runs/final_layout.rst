@@ -129,6 +129,27 @@ multiply. The plan's budgets for the widened stage 4 and drive read match
 paths were met without the lane placement script of the plan, section 7.5,
 which was not written.
 
+Run endpoints measured the budgeted register groups after placement with
+the placement report (``make report-place`` and ``make q-report-place``), on
+the placed layouts of both revisions rebuilt from commit ``e6200f1``, whose
+layout inputs are those of runs closure and q-signoff. The worst setup slack
+into each group at the slow corner, with wires estimated from placement, is
+listed below.
+
+===========================  =========  ==========  ==========  ======
+register group               registers  base        final       budget
+===========================  =========  ==========  ==========  ======
+``u_slice*.delta_q``         128        1.953 ns    1.928 ns    0.5 ns
+``g_parity*.count``          18         1.219 ns    1.074 ns    0.4 ns
+``u_sram_p*.write_addr_q``   36         1.713 ns    1.086 ns    0.4 ns
+===========================  =========  ==========  ==========  ======
+
+::
+
+  endpoints lane_delta       128 registers  worst setup 1.928 ns  at u_buffer_manager.u_slice2.delta_q[2]$_DFF_P_/D
+  endpoints parity_count      18 registers  worst setup 1.074 ns  at u_buffer_manager.g_parity[0].count[3]$_DFFE_PP0P_/D
+  endpoints parity_address    36 registers  worst setup 1.086 ns  at u_buffer_manager.u_sram_p1.write_addr_q[8]$_DFF_P_/D
+
 4. Own checks
 =============
 
