@@ -20,6 +20,7 @@ settings() {
     patch=tools/mutants/mutant_$1.patch
     parameters=(-G "ENTRIES=$entries")
     candidate_defines=()
+    revision=base
     case $1 in
         # 8_load clears the loaded reject bit, a fault that must fail
         8 | 8_load)
@@ -45,6 +46,17 @@ settings() {
             sources=(rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rmw_slice.sv rtl/buffer_manager.sv)
             parameters=()
             expected=host_expect_ ;;
+        # Final revision. A parity or Q sector ends only after the data
+        # sector of the same entry, and the slot is released only after its
+        # last drive read sector, so the drive read and drive write ports are
+        # needed around the buffer manager.
+        q26)
+            top=stream_scope
+            revision=final
+            sources=(rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_512x32.sv rtl/drd_port.sv
+                     rtl/dwr_port.sv rtl/rmw_slice.sv rtl/buffer_manager.sv tools/mutants/stream_scope.sv)
+            parameters=()
+            expected=equivalent ;;
         *)
             echo "mutant_proofs.sh: unknown mutant $1" >&2
             return 1 ;;
@@ -63,6 +75,12 @@ prove() {
         mkdir -p "$work/$side/tools/mutants"
         cp -r "$repository/rtl" "$work/$side/rtl"
         cp "$repository"/tools/mutants/*.sv "$work/$side/tools/mutants/"
+        if [ "$revision" = final ]; then
+            patch -d "$work/$side" -p1 --forward --batch --quiet < "$repository/eco/rtl.patch" || {
+                echo "mutant $mutant: eco/rtl.patch does not apply"
+                return 4
+            }
+        fi
     done
     patch -d "$work/mutant" -p1 --forward --batch --quiet < "$repository/$patch" || {
         echo "mutant $mutant: $patch does not apply"
