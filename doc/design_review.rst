@@ -288,6 +288,44 @@ at the top. Mutants 95 and 96 stay listed as survivors: 95 by the reading
 above and its uncovered branch, 96 because no legal stimulus can observe
 the write.
 
+The final revision's mutant check (runs q-check and q-signoff) caught 28 of
+30 and 18 of 20. Three of its four survivors, 8, 98 and 99, are the base's
+8, 95 and 96 on the patched RTL. Their unit runs were not repeated there.
+The parity SRAM wrapper of 96 is unchanged by the patch, while the command
+intake of 8 and the buffer manager of 95 are changed. The fourth survivor
+is new and is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 35 35
+
+   * - mutant
+     - outcome
+     - run
+     - what it rests on
+   * - 26 (final revision), ``drd_sector_kind == 2'd0`` held at 1 in the
+       old data count of the buffer manager
+     - neither
+     - Drive read port, buffer manager and drive write port behind the
+       reset synchronizer, with a start only while a slot is free and the
+       host port's outputs free (``tools/mutant_proofs.sh build/mutants 129
+       q26``). Undecided after 810 s of its 900 s budget (exit status 2),
+       with both ``old_count`` registers left open. A second run with
+       unset registers chosen after reset was also undecided after 839 s.
+     - The sector kind at a sector end is the phase that the drive read
+       port expects, not the received TUSER. The phase leaves the data
+       sector only through a data sector end of the head entry, which sets
+       the count to 256, and the head does not move until the entry's last
+       drive read sector ends. A slot is released only after its final
+       output pass, which needs that sector. So a parity or Q sector end
+       always finds the count at 256, and the mutant writes 256 over 256.
+       This holds with ``scan_en`` low, as in functional use. In a copy of
+       the RTL with an assertion on it, all 12 bench runs passed over 1,692
+       parity and Q sector ends. The assertion is not part of the bench.
+
+Mutant 26 stays listed as a survivor: no legal stimulus reaches it by the
+reading above, and its proof is undecided.
+
 4. Final revision review
 ========================
 

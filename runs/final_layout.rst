@@ -204,7 +204,10 @@ copy with every cell listed twice failed ``band fill`` at 157.0%.
   enable without reset), answered in the design review, section 3, on the
   base RTL. Their proofs were not repeated on the final revision's units.
   The fourth, ``'drd_sector_kind == 2'd0'`` held at 1 in the logic of
-  ``u_buffer_manager.old_count``, is caught by no bench run yet.
+  ``u_buffer_manager.old_count``, is reached by no legal stimulus, by the
+  reading in the design review, section 3. Its equivalence run in a scope
+  of the drive read port, buffer manager and drive write port ended
+  undecided after 810 s (exit status 2), so it is not proved.
 * The bench runs of the final revision took 59 s together, over the sign-off
   command's 40 s guide, which slows the netlist simulation and mutants.
 * Metal density rules were not run. Paths through the SRAMs rest on their
