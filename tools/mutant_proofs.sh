@@ -57,6 +57,15 @@ settings() {
                      rtl/dwr_port.sv rtl/rmw_slice.sv rtl/buffer_manager.sv tools/mutants/stream_scope.sv)
             parameters=()
             expected=equivalent ;;
+        # Final revision: the base's survivors 8, 95 and 96, drawn again as
+        # 8, 98 and 99, in the same parts of the patched RTL
+        q8 | q98 | q99)
+            case $1 in
+                q8)  settings 8 ;;
+                q98) settings 95 ;;
+                q99) settings 96 ;;
+            esac
+            revision=final ;;
         *)
             echo "mutant_proofs.sh: unknown mutant $1" >&2
             return 1 ;;

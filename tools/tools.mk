@@ -33,3 +33,8 @@ MUTANT_FOLDER ?= $(BUILD)/mutants
 .PHONY: mutant-proofs
 mutant-proofs:
 	tools/mutant_proofs.sh $(MUTANT_FOLDER) $(ENTRIES) 8 95 96 109
+
+# the final revision's survivors on the patched RTL; q26 ends undecided
+.PHONY: q-mutant-proofs
+q-mutant-proofs:
+	tools/mutant_proofs.sh $(MUTANT_FOLDER) $(ENTRIES) q8 q98 q99 q26
