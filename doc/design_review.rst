@@ -290,10 +290,13 @@ the write.
 
 The final revision's mutant check (runs q-check and q-signoff) caught 28 of
 30 and 18 of 20. Three of its four survivors, 8, 98 and 99, are the base's
-8, 95 and 96 on the patched RTL. Their unit runs were not repeated there.
-The parity SRAM wrapper of 96 is unchanged by the patch, while the command
-intake of 8 and the buffer manager of 95 are changed. The fourth survivor
-is new and is listed below.
+8, 95 and 96 on the patched RTL, and their unit runs were repeated on it
+with the base's patches and scopes (``make q-mutant-proofs``, run
+q-mutants). Mutant 8 was proved in its unit (exit status 0 in 2 s), 98
+differs at ``host_expect_entry[2]`` (exit status 1 in 6 s) and 99 at
+``u_sram_p3.u_macro.csb0`` (exit status 1 in 1 s), so the base's readings
+of 8, 95 and 96 stand for them. The fourth survivor is new and is listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +311,8 @@ is new and is listed below.
      - neither
      - Drive read port, buffer manager and drive write port behind the
        reset synchronizer, with a start only while a slot is free and the
-       host port's outputs free (``tools/mutant_proofs.sh build/mutants 129
-       q26``). Undecided after 810 s of its 900 s budget (exit status 2),
+       host port's outputs free (``make q-mutant-proofs``, run q-mutants).
+       Undecided after 810 s of its 900 s budget (exit status 2),
        with both ``old_count`` registers left open. A second run with
        unset registers chosen after reset was also undecided after 839 s.
      - The sector kind at a sector end is the phase that the drive read

@@ -202,7 +202,9 @@ copy with every cell listed twice failed ``band fill`` at 157.0%.
 * The mutant draw of run q-signoff left four survivors. Three are the base's
   (lookup reject bit 0, the host queue's next head, the parity SRAM's write
   enable without reset), answered in the design review, section 3, on the
-  base RTL. Their proofs were not repeated on the final revision's units.
+  base RTL. Run q-mutants (``make q-mutant-proofs``) repeated their unit
+  runs on the patched RTL: 8 was proved, and 98 and 99 differ at the base's
+  points (``host_expect_entry[2]``, ``u_sram_p3.u_macro.csb0``).
   The fourth, ``'drd_sector_kind == 2'd0'`` held at 1 in the logic of
   ``u_buffer_manager.old_count``, is reached by no legal stimulus, by the
   reading in the design review, section 3. Its equivalence run in a scope
