@@ -48,3 +48,4 @@ release-base,2026-12-23,129,sign-off (release),0.262,0.000,0.080,3,0,1627960,rel
 q-signoff,2026-12-23,129 (final revision),sign-off,0.140,0.000,0.056,181,0,1665910,final_layout.rst
 endpoints,2026-12-24,129 (final revision; base alongside),placement report,-0.066,-0.168,0.042,,,,final_layout.rst
 q-mutants,2026-12-24,129 (final revision),mutant proofs in units,,,,,,,final_layout.rst
+release-q,2026-12-24,129 (final revision),sign-off (release),0.140,0.000,0.056,181,0,1665910,release.rst

@@ -13,105 +13,139 @@ from RTL to a merged GDS with hand-off views. A final revision adds the
 RAID-6 Q update (new Q = old Q XOR g^i times the data change, in GF(2^8))
 in the same outline and pinout.
 
-![Routed layout, run closure](runs/closure_small.png)
+![Routed layout of the base revision, run closure](runs/closure_small.png)
 
 ## State
 
-The base revision is not signed off. The whole `make signoff` of run
-`closure` (commit `e93dcea`, a clean clone laid out as CI lays it) ended in
-**SIGNOFF PASS** from the sign-off command, with 29 checks passed and the lock check run. Of the project's own
-checks, all passed except the clock report, whose latest `clk` sink arrives at 4.057 ns against the 4.0 ns limit. The open items are listed below and in `signoff/pending`.
+Release 1.0 is commit `0df0aec`, and both revisions of it are signed off by
+the sign-off command's release bars. Later commits change only documents,
+run records, the placement report, the mutant proof scripts and
+`make release`, which repeats the release runs; no input of either layout or
+sign-off configuration changed.
 
-The final revision (RAID-6 Q) has its specification, design review, reference
-model and protocol models, its RTL as a patch in `eco/` and its sign-off
-configuration `signoff/stromac_q.toml`. Its testbench changes are a second patch in `eco/`, and all 12 of its bench runs pass on the patched RTL in the simulator (`make q-sim`). The sign-off command's RTL checks of the final revision (`make q-check`, run q-check on commit `ceda1b2`) passed lock, design, bench and coverage, with 768 cycles for sustained RAID-6 updates and 640 for alternating RAID-5 and RAID-6 updates (`runs/final_revision.rst`). Its mutant check passed with 28 of 30 and 18 of 20 caught, and one survivor new in the final revision still needs a test. Its layout, hand-off and
-sign-off have not been run, and release 1.0 has not been made.
+The base revision (RAID-5) is signed off by the sign-off command: run
+`release-base` (`signoff run signoff/stromac.toml --release`, on a checkout
+of commit `f030f4e` whose base design, constraints and scripts are those of
+release 1.0) ended in **SIGNOFF PASS**, 30 checks passed, lock and record
+included. Of the project's own checks, all pass except the clock report,
+whose latest `clk` sink arrives at 4.057 ns against the 4.0 ns limit (run
+`closure`, listed in `signoff/pending`).
+
+The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
+order, SRAM places and supply grid. Its whole sign-off run `q-signoff`
+(commit `ecac848`) passed 29 checks and stopped on one: the rtl check's list
+of retimed registers still named a base register that the patch removes.
+With the entry removed, run `q-rtl` (commit `6272190`) proved all 35,543
+registers equal to the RTL. Its release run `release-q`
+(`signoff run signoff/stromac_q.toml --release`, on a checkout of commit
+`e6200f1` whose final-revision inputs are those of release 1.0) then ended
+in **SIGNOFF PASS**, 31 checks passed, the frozen, lock and record checks
+included (`runs/release.rst`). Every own check of the final revision passes,
+the clock report included (`runs/final_layout.rst`).
 
 ## Targets and results
 
-Figures come from run `closure` on commit `e93dcea` (record
-`runs/closure.rst`, sign-off figures in `runs/signoff.csv`), unless another
-run is named. Limits are those of the specification, as locked in
-`signoff/stromac.limits.toml` and derived in `doc/plan.rst`.
+Base figures come from run `closure` on commit `e93dcea` (record
+`runs/closure.rst`), final-revision figures from run `q-signoff` on commit
+`ecac848` (record `runs/final_layout.rst`), unless another run is named.
+Sign-off figures of both are in `runs/signoff.csv`. Limits are those of the
+specification, as locked in `signoff/stromac.limits.toml` and derived in
+`doc/plan.rst`.
 
-| target | specification | measured | source |
+| target | specification | base revision | final revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock included | `closure`, `runs/closure.rst` |
-| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.262 ns (func), +0.323 ns (shift) | `closure` sign-off slack |
-| hold slack, ff 1.95 V -40 C | not negative | +0.080 ns (func and shift) | `closure` sign-off slack |
-| slew and load | within limits (0.5 ns) | no miss | `closure` sign-off electrical |
-| DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults; density rules not run | `closure` sign-off drc, lvs, antenna |
-| router violations | none | 0 | `closure` sign-off routing |
-| global-route overflow | none | 3 tracks over the derated met1 capacity on 3 edges with free tracks (open) | `closure` flow log, `runs/closure.rst` section 4 |
-| static IR drop, workload with 10 mW per SRAM | at most 3% per rail | 0.084% (1.51 mV) | `closure` sign-off ir |
-| power, workload | not bounded | 346.8 mW, of which SRAMs 186.6 mW and clock 50.9 mW | `closure` sign-off power |
-| clock insertion delay, ss | at most 4.0 ns | `clk` 4.057 ns (listed miss), `ring_clk` 3.857 ns | `closure` clock report |
-| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.896 ns, `ring_clk` 3.851 ns | `closure` clock report |
-| port register arrival, ff | stated 1.5 ns | 1.429 ns and 1.451 ns | `closure` clock report |
-| update interval, back to back | at most 512 cycles | 512 cycles | `closure` sign-off bench (`test=workload`) |
-| verdict latency | at most 4 cycles | 3 cycles at most | `closure` own check |
-| RTL coverage | 90% of lines and branches | 100% and 100% | `closure` sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; two survivors proved in their units, two listed (`doc/design_review.rst` section 3) | `closure` sign-off mutants |
-| cells | about 85,000 | 85,303 by synthesis (frozen); 128,339 placed with taps, tree and repair | `doc/plan.rst` section 6.4; `closure` |
-| die | at most 6,101,203 um2, 52% fill at freeze | 2,921.92 x 2,088.08 um (6,101,203 um2), 51.99% | `doc/plan.rst` section 6.4; `closure` |
-| scan chains | 16, by domain, none ending on a synchronizer | 15 on `clk`, 1 of 125 flops on `ring_clk`, flushed on the routed netlist | `runs/scan_stitch.rst`; `closure` own check |
-| equivalence of the routed netlist | proved | proved | `closure` own check |
+| sign-off | SIGNOFF PASS | PASS, 30 checks (`release-base`, `--release`) | PASS, 31 checks (`release-q`, `--release`) |
+| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.262 ns (func), +0.323 ns (shift) | +0.140 ns (func), +1.466 ns (shift, `release-q`) |
+| hold slack, ff 1.95 V -40 C | not negative | +0.080 ns | +0.056 ns |
+| slew and load | within limits (0.5 ns) | no miss | no miss (two pins at 0.5155 ns in `q-layout-first`, mended by a fourth repair round) |
+| DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
+| router violations | none | 0 | 0 |
+| global-route overflow | none | 3 tracks on 3 met1 edges (open) | 181 tracks on 146 edges, in the descriptor array (open) |
+| outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
+| static IR drop, workload | at most 3% per rail | 0.084% (1.51 mV) | 0.063% (1.13 mV) |
+| power, workload | not bounded | 346.8 mW (clock 50.9 mW) | 345.6 mW |
+| clock insertion delay, ss | at most 4.0 ns | `clk` 4.057 ns (listed miss), `ring_clk` 3.857 ns | `clk` 3.935 ns, `ring_clk` 3.808 ns |
+| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.896 ns, `ring_clk` 3.851 ns | `clk` 3.745 ns, `ring_clk` 3.803 ns |
+| port register arrival, ff | stated 1.5 ns | 1.429 ns and 1.451 ns | 1.354 ns and 1.440 ns |
+| RAID-5 update interval | at most 512 cycles | 512 | 512 |
+| RAID-6 update interval, sustained | at most 768 cycles | - | 768 |
+| mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 |
+| verdict latency | at most 4 cycles | 3 at most | 3 at most |
+| RTL coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 (new survivor 26 unreachable by reading, its proof undecided) |
+| cells | about 85,000 (base), about 90,100 (final) | 85,291 by synthesis | 89,855 by synthesis |
+| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 51.99% | 54.20%; middle band 81.9% after routing (limit 87%) |
+| scan chains | 16, by domain | 15 on `clk` (2,259 or 2,260 flops), 1 on `ring_clk` (125), flushed | 15 on `clk` (2,358 or 2,359), 1 on `ring_clk` (125), flushed |
+| equivalence of the routed netlist | proved | proved | proved |
 
 ## What is closed and what is open
 
 Closed: the interface specification, plan, integration notes and review
-tables (`doc/`); the protocol models and the reference model; the full-size
-RTL, frozen at 85,303 cells (`doc/plan.rst` section 6.4); the self-checking
-testbench with its twelve runs, coverage and mutants; synthesis with scan
-flops and its equivalence proof; constraints for both modes; floorplan,
-power grid, pins, the hazard table placed as arrays and the SRAM capture
-registers fixed beside their pins; sixteen scan chains; clock tree with
-wider leaf clusters, a spacing rule on the nets above the leaves and root
-delays held to the routed arrival; global and detailed routing on met1 to
-met4 with antennas repaired; three repair rounds on the routed database;
-fill, GDS and hand-off views; routed equivalence, scan shift and reset
-checks; the `clk` port registers within their 3.7 to 4.0 ns window; CI
-through detailed routing in 37 minutes.
+tables of both revisions (`doc/`); the protocol and reference models; the
+base RTL, frozen at 85,303 cells, and the final revision as patches of RTL
+and testbench in `eco/`; the self-checking testbench with its runs, coverage
+and mutants for both; synthesis with scan flops and its equivalence proof;
+constraints for both modes; floorplan, power grid, pins, the hazard table
+placed as arrays and the SRAM capture registers beside their pins; sixteen
+scan chains; clock tree, global and detailed routing, repair rounds on the
+routed database, fill, GDS and hand-off views of both revisions; routed
+equivalence, scan shift and reset checks of both; the final revision's clock
+report; both revisions in `make signoff`, `make handoff` and CI.
 
 Open:
 
-- `clk` insertion delay 4.057 ns against the 4.0 ns limit, at a register
-  behind no gate that the tree pads to the gated branches; three further
-  structurally different attempts are recorded in `runs/clock_tree.rst`
-  section 7 (pending row `clock-report-insertion-delay-clk`).
-- Global routing ends 3 tracks over the derated met1 capacity in the table
-  arrays, which the router clears (`runs/closure.rst` section 4).
-- Mutants 95 and 96 survive, with the reasons in `doc/design_review.rst`
-  section 3; 8 and 109 are proved only in their units.
+- Base revision: `clk` insertion delay 4.057 ns against the 4.0 ns limit, at
+  a register behind no gate that the tree pads to the gated branches; the
+  attempts are recorded in `runs/clock_tree.rst` section 7 (pending row
+  `clock-report-insertion-delay-clk`).
+- Global routing ends over the derated capacity in both revisions (3 tracks
+  in the base's table arrays, 181 in the final revision's descriptor
+  array), which the router clears.
+- Mutants: the base's 95 and 96 survive with the reasons in
+  `doc/design_review.rst` section 3, and 8 and 109 are proved only in their
+  units. In the final revision the same three base survivors recur as 8,
+  98 and 99, with the same outcomes in their units on the patched RTL (run
+  q-mutants, `make q-mutant-proofs`). Survivor 26 (`drd_sector_kind == 2'd0`
+  held at 1 in the buffer manager's old data count) is reached by no legal
+  stimulus, by the reading in `doc/design_review.rst` section 3, and its
+  equivalence run ended undecided after 810 s, so it is not proved.
+- The final revision's bench runs took 59 s together in run `q-signoff`
+  and 67 s in run `release-q`, over the sign-off command's 40 s guide.
 - The SRAM's timing view is typical only, so paths through it are
-  estimates; metal density rules were not run.
-- The final revision's bench changes, layout, hand-off views and sign-off,
-  both revisions in `make signoff`, `make handoff` and CI, and release 1.0.
+  estimates; metal density rules were not run on either GDS.
+- `make signoff` now builds and signs off both revisions; it has not been
+  run as one command since the final revision joined it. Its base half ran
+  as run `closure`, and the final revision's steps as run `q-signoff`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
 tests; the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, beside the flow; the whole flow at full size from
-synthesis through detailed routing, the repair rounds and the GDS; the
-floorplan check and the sign-off command's early check of the placed layout;
-the sign-off command's constraint, placement, macro, grid, slack, routing and
-antenna checks on the routed layout (the last two in a run of their own,
-beside the others), which fail on any miss that `signoff/pending` does not
-list; equivalence of the synthesized and of the routed netlist against the
-RTL; a scan shift simulation of the routed netlist; and the trial route of
-the SRAM pins. It ends with a line that counts passed and failed steps, and
-took 37 minutes on this machine for commit `63e0d3f`, on a fresh clone
-with an empty home folder (`ci: 11 passed, 0 failed`). The routed timing
-checks (27 minutes) set that time.
+checks on the RTL of both revisions, beside the flow; the base's whole flow
+at full size from synthesis through detailed routing, the repair rounds and
+the GDS; the sign-off command's constraint, placement, macro, grid, slack,
+routing and antenna checks on the base's routed layout (the last two in a run
+of their own), which fail on any miss that `signoff/pending` does not list;
+the final revision's flow through detailed routing and the repair rounds,
+with its frozen pins, outline and grid against the base's layout; the
+floorplan checks and the sign-off command's early checks of both placed
+layouts; equivalence of the synthesized and of the routed netlists of both
+revisions against their RTL; a scan shift simulation of the base's routed
+netlist; and the trial route of the SRAM pins. It ends with a line that
+counts passed and failed steps. Before the final revision joined it, CI took
+37 minutes on this machine for commit `63e0d3f` (`ci: 11 passed, 0 failed`).
 
-`make signoff` rebuilds everything, writes the hand-off views, runs the
-whole sign-off command (renewing `runs/signoff.csv`) and then the project's
-own checks: utilization, the clock report (insertion delay and port register
-arrival), scan shift on the routed netlist and on a broken copy, the
-four-state reset check on the RTL, on the routed netlist and on a broken
-copy, verdict latency, and routed equivalence. The whole sign-off run takes
-about 86 minutes and 30 GB, most of it in DRC.
+`make signoff` rebuilds both revisions, writes both revisions' hand-off
+views, and runs one whole sign-off run at a time (renewing
+`runs/signoff.csv`), the base's and then the final revision's, each followed
+by the project's own checks: utilization and the routed band fill (and for
+the final revision the SRAM places against the base), the clock report
+(insertion delay and port register arrival), scan shift on the routed
+netlist and on a broken copy, the four-state reset check on the RTL, on the
+routed netlist and on a broken copy, verdict latency, and routed
+equivalence. A whole sign-off run takes 90 to 115 minutes and about 30 GB,
+most of it in DRC. `make release` runs the sign-off command's release bars on
+both revisions.
 
 | target | what it does |
 |---|---|
@@ -120,7 +154,7 @@ about 86 minutes and 30 GB, most of it in DRC.
 | `make sim` | every bench run of `design.json` in the simulator |
 | `make place` | floorplan, placement and scan stitching |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the later stages, each from the database of the one before |
-| `make handoff` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC and pin order in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC and pin order of both revisions, in `build/handoff/` and `build/q-flow/handoff/` |
 | `make report-place` | timing, global route, density map and picture of the placement |
 | `make report-route` | clock arrivals of the routed layout at both corners (fails on a miss) |
 | `make report-scan` | depth, insertion delay and worst slew of the scan enable tree |
@@ -132,9 +166,10 @@ about 86 minutes and 30 GB, most of it in DRC.
 | `make early` | the sign-off command's early check on the placed layout |
 | `make trial-route` | the trial route of the turned SRAMs' pins and supplies |
 | `make mutant-proofs` | equivalence runs of the four surviving mutants in their units |
-| `make q-sources`, `make q-sim`, `make q-check` | the final revision's patched RTL and testbench in `build/q`, its bench runs, and the sign-off command's RTL checks of it |
-| `make q-synth`, `make q-gds` | the final revision's synthesis and layout in `build/q-flow` (not yet run) |
-| `make ci`, `make signoff` | the two runs above |
+| `make q-mutant-proofs` | the same for the final revision's four survivors (fails on 26, whose run ends undecided) |
+| `make q-sources`, `make q-check` | the final revision's patched RTL and testbench in `build/q`, and the sign-off command's RTL checks of it |
+| `make q-STAGE` | any stage or check above for the final revision, in `build/q-flow` (`q-sim`, `q-gds`, `q-report-route`, `q-check-floorplan` and so on) |
+| `make ci`, `make signoff`, `make release` | the runs above |
 | `make model` | the protocol models (outside CI, needs Rumur) |
 
 `build/` may be a link to a folder elsewhere; every stage is redone when the
