@@ -132,8 +132,12 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. Before the final revision joined it, CI took
-37 minutes on this machine for commit `63e0d3f` (`ci: 11 passed, 0 failed`).
+counts passed and failed steps. It took 36 minutes on this machine for
+commit `b55c4f0`, on a fresh clone with an empty home folder
+(`ci: 18 passed, 0 failed`). The base's flow (9 minutes) and then its
+routed timing checks (27 minutes) set that time, while the final revision's
+flow (13 minutes) and checks run beside them, so the 30 minutes aimed at
+are not reached.
 
 `make signoff` rebuilds both revisions, writes both revisions' hand-off
 views, and runs one whole sign-off run at a time (renewing
