@@ -113,6 +113,7 @@ Open:
   and 67 s in run `release-q`, over the sign-off command's 40 s guide.
 - The SRAM's timing view is typical only, so paths through it are
   estimates; metal density rules were not run on either GDS.
+- CI takes 36 minutes against the 30 minutes aimed at.
 - `make signoff` now builds and signs off both revisions; it has not been
   run as one command since the final revision joined it. Its base half ran
   as run `closure`, and the final revision's steps as run `q-signoff`.
