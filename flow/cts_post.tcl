@@ -1,5 +1,5 @@
 # ===========================================================================
-# cts_post.tcl  Clock root delays and timing repair after the tree
+# cts_post.tcl  Clock trim, root delays and timing repair after the tree
 # ===========================================================================
 
 # The flow drops SDC_FILE before this hook, so the constraints come in
@@ -8,6 +8,25 @@
 set ::clock_tree_built 1
 source $::env(FLOW_MODE_SDC)
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Latest sinks
+# ---------------------------------------------------------------------------
+
+# The latest sinks of clk are brought under the target by the same trim as
+# on the routed rounds (flow/clock_trim.tcl), here on placement estimates,
+# so that routing is done on the trimmed tree. The target and the floor
+# hold for the routed clock report, so they are taken here less what
+# routing, the repair rounds and the fill added to these estimates in run
+# clock-trim: 0.372 ns at the latest sink (3.557 to 3.929 ns) and 0.240 ns
+# at the port registers' mean (3.503 to 3.743 ns). The root delays below
+# then lift the port registers again if the trim took them under their
+# window.
+if {$::env(CLOCK_TRIM_TARGET) ne "none"} {
+    source flow/clock_trim.tcl
+    trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.372}] [expr {$::env(CLOCK_TRIM_LOW) - 0.240}]
+    estimate_parasitics -placement
+}
 
 source flow/clock_root.tcl
 

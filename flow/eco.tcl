@@ -4,7 +4,8 @@
 
 # environment: ECO_INPUT, ECO_OUTPUT (databases), ECO_SDC, ECO_SPEF (folder
 # of slow.spef and fast.spef from the input), ECO_SETUP_SLACK_MARGIN,
-# ECO_HOLD_SLACK_MARGIN, DETAILED_ROUTE_ARGS. The Makefile runs three rounds:
+# ECO_HOLD_SLACK_MARGIN, CLOCK_TRIM_TARGET, CLOCK_TRIM_LOW,
+# DETAILED_ROUTE_ARGS. The Makefile runs three rounds:
 # each repairs what the last one's new wires show once extracted.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -65,6 +66,19 @@ set before [net_pins $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The latest clock sinks are brought under their target first, so that the
+# repairs below see the tree as it will stay. The target and the floor
+# hold for the routed clock report, which reads the final layout: the last
+# round's new wires and the fill added 0.069 ns at the latest sink and
+# 0.058 ns at the port registers' mean over a first round's extraction in
+# run clock-trim (3.860 to 3.929 ns, 3.685 to 3.743 ns), so they are taken
+# here less those.
+if {$::env(CLOCK_TRIM_TARGET) ne "none"} {
+    source flow/clock_trim.tcl
+    set trimmed [trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.069}] [expr {$::env(CLOCK_TRIM_LOW) - 0.058}]]
+    puts "eco: [llength $trimmed] clock cells resized for the latest sinks"
 }
 
 # The repair below judges some long nets faster than the timer does on the

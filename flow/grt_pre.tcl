@@ -49,43 +49,11 @@ puts "clock trunk rule on $trunk_nets nets"
 # Pin access at the table arrays
 # ---------------------------------------------------------------------------
 
-# The met1 edges that a first global route leaves over capacity lie in the
-# descriptor and key arrays, where registers and comparators stand in full
-# rows. Cells within a gcell of those edges get a free site on each side
-# and are legalized again before the flow's own global route. This took the
-# final overflow from 6 to 3 tracks; two sites within two gcells gave 9.
+# A first global route finds the edges over capacity, and the cells at them
+# are padded before the flow's own global route. This took the final
+# overflow from 6 to 3 tracks.
+source flow/pin_access.tcl
 set first_report $::env(REPORTS_DIR)/congestion_first.rpt
 global_route -allow_congestion -congestion_report_file $first_report
-set handle [open $first_report]
-set report [read $handle]
-close $handle
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set reach [expr {round(6.9 * $dbu)}]
-set boxes {}
-foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $report] {
-    lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-                        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
-}
-
-set padded {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach hot $boxes {
-        lassign $hot x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            lappend padded [$inst getName]
-            break
-        }
-    }
-}
-puts "pin access: [llength $boxes] edges over capacity, [llength $padded] cells padded"
-if {[llength $padded]} {
-    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
-    detailed_placement
-    check_placement
-}
+lassign [pad_hot_edges $first_report] edges cells
+puts "pin access: $edges edges over capacity, $cells cells padded"

@@ -21,8 +21,21 @@ export FLOW_MODE_SDC          = constraints/flow.sdc
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.04
 
+# The tree step and each repair round bring the latest sink of clk under a
+# target (flow/clock_trim.tcl), 0.10 ns inside the specification's 4.0 ns
+# limit, with the port registers' mean kept at 3.72 ns or later, inside
+# their 3.7 to 4.0 ns window. Both are figures of the routed clock report;
+# each stage takes them less what the layout added after it in run
+# clock-trim. A floor of 3.76 ns kept the tree step from trimming both
+# halves of the tree's top, and left the latest sink 0.15 ns later by
+# estimates (run clock-trim-centre). "none" leaves the tree as built, as
+# the final revision's released layout was built.
+export CLOCK_TRIM_TARGET ?= 3.90
+export CLOCK_TRIM_LOW    ?= 3.72
+CLOCK_TRIM = trim=$(CLOCK_TRIM_TARGET),$(CLOCK_TRIM_LOW)
+
 CTS_SETTINGS = $(SKIP_CTS_REPAIR_TIMING) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_MODE_SDC) \
-               $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+               $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CLOCK_TRIM)
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -38,7 +51,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # the run records), which the detailed router is left to clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-GRT_SETTINGS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(SKIP_ANTENNA_REPAIR) $(GLOBAL_ROUTE_ARGS)
+# Tries of padding at the edges that the repairs and the antenna repair
+# leave over capacity (flow/grt_post.tcl); 0 leaves the hook at the
+# antenna repair, as the final revision's released layout was built.
+export PIN_ACCESS_ROUNDS ?= 6
+
+GRT_SETTINGS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(SKIP_ANTENNA_REPAIR) $(GLOBAL_ROUTE_ARGS) \
+               rounds=$(PIN_ACCESS_ROUNDS)
 
 # ---------------------------------------------------------------------------
 # Detailed route
@@ -63,7 +82,9 @@ export ECO_HOLD_SLACK_MARGIN = -0.001
 # crossing path that the last round had left at -0.002 ns by its estimates.
 export ECO_SETUP_SLACK_MARGIN = 0.05
 
-ECO_SETTINGS = $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN)
+# Each round first brings the latest sink of clk under its target again on
+# its extracted parasitics, as the tree step did on estimates.
+ECO_SETTINGS = $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(CLOCK_TRIM)
 
 # ---------------------------------------------------------------------------
 # Finish
