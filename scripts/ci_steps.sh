@@ -20,17 +20,24 @@ background function signoff run signoff/stromac.toml --only lock,design,bench,co
 background q-function signoff run signoff/stromac_q.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/q-function -j 3
 
-# base revision: full-size flow through detailed routing
-step flow make gds report-place THREADS=8
+# base revision: full-size flow through detailed routing, the repair
+# rounds and the fill
+step flow make final THREADS=8
 
 # The routed layout is held to its constraints, legality, supplies,
-# routing and slack. Misses listed in signoff/pending leave it OPEN. The
-# router's own check is the longest part and runs in a sign-off run of its
-# own beside the timing.
+# routing and slack. Misses listed in signoff/pending leave it OPEN. These
+# checks read the routed database and not the stream file, so they start
+# before it is written. The constraint checks, the longest part, wait for
+# the six timing runs (two modes, three corners), so the run takes a job
+# for each of them beside the placement checks. The router's own check
+# runs in a sign-off run of its own beside the timing.
 background route signoff run signoff/stromac.toml --only constrained,sdc,exceptions,placement,macros,grid,slack \
-    --out build/signoff/route -j 6
+    --out build/signoff/route -j 8
 background route-check signoff run signoff/stromac.toml --only routing,antenna \
     --out build/signoff/route-check -j 2
+
+# the stream file and the placement report of the base
+step flow-files make gds report-place THREADS=8
 
 # final revision: the same flow through detailed routing in the base's die
 # and pinout, then its pins, outline and supply grid against the base's
