@@ -217,8 +217,8 @@ clock-trunk-ndr        twice the spacing on met3 and met4 for the       4.045   
 clock-diameter         leaf clusters of up to 30 sinks within 150 um;   4.185      4.410       769, 3,271
                        a root ``clkbuf_8`` put in on estimates
 clock-allowance        clusters, spacing rule on 1,004 nets, root       3.901      4.073       181, 3,575
-                       delays judged against the estimate plus 0.33 ns,
-                       hold margin 0.04 ns at the tree and route stages
+                       delays judged by the estimate plus 0.33 ns,
+                       hold margin 0.04 ns at tree and route stages
 grt-padding            the same, with the global-route cell padding     3.896      4.057       181, 3,574
 =====================  ===============================================  =========  ==========  =============
 
@@ -269,3 +269,89 @@ figure), on top of the seven of section 6, leave the latest sink at
 4.057 ns. The row stays in the pending list with this figure. A tree whose
 ungated branches are built against the gated branches' routed latency, or
 gates split in the RTL by array and bit group, are the next steps.
+
+8. Trim of the latest sinks
+===========================
+
+The attempts of section 7 changed how the tree builder builds the tree.
+The runs below keep its tree and change the sizes of its cells after it,
+judged by the measure of the routed clock report: a script
+(``flow/clock_trim.tcl``) takes the latest sink of ``clk``, tries the next
+drive strength of each cell on its clock path, and the same or next
+strength of the twin kind (``inv`` for ``clkinv``, ``buf`` for ``clkbuf``,
+and the reverse), alone or together with the siblings whose own sinks are
+late, and keeps the try that brings that sink earliest, provided that no
+other sink ends later than it did and the port registers' mean stays at or
+above a floor. A kept try is timed again on the whole tree and taken back
+if it fails either condition. The script stops when the latest sink meets
+its target or no try helps. Runs were made from the placed database of
+run closure, through the tree, global and detailed routing, the repair
+rounds and the fill, and judged by ``make report-route``.
+
+8.1 Trim on the routed rounds only (run clock-trim-eco)
+-------------------------------------------------------
+
+Each repair round first trimmed the tree on its extracted parasitics, to
+3.95 ns, with no sink under a resized cell before 3.70 ns. The first round
+took the latest sink from 4.023 to 3.950 ns with 42 resizes, but the
+rounds' rerouted clock nets put it back at 4.012 ns and 4.023 ns at the
+start of the second and third rounds, and the fill took the routed report
+to 4.066 ns (port registers 3.883 ns). Trimming after routing is undone by
+routing again.
+
+8.2 Trim at the tree step (runs clock-trim and clock-trim-low)
+--------------------------------------------------------------
+
+The tree step now trims the tree on placement estimates, before the root
+delays and the timing repair, so that routing is done on the trimmed tree,
+and the repair rounds trim what is left. The target and floor are figures
+of the routed report, taken at each stage less what the layout added after
+it. The first try that the trim keeps turns the ``clkinv_16`` at the top of
+each half of the tree, and those at the roots of some gated trees, into
+``inv_16``, which brings the sinks below each about 0.15 ns earlier on the
+extracted parasitics of run closure.
+
+===========================  ===================  ===================  =====================
+figure (slow corner)         run closure          run clock-trim       run clock-trim-low
+===========================  ===================  ===================  =====================
+trim target, floor (ns)      none                 3.90, 3.72           3.90, 3.72
+tree step's allowance (ns)   none                 0.341, 0.243         0.372, 0.240
+cells resized, tree step     none                 5                    90
+latest sink, estimate (ns)   3.716                3.557                3.535
+port registers, estimate     3.653                3.503                3.494
+latest sink, routed (ns)     4.057                3.929                3.873
+port registers, routed (ns)  3.896                3.743                3.734
+port registers at ff (ns)    1.429                1.371                1.371
+setup slack, flow (ns)       +0.094 (round 3)     +0.006               +0.033
+===========================  ===================  ===================  =====================
+
+The allowances of run clock-trim were those that run closure measured
+between its estimates and its routed report. Run clock-trim measured 0.372
+and 0.240 ns for the trimmed tree, and 0.069 and 0.058 ns between its first
+repair round's extraction and the routed report (3.860 to 3.929 ns, 3.685
+to 3.743 ns); run clock-trim-low and the flow take these. The setup slack
+is the flow's own timing of the final database with its constraints, not
+the sign-off command's. In both runs the repair rounds found nothing more
+to trim but one cell.
+
+Run clock-trim-centre raised the floor to 3.76 ns to bring the port
+registers nearer the middle of their window. The tree step then trimmed
+only one half of the top of the tree, since trimming the other took the
+port registers' mean under the floor, and it stopped after 21 resizes with
+the latest sink at 3.679 ns by estimates, 0.14 ns later than with the
+floor at 3.72 ns; it was stopped before routing. The floor stays at
+3.72 ns.
+
+8.3 Result (run closure-trim)
+-----------------------------
+
+The flow of commit ``885b560`` takes the settings of run clock-trim-low,
+and its whole sign-off run, closure-trim, gave the same layout and clock
+figures: the latest ``clk`` sink at 3.873 ns, 0.127 ns inside the limit,
+SRAM clock pins at 3.837 ns at the latest, and the port registers at
+3.734 ns (1.371 ns at the fast corner), inside their window. The pending
+row of the clock report is removed (closure record with the clock trim).
+The port registers now sit 0.034 ns above the window's lower end; the
+floor that would centre them stopped the tree step short (run
+clock-trim-centre), so a root delay measured on the routed tree would be
+the next step if more room is wanted there.

@@ -105,6 +105,12 @@ comparators and repair buffers. Padding the cells within a gcell of those
 edges took the end figure from 6 to 3 tracks, and two sites within two
 gcells made it 9. Zero overflow before detailed routing is not reached.
 
+The figure of 3 tracks was read from the flow's last global route before
+the antenna repair of the same stage. A later run on this placement and
+tree (run pin-access) found 16 edges over capacity after the antenna
+repair, which is the state that detailed routing starts from (closure
+record with the clock trim, section 4).
+
 5. Not run
 ==========
 

@@ -49,3 +49,9 @@ q-signoff,2026-12-23,129 (final revision),sign-off,0.140,0.000,0.056,181,0,16659
 endpoints,2026-12-24,129 (final revision; base alongside),placement report,-0.066,-0.168,0.042,,,,final_layout.rst
 q-mutants,2026-12-24,129 (final revision),mutant proofs in units,,,,,,,final_layout.rst
 release-q,2026-12-24,129 (final revision),sign-off (release),0.140,0.000,0.056,181,0,1665910,release.rst
+pin-access,2026-12-24,129,final (clock report),,,,0,0,,closure_trim.rst
+clock-trim-eco,2026-12-24,129,final (clock report),,,,,0,,clock_tree.rst
+clock-trim,2026-12-24,129,final (clock report),0.006,,,1,0,,clock_tree.rst
+clock-trim-low,2026-12-24,129,final (clock report),0.033,0.000,0.067,22,0,,clock_tree.rst
+clock-trim-centre,2026-12-24,129,global route (stopped),,,,2,,,clock_tree.rst
+closure-trim,2026-12-24,129,sign-off,0.256,0.000,0.080,22,0,1585623,closure_trim.rst
