@@ -57,27 +57,28 @@ The budgets of the block's ports assume that the neighbours' port registers
 are clocked 4.0 ns after the clock's source at the slow corner and 1.5 ns
 after it at the fast corner. The block's own port registers are balanced to
 the same arrivals. The routed arrivals of both revisions, from the project's
-clock report on the extracted layouts (base: run closure; final revision:
-run q-signoff), are listed below.
+clock report on the extracted layouts (base: run closure-trim; final
+revision: run q-signoff), are listed below.
 
 ======================================  ==================  ==================
 arrival at the slow corner (fast)       base revision       final revision
 ======================================  ==================  ==================
-``clk`` port registers, mean            3.896 ns (1.429)    3.745 ns (1.354)
-``clk`` port registers, range           3.801 to 3.999 ns   3.592 to 3.934 ns
-``clk`` latest sink                     4.057 ns            3.935 ns
-``clk`` latest SRAM clock pin           4.028 ns            3.907 ns
-``ring_clk`` port registers, mean       3.851 ns (1.451)    3.803 ns (1.440)
-``ring_clk`` latest sink                3.857 ns            3.808 ns
+``clk`` port registers, mean            3.734 ns (1.371)    3.745 ns (1.354)
+``clk`` port registers, range           3.604 to 3.851 ns   3.592 to 3.934 ns
+``clk`` latest sink                     3.873 ns            3.935 ns
+``clk`` latest SRAM clock pin           3.837 ns            3.907 ns
+``ring_clk`` port registers, mean       3.854 ns (1.451)    3.803 ns (1.440)
+``ring_clk`` latest sink                3.861 ns            3.808 ns
 ======================================  ==================  ==================
 
-The base revision's latest ``clk`` sinks, a register and an SRAM clock pin
-inside the block, lie up to 0.057 ns beyond the 4.0 ns limit. They limit no
-port, but a chip that balances
-its own tree to the block's insertion delay must allow for it. The final
-revision's ``clk`` port registers arrive 0.15 ns earlier than the base's on
-average, so a chip that swaps the revisions keeps its port budgets, with
-0.15 ns more hold margin into the block and as much less out of it.
+Every sink of both revisions arrives within the 4.0 ns limit. The base
+revision's figures are those of its layout since the clock trim (run
+closure-trim); release 1.0 carries the base's earlier layout, whose latest
+``clk`` sinks, a register and an SRAM clock pin inside the block, lay up to
+0.057 ns beyond the limit, with the port registers at 3.896 ns (1.429 ns
+at the fast corner). The two revisions' ``clk`` port registers now arrive
+within 0.011 ns of each other on average, so a chip that swaps the
+revisions keeps its port budgets and hold margins.
 
 ==============  ===========  ==================================================
 port            frequency    requirement

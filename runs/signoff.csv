@@ -1,18 +1,18 @@
 name,figure,value
 stromac,bench_update_interval_cycles,512
-stromac,cell_area_um2,1.62796e+06
+stromac,cell_area_um2,1.58562e+06
 stromac,core_area_um2,5.96678e+06
 stromac,die_area_um2,6.1012e+06
 stromac,excepted_endpoints,3372
 stromac,exceptions,18
-stromac,hold_slack_ns,0.080347
+stromac,hold_slack_ns,0.080229
 stromac,max_delays_ns,10
 stromac,period_ns,10
-stromac,power_mw,346.792
-stromac,setup_slack_ns,0.261545
+stromac,power_mw,346.86
+stromac,setup_slack_ns,0.255532
 stromac,synth_cells,85291
 stromac,timed_endpoints,141526
-stromac,wire_length_um,6.25149e+06
+stromac,wire_length_um,6.26209e+06
 stromac_q,bench_mixed_update_interval_cycles,640
 stromac_q,bench_raid6_update_interval_cycles,768
 stromac_q,bench_update_interval_cycles,512
