@@ -13,30 +13,34 @@ from RTL to a merged GDS with hand-off views. A final revision adds the
 RAID-6 Q update (new Q = old Q XOR g^i times the data change, in GF(2^8))
 in the same outline and pinout.
 
-![Routed layout of the base revision, run closure](runs/closure_small.png)
+![Routed layout of the base revision, run closure-trim](runs/closure_trim_small.png)
 
 ## State
 
 Release 1.0 is commit `0df0aec`, and both revisions of it are signed off by
-the sign-off command's release bars. Later commits change only documents,
-run records, the placement report, the mutant proof scripts and
-`make release`, which repeats the release runs; no input of either layout or
-sign-off configuration changed.
+the sign-off command's release bars (runs `release-base` and `release-q`,
+`runs/release.rst`).
 
-The base revision (RAID-5) is signed off by the sign-off command: run
-`release-base` (`signoff run signoff/stromac.toml --release`, on a checkout
-of commit `f030f4e` whose base design, constraints and scripts are those of
-release 1.0) ended in **SIGNOFF PASS**, 30 checks passed, lock and record
-included. Of the project's own checks, all pass except the clock report,
-whose latest `clk` sink arrives at 4.057 ns against the 4.0 ns limit (run
-`closure`, listed in `signoff/pending`).
+Since the release, the base revision's layout closes its last miss. The
+tree step and the repair rounds trim the latest `clk` sinks by cell sizes
+(`flow/clock_trim.tcl`), and the global-route stage pads the cells at the
+edges that the repairs leave over capacity. The base's whole sign-off run
+`closure-trim` (`signoff run signoff/stromac.toml --record`, commit
+`885b560`, fresh clone, lock check run) ended in **SIGNOFF PASS**, 29
+checks passed, and every own check passes, the clock report included:
+latest `clk` sink 3.873 ns against the 4.0 ns limit (4.057 ns in release
+1.0), port registers 3.734 ns (`runs/closure_trim.rst`). `signoff/pending`
+lists no miss. This base layout is not part of release 1.0; no release run
+has been made on it.
 
 The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
-order, SRAM places and supply grid. Its whole sign-off run `q-signoff`
-(commit `ecac848`) passed 29 checks and stopped on one: the rtl check's list
-of retimed registers still named a base register that the patch removes.
-With the entry removed, run `q-rtl` (commit `6272190`) proved all 35,543
-registers equal to the RTL. Its release run `release-q`
+order, SRAM places and supply grid. Its build keeps the flow of its release
+run (the trim and the padding tries are off for it), so its layout is that
+of release 1.0: CI rebuilt its routed DEF byte-equal on commit `885b560`. Its whole sign-off run `q-signoff` (commit `ecac848`)
+passed 29 checks and stopped on one: the rtl check's list of retimed
+registers still named a base register that the patch removes. With the
+entry removed, run `q-rtl` (commit `6272190`) proved all 35,543 registers
+equal to the RTL. Its release run `release-q`
 (`signoff run signoff/stromac_q.toml --release`, on a checkout of commit
 `e6200f1` whose final-revision inputs are those of release 1.0) then ended
 in **SIGNOFF PASS**, 31 checks passed, the frozen, lock and record checks
@@ -45,28 +49,29 @@ the clock report included (`runs/final_layout.rst`).
 
 ## Targets and results
 
-Base figures come from run `closure` on commit `e93dcea` (record
-`runs/closure.rst`), final-revision figures from run `q-signoff` on commit
-`ecac848` (record `runs/final_layout.rst`), unless another run is named.
+Base figures come from run `closure-trim` on commit `885b560` (record
+`runs/closure_trim.rst`), final-revision figures from run `q-signoff` on
+commit `ecac848` (record `runs/final_layout.rst`), unless another run is
+named.
 Sign-off figures of both are in `runs/signoff.csv`. Limits are those of the
 specification, as locked in `signoff/stromac.limits.toml` and derived in
 `doc/plan.rst`.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks (`release-base`, `--release`) | PASS, 31 checks (`release-q`, `--release`) |
-| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.262 ns (func), +0.323 ns (shift) | +0.140 ns (func), +1.466 ns (shift, `release-q`) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (`closure-trim`); release 1.0: PASS, 30 checks (`release-base`, `--release`) | PASS, 31 checks (`release-q`, `--release`) |
+| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.256 ns (func), +0.437 ns (shift) | +0.140 ns (func), +1.466 ns (shift, `release-q`) |
 | hold slack, ff 1.95 V -40 C | not negative | +0.080 ns | +0.056 ns |
 | slew and load | within limits (0.5 ns) | no miss | no miss (two pins at 0.5155 ns in `q-layout-first`, mended by a fourth repair round) |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | 3 tracks on 3 met1 edges (open) | 181 tracks on 146 edges, in the descriptor array (open) |
+| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open; 29 before the tries) | 181 tracks on 146 edges, in the descriptor array (open) |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
-| static IR drop, workload | at most 3% per rail | 0.084% (1.51 mV) | 0.063% (1.13 mV) |
-| power, workload | not bounded | 346.8 mW (clock 50.9 mW) | 345.6 mW |
-| clock insertion delay, ss | at most 4.0 ns | `clk` 4.057 ns (listed miss), `ring_clk` 3.857 ns | `clk` 3.935 ns, `ring_clk` 3.808 ns |
-| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.896 ns, `ring_clk` 3.851 ns | `clk` 3.745 ns, `ring_clk` 3.803 ns |
-| port register arrival, ff | stated 1.5 ns | 1.429 ns and 1.451 ns | 1.354 ns and 1.440 ns |
+| static IR drop, workload | at most 3% per rail | 0.085% (1.53 mV) | 0.063% (1.13 mV) |
+| power, workload | not bounded | 346.9 mW (clock 51.0 mW) | 345.6 mW |
+| clock insertion delay, ss | at most 4.0 ns | `clk` 3.873 ns, `ring_clk` 3.861 ns | `clk` 3.935 ns, `ring_clk` 3.808 ns |
+| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.734 ns, `ring_clk` 3.854 ns | `clk` 3.745 ns, `ring_clk` 3.803 ns |
+| port register arrival, ff | stated 1.5 ns | 1.371 ns and 1.451 ns | 1.354 ns and 1.440 ns |
 | RAID-5 update interval | at most 512 cycles | 512 | 512 |
 | RAID-6 update interval, sustained | at most 768 cycles | - | 768 |
 | mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 |
@@ -74,7 +79,7 @@ specification, as locked in `signoff/stromac.limits.toml` and derived in
 | RTL coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 (new survivor 26 unreachable by reading, its proof undecided) |
 | cells | about 85,000 (base), about 90,100 (final) | 85,291 by synthesis | 89,855 by synthesis |
-| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 51.99% | 54.20%; middle band 81.9% after routing (limit 87%) |
+| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 51.99%; middle band 77.9% after routing | 54.20%; middle band 81.9% after routing (limit 87%) |
 | scan chains | 16, by domain | 15 on `clk` (2,259 or 2,260 flops), 1 on `ring_clk` (125), flushed | 15 on `clk` (2,358 or 2,359), 1 on `ring_clk` (125), flushed |
 | equivalence of the routed netlist | proved | proved | proved |
 
@@ -89,18 +94,24 @@ constraints for both modes; floorplan, power grid, pins, the hazard table
 placed as arrays and the SRAM capture registers beside their pins; sixteen
 scan chains; clock tree, global and detailed routing, repair rounds on the
 routed database, fill, GDS and hand-off views of both revisions; routed
-equivalence, scan shift and reset checks of both; the final revision's clock
-report; both revisions in `make signoff`, `make handoff` and CI.
+equivalence, scan shift and reset checks of both; the clock reports of both
+revisions, the base's since the clock trim (run `closure-trim`: latest
+`clk` sink 3.873 ns, port registers 3.734 ns, 0.034 ns above the lower end
+of their window); both revisions in `make signoff`, `make handoff` and CI.
 
 Open:
 
-- Base revision: `clk` insertion delay 4.057 ns against the 4.0 ns limit, at
-  a register behind no gate that the tree pads to the gated branches; the
-  attempts are recorded in `runs/clock_tree.rst` section 7 (pending row
-  `clock-report-insertion-delay-clk`).
-- Global routing ends over the derated capacity in both revisions (3 tracks
-  in the base's table arrays, 181 in the final revision's descriptor
-  array), which the router clears.
+- Global routing ends over the derated capacity in both revisions, and the
+  router clears it: in the base 22 tracks on 22 met1 edges of the
+  descriptor array after the antenna repair and the padding tries (29
+  before the tries, run `closure-trim`), in the final revision 181 tracks
+  on 146 edges. The base's 3 tracks recorded before were read before the
+  antenna repair, which left 16 edges on that layout; there the tries
+  reach 0 (run `pin-access`), on the trimmed layout they do not
+  (`runs/closure_trim.rst` section 4).
+- The base layout since the clock trim has had a whole sign-off run but no
+  release run; release 1.0 carries the earlier base layout, whose latest
+  `clk` sink lay at 4.057 ns.
 - Mutants: the base's 95 and 96 survive with the reasons in
   `doc/design_review.rst` section 3, and 8 and 109 are proved only in their
   units. In the final revision the same three base survivors recur as 8,
@@ -109,14 +120,20 @@ Open:
   held at 1 in the buffer manager's old data count) is reached by no legal
   stimulus, by the reading in `doc/design_review.rst` section 3, and its
   equivalence run ended undecided after 810 s, so it is not proved.
-- The final revision's bench runs took 59 s together in run `q-signoff`
-  and 67 s in run `release-q`, over the sign-off command's 40 s guide.
+- The bench runs take longer than the sign-off command's 40 s guide: 44 s
+  for the base in run `closure-trim`, 59 s and 67 s for the final revision
+  in runs `q-signoff` and `release-q`.
 - The SRAM's timing view is typical only, so paths through it are
   estimates; metal density rules were not run on either GDS.
-- CI takes 36 minutes against the 30 minutes aimed at.
+- CI takes 34.5 minutes against the 30 minutes aimed at (commit `885b560`):
+  the base's flow (10.5 minutes) and then its routed constraint checks
+  (24 minutes, 14 of them in one single-threaded audit) set it, and the
+  final revision's flow and the checks after it take as long beside them.
 - `make signoff` now builds and signs off both revisions; it has not been
   run as one command since the final revision joined it. Its base half ran
-  as run `closure`, and the final revision's steps as run `q-signoff`.
+  as run `closure-trim` (the whole sign-off run and the own checks, in two
+  clones of one commit with byte-equal layouts), and the final revision's
+  steps as run `q-signoff`.
 
 ## Building and testing
 
@@ -133,12 +150,13 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. It took 36 minutes on this machine for
-commit `b55c4f0`, on a fresh clone with an empty home folder
-(`ci: 18 passed, 0 failed`). The base's flow (9 minutes) and then its
-routed timing checks (27 minutes) set that time, while the final revision's
-flow (13 minutes) and checks run beside them, so the 30 minutes aimed at
-are not reached.
+counts passed and failed steps. It took 34.5 minutes on this machine for
+commit `885b560`, on a fresh clone with an empty home folder
+(`ci: 19 passed, 0 failed`). The base's flow (10.5 minutes, the clock trim
+included) and then its routed checks (24 minutes, which start before the
+stream file is written and give each of the six timing runs a job) set that
+time; the final revision's flow (14 minutes) and the checks after it take
+about as long beside them. The 30 minutes aimed at are not reached.
 
 `make signoff` rebuilds both revisions, writes both revisions' hand-off
 views, and runs one whole sign-off run at a time (renewing
