@@ -11,9 +11,11 @@ SYNTH_REPORT = gatesyn tools/synth_report.tcl
 EQUIV_RUN        = tools/equiv.sh synth
 EQUIV_ROUTED_RUN = tools/equiv.sh routed
 
-# layout: the flow's OpenROAD
+# layout: the flow's OpenROAD, and the router's own commands behind the
+# flow's hooks (trials, the global-route repair's reach)
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
+export LAYOUT_HOOKS = tools/layout.tcl
 
 # The tree builder spends skew on timing unless it is bounded, and the
 # tree's non-default rules stop repair after the tree (ODB-0445).
