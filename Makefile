@@ -66,7 +66,7 @@ $(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_repo
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))
 $(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
-$(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl flow/pin_access.tcl,$(GRT_SETTINGS)))
+$(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl flow/pin_access.tcl $(LAYOUT_HOOKS),$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
 $(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(ECO_STAMP)))
 $(eval $(call stamp,final,$(STAMPS)/eco.sum,$(FINAL_SETTINGS)))
@@ -379,13 +379,13 @@ verdict-latency: $(BENCH_LIST)
 # The final revision's RTL and testbench are patches on the base's, applied
 # to copies in build/q. Its layout is built by the same scripts in
 # build/q-flow, within the base's die, pins and pin order, and without the
-# pin access tries and clock trim that came after its release run. The
-# copies are rewritten only where their content changes, since checks
-# beside a run read them.
+# pin access tries, clock trim and narrowed global-route repair that came
+# after its release run. The copies are rewritten only where their content
+# changes, since checks beside a run read them.
 Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
             BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=4 \
-            PIN_ACCESS_ROUNDS=0 CLOCK_TRIM_TARGET=none
+            PIN_ACCESS_ROUNDS=0 CLOCK_TRIM_TARGET=none GRT_REPAIR_FAILING=0
 Q_STAGES := synth equiv equiv-routed sim floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency

@@ -20,6 +20,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 # gcell further. PIN_ACCESS_ROUNDS sets the most tries; with 0 the routes
 # stay as the antenna repair left them.
 source flow/pin_access.tcl
+source $::env(LAYOUT_HOOKS)
 set tries $::env(PIN_ACCESS_ROUNDS)
 if {$tries > 0} {
     set report $::env(REPORTS_DIR)/congestion_pin_access_0.rpt
@@ -28,19 +29,19 @@ if {$tries > 0} {
     puts "pin access: $edges edges over capacity after the antenna repair"
     set reach 1
     for {set try 1} {$try <= $tries && $edges > 0} {incr try} {
-        begin_trial
+        trial_begin
         global_route -start_incremental
         lassign [pad_hot_edges $report $reach] hot cells
         set next $::env(REPORTS_DIR)/congestion_pin_access_$try.rpt
         set left [route_edits $next]
         if {$left < $edges} {
-            end_trial -keep
+            trial_keep
             puts "pin access: try $try, $cells cells padded within $reach gcells of $hot edges, $left edges over capacity, kept"
             set edges $left
             set report $next
             set reach 1
         } else {
-            end_trial -undo
+            trial_undo
             unpad_newly_padded
             puts "pin access: try $try, $cells cells padded within $reach gcells of $hot edges, $left edges over capacity, taken back"
             incr reach

@@ -57,3 +57,14 @@ set first_report $::env(REPORTS_DIR)/congestion_first.rpt
 global_route -allow_congestion -congestion_report_file $first_report
 lassign [pad_hot_edges $first_report] edges cells
 puts "pin access: $edges edges over capacity, $cells cells padded"
+
+# ---------------------------------------------------------------------------
+# Repair on the global routes
+# ---------------------------------------------------------------------------
+
+# The flow's repair after this hook changes only the cells of failing paths
+# and buffers only the ends that miss the hold margin (see route.mk).
+source $::env(LAYOUT_HOOKS)
+if {$::env(GRT_REPAIR_FAILING)} {
+    repair_failing_only
+}
