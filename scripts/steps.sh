@@ -58,22 +58,6 @@ background() {
     background_steps="${background_steps} ${name}"
 }
 
-# runs a command once the background step NAME has passed, and fails at
-# once if it failed
-after() {
-    local name=$1 status seconds
-    shift
-    while [ ! -f build/ci/${name}.result ]; do
-        sleep 5
-    done
-    read -r status seconds < build/ci/${name}.result
-    if [ "${status}" != passed ]; then
-        echo "=== ${name} failed, so this step is not run: $*"
-        return 1
-    fi
-    "$@"
-}
-
 # waits for every background step, shows the end of its log and counts it
 collect() {
     wait
