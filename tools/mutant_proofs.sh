@@ -21,6 +21,7 @@ settings() {
     parameters=(-G "ENTRIES=$entries")
     candidate_defines=()
     revision=base
+    budget=900
     case $1 in
         # 8_load clears the loaded reject bit, a fault that must fail
         8 | 8_load)
@@ -46,6 +47,17 @@ settings() {
             sources=(rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rmw_slice.sv rtl/buffer_manager.sv)
             parameters=()
             expected=host_expect_ ;;
+        # Dispatch starts only into a free slot, and a slot is released only
+        # after its host sector has ended, so the head slot of the host queue
+        # is busy whenever a start meets the end of its sector.
+        95_host)
+            patch=tools/mutants/mutant_95.patch
+            top=host_scope
+            sources=(rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rmw_slice.sv
+                     rtl/dispatch.sv rtl/host_port.sv rtl/dwr_port.sv rtl/buffer_manager.sv
+                     tools/mutants/host_scope.sv)
+            budget=2400
+            expected=equivalent ;;
         # Final revision. A parity or Q sector ends only after the data
         # sector of the same entry, and the slot is released only after its
         # last drive read sector, so the drive read and drive write ports are
@@ -112,7 +124,8 @@ prove() {
     }
 
     cp "$repository/tools/mutant_proofs.yaml" "$work/job.yaml"
-    printf "verilog_design1_top: '%s'\nverilog_design2_top: '%s'\n" "$top" "$top" >> "$work/job.yaml"
+    printf "verilog_design1_top: '%s'\nverilog_design2_top: '%s'\nbudget_wall_s: %s\n" \
+        "$top" "$top" "$budget" >> "$work/job.yaml"
 
     local start=$SECONDS
     local status=0
