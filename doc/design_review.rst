@@ -251,7 +251,12 @@ The outcome for each mutant is given below.
        manager alone differs at ``host_expect_count[1]`` (exit status 1),
        through starts on consecutive cycles and the release of a slot that
        still waits for host data, which the dispatch and the drive write
-       port never give.
+       port never give. With those drivers in the scope (dispatch, host
+       port, drive write port and buffer manager behind the reset
+       synchronizer, case 95_host), the check was undecided after 1447 s
+       (run m95-host) and, with unset registers chosen after reset, after
+       1618 s (run m95-host-chosen), both exit status 2 with the next
+       state of ``host_queue_head`` open.
      - The head slot stays busy until its entry is released, and a release
        needs the slot's host sector ended, because the merged beats wait on
        the staged guard. A start then takes the other slot, so both
@@ -263,7 +268,9 @@ The outcome for each mutant is given below.
      - neither
      - Parity SRAM wrapper behind the reset synchronizer, macro compared at
        its pins. It differs at ``u_sram_p3.u_macro.csb0`` in the first
-       cycle of reset (exit status 1), as expected.
+       cycle of reset (exit status 1), as expected, and so does run m96-reset,
+       which compares only after reset. Every scope that holds the macro sees
+       the pin, so no proof is possible.
      - The macro can take one write at the first ``clk`` edge of a core
        reset. At power-up the word is arbitrary, and in mid-traffic it is
        the parity beat whose write was in flight. A parity slot is read

@@ -55,3 +55,8 @@ clock-trim,2026-12-24,129,final (clock report),0.006,,,1,0,,clock_tree.rst
 clock-trim-low,2026-12-24,129,final (clock report),0.033,0.000,0.067,22,0,,clock_tree.rst
 clock-trim-centre,2026-12-24,129,global route (stopped),,,,2,,,clock_tree.rst
 closure-trim,2026-12-24,129,sign-off,0.256,0.000,0.080,22,0,1585623,closure_trim.rst
+grt-hold-missed,2026-12-24,129,global route,,,,20,,,grt_failing.rst
+grt-failing,2026-12-24,129,final (routed checks in CI),0.122,0.000,0.038,15,,1566825,grt_failing.rst
+grt-failing-fixed,2026-12-24,129,global route,,,,15,,,grt_failing.rst
+place-density-060,2026-12-24,129,global route,,,,57,,,grt_failing.rst
+ci-beside,2026-12-24,129,CI (38.6 min),0.122,0.000,0.038,15,,1566825,grt_failing.rst
