@@ -115,7 +115,9 @@ No whole sign-off run was made on this layout, so DRC, LVS, IR drop,
 power, the clock checks, the electrical checks and the netlist checks were
 not run on it, nor the project's clock report. The narrowed repair is
 therefore left off (``GRT_REPAIR_FAILING`` = 0), and the base still builds
-the layout of run closure-trim.
+the layout of run closure-trim: rebuilt from its tree stage with the
+scripts of commit ``386746b``, the routed DEF was byte-equal (MD5
+``a7c1b82d46868dc7b5f8fc5c725c0967``).
 
 4. CI order
 ===========

@@ -31,7 +31,14 @@ checks passed, and every own check passes, the clock report included:
 latest `clk` sink 3.873 ns against the 4.0 ns limit (4.057 ns in release
 1.0), port registers 3.734 ns (`runs/closure_trim.rst`). `signoff/pending`
 lists no miss. This base layout is not part of release 1.0; no release run
-has been made on it.
+has been made on it. The later commits build the same base layout (rebuilt
+from the tree stage with the scripts of commit `386746b`, the routed DEF is
+byte-equal, MD5 `a7c1b82d46868dc7b5f8fc5c725c0967`): the global-route
+stage's narrowed repair (`GRT_REPAIR_FAILING`) is off until a whole
+sign-off run passes on the layout it gives. With it on, run
+`grt-failing` kept the hold buffers to 276 (3,460) and the edges over
+capacity to 15 (22), and passed the routed checks of CI, but DRC, LVS, IR,
+power and the clock checks were not run on it (`runs/grt_failing.rst`).
 
 The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
 order, SRAM places and supply grid. Its build keeps the flow of its release
@@ -65,7 +72,7 @@ specification, as locked in `signoff/stromac.limits.toml` and derived in
 | slew and load | within limits (0.5 ns) | no miss | no miss (two pins at 0.5155 ns in `q-layout-first`, mended by a fourth repair round) |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open; 29 before the tries) | 181 tracks on 146 edges, in the descriptor array (open) |
+| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open; 29 before the tries; 15 with the narrowed repair, run `grt-failing`, not signed off) | 181 tracks on 146 edges, in the descriptor array (open) |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
 | static IR drop, workload | at most 3% per rail | 0.085% (1.53 mV) | 0.063% (1.13 mV) |
 | power, workload | not bounded | 346.9 mW (clock 51.0 mW) | 345.6 mW |
@@ -108,14 +115,23 @@ Open:
   on 146 edges. The base's 3 tracks recorded before were read before the
   antenna repair, which left 16 edges on that layout; there the tries
   reach 0 (run `pin-access`), on the trimmed layout they do not
-  (`runs/closure_trim.rst` section 4).
+  (`runs/closure_trim.rst` section 4). The repair on the global routes
+  sized every cell and buffered 3,102 scan ends that met the hold margin,
+  which took the overflow from 8 to 60 edges. Narrowed to failing paths
+  (run `grt-failing`, off until signed off) it leaves 15 edges, all in one
+  gcell column of the descriptor array's west part, where its registers,
+  read multiplexers and rebuilt cones stand densest; a lower placement
+  density made it worse (57, `runs/grt_failing.rst`).
 - The base layout since the clock trim has had a whole sign-off run but no
   release run; release 1.0 carries the earlier base layout, whose latest
   `clk` sink lay at 4.057 ns.
 - Mutants: the base's 95 and 96 survive with the reasons in
   `doc/design_review.rst` section 3, and 8 and 109 are proved only in their
-  units. In the final revision the same three base survivors recur as 8,
-  98 and 99, with the same outcomes in their units on the patched RTL (run
+  units. Mutant 95 in a scope with its own drivers (dispatch, host port,
+  drive write port, buffer manager) ended undecided after 1447 s and
+  1618 s (runs `m95-host`, `m95-host-chosen`); mutant 96 changes a macro
+  pin that every scope compares, so no proof is possible. In the final
+  revision the same three base survivors recur as 8, 98 and 99, with the same outcomes in their units on the patched RTL (run
   q-mutants, `make q-mutant-proofs`). Survivor 26 (`drd_sector_kind == 2'd0`
   held at 1 in the buffer manager's old data count) is reached by no legal
   stimulus, by the reading in `doc/design_review.rst` section 3, and its
@@ -129,6 +145,9 @@ Open:
   the base's flow (10.5 minutes) and then its routed constraint checks
   (24 minutes, 14 of them in one single-threaded audit) set it, and the
   final revision's flow and the checks after it take as long beside them.
+  Starting the final revision's flow beside the base's, with every other
+  step at a lower priority, slowed the base's flow from 627 to 951 s and
+  took CI to 38.6 minutes (run `ci-beside`), so the order was kept.
 - `make signoff` now builds and signs off both revisions; it has not been
   run as one command since the final revision joined it. Its base half ran
   as run `closure-trim` (the whole sign-off run and the own checks, in two
