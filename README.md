@@ -147,7 +147,10 @@ Open:
   final revision's flow and the checks after it take as long beside them.
   Starting the final revision's flow beside the base's, with every other
   step at a lower priority, slowed the base's flow from 627 to 951 s and
-  took CI to 38.6 minutes (run `ci-beside`), so the order was kept.
+  took CI to 38.6 minutes (run `ci-beside`), so the order was kept. On
+  commit `0c222d9` the same order took 37.5 minutes (`ci: 19 passed, 0
+  failed`, the base's flow 743 s), and rebuilt both routed DEFs byte-equal
+  to those of runs `closure-trim` and `release-q`.
 - `make signoff` now builds and signs off both revisions; it has not been
   run as one command since the final revision joined it. Its base half ran
   as run `closure-trim` (the whole sign-off run and the own checks, in two
