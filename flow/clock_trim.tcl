@@ -325,9 +325,17 @@ proc trim_clock {clock target low} {
     if {!$ports} {
         error "clock trim: no port register on $clock"
     }
+    # A repair can leave a tree cell that drives no sink, which has nothing
+    # to calibrate against.
     set probes {}
-    foreach cell [lrange [lsort [array names trim::input]] 0 19] {
+    foreach cell [lsort [array names trim::input]] {
+        if {[llength $trim::below($cell)] == 0} {
+            continue
+        }
         lappend probes $trim::input($cell) [lindex $trim::below($cell) 0]
+        if {[llength $probes] == 40} {
+            break
+        }
     }
     trim::calibrate $probes $clock
     # the cells that each cell drives, "" for the root net
