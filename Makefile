@@ -64,7 +64,7 @@ endef
 $(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT) $(FLOW_HOME)))
 $(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_report.tcl $(STAMPS)/views.sum,ENTRIES=$(ENTRIES)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
-$(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY)))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY) TABLE_ORDER=$(TABLE_ORDER)))
 $(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl flow/pin_access.tcl $(LAYOUT_HOOKS),$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
@@ -385,7 +385,7 @@ verdict-latency: $(BENCH_LIST)
 Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
             BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=4 \
-            PIN_ACCESS_ROUNDS=0 CLOCK_TRIM_TARGET=none GRT_REPAIR_FAILING=0
+            PIN_ACCESS_ROUNDS=0 CLOCK_TRIM_TARGET=none GRT_REPAIR_FAILING=0 TABLE_ORDER=entry
 Q_STAGES := synth equiv equiv-routed sim floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency

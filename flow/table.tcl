@@ -116,6 +116,172 @@ foreach count $section_bits {
 }
 
 # ---------------------------------------------------------------------------
+# Descriptor order
+# ---------------------------------------------------------------------------
+
+# Synthesis builds the descriptor read multiplexer as a tree over the
+# entries in an order of its own (pairs from entry 1 and octets from entry 3
+# in run grt-failing). Laid out by entry number, every octet then spans two
+# tiers, and one pair a tier joins the row's first and last columns across
+# the section, which is where global routing overflowed. With TABLE_ORDER =
+# tree the section takes the entries in the leaf order of that tree.
+set descriptor_place [dict create]
+if {$::env(TABLE_ORDER) ne "tree"} {
+    foreach entry $entries {
+        dict set descriptor_place $entry [dict size $descriptor_place]
+    }
+} else {
+    proc table_drivers {inst} {
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                if {[$source isOutputSignal]} {
+                    lappend drivers [[$source getInst] getName]
+                }
+            }
+        }
+        return $drivers
+    }
+
+    set leaf_bit ""
+    foreach key [lsort -dictionary [dict keys $bits "descriptor *"]] {
+        set bit [lindex $key 1]
+        set count 0
+        dict for {entry list} $registers {
+            foreach register $list {
+                if {[lindex $register 0] eq "descriptor" && [lindex $register 1] == $bit} {
+                    incr count
+                }
+            }
+        }
+        if {$count == $entry_count} {
+            set leaf_bit $bit
+            break
+        }
+    }
+    if {$leaf_bit eq ""} {
+        error "table: no descriptor bit is kept in every entry"
+    }
+
+    set leaves [dict create]
+    dict for {entry list} $registers {
+        foreach register $list {
+            lassign $register name bit inst
+            if {$name eq "descriptor" && $bit == $leaf_bit} {
+                dict set leaves [$inst getName] $entry
+            }
+        }
+    }
+
+    # read cone of the leaves, through logic only
+    set cone [dict create]
+    set front {}
+    foreach name [dict keys $leaves] {
+        lappend front [$block findInst $name]
+    }
+    for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                foreach sink [$net getITerms] {
+                    set cell [$sink getInst]
+                    if {[$sink isInputSignal] && ![[$cell getMaster] isSequential] &&
+                            ![dict exists $cone [$cell getName]]} {
+                        dict set cone [$cell getName] $depth
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+
+    # leaves under each cone cell, counted from the leaves up
+    set under [dict create]
+    dict for {name value} $leaves {
+        dict set under $name 1
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        dict for {name value} $cone {
+            set count 0
+            foreach driver [table_drivers [$block findInst $name]] {
+                if {[dict exists $under $driver]} {
+                    incr count [dict get $under $driver]
+                }
+            }
+            if {![dict exists $under $name] || [dict get $under $name] != $count} {
+                dict set under $name [expr {min($count, $entry_count)}]
+                set changed 1
+            }
+        }
+    }
+
+    # the nearest cell that sees every leaf
+    set root ""
+    set most 0
+    set level 0
+    dict for {name depth} $cone {
+        set count [dict get $under $name]
+        if {$count > $most || ($count == $most && $depth < $level)} {
+            set most $count
+            set level $depth
+            set root $name
+        }
+    }
+
+    # Leaves in depth-first order from the root, inputs in pin order. A
+    # subtree that fits a tier but would straddle two starts on the next
+    # tier, while the section's spare sites last.
+    lassign [lindex $layout 0] -> -> tiers per_tier
+    set spare [expr {$tiers * $per_tier - $entry_count}]
+    set place 0
+    set seen [dict create]
+    set stack [list $root]
+    while {[llength $stack] > 0} {
+        set name [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        if {[dict exists $leaves $name]} {
+            dict set descriptor_place [dict get $leaves $name] $place
+            incr place
+            continue
+        }
+        set size [dict get $under $name]
+        set free [expr {$per_tier - $place % $per_tier}]
+        if {$size <= $per_tier && $size > $free && $free <= $spare} {
+            incr place $free
+            incr spare -$free
+        }
+        set drivers {}
+        foreach driver [table_drivers [$block findInst $name]] {
+            if {[dict exists $cone $driver] || [dict exists $leaves $driver]} {
+                lappend drivers $driver
+            }
+        }
+        lappend stack {*}[lreverse $drivers]
+    }
+    if {$place > $tiers * $per_tier || [dict size $descriptor_place] != $entry_count} {
+        error "table: the descriptor read tree does not fit the section's sites"
+    }
+    set order [dict keys [lsort -integer -stride 2 -index 1 $descriptor_place]]
+    puts [format "table: descriptor entries in the read tree's order from root %s over %d leaves, %d sites: %s" \
+        $root $most $place [join [lrange $order 0 31] " "]]
+}
+
+# ---------------------------------------------------------------------------
 # Registers on their sites
 # ---------------------------------------------------------------------------
 
@@ -129,8 +295,9 @@ foreach entry $entries {
         }
         set index [dict get $section_of $name]
         lassign [lindex $layout $index] left count tiers per_tier tier_rows pitch
-        set tier   [expr {$rank / $per_tier}]
-        set column [expr {$rank % $per_tier}]
+        set place  [expr {$index == 0 ? [dict get $descriptor_place $entry] : $rank}]
+        set tier   [expr {$place / $per_tier}]
+        set column [expr {$place % $per_tier}]
         set row [expr {int($tier * $tier_rows + ([dict get $slots "$name $bit"] + 0.5) * $tier_rows / $count)}]
         set x [expr {$left + ($column + 0.5) * $pitch - [[$inst getMaster] getWidth] / 2.0}]
         dict lappend wanted $row [list [expr {round($x)}] $inst]

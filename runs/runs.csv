@@ -60,3 +60,5 @@ grt-failing,2026-12-24,129,final (routed checks in CI),0.122,0.000,0.038,15,,156
 grt-failing-fixed,2026-12-24,129,global route,,,,15,,,grt_failing.rst
 place-density-060,2026-12-24,129,global route,,,,57,,,grt_failing.rst
 ci-beside,2026-12-24,129,CI (38.6 min),0.122,0.000,0.038,15,,1566825,grt_failing.rst
+table-tree-first,2026-12-24,129,repair rounds (stopped),,,,8,0,,table_tree.rst
+table-tree,2026-12-24,129,final (flow's report),0.23,0.00,,4,0,1615010,table_tree.rst
