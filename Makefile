@@ -373,6 +373,23 @@ verdict-latency: $(BENCH_LIST)
 	done
 
 # ---------------------------------------------------------------------------
+# Open proof of mutant 95
+# ---------------------------------------------------------------------------
+
+# Mutant 95 against the RTL with Yosys and ABC. In the scope of its drivers
+# as it is, a directed run must show the difference. With legal descriptors
+# only, nothing but a proof passes. In the buffer manager alone, the solvers
+# must find a difference, which is then replayed. None of it runs in CI or
+# in sign-off.
+OPEN_PROOF_FOLDER ?= $(BUILD)/open-proofs
+OPEN_PROOF_BUDGET ?= 1200
+
+.PHONY: mutant-open-proofs
+mutant-open-proofs:
+	$(PYTHON) scripts/mutant_open_proof.py $(OPEN_PROOF_FOLDER) $(ENTRIES) 95_host 95_unit 95_host_legal \
+	    --budget $(OPEN_PROOF_BUDGET)
+
+# ---------------------------------------------------------------------------
 # Final revision (RAID-6 Q)
 # ---------------------------------------------------------------------------
 
