@@ -256,14 +256,30 @@ The outcome for each mutant is given below.
        synchronizer, case 95_host), the check was undecided after 1447 s
        (run m95-host) and, with unset registers chosen after reset, after
        1618 s (run m95-host-chosen), both exit status 2 with the next
-       state of ``host_queue_head`` open.
+       state of ``host_queue_head`` open. Since that check had failed to
+       decide, the same scope was compared with Yosys and ABC (``make
+       mutant-open-proofs``, SRAMs cut at their 132 pins, registers without
+       reset starting at zero in both copies). As it is, the scope differs:
+       a directed run of 730 cycles with a descriptor whose sub-sectors run
+       past sub-sector 7 (first 4, count field 5, run m95-open-directed)
+       gives the two copies different SRAM addresses at cycle 706, which a
+       word-level replay repeats. With
+       the count limited to legal descriptors, ``pdr`` and ``dprove`` ended
+       undecided after 1200 s and 3600 s (run m95-open-legal). The buffer
+       manager alone differs within 6 s, which the check finds and replays.
      - The head slot stays busy until its entry is released, and a release
        needs the slot's host sector ended, because the merged beats wait on
        the staged guard. A start then takes the other slot, so both
-       branches give the same head. In all 12 bench runs these rules held
-       in 89,034 cycles with a queued host sector. The mutated case never
-       occurred, so no bench run covers the branch, and no test can kill
-       the mutant.
+       branches give the same head. This rests on a start mask that is not
+       empty: with sub-sectors past 7 the 3-bit sum wraps, the mask is
+       empty, the guard never waits, and the slot can be released before
+       its host sector ends, which is how run m95-open-directed reaches
+       the mutated branch. Command intake rejects such a descriptor (interface
+       specification section 3.2, reject code 3), so it never reaches the
+       buffer manager. In all 12 bench runs the rules held in 89,034 cycles
+       with a queued host sector. The mutated case never occurred, so no
+       bench run covers the branch, and no legal test can kill the
+       mutant.
    * - 96, ``write_en_q`` of ``u_sram_p3`` without reset
      - neither
      - Parity SRAM wrapper behind the reset synchronizer, macro compared at
