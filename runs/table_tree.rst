@@ -102,6 +102,11 @@ rounds on the routed database ended at +0.077 ns of setup and +0.040 ns of
 hold by their own estimate (last extracted round -0.039 ns setup before its
 repair), and the flow's final report read +0.23 ns of setup.
 
+The floorplan check passed on the layout of run table-tree (52 passed, 0
+failed): the table-order item found 95.6% of neighbouring entries in order
+along their bit rows (99.5% in entry order), and the routed band fill was
+79.4% against the 87% limit (77.9% in run closure-trim).
+
 The run has 8,593 more cells and 48,185 um2 more area than run
 grt-failing, mostly from the repair on the global routes, which resized
 7,124 cells where run grt-failing resized 128. The placement differs
@@ -112,6 +117,8 @@ everywhere, so that share is not due to the order alone.
 
 The row stays open with 4 edges. No whole sign-off run was made on the
 layout of run table-tree, so ``TABLE_ORDER`` stays entry, and the base
-still builds the signed-off layout: with the order and the trim change of
-this record and the default settings, the placed and tree databases of the
-base were equal to those of the whole sign-off run of commit ``ae838e7``.
+still builds the signed-off layout. Rebuilt from the floorplan with the
+scripts of commit ``3b4afc0`` and the default settings, the placed DEF and
+the tree database were byte-equal to those of commit ``ae838e7``, and so
+was the routed DEF (MD5 ``a7c1b82d46868dc7b5f8fc5c725c0967``, the layout of
+runs closure-trim and make-signoff).
