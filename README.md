@@ -13,7 +13,7 @@ from RTL to a merged GDS with hand-off views. A final revision adds the
 RAID-6 Q update (new Q = old Q XOR g^i times the data change, in GF(2^8))
 in the same outline and pinout.
 
-![Routed layout of the base revision, run closure-trim](runs/closure_trim_small.png)
+![Routed layout of the base revision, run make-signoff](runs/make_signoff_small.png)
 
 ## State
 
@@ -24,21 +24,28 @@ the sign-off command's release bars (runs `release-base` and `release-q`,
 Since the release, the base revision's layout closes its last miss. The
 tree step and the repair rounds trim the latest `clk` sinks by cell sizes
 (`flow/clock_trim.tcl`), and the global-route stage pads the cells at the
-edges that the repairs leave over capacity. The base's whole sign-off run
-`closure-trim` (`signoff run signoff/stromac.toml --record`, commit
-`885b560`, fresh clone, lock check run) ended in **SIGNOFF PASS**, 29
-checks passed, and every own check passes, the clock report included:
-latest `clk` sink 3.873 ns against the 4.0 ns limit (4.057 ns in release
-1.0), port registers 3.734 ns (`runs/closure_trim.rst`). `signoff/pending`
-lists no miss. This base layout is not part of release 1.0; no release run
-has been made on it. The later commits build the same base layout (rebuilt
-from the tree stage with the scripts of commit `386746b`, the routed DEF is
-byte-equal, MD5 `a7c1b82d46868dc7b5f8fc5c725c0967`): the global-route
-stage's narrowed repair (`GRT_REPAIR_FAILING`) is off until a whole
-sign-off run passes on the layout it gives. With it on, run
-`grt-failing` kept the hold buffers to 276 (3,460) and the edges over
-capacity to 15 (22), and passed the routed checks of CI, but DRC, LVS, IR,
-power and the clock checks were not run on it (`runs/grt_failing.rst`).
+edges that the repairs leave over capacity. `make signoff` ran as one
+command on commit `ae838e7` in a fresh clone laid out as CI lays it (run
+`make-signoff`, `runs/make_signoff.rst`): it built both revisions, and the
+sign-off command ended in **SIGNOFF PASS** on both, the base with 29 checks
+passed and the final revision with 30, and every own check of both
+passed, the clock reports included (base: latest `clk` sink 3.873 ns
+against the 4.0 ns limit, port registers 3.734 ns). `signoff/pending` lists
+no miss. The base layout is that of run `closure-trim` (byte-equal routed
+DEF, MD5 `a7c1b82d46868dc7b5f8fc5c725c0967`); it is not part of release
+1.0, and no release run has been made on it. The later commits build the
+same layouts: rebuilt with the scripts of commit `3b4afc0`, the base's
+placed, tree and routed databases were byte-equal.
+
+Two changes to the base layout stand ready and are off by default until a
+whole sign-off run has passed on the layout that they give. The narrowed
+repair on the global routes (`GRT_REPAIR_FAILING`, run `grt-failing`,
+`runs/grt_failing.rst`) keeps the hold buffers to 276 (3,460) and the edges
+over capacity to 15 (22). With it, the descriptor entries in the leaf order
+of their read multiplexer (`TABLE_ORDER`, run `table-tree`,
+`runs/table_tree.rst`) leave 4 edges, with 498 hold buffers and 3% more
+cell area than run `grt-failing`; only the flow's own reports and the
+floorplan check were run on that layout.
 
 The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
 order, SRAM places and supply grid. Its build keeps the flow of its release
@@ -51,28 +58,29 @@ equal to the RTL. Its release run `release-q`
 (`signoff run signoff/stromac_q.toml --release`, on a checkout of commit
 `e6200f1` whose final-revision inputs are those of release 1.0) then ended
 in **SIGNOFF PASS**, 31 checks passed, the frozen, lock and record checks
-included (`runs/release.rst`). Every own check of the final revision passes,
-the clock report included (`runs/final_layout.rst`).
+included (`runs/release.rst`). In run `make-signoff` its routed DEF was
+again byte-equal to that of run `release-q` (MD5 `bc1b40e34eef644c82ddb5606f6ff53b`), its
+whole sign-off run passed, and every own check passed, the clock report
+included (`runs/make_signoff.rst`, `runs/final_layout.rst`).
 
 ## Targets and results
 
-Base figures come from run `closure-trim` on commit `885b560` (record
-`runs/closure_trim.rst`), final-revision figures from run `q-signoff` on
-commit `ecac848` (record `runs/final_layout.rst`), unless another run is
-named.
+Figures of both revisions come from run `make-signoff` on commit `ae838e7`
+(record `runs/make_signoff.rst`), unless another run is named. Its layouts
+are byte-equal to those of runs `closure-trim` and `release-q`.
 Sign-off figures of both are in `runs/signoff.csv`. Limits are those of the
 specification, as locked in `signoff/stromac.limits.toml` and derived in
 `doc/plan.rst`.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks (`closure-trim`); release 1.0: PASS, 30 checks (`release-base`, `--release`) | PASS, 31 checks (`release-q`, `--release`) |
-| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.256 ns (func), +0.437 ns (shift) | +0.140 ns (func), +1.466 ns (shift, `release-q`) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks; release 1.0: PASS, 30 checks (`release-base`, `--release`) | PASS, 30 checks; release 1.0: PASS, 31 checks (`release-q`, `--release`) |
+| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.256 ns (func), +0.437 ns (shift) | +0.140 ns (func), +1.466 ns (shift) |
 | hold slack, ff 1.95 V -40 C | not negative | +0.080 ns | +0.056 ns |
 | slew and load | within limits (0.5 ns) | no miss | no miss (two pins at 0.5155 ns in `q-layout-first`, mended by a fourth repair round) |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open; 29 before the tries; 15 with the narrowed repair, run `grt-failing`, not signed off) | 181 tracks on 146 edges, in the descriptor array (open) |
+| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open, run `closure-trim`); with the changes that are off by default, 15 (run `grt-failing`) and 4 (run `table-tree`), not signed off | 181 tracks on 146 edges, in the descriptor array (open) |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
 | static IR drop, workload | at most 3% per rail | 0.085% (1.53 mV) | 0.063% (1.13 mV) |
 | power, workload | not bounded | 346.9 mW (clock 51.0 mW) | 345.6 mW |
@@ -104,7 +112,9 @@ routed database, fill, GDS and hand-off views of both revisions; routed
 equivalence, scan shift and reset checks of both; the clock reports of both
 revisions, the base's since the clock trim (run `closure-trim`: latest
 `clk` sink 3.873 ns, port registers 3.734 ns, 0.034 ns above the lower end
-of their window); both revisions in `make signoff`, `make handoff` and CI.
+of their window); both revisions in `make signoff`, `make handoff` and CI;
+`make signoff` run as one command with SIGNOFF PASS on both revisions (run
+`make-signoff`).
 
 Open:
 
@@ -118,10 +128,16 @@ Open:
   (`runs/closure_trim.rst` section 4). The repair on the global routes
   sized every cell and buffered 3,102 scan ends that met the hold margin,
   which took the overflow from 8 to 60 edges. Narrowed to failing paths
-  (run `grt-failing`, off until signed off) it leaves 15 edges, all in one
-  gcell column of the descriptor array's west part, where its registers,
-  read multiplexers and rebuilt cones stand densest; a lower placement
-  density made it worse (57, `runs/grt_failing.rst`).
+  (run `grt-failing`, off until signed off) it leaves 15 edges, all in the
+  middle of the descriptor section; a lower placement density made it worse
+  (57, `runs/grt_failing.rst`). Their cause: synthesis builds the
+  descriptor read multiplexer over the entries in its own order (pairs
+  from entry 1, groups of eight from entry 3), so laid out by entry number
+  every group spanned two tiers and one pair a tier crossed the section.
+  In the tree's order (run `table-tree`, off until signed off) no pair is
+  over 100 um apart and 4 edges remain, one track each, in the column
+  that carries the descriptor write data and the groups' outputs
+  (`runs/table_tree.rst`).
 - The base layout since the clock trim has had a whole sign-off run but no
   release run; release 1.0 carries the earlier base layout, whose latest
   `clk` sink lay at 4.057 ns.
@@ -129,7 +145,11 @@ Open:
   `doc/design_review.rst` section 3, and 8 and 109 are proved only in their
   units. Mutant 95 in a scope with its own drivers (dispatch, host port,
   drive write port, buffer manager) ended undecided after 1447 s and
-  1618 s (runs `m95-host`, `m95-host-chosen`); mutant 96 changes a macro
+  1618 s (runs `m95-host`, `m95-host-chosen`). Compared with Yosys and ABC
+  in that scope (`make mutant-open-proofs`), it differs through a
+  descriptor whose sub-sectors run past 7, which command intake rejects
+  (run `m95-open-directed`), and with legal descriptors it stayed
+  undecided after 3600 s (run `m95-open-legal`). Mutant 96 changes a macro
   pin that every scope compares, so no proof is possible. In the final
   revision the same three base survivors recur as 8, 98 and 99, with the same outcomes in their units on the patched RTL (run
   q-mutants, `make q-mutant-proofs`). Survivor 26 (`drd_sector_kind == 2'd0`
@@ -151,11 +171,6 @@ Open:
   commit `0c222d9` the same order took 37.5 minutes (`ci: 19 passed, 0
   failed`, the base's flow 743 s), and rebuilt both routed DEFs byte-equal
   to those of runs `closure-trim` and `release-q`.
-- `make signoff` now builds and signs off both revisions; it has not been
-  run as one command since the final revision joined it. Its base half ran
-  as run `closure-trim` (the whole sign-off run and the own checks, in two
-  clones of one commit with byte-equal layouts), and the final revision's
-  steps as run `q-signoff`.
 
 ## Building and testing
 
@@ -211,6 +226,7 @@ both revisions.
 | `make early` | the sign-off command's early check on the placed layout |
 | `make trial-route` | the trial route of the turned SRAMs' pins and supplies |
 | `make mutant-proofs` | equivalence runs of the four surviving mutants in their units |
+| `make mutant-open-proofs` | mutant 95 in the scope of its drivers with Yosys and ABC (`OPEN_PROOF_BUDGET`, fails while the legal-descriptor case stays undecided) |
 | `make q-mutant-proofs` | the same for the final revision's four survivors (fails on 26, whose run ends undecided) |
 | `make q-sources`, `make q-check` | the final revision's patched RTL and testbench in `build/q`, and the sign-off command's RTL checks of it |
 | `make q-STAGE` | any stage or check above for the final revision, in `build/q-flow` (`q-sim`, `q-gds`, `q-report-route`, `q-check-floorplan` and so on) |
