@@ -170,7 +170,9 @@ Open:
   took CI to 38.6 minutes (run `ci-beside`), so the order was kept. On
   commit `0c222d9` the same order took 37.5 minutes (`ci: 19 passed, 0
   failed`, the base's flow 743 s), and rebuilt both routed DEFs byte-equal
-  to those of runs `closure-trim` and `release-q`.
+  to those of runs `closure-trim` and `release-q`; on commit `f5ec9b1`,
+  40.0 minutes (`ci: 19 passed, 0 failed`, both routed DEFs again
+  byte-equal).
 
 ## Building and testing
 
