@@ -53,10 +53,9 @@ export TABLE_ARRAY ?= 1
 
 # With tree the descriptor section takes its entries in the leaf order of
 # the read multiplexer, which left 4 edges over capacity before detailed
-# routing where entry order left 15 (run table-tree). It stays entry, the
-# order of the signed-off layouts, until a whole sign-off run has passed on
-# the layout that it gives.
-export TABLE_ORDER ?= entry
+# routing where entry order left 15 (run table-tree). With entry it takes
+# them by number, as the final revision's released layout was built.
+export TABLE_ORDER ?= tree
 
 export PRE_GLOBAL_PLACE_TCL   = flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/place_post.tcl
