@@ -9,6 +9,14 @@ source scripts/steps.sh
 mkdir -p build/signoff
 FINAL=build/flow/results/sky130hd/stromac/base
 
+# Both revisions' builds take about 18 GB. With less room than CI_DISK_GB
+# free, CI stops here rather than at whichever step meets the full disk.
+step disk scripts/disk_space.sh build "${CI_DISK_GB:-25}"
+if [ "${failed}" -ne 0 ]; then
+    finish ci
+    exit 1
+fi
+
 # model and floorplan-check tests, and the final revision's sources
 step model-tests python3 -m pytest -q tests
 step q-sources make q-sources
