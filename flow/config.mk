@@ -53,9 +53,10 @@ export TABLE_ARRAY ?= 1
 
 # With tree the descriptor section takes its entries in the leaf order of
 # the read multiplexer, which left 4 edges over capacity before detailed
-# routing where entry order left 15 (run table-tree). With entry it takes
-# them by number, as the final revision's released layout was built.
-export TABLE_ORDER ?= tree
+# routing where entry order left 15 (run table-tree). Its whole sign-off
+# run failed on slew and a scan input without a buffer (run signoff-tree),
+# so the default stays entry, the order of the signed-off layouts.
+export TABLE_ORDER ?= entry
 
 export PRE_GLOBAL_PLACE_TCL   = flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/place_post.tcl

@@ -61,9 +61,11 @@ export PIN_ACCESS_ROUNDS ?= 6
 # Sizing all cells together had resized 9,518 cells for 117 failing ends,
 # and 3,102 of its 3,218 hold buffers sat on scan paths whose ends met the
 # margin, most of them in the table arrays. The overflow after the repair fell from 60 to
-# 25 edges, and to 15 after the padding tries (run grt-failing). With 0 the
-# stock repair runs, as the final revision's released layout was built.
-export GRT_REPAIR_FAILING ?= 1
+# 25 edges, and to 15 after the padding tries (run grt-failing). It stays
+# off (0, the stock repair, as both signed-off layouts were built) since the
+# whole sign-off run on the layout it gives with the tree order failed
+# (run signoff-tree).
+export GRT_REPAIR_FAILING ?= 0
 
 GRT_SETTINGS = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(SKIP_ANTENNA_REPAIR) $(GLOBAL_ROUTE_ARGS) \
                rounds=$(PIN_ACCESS_ROUNDS) failing=$(GRT_REPAIR_FAILING)
