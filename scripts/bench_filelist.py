@@ -14,7 +14,9 @@ KIT_MODELS = [
     "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v",
     "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v",
 ]
-DEFINES = ["+define+FUNCTIONAL", "+define+UNIT_DELAY="]
+# The testbench checks the SRAM selects during core reset only here, since
+# the sign-off runs take a flattened design and bar names inside it.
+DEFINES = ["+define+FUNCTIONAL", "+define+UNIT_DELAY=", "+define+SRAM_SELECT_CHECK"]
 
 
 def main():

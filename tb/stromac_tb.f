@@ -6,6 +6,7 @@
 
 +define+FUNCTIONAL
 +define+UNIT_DELAY=
++define+SRAM_SELECT_CHECK
 $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv

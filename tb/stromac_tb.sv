@@ -227,6 +227,37 @@ module stromac_tb;
         end
     end
 
+`ifdef SRAM_SELECT_CHECK
+    // No SRAM port may be selected at a clk edge of the core reset, or the
+    // macro takes a write or read of a pipeline that the reset cut. Only the
+    // simulator's own runs define this, because the sign-off runs take the
+    // design flattened and bar the bench from names inside it.
+    int parity_write_resets = 0;
+
+`define SRAM_SELECTS(pin) \
+        {dut.u_buffer_manager.u_sram_s0.u_macro.pin, dut.u_buffer_manager.u_sram_s1.u_macro.pin, \
+         dut.u_buffer_manager.u_sram_s2.u_macro.pin, dut.u_buffer_manager.u_sram_s3.u_macro.pin, \
+         dut.u_buffer_manager.u_sram_d0.u_macro.pin, dut.u_buffer_manager.u_sram_d1.u_macro.pin, \
+         dut.u_buffer_manager.u_sram_d2.u_macro.pin, dut.u_buffer_manager.u_sram_d3.u_macro.pin, \
+         dut.u_buffer_manager.u_sram_p0.u_macro.pin, dut.u_buffer_manager.u_sram_p1.u_macro.pin, \
+         dut.u_buffer_manager.u_sram_p2.u_macro.pin, dut.u_buffer_manager.u_sram_p3.u_macro.pin}
+
+    function automatic logic [11:0] write_selects();
+        return `SRAM_SELECTS(csb0);
+    endfunction
+
+    function automatic logic [11:0] read_selects();
+        return `SRAM_SELECTS(csb1);
+    endfunction
+
+    always @(posedge clk) begin
+        if (core_in_reset && (write_selects() !== 12'hFFF || read_selects() !== 12'hFFF)) begin
+            fail($sformatf("SRAM selected during core reset: csb0 %b csb1 %b (s0 to p3)",
+                           write_selects(), read_selects()));
+        end
+    end
+`endif
+
     // No neighbour may offer a command or beat while rst_n is low, nor
     // hold one across its rise, or it would be taken for a new entry.
     function automatic void check_neighbours_quiet(string when);
@@ -255,6 +286,11 @@ module stromac_tb;
     // The core reset ends on the second clk edge after rst_n rises;
     // cmd_ready must stay low for one more cycle and rise in the next.
     task automatic core_reset_body(input real length_ns);
+`ifdef SRAM_SELECT_CHECK
+        if (dut.u_buffer_manager.u_sram_p3.u_macro.csb0 === 1'b0) begin
+            parity_write_resets++;
+        end
+`endif
         rst_n = 1'b0;
         core_in_reset = 1'b1;
         core_resets++;
@@ -382,6 +418,9 @@ module stromac_tb;
         $display("summary: %0d drive write beats, %0d checked exactly; %0d verdict latencies checked (max %0d), %0d under contention; %0d ring accesses",
                  total_beats_out, total_beats_exact, latency_checked, latency_max, latency_excused, ring_accesses);
         $display("summary: %0d cycles of clk", cycle);
+`ifdef SRAM_SELECT_CHECK
+        $display("summary: %0d of %0d core resets fell while u_sram_p3 was written", parity_write_resets, core_resets);
+`endif
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1556,6 +1595,25 @@ module stromac_tb;
         ring_write(REG_SCRATCH, 32'h0);
     endtask
 
+    // A core reset while old parity beats stream in, so that the beat taken
+    // a few edges before rst_n falls is at the parity SRAMs' write pins.
+    task automatic reset_in_parity_beats();
+        int     taken;
+        longint deadline;
+        taken = 0;
+        deadline = cycle + 6000;
+        while (taken < 4 && cycle < deadline) begin
+            @(negedge clk);
+            taken = (drd_tvalid === 1'b1 && drd_tready === 1'b1 && drd_tuser === 2'd1) ? taken + 1 : 0;
+        end
+        if (taken < 4) begin
+            fail("no old parity beats streamed in before the directed core reset");
+        end
+        @(posedge clk);
+        #(1.3);
+        core_reset(MIN_RESET_NS);
+    endtask
+
     task automatic test_resets();
         bit [1:0]    status;
         bit [31:0]   value;
@@ -1625,6 +1683,7 @@ module stromac_tb;
         wait_cycles(1500 + below(rng, 1000));
         #(1.7);
         core_reset(MIN_RESET_NS);
+        reset_in_parity_beats();
         wait_cycles(1200 + below(rng, 800));
         fork
             begin
