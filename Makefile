@@ -36,7 +36,7 @@ KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yos
 PLACED   := $(BUILD)/place/stromac.def
 PLACED_NETLIST := $(BUILD)/place/stromac.v
 
-.PHONY: all views synth equiv sim floorplan place cts grt route eco final gds handoff handoff-views equiv-routed check-grid \
+.PHONY: all views synth equiv sim sim-broken floorplan place cts grt route eco final gds handoff handoff-views equiv-routed check-grid \
         report-route trial-route report-place report-scan check-floorplan early \
         scan-shift scan-shift-broken reset-check reset-check-broken verdict-latency ci signoff release clean FORCE
 all: place
@@ -111,6 +111,7 @@ BENCH_LIST ?= tb/stromac_tb.f
 RUNS       := $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(DESIGN)'))['bench']['plusargs']))")
 
 $(BENCH_LIST): $(DESIGN) $(SIGNOFF_CONFIG) scripts/bench_filelist.py
+	mkdir -p $(dir $@)
 	$(PYTHON) scripts/bench_filelist.py --design $(DESIGN) --config $(SIGNOFF_CONFIG) --output $@
 
 # Every run of design.json. The bench fails a run in which a control
@@ -127,6 +128,23 @@ sim: $(BENCH_LIST)
 	    echo "$$run: $${result:-no result}"; \
 	    case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
+
+# In the simulator's runs the bench also checks that no SRAM is selected at
+# a clk edge of the core reset. A copy of the RTL whose SRAM wrappers keep
+# their write enable through reset must fail that check.
+WRAPPER        := $(filter %/sram_512x32.sv,$(SOURCES))
+BROKEN_FOLDER  := $(BUILD)/sim/broken
+sim-broken: $(BENCH_LIST)
+	mkdir -p $(BROKEN_FOLDER)
+	sed "/write_en_q *<= 1'b0;/d" $(WRAPPER) > $(BROKEN_FOLDER)/sram_512x32.sv
+	@! cmp -s $(WRAPPER) $(BROKEN_FOLDER)/sram_512x32.sv || { echo "sim-broken: FAIL, no reset removed"; exit 1; }
+	sed "s|^$(WRAPPER)$$|$(BROKEN_FOLDER)/sram_512x32.sv|" $(BENCH_LIST) > $(BROKEN_FOLDER)/stromac_tb.f
+	@! cmp -s $(BENCH_LIST) $(BROKEN_FOLDER)/stromac_tb.f || { echo "sim-broken: FAIL, the wrapper is not in the file list"; exit 1; }
+	@if $(BENCH_RUN) $(BROKEN_FOLDER)/stromac_tb.f --top stromac_tb +test=resets +seed=7 +period_ns=10 \
+	    > $(BROKEN_FOLDER)/resets.log 2>&1; then echo "sim-broken: FAIL, the bench passed"; exit 1; fi
+	@grep -q "SRAM selected during core reset" $(BROKEN_FOLDER)/resets.log \
+	    || { echo "sim-broken: FAIL, the bench failed for another reason"; tail -5 $(BROKEN_FOLDER)/resets.log; exit 1; }
+	@echo "sim-broken: PASS, an SRAM select during core reset was caught"
 
 # ---------------------------------------------------------------------------
 # Floorplan and placement
@@ -403,7 +421,7 @@ Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
             BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=4 \
             PIN_ACCESS_ROUNDS=0 CLOCK_TRIM_TARGET=none GRT_REPAIR_FAILING=0 TABLE_ORDER=entry
-Q_STAGES := synth equiv equiv-routed sim floorplan place cts grt route eco final gds handoff-views \
+Q_STAGES := synth equiv equiv-routed sim sim-broken floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency
 .PHONY: q-sources q-check $(addprefix q-,$(Q_STAGES))

@@ -28,6 +28,11 @@ background function signoff run signoff/stromac.toml --only lock,design,bench,co
 background q-function signoff run signoff/stromac_q.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/q-function -j 3
 
+# The simulator's bench runs, with the SRAM select check in reset that the
+# sign-off runs cannot take, and that check on a broken copy
+background simulator make sim sim-broken
+background q-simulator make q-sim q-sim-broken
+
 # base revision: full-size flow through detailed routing, the repair
 # rounds and the fill
 step flow make final THREADS=8
