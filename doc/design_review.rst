@@ -281,19 +281,33 @@ The outcome for each mutant is given below.
        bench run covers the branch, and no legal test can kill the
        mutant.
    * - 96, ``write_en_q`` of ``u_sram_p3`` without reset
-     - neither
+     - caught in the simulator's bench runs only
      - Parity SRAM wrapper behind the reset synchronizer, macro compared at
        its pins. It differs at ``u_sram_p3.u_macro.csb0`` in the first
        cycle of reset (exit status 1), as expected, and so does run m96-reset,
        which compares only after reset. Every scope that holds the macro sees
-       the pin, so no proof is possible.
+       the pin, so no proof is possible. In the simulator's runs the bench
+       now checks that no SRAM port is selected at a ``clk`` edge of a core
+       reset, and a directed core reset falls while old parity beats stream
+       in (3 of 84 resets of run ``+test=resets +seed=7`` fall while
+       ``u_sram_p3`` is written). On a copy with mutant 96 applied to
+       ``u_sram_p3`` alone, the bench failed run ``+test=resets +seed=7`` in
+       Verilator at cycles 17,933, 18,225 (the directed reset) and 65,064,
+       and every run in the simulator, where the unreset select is unknown
+       from the first cycle. ``make sim-broken`` repeats the failure on a
+       copy of the wrapper without the reset.
      - The macro can take one write at the first ``clk`` edge of a core
        reset. At power-up the word is arbitrary, and in mid-traffic it is
        the parity beat whose write was in flight. A parity slot is read
        only up to the beats written since its sector began, except after a
        sector ended early by an error, where the interface specification
-       (section 5.4) leaves the beats undefined. No legal test can see the
-       write, so no test was added.
+       (section 5.4) leaves the beats undefined, so no test at the ports
+       can see the write. The check that sees it names the macro's pins
+       inside the design, which the sign-off command's design check bars
+       in its bench (``bench/inside``) and which its mutant runs, on a
+       flattened netlist, cannot resolve. The check therefore stands in the
+       simulator's runs alone (``make sim``, in CI and ``make signoff``),
+       and the sign-off command still counts the mutant as a survivor.
    * - 109, ``data_valid`` without reset
      - proved in its unit
      - Dispatch behind the reset synchronizer, with the start fields shown
@@ -307,9 +321,10 @@ The outcome for each mutant is given below.
 
 Mutants 8 and 109 are thus proved only in their unit, under the condition
 on the unit's readers given in the table, which the check does not prove
-at the top. Mutants 95 and 96 stay listed as survivors: 95 by the reading
-above and its uncovered branch, 96 because no legal stimulus can observe
-the write.
+at the top. Mutants 95 and 96 stay listed as survivors of the sign-off
+command's mutant check: 95 by the reading above and its uncovered branch,
+96 because no stimulus at the ports can observe the write, while the
+simulator's bench runs catch it by the SRAM select check.
 
 The final revision's mutant check (runs q-check and q-signoff) caught 28 of
 30 and 18 of 20. Three of its four survivors, 8, 98 and 99, are the base's
@@ -318,7 +333,10 @@ with the base's patches and scopes (``make q-mutant-proofs``, run
 q-mutants). Mutant 8 was proved in its unit (exit status 0 in 2 s), 98
 differs at ``host_expect_entry[2]`` (exit status 1 in 6 s) and 99 at
 ``u_sram_p3.u_macro.csb0`` (exit status 1 in 1 s), so the base's readings
-of 8, 95 and 96 stand for them. The fourth survivor is new and is listed
+of 8, 95 and 96 stand for them. The SRAM select check of the simulator's
+runs catches 99 as it does 96: on a copy with the mutant applied, the
+final revision's bench failed runs ``+test=errors`` (seed 5) and
+``+test=resets`` (seed 7) in Verilator, and every run in the simulator. The fourth survivor is new and is listed
 below.
 
 .. list-table::
