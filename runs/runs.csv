@@ -64,3 +64,4 @@ table-tree-first,2026-12-24,129,repair rounds (stopped),,,,8,0,,table_tree.rst
 table-tree,2026-12-24,129,final (flow's report),0.23,0.00,,4,0,1615010,table_tree.rst
 make-signoff,2026-12-24,129,sign-off,0.256,0.000,0.080,22,0,1585620,make_signoff.rst
 make-signoff-q,2026-12-24,129 (final revision),sign-off,0.140,0.000,0.056,181,0,1665910,make_signoff.rst
+signoff-tree,2026-12-24,129,sign-off (failed: electrical),0.279,0.000,0.038,4,0,1615010,signoff_tree.rst
