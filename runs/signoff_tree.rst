@@ -73,9 +73,12 @@ trim left them. Placement estimates read 0.438 and 0.465 ns at these
 pins, and the sign-off command's extraction 0.530 and 0.502 ns.
 
 Slew on a long net. ``load_slew36035`` (buf_16) drives
-``load_slew36036`` 1.42 mm away along the die's top row. Every repair
-round warned that the slew limit less its margin was not met at that
-driver, and a buf_16 has no larger size either.
+``load_slew36036`` 1.42 mm away along the die's top row, above the north
+SRAMs. The net carries ``u_sram_s1.read_capture[27]`` from its capture
+register beside SRAM s1 (x 962 um) to an a22o_1 that placement put in the
+top row above SRAM p1 (x 2,385 um), and on down the channel beside it.
+Every repair round warned that the slew limit less its margin was not
+met at that driver, and a buf_16 has no larger size either.
 
 Scan input without a buffer. The flow buffers the input ports at the
 floorplan, before the scan chains are stitched, so the scan inputs are
