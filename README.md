@@ -35,17 +35,24 @@ no miss. The base layout is that of run `closure-trim` (byte-equal routed
 DEF, MD5 `a7c1b82d46868dc7b5f8fc5c725c0967`); it is not part of release
 1.0, and no release run has been made on it. The later commits build the
 same layouts: rebuilt with the scripts of commit `3b4afc0`, the base's
-placed, tree and routed databases were byte-equal.
+placed, tree and routed databases were byte-equal, and CI on commit
+`26ff4ff` rebuilt both routed DEFs byte-equal to those of run
+`make-signoff`.
 
-Two changes to the base layout stand ready and are off by default until a
-whole sign-off run has passed on the layout that they give. The narrowed
-repair on the global routes (`GRT_REPAIR_FAILING`, run `grt-failing`,
-`runs/grt_failing.rst`) keeps the hold buffers to 276 (3,460) and the edges
-over capacity to 15 (22). With it, the descriptor entries in the leaf order
-of their read multiplexer (`TABLE_ORDER`, run `table-tree`,
-`runs/table_tree.rst`) leave 4 edges, with 498 hold buffers and 3% more
-cell area than run `grt-failing`; only the flow's own reports and the
-floorplan check were run on that layout.
+Two changes to the base layout stand in the scripts, off by default. The
+narrowed repair on the global routes (`GRT_REPAIR_FAILING`, run
+`grt-failing`, `runs/grt_failing.rst`) keeps the hold buffers to 276
+(3,460) and the edges over capacity to 15 (22). With it, the descriptor
+entries in the leaf order of their read multiplexer (`TABLE_ORDER`, run
+`table-tree`, `runs/table_tree.rst`) leave 4 edges, with 498 hold buffers.
+`make signoff` with both as defaults (run `signoff-tree`, commit `22e8a98`,
+`runs/signoff_tree.rst`) built that layout again, and the base's sign-off
+run failed the electrical check: three pins over the 0.5 ns slew limit at
+ss (0.530 ns at most) and `scan_in[8]` with no buffer before its first
+scan flop. Its other 28 checks and every own check of the base passed
+(setup +0.279 ns, hold +0.038 ns, latest `clk` sink 3.982 ns). Both
+switches went back to off (commit `f04e0cf`), and the causes are listed
+below.
 
 The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
 order, SRAM places and supply grid. Its build keeps the flow of its release
@@ -80,7 +87,7 @@ specification, as locked in `signoff/stromac.limits.toml` and derived in
 | slew and load | within limits (0.5 ns) | no miss | no miss (two pins at 0.5155 ns in `q-layout-first`, mended by a fourth repair round) |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open, run `closure-trim`); with the changes that are off by default, 15 (run `grt-failing`) and 4 (run `table-tree`), not signed off | 181 tracks on 146 edges, in the descriptor array (open) |
+| global-route overflow | none | 22 tracks on 22 met1 edges after the antenna repair and the padding tries (open, run `closure-trim`); with the changes that are off by default, 15 (run `grt-failing`) and 4 (run `table-tree`), whose layout failed sign-off on slew and a scan input buffer (run `signoff-tree`) | 181 tracks on 146 edges, in the descriptor array (open) |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
 | static IR drop, workload | at most 3% per rail | 0.085% (1.53 mV) | 0.063% (1.13 mV) |
 | power, workload | not bounded | 346.9 mW (clock 51.0 mW) | 345.6 mW |
@@ -134,10 +141,29 @@ Open:
   descriptor read multiplexer over the entries in its own order (pairs
   from entry 1, groups of eight from entry 3), so laid out by entry number
   every group spanned two tiers and one pair a tier crossed the section.
-  In the tree's order (run `table-tree`, off until signed off) no pair is
-  over 100 um apart and 4 edges remain, one track each, in the column
-  that carries the descriptor write data and the groups' outputs
-  (`runs/table_tree.rst`).
+  In the tree's order (run `table-tree`) no pair is over 100 um apart and
+  4 edges remain, one track each, in the column that carries the
+  descriptor write data and the pairs' outputs on their way to the groups'
+  NAND4 cells (`runs/table_tree.rst`). That layout failed its whole
+  sign-off run (run `signoff-tree`) on three slew pins and a scan input
+  without a buffer, so the tree order and the narrowed repair stay off.
+- The flow puts no buffer at the scan inputs: the input ports are
+  buffered at the floorplan, before the chains are stitched. In the
+  signed-off base layout every `scan_in` port has a buffer only because a
+  repair put one there (ten slew and six hold buffers), which the
+  sign-off command's port-buffer item needs; on the tree order layout
+  `scan_in[8]` had none (run `signoff-tree`).
+- The clock trim judges its tries by arrival alone. In run `signoff-tree`
+  it took the roots of two gated clocks from clkinv_16 to inv_16, whose
+  leaves then read 0.530 and 0.502 ns of slew against 0.5 ns; an inverter
+  of size 16 has no larger size for the repair rounds to take. One trial
+  of the tree order with a buffer at each scan input and a 0.45 ns slew
+  bound on the trim's tries, not landed, placed and built a tree whose
+  latest sink lay 0.53 ns later before the trim (4.325 ns) and left 13
+  edges over capacity, so it was stopped at the repair rounds.
+- The final revision's sign-off run was not repeated on the commits since
+  run `make-signoff`; its layout is unchanged (byte-equal routed DEF in
+  CI).
 - The base layout since the clock trim has had a whole sign-off run but no
   release run; release 1.0 carries the earlier base layout, whose latest
   `clk` sink lay at 4.057 ns.
@@ -150,15 +176,21 @@ Open:
   descriptor whose sub-sectors run past 7, which command intake rejects
   (run `m95-open-directed`), and with legal descriptors it stayed
   undecided after 3600 s (run `m95-open-legal`). Mutant 96 changes a macro
-  pin that every scope compares, so no proof is possible. In the final
+  pin that every scope compares, so no proof is possible. The bench now
+  catches it in the simulator's runs, by a check that no SRAM is selected
+  in a core reset, but that check names pins inside the design, which
+  the sign-off command's bench bars, so the command still counts 96 as a
+  survivor (29 of 30, 17 of 20). In the final
   revision the same three base survivors recur as 8, 98 and 99, with the same outcomes in their units on the patched RTL (run
   q-mutants, `make q-mutant-proofs`). Survivor 26 (`drd_sector_kind == 2'd0`
   held at 1 in the buffer manager's old data count) is reached by no legal
   stimulus, by the reading in `doc/design_review.rst` section 3, and its
   equivalence run ended undecided after 810 s, so it is not proved.
 - The bench runs take longer than the sign-off command's 40 s guide: 44 s
-  for the base in run `closure-trim`, 59 s and 67 s for the final revision
-  in runs `q-signoff` and `release-q`.
+  for the base in run `closure-trim` and 45 s in run `signoff-tree`, 59 s
+  and 67 s for the final revision in runs `q-signoff` and `release-q`, and
+  48 s in a bench and mutant run of the final revision with the directed
+  reset of the resets test (commit `d5b1266`).
 - The SRAM's timing view is typical only, so paths through it are
   estimates; metal density rules were not run on either GDS.
 - CI takes 34.5 minutes against the 30 minutes aimed at (commit `885b560`):
@@ -172,13 +204,21 @@ Open:
   failed`, the base's flow 743 s), and rebuilt both routed DEFs byte-equal
   to those of runs `closure-trim` and `release-q`; on commit `f5ec9b1`,
   40.0 minutes (`ci: 19 passed, 0 failed`, both routed DEFs again
-  byte-equal).
+  byte-equal); on commit `26ff4ff`, with the bench runs in the simulator
+  added beside the flow, 40.4 minutes (`ci: 22 passed, 0 failed`, the
+  base's flow 843 s, both routed DEFs byte-equal). One landing's CI run
+  failed when build folders of earlier runs had filled this machine's
+  disk; CI now stops at its first step with less than 25 GB free.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model
+The test command is `make ci`, which `.ci/run` calls. It first stops
+unless the build folder's file system has 25 GB free (`CI_DISK_GB`), since
+both revisions' builds take about 18 GB. It runs the model
 tests; the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL of both revisions, beside the flow; the base's whole flow
+checks on the RTL of both revisions, beside the flow; the bench runs of
+both revisions in the simulator, with the SRAM select check in reset, and
+that check on a broken copy (`make sim-broken`); the base's whole flow
 at full size from synthesis through detailed routing, the repair rounds and
 the GDS; the sign-off command's constraint, placement, macro, grid, slack,
 routing and antenna checks on the base's routed layout (the last two in a run
@@ -189,10 +229,11 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. It took 34.5 minutes on this machine for
-commit `885b560`, on a fresh clone with an empty home folder
-(`ci: 19 passed, 0 failed`). The base's flow (10.5 minutes, the clock trim
-included) and then its routed checks (24 minutes, which start before the
+counts passed and failed steps. It took 40.4 minutes on this machine for
+commit `26ff4ff`, on a fresh clone with an empty home folder
+(`ci: 22 passed, 0 failed`; 34.5 minutes for commit `885b560`). The base's
+flow (14 minutes, the clock trim included) and then its routed checks
+(26 minutes, which start before the
 stream file is written and give each of the six timing runs a job) set that
 time; the final revision's flow (14 minutes) and the checks after it take
 about as long beside them. The 30 minutes aimed at are not reached.
@@ -204,8 +245,8 @@ by the project's own checks: utilization and the routed band fill (and for
 the final revision the SRAM places against the base), the clock report
 (insertion delay and port register arrival), scan shift on the routed
 netlist and on a broken copy, the four-state reset check on the RTL, on the
-routed netlist and on a broken copy, verdict latency, and routed
-equivalence. A whole sign-off run takes 90 to 115 minutes and about 30 GB,
+routed netlist and on a broken copy, verdict latency, the bench runs in
+the simulator with `make sim-broken`, and routed equivalence. A whole sign-off run takes 90 to 115 minutes and about 30 GB,
 most of it in DRC. `make release` runs the sign-off command's release bars on
 both revisions.
 
@@ -213,7 +254,8 @@ both revisions.
 |---|---|
 | `make synth` | synthesis to `build/synth/stromac.v` |
 | `make equiv`, `make equiv-routed` | equivalence of the synthesized or the routed netlist against the RTL |
-| `make sim` | every bench run of `design.json` in the simulator |
+| `make sim` | every bench run of `design.json` in the simulator, where the bench also checks that no SRAM is selected in a core reset |
+| `make sim-broken` | that check seen to fail on a copy of the SRAM wrapper without its write enable's reset |
 | `make place` | floorplan, placement and scan stitching |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the later stages, each from the database of the one before |
 | `make handoff` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC and pin order of both revisions, in `build/handoff/` and `build/q-flow/handoff/` |
