@@ -265,7 +265,9 @@ The outcome for each mutant is given below.
        gives the two copies different SRAM addresses at cycle 706, which a
        word-level replay repeats. With
        the count limited to legal descriptors, ``pdr`` and ``dprove`` ended
-       undecided after 1200 s and 3600 s (run m95-open-legal). The buffer
+       undecided after 1200 s and 3600 s (run m95-open-legal), and
+       ``pdr`` on the miter and on the branch's activation again after
+       14,400 s each (run m95-open-legal-long, commit ``26ff4ff``). The buffer
        manager alone differs within 6 s, which the check finds and replays.
      - The head slot stays busy until its entry is released, and a release
        needs the slot's host sector ended, because the merged beats wait on

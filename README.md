@@ -175,7 +175,8 @@ Open:
   in that scope (`make mutant-open-proofs`), it differs through a
   descriptor whose sub-sectors run past 7, which command intake rejects
   (run `m95-open-directed`), and with legal descriptors it stayed
-  undecided after 3600 s (run `m95-open-legal`). Mutant 96 changes a macro
+  undecided after 3600 s (run `m95-open-legal`) and after 14,400 s (run
+  `m95-open-legal-long`). Mutant 96 changes a macro
   pin that every scope compares, so no proof is possible. The bench now
   catches it in the simulator's runs, by a check that no SRAM is selected
   in a core reset, but that check names pins inside the design, which
