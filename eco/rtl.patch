@@ -563,8 +563,8 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
 +    logic [1:0]   phase_next;
      logic [7:0]   beat;
      logic         discarding;
-     logic         first;
-@@ -148,32 +153,42 @@
+     logic [7:0]   discard_id;
+@@ -153,11 +158,12 @@
      assign head_data  = entry_data[read_pointer];
      assign head_last  = entry_last[read_pointer];
  
@@ -581,7 +581,8 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
 +    // the buffer manager.
      logic [DEPTH-1:0] first_hits;
      logic [DEPTH-1:0] later_hits;
- 
+     logic [DEPTH-1:0] other_hits;
+@@ -165,12 +171,18 @@
      for (genvar i = 0; i < DEPTH; i++) begin : g_match
          logic head_entry;
          logic second_entry;
@@ -602,10 +603,12 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
 +
 +        assign first_hits[i] = head_entry & (entry_kind[i] == phase);
 +        assign later_hits[i] = (head_entry & head_later) | (second_entry & second_any);
+         assign other_hits[i] = (entry_id[i] != discard_id) | (entry_kind[i] != discard_kind);
      end
  
-     assign match_first = first_hits[read_pointer];
-     assign match_later = later_hits[read_pointer];
+@@ -184,10 +196,13 @@
+     assign discard_on = discarding & ~escape;
+     assign idle       = ~expect_valid;
  
 -    // A first beat in the parity phase waits for a parity slot, whatever it
 -    // turns out to be, because taking or skipping the sector binds one.
@@ -613,14 +616,14 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
 +    // turns out to be, because taking or skipping the sector binds one. Old
 +    // Q always takes the second parity slot.
      assign first            = beat == 8'd0;
--    assign wait_parity_slot = ~discarding & first & parity & ~parity_slot_free;
-+    assign wait_parity_slot = ~discarding & first
+-    assign wait_parity_slot = ~discard_on & first & parity & ~parity_slot_free;
++    assign wait_parity_slot = ~discard_on & first
 +                            & (((phase == 2'd1) & ~parity_slot_free)
 +                             | ((phase == 2'd2) & ~q_slot_free));
  
-     // A discard runs through TLAST whether or not an entry waits, and any
-     // other beat waits at the head until a started entry expects data.
-@@ -191,12 +206,12 @@
+     // A beat that no started entry awaits is dropped at once, never kept
+     // for the next entry, which may reuse its TID.
+@@ -205,12 +220,12 @@
  
      assign pop           = act & ~skip;
      assign write_valid   = in_sector & match_first;
@@ -636,8 +639,8 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      assign sector_error  = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
  
      // A discard lasts through the next TLAST. It follows a dropped first
-@@ -205,15 +220,24 @@
-     assign discard_next = (discarding | drop) ? ~(act & head_last)
+@@ -219,9 +234,18 @@
+     assign discard_next = (discard_on | drop) ? ~(act & head_last)
                                                : keep_end & ~head_last & (mismatch | final_beat);
  
 +    // a RAID-6 entry's parity sector is followed by its Q sector
@@ -651,19 +654,21 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
 +
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
--            parity     <= 1'b0;
-+            phase      <= 2'd0;
-             beat       <= 8'd0;
-             discarding <= 1'b0;
-         end else begin
-             discarding <= discard_next;
+-            parity       <= 1'b0;
++            phase        <= 2'd0;
+             beat         <= 8'd0;
+             discarding   <= 1'b0;
+             discard_id   <= 8'd0;
+@@ -233,7 +257,7 @@
+                 discard_kind <= entry_kind[read_pointer];
+             end
              if (sector_end) begin
 -                parity <= ~parity;
 +                phase <= phase_next;
              end
              if (keep_end) begin
                  beat <= 8'd0;
-@@ -245,7 +269,7 @@
+@@ -265,7 +289,7 @@
      logic [2:0]  fill_bound;
      logic        space_ok;
  
@@ -671,7 +676,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
 +    assign push_beats   = entry_push ? (entry_push_raid6 ? 12'd768 : 12'd512) : 12'd0;
      // 255 - beat, and 256 for a skipped sector
      assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip} : 12'd0;
-     assign refund       = act & (discarding | drop);
+     assign refund       = act & (discard_on | drop);
 diff -ruN a/rtl/dwr_port.sv b/rtl/dwr_port.sv
 --- a/rtl/dwr_port.sv
 +++ b/rtl/dwr_port.sv

@@ -140,7 +140,9 @@ module cpl_arbiter (
         end
     end
 
-    assign start_free = !start_pending;
+    // A start message waits in the queue or in the output register, and
+    // no entry starts while it does.
+    assign start_free = !start_pending && !(cpl_valid && (cpl_data[31:30] == KIND_START));
 
     // output register
     always_ff @(posedge clk or negedge rst_n) begin

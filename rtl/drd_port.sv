@@ -131,6 +131,11 @@ module drd_port (
     logic         parity;
     logic [7:0]   beat;
     logic         discarding;
+    logic [7:0]   discard_id;
+    logic [1:0]   discard_kind;
+    logic         escape;
+    logic         discard_on;
+    logic         idle;
     logic         first;
     logic         wait_parity_slot;
     logic         act;
@@ -155,6 +160,7 @@ module drd_port (
     // into the buffer manager.
     logic [DEPTH-1:0] first_hits;
     logic [DEPTH-1:0] later_hits;
+    logic [DEPTH-1:0] other_hits;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
         logic head_entry;
@@ -165,26 +171,34 @@ module drd_port (
         assign first_hits[i] = head_entry & (entry_kind[i] == {1'b0, parity});
         assign later_hits[i] = (head_entry & ~parity & (entry_kind[i] == 2'd1))
                              | (second_entry & ~entry_kind[i][1]);
+        assign other_hits[i] = (entry_id[i] != discard_id) | (entry_kind[i] != discard_kind);
     end
 
     assign match_first = first_hits[read_pointer];
     assign match_later = later_hits[read_pointer];
 
+    // A discard covers one sector's TID and TUSER. A beat of another sector
+    // ends it and is taken as a first beat, so a sector that lacks its TLAST
+    // does not take the next sector with it.
+    assign escape     = discarding & other_hits[read_pointer];
+    assign discard_on = discarding & ~escape;
+    assign idle       = ~expect_valid;
+
     // A first beat in the parity phase waits for a parity slot, whatever it
     // turns out to be, because taking or skipping the sector binds one.
     assign first            = beat == 8'd0;
-    assign wait_parity_slot = ~discarding & first & parity & ~parity_slot_free;
+    assign wait_parity_slot = ~discard_on & first & parity & ~parity_slot_free;
 
-    // A discard runs through TLAST whether or not an entry waits, and any
-    // other beat waits at the head until a started entry expects data.
-    assign act = head_valid & (discarding | (expect_valid & ~wait_parity_slot));
+    // A beat that no started entry awaits is dropped at once, never kept
+    // for the next entry, which may reuse its TID.
+    assign act = head_valid & (discard_on | idle | ~wait_parity_slot);
 
     // first beat of a sector
-    assign skip = act & ~discarding & first & ~match_first & match_later;
-    assign drop = act & ~discarding & first & ~match_first & ~match_later;
+    assign skip = act & ~discard_on & first & ~idle & ~match_first & match_later;
+    assign drop = act & ~discard_on & first & (idle | (~match_first & ~match_later));
 
     // beat of the sector under way
-    assign in_sector  = act & ~discarding & (~first | match_first);
+    assign in_sector  = act & ~discard_on & (~first | (~idle & match_first));
     assign mismatch   = ~match_first;
     assign final_beat = beat == 8'd255;
     assign keep_end   = in_sector & (mismatch | head_last | final_beat);
@@ -201,17 +215,23 @@ module drd_port (
 
     // A discard lasts through the next TLAST. It follows a dropped first
     // beat, a beat that does not match the sector under way, and a last
-    // beat without TLAST.
-    assign discard_next = (discarding | drop) ? ~(act & head_last)
+    // beat without TLAST, and it keeps the TID and TUSER of that beat.
+    assign discard_next = (discard_on | drop) ? ~(act & head_last)
                                               : keep_end & ~head_last & (mismatch | final_beat);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            parity     <= 1'b0;
-            beat       <= 8'd0;
-            discarding <= 1'b0;
+            parity       <= 1'b0;
+            beat         <= 8'd0;
+            discarding   <= 1'b0;
+            discard_id   <= 8'd0;
+            discard_kind <= 2'd0;
         end else begin
             discarding <= discard_next;
+            if (discard_next & ~discard_on) begin
+                discard_id   <= entry_id[read_pointer];
+                discard_kind <= entry_kind[read_pointer];
+            end
             if (sector_end) begin
                 parity <= ~parity;
             end
@@ -230,7 +250,7 @@ module drd_port (
     // Beats still awaited by started entries, less those already taken. A
     // sector that ends early or is skipped gives back its missing beats, and
     // a dropped or discarded beat gives back its own. The count goes
-    // negative when beats of an entry not yet started sit in the buffer.
+    // negative while beats that no started entry awaits sit in the buffer.
     logic [11:0] awaited;
     logic [11:0] awaited_next;
     logic [11:0] push_beats;
@@ -248,22 +268,23 @@ module drd_port (
     assign push_beats   = entry_push ? 12'd512 : 12'd0;
     // 255 - beat, and 256 for a skipped sector
     assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip} : 12'd0;
-    assign refund       = act & (discarding | drop);
+    assign refund       = act & (discard_on | drop);
     // a refund is a shortfall of minus one
     assign adjust       = refund ? '1 : shortfall;
     assign awaited_next = awaited + push_beats - adjust_q - {11'd0, beat_in};
 
     // A beat may still transfer at the coming edge, so ready must leave room
     // for it in both the awaited count and the buffer. A discard keeps ready
-    // high until its TLAST, even with no entry waiting.
+    // high until its TLAST, and so does a stream that no started entry
+    // awaits, whose beats are dropped.
     //
     // The beat checks reach ready only through adjust_q, so that the
     // expected-sector match stays off the ready path. The count then runs
-    // one cycle late after an error, which can let one beat of a later
-    // entry into the buffer, where it waits like any other. For the same
+    // one cycle late after an error, which can let up to three more beats
+    // into the buffer, where they are checked like any other. For the same
     // reason a first beat, which may be held while a sector is skipped, is
     // not counted as leaving the buffer.
-    assign sure_pop     = act & (discarding | ~first);
+    assign sure_pop     = act & (discard_on | ~first);
     assign incoming     = {1'b0, beat_in} + {1'b0, drd_tready};
     assign margin       = awaited + push_beats - adjust_q - {10'd0, incoming};
     assign awaited_ok   = ~margin[11] & (margin != 12'd0);
@@ -278,7 +299,7 @@ module drd_port (
         end else begin
             awaited     <= awaited_next;
             adjust_q    <= adjust;
-            drd_tready  <= (awaited_ok | discarding) & space_ok;
+            drd_tready  <= (awaited_ok | discarding | idle) & space_ok;
         end
     end
 

@@ -119,6 +119,10 @@ module host_port (
     logic         head_last;
     logic [7:0]   beat;
     logic         discarding;
+    logic [7:0]   discard_id;
+    logic         escape;
+    logic         discard_on;
+    logic         idle;
     logic [7:0]   last_beat;
     logic         first;
     logic         act;
@@ -141,10 +145,12 @@ module host_port (
     // path into the buffer manager.
     logic [DEPTH-1:0] first_hits;
     logic [DEPTH-1:0] later_hits;
+    logic [DEPTH-1:0] other_hits;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
         assign first_hits[i] = entry_id[i] == expect_entry;
         assign later_hits[i] = expect_second_valid & (entry_id[i] == expect_second_entry);
+        assign other_hits[i] = entry_id[i] != discard_id;
     end
 
     assign last_beat   = {expect_count, 5'h1f};
@@ -152,16 +158,23 @@ module host_port (
     assign match_first = first_hits[read_pointer];
     assign match_later = later_hits[read_pointer];
 
-    // A discard runs through TLAST whether or not an entry waits, and any
-    // other beat waits at the head until a started entry expects data.
-    assign act = head_valid & (discarding | expect_valid);
+    // A discard covers one transfer's TID. A beat of another transfer ends
+    // it and is taken as a first beat, so a transfer that lacks its TLAST
+    // does not take the next transfer with it.
+    assign escape     = discarding & other_hits[read_pointer];
+    assign discard_on = discarding & ~escape;
+    assign idle       = ~expect_valid;
+
+    // A beat that no started entry awaits is dropped at once, never kept
+    // for the next entry, which may reuse its TID.
+    assign act = head_valid;
 
     // first beat of a transfer
-    assign skip = act & ~discarding & first & ~match_first & match_later;
-    assign drop = act & ~discarding & first & ~match_first & ~match_later;
+    assign skip = act & ~discard_on & first & ~idle & ~match_first & match_later;
+    assign drop = act & ~discard_on & first & (idle | (~match_first & ~match_later));
 
     // beat of the transfer under way
-    assign in_sector  = act & ~discarding & (~first | match_first);
+    assign in_sector  = act & ~discard_on & (~first | (~idle & match_first));
     assign mismatch   = ~match_first;
     assign final_beat = beat == last_beat;
     assign keep_end   = in_sector & (mismatch | head_last | final_beat);
@@ -175,16 +188,20 @@ module host_port (
 
     // A discard lasts through the next TLAST. It follows a dropped first
     // beat, a beat that does not match the transfer under way, and a last
-    // beat without TLAST.
-    assign discard_next = (discarding | drop) ? ~(act & head_last)
+    // beat without TLAST, and it keeps the TID of that beat.
+    assign discard_next = (discard_on | drop) ? ~(act & head_last)
                                               : keep_end & ~head_last & (mismatch | final_beat);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat       <= 8'd0;
             discarding <= 1'b0;
+            discard_id <= 8'd0;
         end else begin
             discarding <= discard_next;
+            if (discard_next & ~discard_on) begin
+                discard_id <= entry_id[read_pointer];
+            end
             if (keep_end) begin
                 beat <= 8'd0;
             end else if (in_sector) begin
@@ -200,7 +217,7 @@ module host_port (
     // Beats still awaited by started entries, less those already taken. A
     // transfer that ends early or is skipped gives back its missing beats,
     // and a dropped or discarded beat gives back its own. The count goes
-    // negative when beats of an entry not yet started sit in the buffer.
+    // negative while beats that no started entry awaits sit in the buffer.
     logic [10:0] awaited;
     logic [10:0] awaited_next;
     logic [10:0] push_beats;
@@ -218,22 +235,23 @@ module host_port (
     assign push_beats   = entry_push ? {2'd0, {1'b0, entry_push_count} + 4'd1, 5'd0} : 11'd0;
     // a skipped transfer gives back last_beat + 1 beats
     assign shortfall    = sector_end ? {3'd0, last_beat - beat} + {10'd0, skip} : 11'd0;
-    assign refund       = act & (discarding | drop);
+    assign refund       = act & (discard_on | drop);
     // a refund is a shortfall of minus one
     assign adjust       = refund ? '1 : shortfall;
     assign awaited_next = awaited + push_beats - adjust_q - {10'd0, beat_in};
 
     // A beat may still transfer at the coming edge, so ready must leave room
     // for it in both the awaited count and the buffer. A discard keeps ready
-    // high until its TLAST, even with no entry waiting.
+    // high until its TLAST, and so does a stream that no started entry
+    // awaits, whose beats are dropped.
     //
     // The beat checks reach ready only through adjust_q, so that the
     // expected-sector match stays off the ready path. The count then runs
-    // one cycle late after an error, which can let one beat of a later
-    // entry into the buffer, where it waits like any other. For the same
+    // one cycle late after an error, which can let up to three more beats
+    // into the buffer, where they are checked like any other. For the same
     // reason a first beat, which may be held while a sector is skipped, is
     // not counted as leaving the buffer.
-    assign sure_pop     = act & (discarding | ~first);
+    assign sure_pop     = act & (discard_on | ~first);
     assign incoming     = {1'b0, beat_in} + {1'b0, host_tready};
     assign margin       = awaited + push_beats - adjust_q - {9'd0, incoming};
     assign awaited_ok   = ~margin[10] & (margin != 11'd0);
@@ -248,7 +266,7 @@ module host_port (
         end else begin
             awaited     <= awaited_next;
             adjust_q    <= adjust;
-            host_tready <= (awaited_ok | discarding) & space_ok;
+            host_tready <= (awaited_ok | discarding | idle) & space_ok;
         end
     end
 

@@ -70,7 +70,11 @@ module ring_bridge (
     );
 
     // handshake state
-    assign update_ready = !request && !pending;
+    //
+    // The reset is released on a ring_clk edge, so it can gate the update
+    // like any other register. Updates are then refused through the reset
+    // and at the edge that ends it, and the update stage keeps its fields.
+    assign update_ready = ring_rst_n && !request && !pending;
     assign return_done  = returning && !acknowledge_seen;
     assign start        = (update_valid || pending) && (!returning || return_done);
 
