@@ -358,7 +358,6 @@ KIND_FAILED = 3
 KEPT = "kept"
 DROPPED = "dropped"
 DISCARDED = "discarded"
-WAITS = "waits"
 
 
 @dataclass
@@ -389,6 +388,7 @@ class StreamPort:
         self.current = None
         self.position = 0
         self.discarding = False
+        self.discarded = None
 
     def start(self, entry, host_length=None, raid6=False):
         """Add the sectors of a started entry, a host transfer when a length is given.
@@ -412,6 +412,10 @@ class StreamPort:
     def _matches(self, sector, tid, tuser):
         return sector.entry == tid and (not self.check_kind or sector.kind == tuser)
 
+    def _discard(self, tid, tuser, last):
+        self.discarding = not last
+        self.discarded = (tid, tuser if self.check_kind else 0)
+
     def _end(self, sector, failed):
         sector.ended = True
         sector.failed = sector.failed or failed
@@ -420,17 +424,19 @@ class StreamPort:
             self.current = None
 
     def beat(self, tid, tuser=0, last=False, data=0):
+        # A discard takes the beats of one sector. A beat of another TID or
+        # TUSER ends it and is a first beat.
         if self.discarding:
-            self.discarding = not last
-            return DISCARDED
+            if self.discarded == (tid, tuser if self.check_kind else 0):
+                self.discarding = not last
+                return DISCARDED
+            self.discarding = False
 
-        # first beat of a sector
+        # first beat of a sector, dropped when no started entry awaits one
         if self.current is None:
-            if not self.expected:
-                return WAITS
             matched = [sector for sector in self.expected if self._matches(sector, tid, tuser)]
             if not matched:
-                self.discarding = not last
+                self._discard(tid, tuser, last)
                 return DROPPED
             while self.expected[0] is not matched[0]:
                 self._end(self.expected[0], True)
@@ -441,13 +447,14 @@ class StreamPort:
         sector = self.current
         if not self._matches(sector, tid, tuser):
             self._end(sector, True)
-            self.discarding = not last
+            self._discard(tid, tuser, last)
             return DISCARDED
         sector.beats[self.position] = data
         final = self.position == sector.length - 1
         if last or final:
             self._end(sector, last != final)
-            self.discarding = final and not last
+            if final and not last:
+                self._discard(tid, tuser, False)
         else:
             self.position += 1
         return KEPT

@@ -482,7 +482,10 @@ def test_mismatch_inside_a_sector_ends_it_and_discards_through_tlast():
     for wrong in ({77: (B, 0)}, {77: (A, 2)}, {77: (A, 1)}):
         port, sectors = drive_port(A, B)
         outcomes = send(port, A, 0, SECTOR, wrong=wrong)
-        assert outcomes == [model.KEPT] * 77 + [model.DISCARDED] * (SECTOR - 77)
+        # the beats after the stray one are of another sector, so they are
+        # dropped as a sector that is no longer expected
+        assert outcomes == ([model.KEPT] * 77 + [model.DISCARDED, model.DROPPED]
+                            + [model.DISCARDED] * (SECTOR - 79))
         assert flags(sectors[A]) == [(True, True), (False, False)]
         assert sorted(sectors[A][0].beats) == list(range(77))
         assert send(port, A, 1, SECTOR) == [model.KEPT] * SECTOR
@@ -508,24 +511,53 @@ def test_overlong_sector_is_discarded_to_its_tlast_and_the_port_stays_in_step():
     assert flags(sectors[A] + sectors[B]) == [(True, True)] + [(True, False)] * 3
 
 
-def test_missing_tlast_discards_the_next_sector():
+def test_missing_tlast_leaves_the_next_sector_alone():
     port, sectors = drive_port(A, B)
     send(port, A, 0, SECTOR, last_at=-1)
-    assert send(port, A, 1, SECTOR) == [model.DISCARDED] * SECTOR
-    assert flags(sectors[A]) == [(True, True), (False, False)]
-    send(port, B, 0, SECTOR)
-    assert flags(sectors[A]) == [(True, True), (True, True)]
-    assert model.done_status(model.Sector(A, 0, 32), *sectors[A]) == 6
+    assert send(port, A, 1, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A]) == [(True, True), (True, False)]
+    assert model.done_status(model.Sector(A, 0, 32), *sectors[A]) == model.STATUS_OLD_DATA
+
+    # the next sector on the stream is another entry's
+    port, sectors = drive_port(A, B)
+    send(port, A, 0, SECTOR)
+    send(port, A, 1, SECTOR, last_at=-1)
+    assert send(port, B, 0, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A] + sectors[B]) == [(True, False), (True, True), (True, False), (False, False)]
+
+    # host transfers
+    port = model.StreamPort(check_kind=False)
+    first = port.start(A, host_length=32)[0]
+    second = port.start(B, host_length=32)[0]
+    send(port, A, 0, 32, last_at=-1)
+    assert send(port, B, 0, 32) == [model.KEPT] * 32
+    assert (first.failed, second.ended, second.failed) == (True, True, False)
 
 
-def test_beats_wait_with_no_sector_expected_and_reset_clears():
+def test_beats_with_no_sector_expected_are_dropped_and_reset_clears():
     port = model.StreamPort()
-    assert port.beat(A, 0, False) == model.WAITS
+    outcomes = [port.beat(A, 0, beat == 9) for beat in range(10)]
+    assert outcomes == [model.DROPPED] + [model.DISCARDED] * 9
     port.start(A)
-    send(port, A, 0, 20)
+    assert send(port, A, 0, 20) == [model.KEPT] * 20
     port.reset()
-    assert port.expected == [] and port.current is None
-    assert port.beat(A, 0, False) == model.WAITS
+    assert port.expected == [] and port.current is None and not port.discarding
+    assert port.beat(A, 0, False) == model.DROPPED
+
+
+def test_rest_of_a_failed_sector_is_dropped_before_the_index_is_reused():
+    port, sectors = drive_port(A)
+    send(port, A, 0, SECTOR)
+    assert send(port, A, 1, 101, last_at=100) == [model.KEPT] * 101
+    assert flags(sectors[A]) == [(True, False), (True, True)]
+
+    # beats 101 to 104 arrive with no entry waiting, and the DMA then
+    # stops; the next command on the same index sends its own sectors
+    assert send(port, A, 1, 4, last_at=-1) == [model.DROPPED] + [model.DISCARDED] * 3
+    again = port.start(A)
+    for kind in (0, 1):
+        assert send(port, A, kind, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(again) == [(True, False), (True, False)]
     with pytest.raises(ValueError):
         for entry in (1, 2, 3):
             port.start(entry)

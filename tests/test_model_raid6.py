@@ -341,28 +341,27 @@ def test_q_sector_for_a_raid5_entry_is_dropped():
     assert all(s.ended and not s.failed for s in sectors)
 
 
-def test_stray_q_sector_held_at_the_port_fails_a_later_raid6_entry():
-    """A Q sector for a RAID-5 entry while no started entry waits."""
+def test_stray_q_sector_is_dropped_while_no_started_entry_waits():
+    """A Q sector for a RAID-5 entry after that entry's own sectors."""
     port = model.StreamPort()
     port.start(A)
     send(port, A, 0, SECTOR)
     send(port, A, 1, SECTOR)
-    assert port.beat(A, 2, False, data=0) == model.WAITS
-
-    # A is released, and a RAID-6 command takes the same index and starts
-    sectors = port.start(A, raid6=True)
-    assert port.beat(A, 2, False, data=0) == model.KEPT
-    rest = [port.beat(A, 2, beat == SECTOR - 1, data=beat) for beat in range(1, SECTOR)]
-    assert rest == [model.KEPT] * (SECTOR - 1)
-    assert [s.failed for s in sectors] == [True, True, False]
-    host = model.Sector(A, 0, 32)
-    assert model.done_status(host, *sectors) == model.STATUS_OLD_DATA | model.STATUS_OLD_PARITY == 6
-
-    # a RAID-5 entry of that index drops it instead
-    port = model.StreamPort()
-    port.beat(A, 2, False, data=0)
-    sectors = port.start(A)
     assert send(port, A, 2, SECTOR) == [model.DROPPED] + [model.DISCARDED] * (SECTOR - 1)
+
+    # A RAID-6 command takes the same index, and its own sectors are kept
+    sectors = port.start(A, raid6=True)
+    for kind in (0, 1, 2):
+        assert send(port, A, kind, SECTOR) == [model.KEPT] * SECTOR
+    assert not any(s.failed for s in sectors)
+
+    # the stray sector still streams in when that command starts
+    port = model.StreamPort()
+    assert port.beat(A, 2, False, data=0) == model.DROPPED
+    sectors = port.start(A, raid6=True)
+    assert send(port, A, 2, SECTOR - 1) == [model.DISCARDED] * (SECTOR - 1)
+    for kind in (0, 1, 2):
+        assert send(port, A, kind, SECTOR) == [model.KEPT] * SECTOR
     assert not any(s.failed for s in sectors)
 
 
@@ -402,7 +401,7 @@ def test_failed_q_sector_sets_its_own_flag(fault):
         send(port, A, 2, SECTOR, wrong={10: (B, 2)})
     else:
         send(port, A, 2, SECTOR, last_at=-1)
-        send(port, B, 0, 20, last_at=19)
+        assert send(port, B, 0, SECTOR) == [model.KEPT] * SECTOR
     host = model.Sector(A, 0, 32)
     assert model.done_status(host, *sectors[:3]) == model.STATUS_OLD_Q
     assert sectors[2].ended and sectors[2].failed
