@@ -33,28 +33,36 @@ background q-function signoff run signoff/stromac_q.toml --only lock,design,benc
 background simulator make sim sim-broken
 background q-simulator make q-sim q-sim-broken
 
-# base revision: full-size flow through detailed routing, the repair
-# rounds and the fill
+# Both revisions go through the full-size flow to detailed routing, the
+# repair rounds and the fill, the final revision beside the base in the
+# base's die and pinout.
+background q-flow make q-final q-report-place THREADS=8
 step flow make final THREADS=8
 
-# The routed layout is held to its constraints, legality, supplies,
+# Each routed layout is held to its constraints, legality, supplies,
 # routing and slack. Misses listed in signoff/pending leave it OPEN. These
 # checks read the routed database and not the stream file, so they start
 # before it is written. The constraint checks, the longest part, wait for
 # the six timing runs (two modes, three corners), so the run takes a job
 # for each of them beside the placement checks. The router's own check
 # runs in a sign-off run of its own beside the timing.
-background route signoff run signoff/stromac.toml --only constrained,sdc,exceptions,placement,macros,grid,slack \
-    --out build/signoff/route -j 8
-background route-check signoff run signoff/stromac.toml --only routing,antenna \
-    --out build/signoff/route-check -j 2
+routed_checks() {
+    local prefix=$1
+    local config=$2
+    background ${prefix}route signoff run ${config} --only constrained,sdc,exceptions,placement,macros,grid,slack \
+        --out build/signoff/${prefix}route -j 8
+    background ${prefix}route-check signoff run ${config} --only routing,antenna \
+        --out build/signoff/${prefix}route-check -j 2
+}
+routed_checks "" signoff/stromac.toml
 
 # the stream file and the placement report of the base
 step flow-files make gds report-place THREADS=8
 
-# final revision: the same flow through detailed routing in the base's die
-# and pinout, then its pins, outline and supply grid against the base's
-step q-flow make q-final q-report-place THREADS=8
+# the final revision's routed checks, and its pins, outline and supply grid
+# against the base's
+await q-flow
+routed_checks q- signoff/stromac_q.toml
 background q-frozen signoff run signoff/stromac_q.toml --only frozen --out build/signoff/q-frozen
 
 # placed-layout checks

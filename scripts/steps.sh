@@ -58,6 +58,14 @@ background() {
     background_steps="${background_steps} ${name}"
 }
 
+# waits for one background step to end, for the steps that read its results
+await() {
+    echo "=== waiting for step $1"
+    while [ ! -f build/ci/$1.result ]; do
+        sleep 10
+    done
+}
+
 # waits for every background step, shows the end of its log and counts it
 collect() {
     wait
