@@ -63,9 +63,13 @@ The findings are listed below, serious ones first.
      - A stream error hangs the beat guard, writes the other slot, or is
        taken as the next entry's data.
      - serious
-     - The ports check TID, TUSER and TLAST, discard through the next
-       TLAST, take the slot from the entry's register and flag the done
-       status.
+     - The ports check TID, TUSER and TLAST, take the slot from the entry's
+       register and flag the done status. A discard ends at the next TLAST
+       or at a beat of another TID or TUSER, and every beat that arrives
+       while no started entry awaits data is dropped. The DMAs send an
+       entry's beats only after its start message, and after a done message
+       with an error they finish the sector that they have begun and send
+       nothing more of that entry (interface specification, section 5.4).
      - bench runs ``test=errors``, ``test=resets`` and ``test=random``
    * - R6
      - RAID-6 updates starve behind RAID-5 ones or lose the 768-cycle rate.
@@ -170,16 +174,17 @@ The findings are listed below, serious ones first.
      - serious
      - Each port keeps the sectors that it expects in start order, matches
        every first beat by TID and TUSER, fails the sectors that a match
-       skips, and drops unmatched beats through the next TLAST.
+       skips, and drops an unmatched beat with the beats of its TID and
+       TUSER that follow it through the next TLAST.
      - bench run ``test=errors``
    * - R22
      - The old parity sector ends at beat 100 after the new data sector has
        left. The drive write DMA commits both output sectors, and the row's
        parity is left undefined.
      - serious
-     - The last beat of a failed output sector carries TUSER 3, and the
-       drive write DMA commits an entry's sectors only after a done message
-       with status zero.
+     - The last beat of a failed entry's last output sector carries TUSER
+       3, and the drive write DMA commits an entry's sectors only after a
+       done message with status zero.
      - bench run ``test=errors``
    * - R23
      - A core reset alone while a neighbour still offers a beat. Entry
@@ -426,17 +431,16 @@ findings are listed below, serious ones first.
      - floorplan check item band fill: 81.9% after routing against the
        87% limit (run q-signoff), seen to fail on a damaged input
    * - Q3
-     - A Q sector sent for a RAID-5 entry while no started entry awaits a
-       drive read sector waits at the port. If the next entry to start is a
-       RAID-6 entry with the same index, the sector is taken as its old Q,
-       and that entry fails with status 6.
+     - A Q sector is sent for a RAID-5 entry while no started entry awaits a
+       drive read sector, and the next entry to start is a RAID-6 entry with
+       the same index. If the port keeps the sector's first beat, that entry
+       takes the sector as its old Q and fails with status 6.
      - minor
-     - The condition is stated (interface specification, section 5.6,
-       integration notes, section 3.4). No drop logic is added, because only
-       illegal traffic is concerned.
-     - model test ``test_stray_q_sector_held_at_the_port_fails_a_later_raid6_entry``;
-       bench ``test=raid6_stray_q`` (final revision), passed in run
-       q-check
+     - The drive read port drops every beat that arrives while no started
+       entry awaits drive read data, so the stray sector is dropped and the
+       RAID-6 entry takes its own old Q sector (interface specification,
+       sections 5.4 and 5.6, integration notes, section 3.4).
+     - bench ``test=raid6_stray_q`` (final revision)
    * - Q4
      - A RAID-5 update and then a RAID-6 update of one row leave Q stale in
        the RAID-5 update's 32 beats, although the hazards are right. The

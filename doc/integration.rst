@@ -134,12 +134,20 @@ revision the rule applies to Q sectors in the same way as to parity sectors.
 A done message with a non-zero status reports a stream error. The drive write
 stream still carries all of the entry's output sectors, so that it stays
 framed, but their beats that depend on the faulty input are undefined. The
-last beat of a failed output sector carries TUSER 3, which the entry's last
-output sector (new parity, or new Q for a RAID-6 entry) always does. The drive
-write DMA must hold an entry's output sectors and commit them to the drives
-only after the entry's done message has arrived with status zero, and drop
-them otherwise, so that a failed update leaves the old data, parity and Q in
-place and the next update of the row reads them.
+final output sector of a failed entry (new parity, or new Q for a RAID-6
+entry) ends with TUSER 3, while an earlier one can end with TUSER 3 or with
+its own kind. The drive write DMA must hold an entry's output sectors and
+commit them to the drives only after the entry's done message has arrived
+with status zero, and drop them otherwise, so that a failed update leaves the
+old data, parity and Q in place and the next update of the row reads them.
+
+The block cannot tell a failed entry's late beats from those of the next
+command that gets the same entry index. On a done message with an error, the
+host and drive read DMAs must therefore finish whatever sector or host
+transfer of that entry they have begun, up to and including its TLAST beat,
+and then offer nothing more for it. A beat offered before its entry's start
+message is taken and dropped (interface specification, sections 5.2 and
+5.4).
 
 3.4 RAID-6 updates (final revision)
 -----------------------------------
@@ -157,11 +165,11 @@ The DMAs handle the Q sector of a RAID-6 update by the rules below.
   (interface specification, sections 5.2 and 5.6).
 * The drive read DMA sends the row's old Q sector (TUSER 2, 256 beats, TLAST
   on the last) after the old parity sector of each RAID-6 entry and before
-  any sector of the next entry, and for no other entry. A Q sector sent by
-  mistake for a RAID-5 entry is dropped without a trace only while another
-  started entry awaits a drive read sector. Otherwise it waits at the port,
-  and if the next entry to start is a RAID-6 entry with the same index, it
-  is taken as that entry's old Q sector and fails it with status 6.
+  any sector of the next entry, and for no other entry. The drive read port
+  drops every beat that arrives while no started entry awaits drive read
+  data, and every sector that no started entry expects. A Q sector sent by
+  mistake for a RAID-5 entry therefore leaves no trace, and a RAID-6 entry
+  that starts later still takes its own old Q sector.
 * Every update of a row whose Q is kept must be a RAID-6 update. A RAID-5
   update of such a row leaves Q stale, and the block cannot detect it.
 * The drive write DMA takes the new Q sector (TUSER 2) after the new parity

@@ -223,11 +223,18 @@ high the verdict transfers at edge A+3. With no other message waiting and
 
 When several messages wait, the port sends verdicts first, then done
 messages, then start messages. The one exception keeps each entry's messages
-in order: a done message waits while its own entry's start message waits. Verdicts leave in acceptance order. The block starts no entry while a start
-message waits, so at most one start message waits at a time, and at most two
-done messages wait, one for each entry in the datapath. A back-pressured
-completion port therefore stops new starts after one, and stops new commands
-once four verdicts wait, the one in the output register included.
+in order: a done message waits while its own entry's start message waits.
+Verdicts leave in acceptance order and done messages in release order. While
+a verdict waits in every cycle, as with rejected commands sent without a gap,
+no done or start message leaves.
+
+The block starts no entry while a start message waits, whether queued or in
+the output register, so at most one start message waits at a time, and at
+most two done messages wait, one for each entry in the datapath. A
+back-pressured completion port therefore stops new starts after one, and
+stops new commands once four verdicts wait, the one in the output register
+included. A start or done message in the output register takes none of the
+four places.
 
 5. Streams
 ==========
@@ -269,11 +276,14 @@ drive write    new data sector (TUSER 0), then new parity sector (TUSER 1),
                each, TLAST on beat 255 of each
 =============  =================================================================
 
-The block holds ``host_tready`` and ``drd_tready`` low while no started entry
-awaits data on that stream, so a beat sent ahead of its start message waits.
-It may also hold ``drd_tready`` low at the first beat of a parity sector, or
-in the final revision of a Q sector, until a parity buffer is free (section
-5.6). Inside a sector without an error both readies stay high.
+While no started entry awaits data on a stream, the port of that stream holds
+its ready high as far as its four-beat input buffer has room, and drops every
+beat that arrives (section 5.4). A beat sent ahead of its start message is
+lost. Inside a sector without an error both readies stay high, except at the
+last beat that the started entries await on the stream, where the ready can
+fall for one cycle after each cycle in which the source offered no beat. In
+the final revision ``drd_tready`` can also fall while a first beat waits for a
+parity buffer (section 5.6).
 
 In the final revision the host stream and the drive write stream must never
 wait for a drive read transfer. While a drive read beat waits for
@@ -310,10 +320,12 @@ byte by byte as section 5.6 defines. New Q exists in the final revision for
 RAID-6 entries alone.
 
 New data beats can leave as soon as the matching old data beat and host beat
-have arrived, so the drive write stream follows the drive read stream by a few
-cycles. With no back-pressure and the streams fed without gaps, the block
-releases one RAID-5 update every 512 cycles, and the final revision one
-RAID-6 update every 768 cycles (section 5.6).
+have arrived. A drive write beat leaves at most ten cycles after the last
+input beat that it needs, unless the drive write stream is back-pressured or
+an earlier drive write beat has yet to leave. With no back-pressure and the
+streams fed without gaps, the block releases one RAID-5 update every 512
+cycles, and the final revision one RAID-6 update every 768 cycles (section
+5.6).
 
 5.4 Stream errors
 -----------------
@@ -325,9 +337,9 @@ that has not yet sent them, and in the final revision the old Q sector after
 the old parity sector of a RAID-6 entry. For the host stream it is the host
 transfer of every started entry that has not yet sent it. At most two entries
 wait on each stream. A first beat is the first beat after the end of a core
-reset or after a beat with TLAST. The port matches every first beat by TID
-(and TUSER on the drive read stream) against the expected sectors, as listed
-below.
+reset or after a beat with TLAST, or a beat that ends a discard. The port
+matches every first beat by TID (and TUSER on the drive read stream) against
+the expected sectors, as listed below.
 
 ========================================  =======================================
 first beat                                outcome
@@ -337,10 +349,12 @@ matches a later expected sector           every expected sector ahead of it
                                           fails and counts as ended, and the
                                           beat is taken as the first beat of the
                                           matched sector
-matches no expected sector (includes      dropped with every beat through the
-TUSER 3, TUSER 2 of an entry that         next TLAST, and no expected sector
-expects no Q sector, and the rest of a    advances or fails
-sector that has already failed)
+matches no expected sector (includes      dropped, a discard begins, and no
+TUSER 3, TUSER 2 of an entry that         expected sector advances or fails
+expects no Q sector, the rest of a
+sector that has already failed, and
+every beat that arrives while no
+started entry awaits data on the stream)
 ========================================  =======================================
 
 Once a sector is under way, each later beat is checked against it. The
@@ -349,28 +363,42 @@ checks and outcomes are listed below.
 =======================================  =========================================
 case                                     outcome
 =======================================  =========================================
-TID or TUSER differs from the sector's   error, the sector ends, and the beat is
-                                         discarded with every beat through the
-                                         next TLAST
+TID or TUSER differs from the sector's   error, the sector ends, the beat is
+                                         dropped, and a discard begins
 TLAST before the sector's last beat      error, and the sector ends at that beat
 no TLAST on the sector's last beat       error, the sector ends at that beat, and
-                                         the beats that follow are discarded
-                                         through the next TLAST
+                                         a discard begins
 =======================================  =========================================
 
-A beat that ends a sector early, or a last beat without TLAST, is kept. The
-port keeps taking beats while it drops or discards them, so a stream that
-never sends TLAST after an error stalls that stream until a core reset.
-Because ``tready`` comes from a register that follows the port's decisions,
-it can be low for up to four cycles at the start of a drop, a discard or a
-skip, and one beat of a later entry can be taken early and held until that
-entry is expected. After the
-discard the stream is back in step, so one malformed sector fails only its own
-entry. A host transfer is checked in the same way, with its last beat at
-(count less one + 1) x 32 - 1. Beats of a sector that failed and arrive after
-its entry index has been reused are taken for the new entry, because the port
-cannot tell them apart, so a DMA must discard an entry's remaining beats once
-its done message reports an error.
+A beat that ends a sector early, or a last beat without TLAST, is kept. A
+discard takes the TID (and on the drive read stream the TUSER) of the beat
+that began it, which is the dropped beat or the last beat without TLAST, and
+drops the beats that carry them through the next TLAST. A beat with another
+TID or TUSER ends the discard at once and is matched as a first beat. After
+the discard the stream is back in step, so one malformed sector fails only its
+own entry. A host transfer is checked in the same way, with its last beat at
+(count less one + 1) x 32 - 1.
+
+The port keeps taking beats while it drops or discards them. Because
+``tready`` comes from a register that follows the port's decisions, it can be
+low for up to four cycles at the start of a drop, a discard or a skip. In the
+final revision it can stay low longer while a first beat waits for a parity
+buffer, and the beats behind that beat are checked only once it moves on
+(section 5.6). After an error the port can take up to three beats more than
+the started entries await before its count of awaited beats catches up, and
+while no started entry awaits data it takes every beat (section 5.2). These
+beats are matched or discarded like any other, and none is kept for an entry
+that starts later.
+
+The port cannot tell a beat of a failed entry from a beat of the next entry
+on the same index, so the host and drive read DMAs must keep the rule below.
+A DMA must present an entry's beats only after the entry's start message.
+When a done message reports an error, the DMA must send the rest of any
+sector of that entry that it has begun (on the host stream, the host
+transfer), through its beat with TLAST, and then send nothing more of that
+entry. It must not hold back the rest of a sector that it has begun, because
+beats of it that arrive once a later command on the same entry index has
+started are matched against that command.
 
 A failed sector counts as ended, its entry completes with the error's status
 flag in its done message, and the other entry's buffers are never written.
@@ -378,16 +406,13 @@ The block does not wait for the missing beats of a failed input sector. The
 drive write stream always carries every output sector of an entry in full
 (two, or three for a RAID-6 entry), so that the stream stays framed and the
 entry is released (section 5.5). Their beats that depend on a missing or
-discarded input beat are undefined. The last beat of an output sector carries
-TUSER 3 instead of its kind when its entry has an error flag by the time that
-beat is presented. Every input error of an entry is known before the last
-beat of its last output sector (new parity, or new Q for a RAID-6 entry), so
-that beat always carries TUSER 3 for a failed entry, while the earlier output
-sectors may already have left with their own kind. The drive write DMA must
-therefore commit an entry's output sectors to the drive only after its done
-message has arrived with status zero, and drop them otherwise, so that a
-failed update leaves the old data, parity and Q in place. The done status
-flags are given below.
+discarded input beat are undefined. The last beat of a failed entry's last
+output sector (new parity, or new Q for a RAID-6 entry) carries TUSER 3, and
+the last beat of each earlier output sector carries TUSER 3 or its own kind.
+The drive write DMA must therefore commit an entry's output sectors to the
+drive only after its done message has arrived with status zero, and drop them
+otherwise, so that a failed update leaves the old data, parity and Q in
+place. The done status flags are given below.
 
 ===  ===========================================================
 bit  flag
@@ -436,9 +461,13 @@ each.
 The block has two parity buffers, 0 and 1. The first beat of an old parity
 sector takes the lower-numbered free buffer, and the first beat of an old Q
 sector always takes buffer 1. A buffer is free again once the last beat of
-its sector has been read for the output sector. ``drd_tready`` is held low
-at the first beat of an old parity sector while both buffers are held, and
-at the first beat of an old Q sector while buffer 1 is held.
+its sector has been read for the output sector. A first beat where an old
+parity sector is expected waits in the port's four-beat input buffer while
+both parity buffers are held, and one where an old Q sector is expected
+waits while buffer 1 is held, whatever the beat turns out to be. The port
+takes up to three beats behind it, of that sector or of what follows it, and
+then holds ``drd_tready`` low until the parity buffer is free. Those beats
+are checked only when the waiting beat moves on.
 
 A RAID-6 entry therefore holds both buffers while its old Q sector arrives,
 and the next entry's old parity sector waits until the RAID-6 entry's new
@@ -470,19 +499,13 @@ later sector)                          that depend on a missing old Q beat are
                                        carries TUSER 3. The drive write DMA drops
                                        the three sectors, so old data, parity and Q
                                        stay on the drives.
-Q sector offered for a RAID-5 entry    While another started entry awaits a drive
-(TUSER 2 with the TID of an entry      read sector, no expected sector matches, so
-that expects no Q sector)              the sector is dropped with every beat through
-                                       its TLAST, and no beat of it is written
-                                       anywhere. While no started entry awaits one,
-                                       its first beat waits (section 5.2). If the
-                                       next entry to start is a RAID-6 entry with
-                                       the same index, the beat matches that
-                                       entry's old Q sector, its old data and old
-                                       parity sectors fail, and its done status is
-                                       6 (bits 11 and 12). Otherwise it is dropped
-                                       as above. The RAID-5 entry completes with
-                                       the status of its own sectors in both cases.
+Q sector offered for a RAID-5 entry    No expected sector matches, or no started
+(TUSER 2 with the TID of an entry      entry awaits a drive read sector, so the
+that expects no Q sector)              sector is dropped with every beat through its
+                                       TLAST, and no beat of it is written anywhere.
+                                       The RAID-5 entry completes with the status of
+                                       its own sectors, and a RAID-6 entry that
+                                       starts later takes its own old Q sector.
 old Q sector sent ahead of the old     Its first beat matches a later expected
 parity sector of its entry             sector, so the old parity sector fails (bit
                                        12) and the Q sector is taken.
@@ -565,7 +588,7 @@ status aborted (section 8.3).
 
 Entry indexes start again from 0 after a core reset, and a beat carries no
 more than its TID and TUSER, so a beat that a neighbour still holds from
-before the reset would be taken for a new entry and merged into another
+before the reset can be taken for a new entry and merged into another
 sector without an error. Before ``rst_n`` rises, the command, host and drive
 neighbours must therefore drop every command, beat and transfer for this
 block that they hold, offered beats included, and must treat every update
@@ -575,13 +598,13 @@ without a done message as failed.
 --------------
 
 ``ring_rst_n`` asserts asynchronously and is released through a two-stage
-synchronizer on ``ring_clk``, and the ring reset ends on the second rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises. While it lasts the ring
-ignores ``ring_capture``, ``ring_shift`` and ``ring_update``, and
-``ring_so`` is low. It clears the shift stage, the request strobe and the
-status, but not the update stage that holds the request fields. The core keeps
-running. An access already seen by the core is completed once, and an access
-not yet seen is not performed.
+synchronizer on ``ring_clk``. The ring reset ends on the second rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, and controls at that edge are still
+ignored. While it lasts the ring ignores ``ring_capture``, ``ring_shift`` and
+``ring_update``, and ``ring_so`` is low. It clears the shift stage, the
+request strobe and the status, and the update stage keeps the request fields.
+The core keeps running. An access already seen by the core is completed once,
+and an access not yet seen is not performed.
 
 7.3 Minimum lengths
 -------------------

@@ -435,8 +435,9 @@ state.
   the reading entry's start message transferred on the completion port. Under
   it the write DMA never holds two writes to one sector, so writes need no
   order of their own.
-* The four verdict places include the completion output register. With the
-  port back-pressured from reset, four commands are accepted.
+* A verdict in the completion output register takes one of the four verdict
+  places, and a start or done message there takes none. With the port
+  back-pressured from reset, four commands are accepted.
 * The lookup's verdict passes into an empty output register in the next cycle.
 * ``slot_free`` and ``start_free`` are registered from the state before the
   edge, and ``start_free`` is low while a start message waits in the arbiter
