@@ -20,6 +20,8 @@ module stromac_cpl_monitor (
     logic        last_transfer = 1'b0;
     logic [31:0] last_data     = '0;
     longint      present_edge  = 0;
+    int          last_start    = -1;
+    longint      last_start_at = 0;
 
     // per-edge history for the verdict latency bound
     bit          edge_stalled [0:1023];
@@ -231,6 +233,15 @@ module stromac_cpl_monitor (
             end
         end
 
+        // no entry starts while a start message waits, the output register
+        // included
+        if (last_start >= 0 && transfer == last_start_at + 1) begin
+            fail($sformatf("start messages of seq %0d and seq %0d transferred on consecutive edges",
+                           last_start, seq));
+        end
+        last_start    = seq;
+        last_start_at = transfer;
+
         cmd_state[seq]  = STARTED;
         start_edge[seq] = transfer;
         expect_sectors(seq);
@@ -266,6 +277,7 @@ module stromac_cpl_monitor (
             fail($sformatf("done of seq %0d has bits 9:0 = %h", seq, data[9:0]));
         end
         expected = expected_status(seq);
+        dut_status[seq] = data[13:10];
         if (data[13:10] != expected) begin
             fail($sformatf("done of seq %0d (entry %0d) has status %b, expected %b",
                            seq, cmd_entry[seq], data[13:10], expected));
@@ -317,6 +329,7 @@ module stromac_cpl_monitor (
         if (!rst_n) begin
             last_valid    <= 1'b0;
             last_transfer <= 1'b0;
+            last_start    = -1;
         end else begin
             logic transfer;
             longint now;

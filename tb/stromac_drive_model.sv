@@ -32,6 +32,9 @@ module stromac_drive_model (
     int           kind       = 0;
     int           beat       = 0;
     bit           presenting = 1'b0;
+    orphan_t      orphan;
+    bit           orphan_on  = 1'b0;
+    int           idle_low   = 0;
 
     // write side
     logic [127:0] write_beats [0:255];
@@ -86,9 +89,18 @@ module stromac_drive_model (
         presenting = 1'b1;
     endfunction
 
+    function automatic void present_orphan();
+        drd_tvalid <= 1'b1;
+        drd_tdata  <= {4{32'h57A7_D000 | 32'(beat)}};
+        drd_tlast  <= beat == orphan.beats - 1;
+        drd_tid    <= 8'(orphan.tid);
+        drd_tuser  <= 2'(orphan.tuser);
+        presenting = 1'b1;
+    endfunction
+
     // Sectors are sent in start order, or in the order that a directed
-    // test scripts. A sector of an entry whose done message has arrived is
-    // not begun.
+    // test scripts, and an entry's beats only after its start message. A
+    // sector of an entry whose done message has arrived is not begun.
     function automatic bit script_ready();
         foreach (drd_script[i]) begin
             if (cmd_state[drd_script[i] / 4] != STARTED) begin
@@ -114,14 +126,10 @@ module stromac_drive_model (
             while (drd_q.size() > 0 && drd_taken.exists(drd_q[0])) begin
                 void'(drd_q.pop_front());
             end
-            if (drd_q.size() > 0) begin
-                next = drd_q.pop_front();
-            end else if (early_seq >= 0 && !drd_taken.exists(early_seq) && cmd_state[early_seq] == HELD &&
-                         n_drd_pending == 1) begin
-                next = early_seq;
-            end else begin
+            if (drd_q.size() == 0) begin
                 return;
             end
+            next = drd_q.pop_front();
             drd_taken[next] = 1'b1;
             sectors.push_back(next * 4);
             sectors.push_back(next * 4 + 1);
@@ -151,9 +159,6 @@ module stromac_drive_model (
         longint slot;
         slot  = longint'(job) * 2 + kind;
         index = slot * 256 + beat;
-        if (kind == 0 && beat == 0) begin
-            drd_first_edge[job] = cycle;
-        end
         port_beat(1, int'(drd_tid), int'(drd_tuser), drd_tlast, data, cycle);
 
         // The served beat must be the sector as every earlier update on
@@ -178,34 +183,78 @@ module stromac_drive_model (
         end
     endfunction
 
+    // An orphan sector is sent between two entries' sectors.
+    function automatic void pick_orphan();
+        foreach (orphans[i]) begin
+            if (orphans[i].stream == 1) begin
+                orphan    = orphans[i];
+                orphan_on = 1'b1;
+                beat      = 0;
+                orphans.delete(i);
+                return;
+            end
+        end
+    endfunction
+
+    function automatic void took_orphan();
+        port_beat(1, int'(drd_tid), int'(drd_tuser), drd_tlast, drd_tdata, cycle);
+        orphans_taken[1]++;
+        if (beat == orphan.beats - 1) begin
+            orphan_on = 1'b0;
+        end else begin
+            beat++;
+        end
+    endfunction
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drd_tvalid <= 1'b0;
             drd_tlast  <= 1'b0;
             end_sector();
             presenting = 1'b0;
+            orphan_on  = 1'b0;
+            idle_low   = 0;
             sectors.delete();
         end else begin
             apply_due_writes(cycle, 1'b0);
             if (core_armed && $isunknown(drd_tready)) begin
                 fail("drd_tready is unknown");
             end
-            if (drd_tready === 1'b1 && !port_open(1)) begin
-                fail("drd_tready is high while no entry awaits drive data");
+
+            // With no started entry awaiting drive read data the port takes
+            // and drops whatever is offered, so its ready stays high.
+            idle_low = (drd_tready !== 1'b1 && port_idle(1)) ? idle_low + 1 : 0;
+            if (idle_low == 16) begin
+                fail("drd_tready has been low for 16 cycles while no started entry awaits drive read data");
             end
 
             if (drd_tvalid && drd_tready) begin
-                took_beat(drd_tdata);
+                if (orphan_on) begin
+                    took_orphan();
+                end else begin
+                    took_beat(drd_tdata);
+                end
                 presenting = 1'b0;
+            end
+
+            // A source that goes on after an early TLAST stops at the
+            // entry's done message, but for the beat it presents.
+            if (!presenting && job >= 0 && cmd_state[job] >= DONE && goes_on(read_fault())) begin
+                end_sector();
             end
 
             if (!presenting) begin
                 drd_tvalid <= 1'b0;
-                if (job < 0) begin
+                if (job < 0 && !orphan_on && sectors.size() == 0) begin
+                    pick_orphan();
+                end
+                if (job < 0 && !orphan_on) begin
                     pick();
                 end
-                if (job >= 0 && !drd_pause && !(beat == 0 && read_blocked(job, kind)) &&
-                    !chance(rng, drd_gap_pct)) begin
+                if (orphan_on && !drd_pause) begin
+                    present_orphan();
+                end else if (job >= 0 && !drd_pause && !(beat == 0 && read_blocked(job, kind)) &&
+                             !chance(rng, drd_gap_pct)) begin
                     present();
                 end
             end

@@ -22,6 +22,9 @@ module stromac_host_dma (
     int        beat       = 0;
     bit        stray      = 1'b0;
     bit        presenting = 1'b0;
+    orphan_t   orphan;
+    bit        orphan_on  = 1'b0;
+    int        idle_low   = 0;
 
     initial begin
         host_tvalid = 1'b0;
@@ -57,21 +60,36 @@ module stromac_host_dma (
         presenting = 1'b1;
     endfunction
 
+    // A transfer that a test offers with no command behind it
+    function automatic void present_orphan();
+        host_tvalid <= 1'b1;
+        host_tdata  <= {4{32'h57A7_0000 | 32'(beat)}};
+        host_tlast  <= beat == orphan.beats - 1;
+        host_tid    <= 8'(orphan.tid);
+        presenting = 1'b1;
+    endfunction
+
+    function automatic void pick_orphan();
+        foreach (orphans[i]) begin
+            if (orphans[i].stream == 0) begin
+                orphan    = orphans[i];
+                orphan_on = 1'b1;
+                beat      = 0;
+                orphans.delete(i);
+                return;
+            end
+        end
+    endfunction
+
     // A job is taken in start order, and dropped once its entry is done.
-    // The early job of a directed test is begun after its verdict, ahead
-    // of its start message.
     function automatic void pick();
         while (host_q.size() > 0 && (host_taken.exists(host_q[0]) || cmd_state[host_q[0]] >= DONE)) begin
             void'(host_q.pop_front());
         end
-        if (host_q.size() > 0) begin
-            job = host_q.pop_front();
-        end else if (early_seq >= 0 && !host_taken.exists(early_seq) && cmd_state[early_seq] == HELD &&
-                     n_host_pending == 1) begin
-            job = early_seq;
-        end else begin
+        if (host_q.size() == 0) begin
             return;
         end
+        job = host_q.pop_front();
         host_taken[job] = 1'b1;
         beat  = 0;
         stray = host_fault[job].kind == FAULT_STRAY;
@@ -83,18 +101,30 @@ module stromac_host_dma (
             host_tlast  <= 1'b0;
             job        = -1;
             presenting = 1'b0;
+            orphan_on  = 1'b0;
+            idle_low   = 0;
         end else begin
             if (core_armed && $isunknown(host_tready)) begin
                 fail("host_tready is unknown");
             end
-            if (host_tready === 1'b1 && !port_open(0)) begin
-                fail("host_tready is high while no entry awaits host data");
+
+            // With no started entry awaiting host data the port takes and
+            // drops whatever is offered, so its ready stays high.
+            idle_low = (host_tready !== 1'b1 && port_idle(0)) ? idle_low + 1 : 0;
+            if (idle_low == 16) begin
+                fail("host_tready has been low for 16 cycles while no started entry awaits host data");
             end
 
-            if (host_tvalid && host_tready) begin
-                if (beat == 0 && !stray) begin
-                    host_first_edge[job] = cycle;
+            if (host_tvalid && host_tready && orphan_on) begin
+                port_beat(0, int'(host_tid), 0, host_tlast, host_tdata, cycle);
+                orphans_taken[0]++;
+                presenting = 1'b0;
+                if (beat == orphan.beats - 1) begin
+                    orphan_on = 1'b0;
+                end else begin
+                    beat++;
                 end
+            end else if (host_tvalid && host_tready) begin
                 port_beat(0, int'(host_tid), 0, host_tlast, host_tdata, cycle);
                 presenting = 1'b0;
                 if (stray && beat == host_beats(job) - 1) begin
@@ -109,10 +139,15 @@ module stromac_host_dma (
 
             if (!presenting) begin
                 host_tvalid <= 1'b0;
-                if (job < 0) begin
+                if (job < 0 && !orphan_on) begin
+                    pick_orphan();
+                end
+                if (job < 0 && !orphan_on) begin
                     pick();
                 end
-                if (job >= 0 && !host_pause && !chance(rng, host_gap_pct)) begin
+                if (orphan_on && !host_pause) begin
+                    present_orphan();
+                end else if (job >= 0 && !host_pause && !chance(rng, host_gap_pct)) begin
                     present();
                 end
             end

@@ -15,6 +15,7 @@ module stromac_tb;
     real    period_ns      = 10.0;
     real    ring_period_ns = 40.0;
     real    ring_phase_ns  = 13.7;
+    real    ring_align_ns  = -1.0;
 
     // four ring_clk periods, the shortest reset allowed
     localparam real MIN_RESET_NS = 160.0;
@@ -186,18 +187,59 @@ module stromac_tb;
     end
 
     // The core clock counts its edges just before it rises, so that every
-    // process reads the number of the edge it runs at.
+    // process reads the number of the edge it runs at. A rising edge in the
+    // time step that clk_late_ps names waits until the flops of the ring_clk
+    // edge in that step have taken their values, as a core register does
+    // whose input changes in its hold time.
+    longint clk_late_ps = -1;
+    bit     ring_ticked = 1'b0;
+
+    always @(posedge ring_clk) begin
+        ring_ticked <= !ring_ticked;
+    end
+
     initial begin
         #0.2;
         forever begin
             #(period_ns / 2.0);
             cycle++;
+            if (now_ps() == clk_late_ps) begin
+                @(ring_ticked);
+            end
             clk = 1'b1;
             #(period_ns / 2.0);
             clk = 1'b0;
         end
     end
 
+    // The time in picoseconds. Verilator rounds $realtime to the time unit
+    // inside a product, so it is read into a variable first.
+    function automatic longint now_ps();
+        real now;
+        now = $realtime;
+        return longint'(now * 1000.0);
+    endfunction
+
+    // Time from now to the first rising edge of ring_clk, at least half a
+    // ring period away, that lies the given offset after a rising edge of
+    // clk. It is worked out in picoseconds, so that an offset of zero puts
+    // both edges in one time step.
+    function automatic real ring_gap(real offset_ns);
+        longint start_ps;
+        longint period_ps;
+        longint base_ps;
+        longint earliest_ps;
+        longint edges;
+        start_ps    = now_ps();
+        period_ps   = longint'(period_ns * 1000.0);
+        base_ps     = 200 + period_ps / 2 + longint'(offset_ns * 1000.0);
+        earliest_ps = start_ps + longint'(ring_period_ns * 500.0);
+        edges       = (earliest_ps - base_ps + period_ps - 1) / period_ps;
+        return real'(base_ps + edges * period_ps - start_ps) / 1000.0;
+    endfunction
+
+    // A test may set another period, and move the next rising edge to an
+    // offset after a rising edge of clk (ring_align_ns).
     initial begin
         #0.2;
         #(ring_phase_ns);
@@ -205,7 +247,12 @@ module stromac_tb;
             ring_clk = 1'b1;
             #(ring_period_ns / 2.0);
             ring_clk = 1'b0;
-            #(ring_period_ns / 2.0);
+            if (ring_align_ns >= 0.0) begin
+                #(ring_gap(ring_align_ns));
+                ring_align_ns = -1.0;
+            end else begin
+                #(ring_period_ns / 2.0);
+            end
         end
     end
 
@@ -573,7 +620,6 @@ module stromac_tb;
         dwr_hold_last   = 1'b0;
         write_delay_min = 0;
         write_delay_max = 0;
-        early_seq       = -1;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1157,14 +1203,46 @@ module stromac_tb;
         end
     endfunction
 
+    // The stream rules must give the case's status, and so must the block.
     function automatic void expect_status(int seq, bit [3:0] status, string what);
         if (cmd_state[seq] != DONE) begin
             fail($sformatf("%s: seq %0d ended in state %0d", what, seq, cmd_state[seq]));
         end else if (expected_status(seq) != status) begin
             fail($sformatf("%s: seq %0d failed with flags %b, the case means %b", what, seq,
                            expected_status(seq), status));
+        end else if (dut_status[seq] != status) begin
+            fail($sformatf("%s: seq %0d done with status %b, the case means %b", what, seq,
+                           dut_status[seq], status));
         end
     endfunction
+
+    // Waits for the done messages of the given commands. Without them by
+    // the deadline the case fails, and a core reset frees their rows for
+    // the rest of the test.
+    task automatic await_done(input int seqs[$], input int limit, input string what, output bit all_done);
+        longint deadline;
+        deadline = cycle + limit;
+        all_done = 1'b0;
+        while (!all_done && cycle < deadline) begin
+            @(negedge clk);
+            all_done = 1'b1;
+            foreach (seqs[i]) begin
+                if (cmd_state[seqs[i]] != DONE) begin
+                    all_done = 1'b0;
+                end
+            end
+        end
+        if (!all_done) begin
+            foreach (seqs[i]) begin
+                if (cmd_state[seqs[i]] != DONE) begin
+                    fail($sformatf("%s: seq %0d has no done message after %0d cycles (state %0d)",
+                                   what, seqs[i], limit, cmd_state[seqs[i]]));
+                end
+            end
+            #(1.3);
+            core_reset(MIN_RESET_NS);
+        end
+    endtask
 
     // Each faulty command stands between clean ones, so that the other
     // buffer is in use on both sides of every error. The discard after an
@@ -1290,11 +1368,141 @@ module stromac_tb;
         end
         clear_knobs();
         check_counters();
+        sectors_after_missing_last();
+        beats_after_early_last();
+        check_counters();
+    endtask
+
+    // A sector or host transfer without TLAST on its last beat is followed
+    // at once by the next one on its stream, which has another TID or
+    // TUSER. That beat ends the discard and is taken, so only the entry of
+    // the malformed one fails. First an old data sector ahead of its own
+    // old parity sector, with three updates waiting on the row, then an old
+    // parity sector and a host transfer ahead of an independent update's.
+    task automatic sectors_after_missing_last();
+        int  a;
+        int  b;
+        int  waiting[$];
+        bit  done;
+        bit [31:0] row;
+        row = fresh_row();
+        a = new_command(below(rng, 8), 0, 0, 0, fresh_sector(), row);
+        data_fault[a] = '{kind: FAULT_NO_LAST, beat: 0, value: 0};
+        for (int i = 0; i < 3; i++) begin
+            waiting.push_back(plain_command(fresh_sector(), row, 1'b1));
+        end
+        submit(a);
+        foreach (waiting[i]) begin
+            submit(waiting[i]);
+        end
+        await_done('{a}, 1500, "old data sector without TLAST ahead of its old parity", done);
+        if (done) begin
+            expect_status(a, 4'b0010, "old data sector without TLAST ahead of its old parity");
+            await_done(waiting, 2500, "update waiting on the row of an old data sector without TLAST", done);
+        end
+        if (done) begin
+            foreach (waiting[i]) begin
+                expect_status(waiting[i], 4'b0000, "update waiting on the row of an old data sector without TLAST");
+            end
+        end
+
+        for (int stream = 0; stream < 3; stream += 2) begin
+            string what;
+            what = stream == 0 ? "a host transfer" : "an old parity sector";
+            a = faulty_command(stream, FAULT_NO_LAST, 0, 0);
+            b = plain_command(fresh_sector(), fresh_row(), 1'b0);
+            submit(a);
+            submit(b);
+            await_done('{a, b}, 2500, {what, " without TLAST ahead of another update's"}, done);
+            if (done) begin
+                expect_status(a, stream == 0 ? 4'b0001 : 4'b0100, {what, " without TLAST"});
+                expect_status(b, 4'b0000, {"update after ", what, " without TLAST"});
+            end
+        end
+    endtask
+
+    // An old parity sector with TLAST on beat 100 whose source goes on to
+    // beat 255, one beat a cycle, and stops at the done message. No started
+    // entry awaits the beats after beat 100, so they are dropped, and the
+    // next command on the same entry index, a hundred cycles after the done
+    // message, takes only its own beats.
+    task automatic beats_after_early_last();
+        int  a;
+        int  b;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        a = new_command(0, 7, 0, 0, fresh_sector(), fresh_row());
+        parity_fault[a] = '{kind: FAULT_EARLY_LAST, beat: 100, value: 1};
+        submit(a);
+        await_done('{a}, 2000, "old parity sector with beats after an early TLAST", done);
+        if (!done) begin
+            return;
+        end
+        expect_status(a, 4'b0100, "old parity sector with beats after an early TLAST");
+        wait_cycles(100);
+        sector = fresh_sector();
+        row = fresh_row();
+        b = plain_command(sector, row, 1'b0);
+        submit(b);
+        await_done('{b}, 2000, "update after beats that followed an early TLAST", done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[b] != cmd_entry[a]) begin
+            fail($sformatf("the update after beats that followed an early TLAST took entry %0d, not %0d",
+                           cmd_entry[b], cmd_entry[a]));
+        end
+        expect_status(b, 4'b0000, "update after beats that followed an early TLAST");
+        check_drive(sector, row, "update after beats that followed an early TLAST");
     endtask
 
     // ------------------------------------------------------------------------
     // Test: register ring
     // ------------------------------------------------------------------------
+
+    // A ring write to SCRATCH whose ring_update stays high from its update
+    // edge through a ring reset that falls half a ring_clk cycle later, at
+    // the 3:1 clock ratio. The ring clock's phase is swept over a clk
+    // period. At offset zero the core's read of the request fields falls on
+    // the first ring_clk edge of the reset, and clk rises there after that
+    // edge has acted, the worst case of two edges in one time step. The
+    // core has taken the request before the reset falls, so the write is
+    // performed once, with its own fields.
+    task automatic ring_reset_at_update();
+        real         saved_period;
+        bit [31:0]   written;
+        logic [40:0] unused;
+        saved_period = ring_period_ns;
+        ring_period_ns = 3.0 * period_ns;
+        for (int step = 0; step < 10; step++) begin
+            ring_align_ns = real'(step) * period_ns / 10.0;
+            ring_wait_edge();
+            ring_wait_edge();
+            written = draw(rng) | 32'h1;
+            ring_frame({1'b1, REG_SCRATCH, written}, unused);
+            u_ring.set_controls(1'b0, 1'b0, 1'b1, 1'b0);
+            @(posedge ring_clk);
+            clk_late_ps = now_ps() + longint'(ring_period_ns * 1000.0);
+            @(negedge ring_clk);
+            ring_reset(MIN_RESET_NS);
+            clk_late_ps = -1;
+            u_ring.set_controls(1'b0, 1'b0, 1'b0, 1'b0);
+            ring_idle(4);
+            ring_expect(REG_SCRATCH, written,
+                        $sformatf("SCRATCH after a ring reset in the update of its write, ring_clk %0.1f ns after clk",
+                                  real'(step) * period_ns / 10.0));
+        end
+
+        // back to the run's own period and phase
+        ring_period_ns = saved_period;
+        ring_align_ns = ring_phase_ns - period_ns / 2.0;
+        while (ring_align_ns < 0.0) begin
+            ring_align_ns += period_ns;
+        end
+        ring_wait_edge();
+        ring_wait_edge();
+    endtask
 
     task automatic test_ring();
         bit [1:0]    status;
@@ -1390,6 +1598,8 @@ module stromac_tb;
                            status, value, entries));
         end
 
+        ring_reset_at_update();
+
         // registers under traffic
         fill_pools();
         traffic_fault = 10;
@@ -1481,10 +1691,12 @@ module stromac_tb;
         scratch_old = value;
     endtask
 
-    // A core reset with entry A started and B's old data beat offered
-    // ahead of B's start. The neighbours drop both before rst_n rises, so
-    // the commands after the reset, on entries 0 and 1 again, take only
-    // their own beats, and the drive keeps B's sectors as they were.
+    // A core reset with entry A started and a beat of its old data sector
+    // offered, and B held on A's row. The drive read DMA offers none of B's
+    // beats before B's start message, and the neighbours drop A's beats
+    // before rst_n rises, so the commands after the reset, on entries 0 and
+    // 1 again, take only their own beats, and the drive keeps B's sectors as
+    // they were.
     task automatic reset_with_offered_beat();
         int a;
         int b;
@@ -1499,22 +1711,20 @@ module stromac_tb;
         a = plain_command(fresh_sector(), row, 1'b0);
         b = plain_command(sector, row, 1'b0);
         host_pause = 1'b1;
-        early_seq = b;
         submit(a);
         submit(b);
         deadline = cycle + 3000;
         while (!(cmd_state[a] == STARTED && cmd_state[b] == HELD && drd_tvalid === 1'b1 &&
-                 int'(drd_tid) == cmd_entry[b]) && cycle < deadline) begin
+                 int'(drd_tid) == cmd_entry[a] && drd_tuser === 2'd0) && cycle < deadline) begin
             @(negedge clk);
         end
-        wait_cycles(6);
-        if (cmd_state[a] != STARTED || drd_tvalid !== 1'b1 || int'(drd_tid) != cmd_entry[b] || drd_first_edge.exists(b)) begin
-            fail("no old data beat was left waiting ahead of its start message before the core reset");
+        wait_cycles(40);
+        if (cmd_state[a] != STARTED || cmd_state[b] != HELD || drd_tvalid !== 1'b1 || int'(drd_tid) != cmd_entry[a]) begin
+            fail("no old data beat of the started entry was offered before the core reset");
         end
         #(1.3);
         core_reset(MIN_RESET_NS);
         host_pause = 1'b0;
-        early_seq = -1;
 
         c = plain_command(fresh_sector(), fresh_row(), 1'b0);
         d = plain_command(fresh_sector(), fresh_row(), 1'b0);
@@ -1729,6 +1939,8 @@ module stromac_tb;
     task automatic test_commands();
         int first_seq;
         int second_seq;
+        int taken[0:1];
+        longint deadline;
         bit [39:0] sector;
         bit [31:0] row;
 
@@ -1767,23 +1979,72 @@ module stromac_tb;
         end
         wait_idle(24 * 900);
 
-        // A beat sent ahead of its start message must wait: the second
-        // command hits the first on its row, and its data sector and host
-        // beats are presented as soon as its verdict names its entry.
+        // Beats offered while no started entry awaits them are taken at
+        // once and dropped through their TLAST. The first command has all
+        // its input beats in and waits on the drive write stream, the second
+        // hits it on its row, and a host transfer and an old data sector with
+        // the second's entry index are offered ahead of its start. The
+        // second command then takes only its own beats.
         cpl_stall_pct = 0;
+        sector = fresh_sector();
         row = fresh_row();
         first_seq  = plain_command(fresh_sector(), row, 1'b0);
-        second_seq = plain_command(fresh_sector(), row, 1'b0);
-        early_seq = second_seq;
+        second_seq = plain_command(sector, row, 1'b0);
+        dwr_hold_last = 1'b1;
         submit(first_seq);
         submit(second_seq);
-        wait_idle(4000);
-        early_seq = -1;
-        if (!host_first_edge.exists(second_seq) || host_first_edge[second_seq] <= rel_edge[first_seq]) begin
-            fail("a host beat presented ahead of its start message was taken before the entry could start");
+        deadline = cycle + 3000;
+        while (!(cmd_state[second_seq] == HELD && dwr_cur_seq == first_seq && dwr_cur_kind == 1 &&
+                 dwr_cur_index == 255 && dwr_tvalid === 1'b1) && cycle < deadline) begin
+            @(negedge clk);
         end
-        if (!drd_first_edge.exists(second_seq) || drd_first_edge[second_seq] <= rel_edge[first_seq]) begin
-            fail("a drive read beat presented ahead of its start message was taken before the entry could start");
+        if (cmd_state[second_seq] != HELD || !port_idle(0) || !port_idle(1)) begin
+            fail("the first command did not hold the drive write stream with both input streams idle");
+        end
+        taken = orphans_taken;
+        orphans.push_back('{stream: 0, tid: cmd_entry[second_seq], tuser: 0, beats: host_beats(second_seq)});
+        orphans.push_back('{stream: 1, tid: cmd_entry[second_seq], tuser: 0, beats: 256});
+        wait_cycles(300);
+        if (orphans_taken[0] - taken[0] != host_beats(second_seq) || orphans_taken[1] - taken[1] != 256) begin
+            fail($sformatf("beats offered while no started entry awaits them: %0d of %0d host beats and %0d of 256 drive read beats taken in 300 cycles",
+                           orphans_taken[0] - taken[0], host_beats(second_seq), orphans_taken[1] - taken[1]));
+        end
+        dwr_hold_last = 1'b0;
+        wait_idle(4000);
+        expect_status(first_seq, 4'b0000, "update held on the drive write stream");
+        expect_status(second_seq, 4'b0000, "update whose entry index was offered beats ahead of its start");
+        check_drive(sector, row, "update whose entry index was offered beats ahead of its start");
+
+        // A start message held in the completion output register stops
+        // further starts. The port stalls once both verdicts have left, so
+        // the first start message waits there while the second command is
+        // ready, and the two start messages must not leave on consecutive
+        // edges.
+        first_seq  = plain_command(fresh_sector(), fresh_row(), 1'b1);
+        second_seq = plain_command(fresh_sector(), fresh_row(), 1'b1);
+        cpl_hold = 1'b1;
+        submit(first_seq);
+        submit(second_seq);
+        wait_cycles(40);
+        cpl_hold = 1'b0;
+        deadline = cycle + 100;
+        while (!(cpl_valid === 1'b1 && cpl_data[31:30] == 2'(MSG_VERDICT) && cpl_data[21:14] == cmd_desc[second_seq][7:0]) &&
+               cycle < deadline) begin
+            @(negedge clk);
+        end
+        cpl_hold = 1'b1;
+        wait_cycles(30);
+        if (cpl_valid !== 1'b1 || cpl_data[31:30] != 2'(MSG_START)) begin
+            fail("no start message waited in the completion output register after both verdicts");
+        end
+        cpl_hold = 1'b0;
+        wait_idle(3000);
+        if (!start_edge.exists(first_seq) || !start_edge.exists(second_seq)) begin
+            fail("a command held behind a waiting start message never started");
+        end else if (start_edge[second_seq] - start_edge[first_seq] <= 1 &&
+                     start_edge[first_seq] - start_edge[second_seq] <= 1) begin
+            fail($sformatf("start messages of seq %0d and seq %0d transferred at edges %0d and %0d, the second started while the first waited in the output register",
+                           first_seq, second_seq, start_edge[first_seq], start_edge[second_seq]));
         end
 
         // With test_mode high the reset synchronizers are bypassed, so the

@@ -81,7 +81,6 @@ package stromac_tb_pkg;
     bit          dwr_hold_last   = 1'b0;
     int          write_delay_min = 0;
     int          write_delay_max = 0;
-    int          early_seq       = -1;
 
     // With the drive ordering rule switched off the drive model serves a
     // read at once; stale reads are then counted instead of failed, to show
@@ -134,13 +133,12 @@ package stromac_tb_pkg;
     int            cmd_entry      [int];
     bit            dut_sector_hit [int];
     bit            dut_row_hit    [int];
+    bit [3:0]      dut_status     [int];
     // Edges of acceptance, of the start message and of the last drive
     // write beat; the release takes effect one edge after that beat.
     longint        acc_edge        [int];
     longint        start_edge      [int];
     longint        rel_edge        [int];
-    longint        host_first_edge [int];
-    longint        drd_first_edge  [int];
     fault_t        host_fault   [int];
     fault_t        data_fault   [int];
     fault_t        parity_fault [int];
@@ -182,6 +180,8 @@ package stromac_tb_pkg;
     int            port_mode  [0:1] = '{PORT_FIRST, PORT_FIRST};
     int            port_item  [0:1] = '{-1, -1};
     int            port_index [0:1] = '{0, 0};
+    int            drop_tid   [0:1] = '{0, 0};
+    int            drop_tuser [0:1] = '{0, 0};
     int            drd_ended [int];
     bit            sectors_expected [int];
     bit            sector_failed [longint];
@@ -193,6 +193,19 @@ package stromac_tb_pkg;
 
     // drive read sectors in an order that a directed test sets
     int            drd_script[$];
+
+    // Transfers that a test offers with no command behind them, as if sent
+    // for an entry that has not started or has already ended. Each DMA
+    // sends its own stream's transfers when it has nothing else to send.
+    typedef struct {
+        int stream;
+        int tid;
+        int tuser;
+        int beats;
+    } orphan_t;
+
+    orphan_t       orphans[$];
+    int            orphans_taken [0:1] = '{0, 0};
 
     int            n_active       = 0;
     int            n_verdict_wait = 0;
@@ -533,10 +546,16 @@ package stromac_tb_pkg;
     // Stream faults
     // ------------------------------------------------------------------------
 
+    // An early TLAST with a value goes on to the sector's last beat, which
+    // carries TLAST as well.
+    function automatic bit goes_on(fault_t fault);
+        return fault.kind == FAULT_EARLY_LAST && fault.value != 0;
+    endfunction
+
     // Last beat that the source sends with its sector, counting the overrun
     // beats of a sector without TLAST on its last beat.
     function automatic int sector_last(fault_t fault, int length);
-        if (fault.kind == FAULT_EARLY_LAST) begin
+        if (fault.kind == FAULT_EARLY_LAST && !goes_on(fault)) begin
             return fault.beat;
         end
         if (fault.kind == FAULT_NO_LAST) begin
@@ -548,6 +567,9 @@ package stromac_tb_pkg;
     function automatic bit sends_last(fault_t fault, int length, int beat);
         if (fault.kind == FAULT_NO_LAST) begin
             return beat == length - 1 + fault.value && fault.value > 0;
+        end
+        if (goes_on(fault) && beat == fault.beat) begin
+            return 1'b1;
         end
         return beat == sector_last(fault, length);
     endfunction
@@ -601,6 +623,14 @@ package stromac_tb_pkg;
         end
     endfunction
 
+    // A discard holds the TID and TUSER of the beat that began it. A beat
+    // with another TID or TUSER ends it and is judged as a first beat.
+    function automatic void discard_from(int stream, int tid, int tuser);
+        port_mode[stream]  = PORT_DROP;
+        drop_tid[stream]   = tid;
+        drop_tuser[stream] = tuser;
+    endfunction
+
     // A beat that transferred on the host (stream 0) or drive read (stream
     // 1) port, judged as the stream error rules say. Kept beats are stored
     // at their place in the sector that took them.
@@ -608,6 +638,10 @@ package stromac_tb_pkg;
         int item;
         int seq;
         int index;
+        if (port_mode[stream] == PORT_DROP &&
+            (tid != drop_tid[stream] || (stream == 1 && tuser != drop_tuser[stream]))) begin
+            port_mode[stream] = PORT_FIRST;
+        end
         if (port_mode[stream] == PORT_DROP) begin
             if (last) begin
                 port_mode[stream] = PORT_FIRST;
@@ -617,13 +651,6 @@ package stromac_tb_pkg;
 
         if (port_mode[stream] == PORT_FIRST) begin
             int found;
-
-            // The port is ready only for started entries, so a beat that a
-            // test sends ahead of the start message shows that the block has
-            // started the entry, though the message may still wait.
-            if (early_seq >= 0 && cmd_state[early_seq] == HELD && cmd_entry[early_seq] == tid) begin
-                expect_sectors(early_seq);
-            end
             found = -1;
             foreach (expected_sectors[i]) begin
                 if (found < 0 && item_on(expected_sectors[i], stream) &&
@@ -634,7 +661,7 @@ package stromac_tb_pkg;
             end
             if (found < 0) begin
                 if (!last) begin
-                    port_mode[stream] = PORT_DROP;
+                    discard_from(stream, tid, tuser);
                 end
                 return;
             end
@@ -661,7 +688,10 @@ package stromac_tb_pkg;
         index = port_index[stream];
         if (index > 0 && (tid != cmd_entry[seq] || (stream == 1 && tuser != item_kind(item)))) begin
             sector_ended(item, 1'b1, now);
-            port_mode[stream] = last ? PORT_FIRST : PORT_DROP;
+            port_mode[stream] = PORT_FIRST;
+            if (!last) begin
+                discard_from(stream, tid, tuser);
+            end
             return;
         end
 
@@ -672,19 +702,27 @@ package stromac_tb_pkg;
         end
         if (index == item_length(item) - 1 || last) begin
             sector_ended(item, index != item_length(item) - 1 || !last, now);
-            port_mode[stream] = (index == item_length(item) - 1 && !last) ? PORT_DROP : PORT_FIRST;
+            port_mode[stream] = PORT_FIRST;
+            if (index == item_length(item) - 1 && !last) begin
+                discard_from(stream, tid, tuser);
+            end
         end else begin
             port_index[stream]++;
         end
     endfunction
 
-    // a port may be ready while an accepted entry awaits its data or while
-    // it drops or discards beats
-    function automatic bit port_open(int stream);
-        if (port_mode[stream] != PORT_FIRST) begin
-            return 1'b1;
+    // no started entry awaits a sector or host transfer on the stream, or
+    // has one under way
+    function automatic bit port_idle(int stream);
+        if (port_mode[stream] == PORT_SECTOR) begin
+            return 1'b0;
         end
-        return stream == 0 ? n_host_pending > 0 : n_drd_pending > 0;
+        foreach (expected_sectors[i]) begin
+            if (item_on(expected_sectors[i], stream)) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
     endfunction
 
     function automatic int wrong_tid(int seq, int value);
@@ -883,6 +921,7 @@ package stromac_tb_pkg;
         dwr_cur_seq    = -1;
         expected_sectors.delete();
         drd_script.delete();
+        orphans.delete();
         port_mode  = '{PORT_FIRST, PORT_FIRST};
         port_item  = '{-1, -1};
 
