@@ -227,6 +227,7 @@ module stromac_drive_model (
             if (idle_low == 16) begin
                 fail("drd_tready has been low for 16 cycles while no started entry awaits drive read data");
             end
+            ready_edge(1, drd_tready, drd_tvalid);
 
             if (drd_tvalid && drd_tready) begin
                 if (orphan_on) begin

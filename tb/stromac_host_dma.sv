@@ -114,6 +114,7 @@ module stromac_host_dma (
             if (idle_low == 16) begin
                 fail("host_tready has been low for 16 cycles while no started entry awaits host data");
             end
+            ready_edge(0, host_tready, host_tvalid);
 
             if (host_tvalid && host_tready && orphan_on) begin
                 port_beat(0, int'(host_tid), 0, host_tlast, host_tdata, cycle);

@@ -465,6 +465,8 @@ module stromac_tb;
         $display("summary: %0d drive write beats, %0d checked exactly; %0d verdict latencies checked (max %0d), %0d under contention; %0d ring accesses",
                  total_beats_out, total_beats_exact, latency_checked, latency_max, latency_excused, ring_accesses);
         $display("summary: %0d cycles of clk", cycle);
+        $display("summary: ready checked in %0d cycles of %0d host transfers and %0d cycles of %0d drive read sectors without error",
+                 ready_checked[0], ready_transfers[0], ready_checked[1], ready_transfers[1]);
 `ifdef SRAM_SELECT_CHECK
         $display("summary: %0d of %0d core resets fell while u_sram_p3 was written", parity_write_resets, core_resets);
 `endif

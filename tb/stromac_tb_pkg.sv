@@ -194,6 +194,21 @@ package stromac_tb_pkg;
     // drive read sectors in an order that a directed test sets
     int            drd_script[$];
 
+    // Ready inside the transfer under way on each stream. A low ready is
+    // noted against the transfer and judged when it ends, since only then
+    // is it known to have had no error.
+    localparam int DROP_BEATS = 8;
+
+    int unsigned   ready_checked   [0:1] = '{0, 0};
+    int unsigned   ready_transfers [0:1] = '{0, 0};
+    int            ready_cycles    [0:1] = '{0, 0};
+    int            ready_lows      [0:1] = '{0, 0};
+    longint        ready_low_edge  [0:1] = '{0, 0};
+    int            ready_low_beat  [0:1] = '{0, 0};
+    bit            offered_last    [0:1] = '{1'b0, 1'b0};
+    int            drop_beats      [0:1] = '{DROP_BEATS, DROP_BEATS};
+    int            drop_lows       [0:1] = '{0, 0};
+
     // Transfers that a test offers with no command behind them, as if sent
     // for an entry that has not started or has already ended. Each DMA
     // sends its own stream's transfers when it has nothing else to send.
@@ -623,12 +638,20 @@ package stromac_tb_pkg;
         end
     endfunction
 
+    // The port's ready may fall for a few cycles once a drop, a discard or
+    // a skip begins, so the next beats of the stream are counted from it.
+    function automatic void drop_began(int stream);
+        drop_beats[stream] = 0;
+        drop_lows[stream]  = 0;
+    endfunction
+
     // A discard holds the TID and TUSER of the beat that began it. A beat
     // with another TID or TUSER ends it and is judged as a first beat.
     function automatic void discard_from(int stream, int tid, int tuser);
         port_mode[stream]  = PORT_DROP;
         drop_tid[stream]   = tid;
         drop_tuser[stream] = tuser;
+        drop_began(stream);
     endfunction
 
     // A beat that transferred on the host (stream 0) or drive read (stream
@@ -638,6 +661,9 @@ package stromac_tb_pkg;
         int item;
         int seq;
         int index;
+        if (drop_beats[stream] < DROP_BEATS) begin
+            drop_beats[stream]++;
+        end
         if (port_mode[stream] == PORT_DROP &&
             (tid != drop_tid[stream] || (stream == 1 && tuser != drop_tuser[stream]))) begin
             port_mode[stream] = PORT_FIRST;
@@ -660,7 +686,9 @@ package stromac_tb_pkg;
                 end
             end
             if (found < 0) begin
-                if (!last) begin
+                if (last) begin
+                    drop_began(stream);
+                end else begin
                     discard_from(stream, tid, tuser);
                 end
                 return;
@@ -675,12 +703,15 @@ package stromac_tb_pkg;
                     expected_sectors.delete(i);
                     if (skipped != item) begin
                         sector_ended(skipped, 1'b1, now);
+                        drop_began(stream);
                     end
                 end
             end
-            port_item[stream]  = item;
-            port_index[stream] = 0;
-            port_mode[stream]  = PORT_SECTOR;
+            port_item[stream]    = item;
+            port_index[stream]   = 0;
+            port_mode[stream]    = PORT_SECTOR;
+            ready_cycles[stream] = 0;
+            ready_lows[stream]   = 0;
         end
 
         item  = port_item[stream];
@@ -688,6 +719,7 @@ package stromac_tb_pkg;
         index = port_index[stream];
         if (index > 0 && (tid != cmd_entry[seq] || (stream == 1 && tuser != item_kind(item)))) begin
             sector_ended(item, 1'b1, now);
+            ready_judged(stream, 1'b1);
             port_mode[stream] = PORT_FIRST;
             if (!last) begin
                 discard_from(stream, tid, tuser);
@@ -702,6 +734,7 @@ package stromac_tb_pkg;
         end
         if (index == item_length(item) - 1 || last) begin
             sector_ended(item, index != item_length(item) - 1 || !last, now);
+            ready_judged(stream, index != item_length(item) - 1 || !last);
             port_mode[stream] = PORT_FIRST;
             if (index == item_length(item) - 1 && !last) begin
                 discard_from(stream, tid, tuser);
@@ -711,18 +744,87 @@ package stromac_tb_pkg;
         end
     endfunction
 
+    // a started entry awaits a sector or host transfer on the stream
+    function automatic bit awaits_more(int stream);
+        foreach (expected_sectors[i]) begin
+            if (item_on(expected_sectors[i], stream)) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     // no started entry awaits a sector or host transfer on the stream, or
     // has one under way
     function automatic bit port_idle(int stream);
-        if (port_mode[stream] == PORT_SECTOR) begin
-            return 1'b0;
+        return port_mode[stream] != PORT_SECTOR && !awaits_more(stream);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ready inside transfers without error
+    // ------------------------------------------------------------------------
+
+    // At the last beat that the started entries await, the ready can fall
+    // for one cycle after each cycle in which the source offered no beat.
+    // It can also be low for up to four cycles as a drop, a discard or a
+    // skip begins. The port acts on a beat only once it leaves the pin
+    // register and the four-beat input buffer, so those cycles are allowed
+    // within the next eight beats.
+    function automatic bit ready_excused(int stream);
+        if (!offered_last[stream] && port_index[stream] == item_length(port_item[stream]) - 1 &&
+            !awaits_more(stream)) begin
+            return 1'b1;
         end
-        foreach (expected_sectors[i]) begin
-            if (item_on(expected_sectors[i], stream)) begin
-                return 1'b0;
+        if (drop_beats[stream] < DROP_BEATS && drop_lows[stream] < 4) begin
+            drop_lows[stream]++;
+            return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // Samples a stream's ready at a clk edge, before the beat of that edge
+    // is judged, so the edges between the first and last beat of a
+    // transfer are the ones checked.
+    function automatic void ready_edge(int stream, logic ready, logic valid);
+        if (port_mode[stream] == PORT_SECTOR) begin
+            ready_cycles[stream]++;
+            if (ready !== 1'b1 && !ready_excused(stream)) begin
+                if (ready_lows[stream] == 0) begin
+                    ready_low_edge[stream] = cycle;
+                    ready_low_beat[stream] = port_index[stream];
+                end
+                ready_lows[stream]++;
             end
         end
-        return 1'b1;
+        offered_last[stream] = valid === 1'b1;
+    endfunction
+
+    function automatic void ready_judged(int stream, bit failed);
+        int item;
+        string ready;
+        string transfer;
+        item = port_item[stream];
+        if (!failed) begin
+            ready_checked[stream] += ready_cycles[stream];
+            ready_transfers[stream]++;
+        end
+        if (!failed && ready_lows[stream] > 0) begin
+            if (stream == 0) begin
+                ready    = "host_tready";
+                transfer = "host transfer";
+            end else if (item_kind(item) == 0) begin
+                ready    = "drd_tready";
+                transfer = "old data sector";
+            end else begin
+                ready    = "drd_tready";
+                transfer = "old parity sector";
+            end
+            fail($sformatf("%s low in %0d of %0d cycles inside the %s of entry %0d (seq %0d), which had no error; first low at cycle %0d before beat %0d",
+                           ready, ready_lows[stream], ready_cycles[stream], transfer,
+                           cmd_entry[item_seq(item)], item_seq(item), ready_low_edge[stream], ready_low_beat[stream]));
+        end
+        ready_cycles[stream] = 0;
+        ready_lows[stream]   = 0;
     endfunction
 
     function automatic int wrong_tid(int seq, int value);
@@ -924,6 +1026,10 @@ package stromac_tb_pkg;
         orphans.delete();
         port_mode  = '{PORT_FIRST, PORT_FIRST};
         port_item  = '{-1, -1};
+        ready_cycles = '{0, 0};
+        ready_lows   = '{0, 0};
+        offered_last = '{1'b0, 1'b0};
+        drop_beats   = '{DROP_BEATS, DROP_BEATS};
 
         // updates without a done message have failed
         for (int i = pw_kind.size() - 1; i >= 0; i--) begin
