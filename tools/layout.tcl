@@ -35,3 +35,15 @@ proc repair_failing_only {} {
         ::repair_timing_helper_all {*}$args -few_cells -hold_missed_only
     }
 }
+
+# ---------------------------------------------------------------------------
+# Repair on the routed database
+# ---------------------------------------------------------------------------
+
+# The repair weighs each step's slack against its area (-area_per_period),
+# and stops early at the default price. A price of 20 is in the range that
+# the router's own message (RSZ-9933) gives for designs whose area counts
+# for little, and the high effort runs more rounds.
+proc repair_area_cheap {} {
+    set_opt_config -area_per_period 20 -effort high
+}

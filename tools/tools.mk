@@ -18,8 +18,12 @@ export OPENROAD_EXE
 export LAYOUT_HOOKS = tools/layout.tcl
 
 # The tree builder spends skew on timing unless it is bounded, and the
-# tree's non-default rules stop repair after the tree (ODB-0445).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.20 -apply_ndr none \
+# tree's non-default rules stop repair after the tree (ODB-0445). With the
+# bound at 0.20 ns it keeps back more than that for routing (CTS-0911) and
+# balanced the mended RTL's tree to 4.17 to 4.29 ns over 14 to 19 levels;
+# at 0.44 ns, the bound that its message names, the tree came to 3.24 to
+# 3.57 ns over 11 to 15 levels (runs mends-first and mends-skew).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.44 -apply_ndr none \
                 -sink_clustering_size 30 -sink_clustering_max_diameter 150
 
 # simulation: SIM_RUN TOP FILES..., four states, cell models without timing
