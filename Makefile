@@ -45,10 +45,13 @@ all: place
 # Content stamps
 # ---------------------------------------------------------------------------
 
-# Repair rounds on the routed database: the base takes three, the final
-# revision a fourth, because its third round still adds buffers whose slew
-# only extraction shows.
-ECO_ROUNDS ?= 3
+# Repair rounds on the routed database, eight at most, since each round
+# still adds buffers whose slew only extraction shows. A round whose input
+# is clean changes nothing (flow/eco.tcl), so the rounds end on a layout
+# that an extraction checked once they reach one. In run mends-final the
+# base's rounds resized 99, 29, 13, 5 and 2 drivers for slew, and the final
+# revision's rounds were clean from the fifth on.
+ECO_ROUNDS ?= 8
 ECO_STAMP  := $(ECO_SETTINGS)$(if $(filter-out 3,$(ECO_ROUNDS)), rounds=$(ECO_ROUNDS))
 
 # A stamp holds the checksums of a stage's inputs and settings, and is
@@ -68,7 +71,7 @@ $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.
 $(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl flow/pin_access.tcl $(LAYOUT_HOOKS),$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(ECO_STAMP)))
+$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl $(LAYOUT_HOOKS),$(ECO_STAMP)))
 $(eval $(call stamp,final,$(STAMPS)/eco.sum,$(FINAL_SETTINGS)))
 
 # ---------------------------------------------------------------------------
@@ -413,14 +416,14 @@ mutant-open-proofs:
 
 # The final revision's RTL and testbench are patches on the base's, applied
 # to copies in build/q. Its layout is built by the same scripts in
-# build/q-flow, within the base's die, pins and pin order, and without the
-# pin access tries, clock trim and narrowed global-route repair that came
-# after its release run. The copies are rewritten only where their content
+# build/q-flow, within the base's die, pins and pin order, with the base's
+# clock trim and without the pin access tries and the narrowed global-route
+# repair. The copies are rewritten only where their content
 # changes, since checks beside a run read them.
 Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
-            BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=4 \
-            PIN_ACCESS_ROUNDS=0 CLOCK_TRIM_TARGET=none GRT_REPAIR_FAILING=0 TABLE_ORDER=entry
+            BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=8 \
+            PIN_ACCESS_ROUNDS=0 GRT_REPAIR_FAILING=0 TABLE_ORDER=entry
 Q_STAGES := synth equiv equiv-routed sim sim-broken floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency

@@ -6,16 +6,21 @@
 # is also the specification's limit on insertion delay. A chain of clock
 # delay cells between each clock port and its tree moves every sink of the
 # tree together until the mean arrival at the port registers lies in
-# [LOW, HIGH] and no sink arrives after LIMIT.
+# [LOW, HIGH] and no sink arrives after LIMIT. The limit lies past 4.0 ns
+# because the trim of each repair round (flow/clock_trim.tcl) brings the
+# latest sinks of clk earlier on the routed layout, but can only do so
+# while the port registers' mean stays in its window.
 set low    3.72
 set high   3.95
-set limit  3.97
+set limit  4.10
 
 # Placement estimates miss what routing adds to each tree at the slow
-# corner: the routed clock report of run clock-diameter read 0.33 ns more
-# at the clk port registers and 0.05 ns more on ring_clk. The window is
-# held against the estimate plus that allowance.
-set ::routing_allowance {clk 0.33 ring_clk 0.05}
+# corner, at the clk port registers and at the latest sink, and on
+# ring_clk (run clock-diameter). With the tree that the skew bound of 0.44
+# ns gives, the first routed extraction read 0.22 ns more at the clk port
+# registers and 0.30 ns more at the latest sink (run mends-skew). The
+# window is held against the estimates plus these allowances.
+set ::routing_allowance {clk {0.22 0.30} ring_clk {0.05 0.05}}
 set scene  slow
 set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -76,7 +81,10 @@ proc clock_sinks {block registers clock} {
 # each midway between early and late. The timer names the sink with the
 # latest late arrival, which is also the latest midway.
 proc measure {register_pins macro_pins clock scene} {
-    set allowance [expr {$scene eq "slow" ? [dict get $::routing_allowance $clock] : 0.0}]
+    lassign {0.0 0.0} allowance late_allowance
+    if {$scene eq "slow"} {
+        lassign [dict get $::routing_allowance $clock] allowance late_allowance
+    }
     set total 0.0
     foreach pin $register_pins {
         set total [expr {$total + [clock_arrival $pin $clock $scene]}]
@@ -90,7 +98,7 @@ proc measure {register_pins macro_pins clock scene} {
     foreach pin $macro_pins {
         set latest [expr {max($latest, [clock_arrival $pin $clock $scene])}]
     }
-    return [list [expr {$mean + $allowance}] [expr {$latest + $allowance}]]
+    return [list [expr {$mean + $allowance}] [expr {$latest + $late_allowance}]]
 }
 
 # ---------------------------------------------------------------------------

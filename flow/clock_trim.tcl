@@ -14,12 +14,17 @@
 # with its late siblings. It keeps the try that brings that sink earliest,
 # provided that no sink under the cells' driver ends later than the sink
 # did and the port registers' mean arrival stays at or above a floor, so
-# that they keep the window that the neighbours assume. It stops when the
-# latest sink meets the target or no try helps.
+# that they keep the window that the neighbours assume. With LIFT and the
+# mean already under the floor, a try is kept if it narrows the gap
+# between the latest sink and the mean, for the tree step, whose delay
+# cells at the root (flow/clock_root.tcl) then lift the whole tree into the
+# window. It stops when the latest sink meets the target or no try helps.
 #
 # Arrivals are taken at the slow scene midway between early and late, as
 # the routed clock report takes them. Procedures: trim_clock CLOCK TARGET
-# LOW, which returns the cells that it resized.
+# LOW ?SLEW? ?LIFT?, which returns the cells that it resized. With SLEW, a try is
+# also dropped when it leaves any pin of the nets into or out of the
+# resized cells over that slew.
 
 source flow/port_registers.tcl
 
@@ -306,7 +311,24 @@ proc trim::span_at {pins clock {skip {}}} {
     return [list $hi $lo $moved]
 }
 
-proc trim_clock {clock target low} {
+# worst slew at the slow corner on the nets into and out of the cells
+proc trim::worst_slew {group} {
+    variable input
+    set worst 0.0
+    foreach name $group {
+        set cell [get_cells $name]
+        set nets [list [get_nets -of_objects $input($name)] \
+            [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        foreach net $nets {
+            foreach pin [get_pins -of_objects $net] {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc trim_clock {clock target low {slew ""} {lift 0}} {
     foreach table {below parent_of input loads kid time late early port port_sum port_count} {
         array unset trim::$table
     }
@@ -357,13 +379,18 @@ proc trim_clock {clock target low} {
         # cell slows its siblings through their common driver.
         set moves {}
         foreach name [trim::path $sink] {
+            # the delay cells at the root are fixed
+            if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+                continue
+            }
             set parent $trim::parent_of($name)
             foreach master [trim::choices [get_property [get_cells $name] ref_name]] {
                 lappend moves [list [list $name] $master]
             }
             set group [list $name]
             foreach other [dict get $children $parent] {
-                if {$other ne $name && $trim::late($other) > $target} {
+                if {$other ne $name && $trim::late($other) > $target
+                    && ![[[ord::get_db_block] findInst $other] isDoNotTouch]} {
                     lappend group $other
                 }
             }
@@ -395,7 +422,8 @@ proc trim_clock {clock target low} {
                     set moved [expr {$moved + $shift}]
                 }
                 set mean [expr {($trim::port_sum() + $moved) / $ports}]
-                if {$late < $latest && $mean >= $low} {
+                set before [expr {$trim::port_sum() / $ports}]
+                if {$late < $latest && ($mean >= $low || ($lift && $before < $low && $late - $mean < $latest - $before))} {
                     set best $move
                     set best_time $time
                 }
@@ -407,15 +435,18 @@ proc trim_clock {clock target low} {
             break
         }
         set parent $trim::parent_of([lindex $best 0 0])
+        set before [expr {$trim::port_sum() / $ports}]
         set undo [trim::grow {*}$best]
         trim::refresh $clock $parent
         set mean [expr {$trim::port_sum() / $ports}]
-        if {$trim::late() >= $latest || $mean < $low} {
+        set narrower [expr {$lift && $before < $low && $trim::late() - $mean < $latest - $before}]
+        set worst [expr {$slew eq "" ? 0.0 : [trim::worst_slew [lindex $best 0]]}]
+        if {$trim::late() >= $latest || ($mean < $low && !$narrower) || ($slew ne "" && $worst > $slew)} {
             trim::shrink $undo
             trim::refresh $clock $parent
             dict set dropped $best 1
-            puts [format "clock trim: %s dropped, latest %.3f ns, port registers at %.3f ns" \
-                [lindex $best 0] $trim::late() $mean]
+            puts [format "clock trim: %s dropped, latest %.3f ns, port registers at %.3f ns%s" \
+                [lindex $best 0] $trim::late() $mean [expr {$slew eq "" ? "" : [format ", slew %.3f ns" $worst]}]]
             continue
         }
         foreach pair $undo {

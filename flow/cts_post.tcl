@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # window.
 if {$::env(CLOCK_TRIM_TARGET) ne "none"} {
     source flow/clock_trim.tcl
-    trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.372}] [expr {$::env(CLOCK_TRIM_LOW) - 0.240}]
+    trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.372}] [expr {$::env(CLOCK_TRIM_LOW) - 0.240}] "" 1
     estimate_parasitics -placement
 }
 

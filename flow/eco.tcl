@@ -4,7 +4,7 @@
 
 # environment: ECO_INPUT, ECO_OUTPUT (databases), ECO_SDC, ECO_SPEF (folder
 # of slow.spef and fast.spef from the input), ECO_SETUP_SLACK_MARGIN,
-# ECO_HOLD_SLACK_MARGIN, CLOCK_TRIM_TARGET, CLOCK_TRIM_LOW,
+# ECO_HOLD_SLACK_MARGIN, CLOCK_TRIM_TARGET, CLOCK_TRIM_LOW, ECO_CLOCK_TRIM,
 # DETAILED_ROUTE_ARGS. The Makefile runs three rounds:
 # each repairs what the last one's new wires show once extracted.
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -36,6 +36,72 @@ proc worst_slack {side} {
 set setup [worst_slack max]
 set hold  [worst_slack min]
 puts "eco: before, setup $setup ns, hold $hold ns"
+
+# The repair below judges some long nets faster than the timer does on the
+# extracted wires: one net of the first routed layout stayed at 0.504 ns
+# against 0.5 ns after three rounds. The driver of each net that the timer
+# finds within 10% of the slew limit here is given the next drive strength
+# first. The 10% is for the metal fill, drawn after these rounds, whose
+# coupling took that net from under 0.5 ns to 0.509 ns. The limit is the
+# one that constraints/stromac.sdc sets on the whole design.
+set slew_limit 0.50
+# drivers of the nets whose slew is within 10% of the limit
+proc slew_drivers {limit} {
+    set_max_transition [expr {0.9 * $limit}] [current_design]
+    with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+    set_max_transition $limit [current_design]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
+            error "eco: no pin $name of the slew report"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+proc upsize_slew_drivers {names} {
+    set resized 0
+    foreach name $names {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
+            continue
+        }
+        foreach bigger {2 4 6 8 12 16} {
+            if {$bigger > $size && [llength [get_lib_cells -quiet */$base$bigger]]} {
+                replace_cell $cell $base$bigger
+                puts "eco: $name from $master to $base$bigger for slew"
+                incr resized
+                break
+            }
+        }
+    }
+    return $resized
+}
+
+set near [slew_drivers $slew_limit]
+
+# A round whose input meets setup and hold and has no net near the slew
+# limit changes nothing, so the rounds end on a layout that the last
+# extraction checked. In runs mends-lift and mends-final the last round's
+# new wires were never extracted before sign-off, which found the slew of a
+# buffer that it had added at 1.5 ns, on a route that went round the
+# congestion.
+if {$setup >= 0 && $hold >= 0 && ![llength $near]} {
+    puts "eco: clean, the round changes nothing"
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -75,59 +141,19 @@ foreach inst [$block getInsts] {
 # 0.058 ns at the port registers' mean over a first round's extraction in
 # run clock-trim (3.860 to 3.929 ns, 3.685 to 3.743 ns), so they are taken
 # here less those.
-if {$::env(CLOCK_TRIM_TARGET) ne "none"} {
+#
+# A try that leaves a pin of its nets over 0.45 ns is dropped. A larger
+# cell loads its driver's net, and in run mends-first two tries of the
+# first round took a gated clock's net to 0.527 ns at sign-off against the
+# 0.5 ns limit, which no later repair mends on a clock net. The margin is
+# the one that the slew repair below keeps for the fill.
+if {$::env(CLOCK_TRIM_TARGET) ne "none" && $::env(ECO_CLOCK_TRIM)} {
     source flow/clock_trim.tcl
-    set trimmed [trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.069}] [expr {$::env(CLOCK_TRIM_LOW) - 0.058}]]
+    set trimmed [trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.069}] [expr {$::env(CLOCK_TRIM_LOW) - 0.058}] 0.45]
     puts "eco: [llength $trimmed] clock cells resized for the latest sinks"
 }
 
-# The repair below judges some long nets faster than the timer does on the
-# extracted wires: one net of the first routed layout stayed at 0.504 ns
-# against 0.5 ns after three rounds. The driver of each net that the timer
-# finds within 10% of the slew limit here is given the next drive strength
-# first. The 10% is for the metal fill, drawn after these rounds, whose
-# coupling took that net from under 0.5 ns to 0.509 ns. The limit is the
-# one that constraints/stromac.sdc sets on the whole design.
-set slew_limit 0.50
-proc upsize_slew_drivers {limit} {
-    set_max_transition [expr {0.9 * $limit}] [current_design]
-    with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
-    set_max_transition $limit [current_design]
-    set drivers [dict create]
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            set pin [get_ports -quiet $name]
-        }
-        if {![llength $pin]} {
-            error "eco: no pin $name of the slew report"
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-    }
-    set resized 0
-    foreach name [dict keys $drivers] {
-        set cell [get_cells $name]
-        set master [get_property $cell ref_name]
-        if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
-            continue
-        }
-        foreach bigger {2 4 6 8 12 16} {
-            if {$bigger > $size && [llength [get_lib_cells -quiet */$base$bigger]]} {
-                replace_cell $cell $base$bigger
-                puts "eco: $name from $master to $base$bigger for slew"
-                incr resized
-                break
-            }
-        }
-    }
-    return $resized
-}
-puts "eco: [upsize_slew_drivers $slew_limit] drivers of nets near their slew limit resized"
+puts "eco: [upsize_slew_drivers $near] drivers of nets near their slew limit resized"
 
 global_route -start_incremental
 
@@ -137,6 +163,12 @@ global_route -start_incremental
 # one net stayed at 0.514 ns after three rounds. A margin of 25% repaired
 # 562 nets in place of 98 and cost 1 ns of setup slack, so it is 15%.
 repair_design -slew_margin 15 -cap_margin 15
+# The timing repair stops where a step buys less slack than its area costs
+# at the router's own price. In run mends-first that left 38 ends of the
+# final revision up to 0.1 ns short with 40% of the core free, so here
+# area is given a low price.
+source $::env(LAYOUT_HOOKS)
+repair_area_cheap
 repair_timing -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 # Hold buffers are the smallest cells, and some land on long nets, such as
 # an SRAM's data input, so slew is repaired once more behind them.

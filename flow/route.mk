@@ -16,9 +16,13 @@ export FLOW_MODE_SDC          = constraints/flow.sdc
 # At the fast corner the extracted hold slack of an endpoint lay up to
 # 0.034 ns below its global-route estimate for 99% of endpoints (route-full,
 # 55,000 endpoints within 0.4 ns), so the tree and global-route stages
-# repair hold to 0.04 ns. The repair rounds on the routed database take the
-# rest on extracted parasitics.
-export SETUP_SLACK_MARGIN = 0.0
+# repair hold to 0.04 ns. At the slow corner the hazard table's ready paths
+# of the final revision lost 0.33 ns of setup slack from the global-route
+# estimate to the routed extraction, and the repair rounds on the routed
+# database could not win it back (run mends-first), so those stages repair
+# setup to 0.3 ns (run mends-margin). The repair rounds take the rest on
+# extracted parasitics.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN  = 0.04
 
 # The tree step and each repair round bring the latest sink of clk under a
@@ -28,8 +32,7 @@ export HOLD_SLACK_MARGIN  = 0.04
 # each stage takes them less what the layout added after it in run
 # clock-trim. A floor of 3.76 ns kept the tree step from trimming both
 # halves of the tree's top, and left the latest sink 0.15 ns later by
-# estimates (run clock-trim-centre). "none" leaves the tree as built, as
-# the final revision's released layout was built.
+# estimates (run clock-trim-centre). "none" leaves the tree as built.
 export CLOCK_TRIM_TARGET ?= 3.90
 export CLOCK_TRIM_LOW    ?= 3.72
 CLOCK_TRIM = trim=$(CLOCK_TRIM_TARGET),$(CLOCK_TRIM_LOW)
@@ -53,7 +56,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Tries of padding at the edges that the repairs and the antenna repair
 # leave over capacity (flow/grt_post.tcl); 0 leaves the hook at the
-# antenna repair, as the final revision's released layout was built.
+# antenna repair, as the final revision's layout is built.
 export PIN_ACCESS_ROUNDS ?= 6
 
 # With 1 the repair on the global routes changes only the cells of
@@ -93,9 +96,16 @@ export ECO_HOLD_SLACK_MARGIN = -0.001
 # crossing path that the last round had left at -0.002 ns by its estimates.
 export ECO_SETUP_SLACK_MARGIN = 0.05
 
-# Each round first brings the latest sink of clk under its target again on
-# its extracted parasitics, as the tree step did on estimates.
-ECO_SETTINGS = $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(CLOCK_TRIM)
+# With 1, each round first brings the latest sink of clk under its target
+# again on its extracted parasitics, as the tree step did on estimates. On
+# the mended RTL's layouts each round's trim brought the latest sinks 0.15
+# to 0.25 ns earlier by its own figures, but the clock nets that the round
+# then routed again left other sinks 0.2 to 0.4 ns later at the next
+# extraction, and two gated clock nets of 800 to 900 um over the slew
+# limit (runs mends-lift and mends-lift-q), so the rounds leave the tree as
+# the tree step built it.
+export ECO_CLOCK_TRIM ?= 0
+ECO_SETTINGS = $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(CLOCK_TRIM) eco_trim=$(ECO_CLOCK_TRIM)
 
 # ---------------------------------------------------------------------------
 # Finish

@@ -35,7 +35,9 @@ background q-simulator make q-sim q-sim-broken
 
 # Both revisions go through the full-size flow to detailed routing, the
 # repair rounds and the fill, the final revision beside the base in the
-# base's die and pinout.
+# base's die and pinout. The final revision's steps read the base's kit
+# views, so those are written first.
+step views make views
 background q-flow make q-final q-report-place THREADS=8
 step flow make final THREADS=8
 
