@@ -93,7 +93,7 @@ set near [slew_drivers $slew_limit]
 
 # A round whose input meets setup and hold and has no net near the slew
 # limit changes nothing, so the rounds end on a layout that the last
-# extraction checked. In runs mends-lift and mends-final the last round's
+# extraction checked. In run mends-no-trim the last round's
 # new wires were never extracted before sign-off, which found the slew of a
 # buffer that it had added at 1.5 ns, on a route that went round the
 # congestion.
