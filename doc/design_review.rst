@@ -222,6 +222,11 @@ The findings are listed below, serious ones first.
 The sign-off mutant check meets its bars (29 of 30 drawn over all modules,
 17 of 20 in control logic, in run route-full). Its draw left four
 survivors that no bench run catches. The design is not changed for them.
+On the mended stream ports the draw also left mutant 29, which holds the
+host port's awaited count high by 256 beats in every cycle, so that
+``host_tready`` falls inside transfers. The bench now holds each ready to
+the interface specification inside transfers without error (section 5.2),
+which catches it, and the same four survive.
 
 Each survivor was applied to a copy of the RTL as a patch and compared with
 the RTL by the equivalence check, in the smallest part of the design that
@@ -354,12 +359,14 @@ below.
      - outcome
      - run
      - what it rests on
-   * - 26 (final revision), ``drd_sector_kind == 2'd0`` held at 1 in the
-       old data count of the buffer manager
+   * - 27 (final revision; drawn as 26 before the stream ports were
+       mended), ``drd_sector_kind == 2'd0`` held at 1 in the old data
+       count of the buffer manager
      - neither
      - Drive read port, buffer manager and drive write port behind the
        reset synchronizer, with a start only while a slot is free and the
-       host port's outputs free (``make q-mutant-proofs``, run q-mutants).
+       host port's outputs free (``make q-mutant-proofs``, run q-mutants,
+       on the RTL before the stream ports were mended).
        Undecided after 810 s of its 900 s budget (exit status 2),
        with both ``old_count`` registers left open. A second run with
        unset registers chosen after reset was also undecided after 839 s.
@@ -374,7 +381,7 @@ below.
        the RTL with an assertion on it, all 12 bench runs passed over 1,692
        parity and Q sector ends. The assertion is not part of the bench.
 
-Mutant 26 stays listed as a survivor: no legal stimulus reaches it by the
+Mutant 27 stays listed as a survivor: no legal stimulus reaches it by the
 reading above, and its proof is undecided.
 
 4. Final revision review
