@@ -65,3 +65,15 @@ table-tree,2026-12-24,129,final (flow's report),0.23,0.00,,4,0,1615010,table_tre
 make-signoff,2026-12-24,129,sign-off,0.256,0.000,0.080,22,0,1585620,make_signoff.rst
 make-signoff-q,2026-12-24,129 (final revision),sign-off,0.140,0.000,0.056,181,0,1665910,make_signoff.rst
 signoff-tree,2026-12-24,129,sign-off (failed: electrical),0.279,0.000,0.038,4,0,1615010,signoff_tree.rst
+rebuild-b774b4d,2026-12-25,129,routed (DEF byte-equal to make-signoff),,,,,0,,mends_closure.rst
+mends-first,2026-12-25,129,sign-off checks (failed: slack electrical),-0.035,,,3,0,,mends_closure.rst
+mends-first-q,2026-12-25,129 (final revision),sign-off checks (failed: slack electrical),-0.294,,,,0,,mends_closure.rst
+mends-trim-slew,2026-12-25,129,sign-off checks (failed: slack electrical),-0.051,,,,0,,mends_closure.rst
+mends-margin,2026-12-25,129 (final revision),sign-off checks,,,,,0,,mends_closure.rst
+mends-lift,2026-12-25,129,sign-off checks (failed: electrical),,,,,0,,mends_closure.rst
+mends-lift-q,2026-12-25,129 (final revision),sign-off checks (failed: electrical),,,,,0,,mends_closure.rst
+mends-no-trim,2026-12-25,129,sign-off checks (failed: electrical),,,,,0,,mends_closure.rst
+mends-no-trim-q,2026-12-25,129 (final revision),sign-off checks,,,,60,0,,mends_closure.rst
+mends-final,2026-12-25,129,sign-off checks,,,,5,0,,mends_closure.rst
+make-signoff-mends,2026-12-25,129,sign-off,0.189,0.000,0.047,5,0,1609004,make_signoff_mends.rst
+make-signoff-mends-q,2026-12-25,129 (final revision),sign-off,0.326,0.000,0.057,60,0,1694413,make_signoff_mends.rst
