@@ -120,7 +120,9 @@ Open:
   closed this on the layout before the mends (3.873 ns, run
   `make-signoff`), now moved clock wires that came out later and slower
   when routed again, so it is off. The tries and their results are in
-  `runs/mends_closure.rst`.
+  `runs/mends_closure.rst`. The rounds' trim stays in the scripts
+  (`ECO_CLOCK_TRIM=1`); at commit `ae838e7`, where it always ran, it
+  built the layouts of run `make-signoff`.
 - Global routing ends over the derated capacity in both revisions, and the
   router clears it (0 violations): in the base 5 tracks on 5 edges after
   the antenna repair and the padding tries, in the final revision 60 tracks
