@@ -26,7 +26,7 @@ step q-sources make q-sources
 background function signoff run signoff/stromac.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/function -j 4
 background q-function signoff run signoff/stromac_q.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/q-function -j 3
+    --out build/signoff/q-function -j 2
 
 # The simulator's bench runs, with the SRAM select check in reset that the
 # sign-off runs cannot take, and that check on a broken copy
@@ -45,14 +45,16 @@ step flow make final THREADS=8
 # routing and slack. Misses listed in signoff/pending leave it OPEN. These
 # checks read the routed database and not the stream file, so they start
 # before it is written. The constraint checks, the longest part, wait for
-# the six timing runs (two modes, three corners), so the run takes a job
-# for each of them beside the placement checks. The router's own check
-# runs in a sign-off run of its own beside the timing.
+# the timing runs (two modes, three corners). The router's own check runs
+# in a sign-off run of its own beside the timing. Both revisions' checks
+# run at once, so each timing run takes four jobs: with eight each, the
+# two revisions' runs and the RTL checks beside them filled the memory,
+# and the router's check of a tile ran past its 30 minutes.
 routed_checks() {
     local prefix=$1
     local config=$2
     background ${prefix}route signoff run ${config} --only constrained,sdc,exceptions,placement,macros,grid,slack \
-        --out build/signoff/${prefix}route -j 8
+        --out build/signoff/${prefix}route -j 4
     background ${prefix}route-check signoff run ${config} --only routing,antenna \
         --out build/signoff/${prefix}route-check -j 2
 }
