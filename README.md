@@ -185,11 +185,16 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. On commit `f466b9e` it took 26.8 minutes
+counts passed and failed steps. On commit `af95212` it took 22.9 minutes
 on this machine, on a fresh clone with an empty home folder (`ci: 25
-passed, 0 failed`): the base's flow 536 s and its routed checks 960 s
-after it, the final revision's flow 617 s beside the base's and its
-routed checks 975 s after it.
+passed, 0 failed`): the base's flow 434 s and its routed checks 849 s
+after it, the final revision's flow 488 s beside the base's and its
+routed checks 869 s after it, with both routed DEFs byte-equal to those of
+run `make-signoff-mends`. Its memory in use peaked at 44.7 GB of this
+machine's 47 GB. With eight jobs for each revision's timing checks
+(commit `1f976d2`) the memory ran short and the router's check of one
+tile in each revision ran past its 30 minutes, which failed CI; on commit
+`f466b9e` the same settings had passed in 26.8 minutes.
 
 `make signoff` rebuilds both revisions, writes both revisions' hand-off
 views, and runs one whole sign-off run at a time (renewing
