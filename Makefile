@@ -68,10 +68,10 @@ $(eval $(call stamp,views,scripts/kit_views.py,$(PDK_ROOT) $(FLOW_HOME)))
 $(eval $(call stamp,synth,$(SOURCES) $(SDC_ALL) tools/synth.tcl tools/synth_report.tcl $(STAMPS)/views.sum,ENTRIES=$(ENTRIES)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sum flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl,THREADS=$(THREADS)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sum flow/place_pre.tcl flow/table.tcl flow/capture.tcl flow/place_post.tcl flow/scan_stitch.tcl flow/write_def.tcl,TABLE_ARRAY=$(TABLE_ARRAY) TABLE_ORDER=$(TABLE_ORDER)))
-$(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
+$(eval $(call stamp,cts,$(STAMPS)/place.sum $(SDC_ALL) constraints/flow.sdc flow/padding.tcl flow/cts_post.tcl flow/clock_root.tcl flow/clock_cells.tcl flow/port_lift.tcl flow/clock_trim.tcl flow/port_registers.tcl,$(CTS_ARGS) $(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sum flow/grt_pre.tcl flow/grt_post.tcl flow/pin_access.tcl $(LAYOUT_HOOKS),$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(STAMPS)/grt.sum,$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl $(LAYOUT_HOOKS),$(ECO_STAMP)))
+$(eval $(call stamp,eco,$(STAMPS)/route.sum flow/extract.tcl flow/routed_read.tcl flow/corner_libraries.tcl flow/eco.tcl flow/clock_eco.tcl flow/clock_cells.tcl flow/reroute.tcl flow/clock_trim.tcl flow/port_registers.tcl $(LAYOUT_HOOKS),$(ECO_STAMP)))
 $(eval $(call stamp,final,$(STAMPS)/eco.sum,$(FINAL_SETTINGS)))
 
 # ---------------------------------------------------------------------------
@@ -194,25 +194,37 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(FLOW) $(KEEP) do-5_2_route do-5_3_fillcell
 
-# Each repair round reads parasitics extracted from the routed database, and
-# the last round's result takes the place of the flow's routed database
-# (ECO_ROUNDS, with the stage's inputs above).
-eco: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
-	rm -rf $(RESULTS)/5_route.* $(RESULTS)/5_4_eco* $(RESULTS)/6_* $(BUILD)/eco
-	mkdir -p $(BUILD)/eco
-	@input=$(RESULTS)/5_3_fillcell.odb; for round in $$(seq $(ECO_ROUNDS)); do \
-	    output=$(RESULTS)/5_4_eco$$round.odb; \
-	    echo "repair round $$round on $$input"; \
-	    EXTRACT_DB=$$input EXTRACT_FOLDER=$(BUILD)/eco/spef$$round \
-	        $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/eco/extract$$round.log 2>&1 \
-	        || { tail -20 $(BUILD)/eco/extract$$round.log; exit 1; }; \
-	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SDC=$(FLOW_MODE_SDC) ECO_SPEF=$(BUILD)/eco/spef$$round \
-	        $(OPENROAD_EXE) -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/eco/eco$$round.log 2>&1 \
-	        || { tail -20 $(BUILD)/eco/eco$$round.log; exit 1; }; \
-	    grep "^eco:" $(BUILD)/eco/eco$$round.log; \
+# Passes on the routed database, each on parasitics extracted from its
+# input: $(call routed_passes,NAME,COUNT,SCRIPT,PREFIX) runs flow/SCRIPT
+# COUNT times from the database named by the shell variable input, writes
+# NAME1.odb and on, leaves input at the last one and shows the log lines
+# that begin with PREFIX.
+define routed_passes
+for pass in $$(seq $(2)); do \
+	    output=$(RESULTS)/5_4_$(1)$$pass.odb; \
+	    echo "$(1) pass $$pass on $$input"; \
+	    EXTRACT_DB=$$input EXTRACT_FOLDER=$(BUILD)/eco/$(1)_spef$$pass \
+	        $(OPENROAD_EXE) -threads $(THREADS) -exit flow/extract.tcl > $(BUILD)/eco/$(1)_extract$$pass.log 2>&1 \
+	        || { tail -20 $(BUILD)/eco/$(1)_extract$$pass.log; exit 1; }; \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_SDC=$(FLOW_MODE_SDC) ECO_SPEF=$(BUILD)/eco/$(1)_spef$$pass \
+	        $(OPENROAD_EXE) -threads $(THREADS) -exit flow/$(3) > $(BUILD)/eco/$(1)$$pass.log 2>&1 \
+	        || { tail -20 $(BUILD)/eco/$(1)$$pass.log; exit 1; }; \
+	    grep "^$(4)" $(BUILD)/eco/$(1)$$pass.log; \
 	    input=$$output; \
 	done
+endef
+
+# The clock passes (CLOCK_ECO_PASSES, none by default) and then the repair
+# rounds (ECO_ROUNDS), each on parasitics extracted from the routed
+# database; the last round's result takes the place of the flow's routed
+# database.
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
+	rm -rf $(RESULTS)/5_route.* $(RESULTS)/5_4_eco* $(RESULTS)/5_4_clock* $(RESULTS)/6_* $(BUILD)/eco
+	mkdir -p $(BUILD)/eco
+	@input=$(RESULTS)/5_3_fillcell.odb; \
+	$(call routed_passes,clock,$(CLOCK_ECO_PASSES),clock_eco.tcl,clock eco:); \
+	$(call routed_passes,eco,$(ECO_ROUNDS),eco.tcl,eco:)
 	cp $(RESULTS)/5_4_eco$(ECO_ROUNDS).odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
@@ -418,12 +430,18 @@ mutant-open-proofs:
 # to copies in build/q. Its layout is built by the same scripts in
 # build/q-flow, within the base's die, pins and pin order, with the base's
 # clock trim and without the pin access tries and the narrowed global-route
-# repair. The copies are rewritten only where their content
-# changes, since checks beside a run read them.
+# repair. Its routed tree comes out later against the estimates than the
+# base's (0.10 ns at the port registers' mean and 0.18 ns at the latest
+# sink, against -0.01 and 0.05 ns, run clock-port-lift), so its root
+# delays stop at a lower limit, which left it with none, and its port
+# registers are lifted towards a lower mean under a limit of their own
+# (run clock-port-lift-q). The copies are rewritten only where their
+# content changes, since checks beside a run read them.
 Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
             BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=8 \
-            PIN_ACCESS_ROUNDS=0 GRT_REPAIR_FAILING=0 TABLE_ORDER=entry
+            PIN_ACCESS_ROUNDS=0 GRT_REPAIR_FAILING=0 TABLE_ORDER=entry \
+            CLOCK_ROOT_LIMIT=3.80 CLOCK_PORT_LIMIT=3.83 CLOCK_PORT_LIFT=3.72
 Q_STAGES := synth equiv equiv-routed sim sim-broken floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency

@@ -6,13 +6,15 @@
 # is also the specification's limit on insertion delay. A chain of clock
 # delay cells between each clock port and its tree moves every sink of the
 # tree together until the mean arrival at the port registers lies in
-# [LOW, HIGH] and no sink arrives after LIMIT. The limit lies past 4.0 ns
-# because the trim of each repair round (flow/clock_trim.tcl) brings the
-# latest sinks of clk earlier on the routed layout, but can only do so
-# while the port registers' mean stays in its window.
+# [LOW, HIGH] and no sink arrives after LIMIT (CLOCK_ROOT_LIMIT). Where
+# no cell fits, the chain stops short and the port lift
+# (flow/port_lift.tcl) lifts the port registers alone. The limit holds the
+# latest sink by estimates with the allowances below; it once stood at
+# 4.10 ns, past the specification's 4.0 ns, for a trim of the repair
+# rounds that is now off.
 set low    3.72
 set high   3.95
-set limit  4.10
+set limit  $::env(CLOCK_ROOT_LIMIT)
 
 # Placement estimates miss what routing adds to each tree at the slow
 # corner, at the clk port registers and at the latest sink, and on
@@ -39,6 +41,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 source flow/port_registers.tcl
+source flow/clock_cells.tcl
 
 # ---------------------------------------------------------------------------
 # Arrivals
@@ -104,21 +107,6 @@ proc measure {register_pins macro_pins clock scene} {
 # ---------------------------------------------------------------------------
 # Delay chains
 # ---------------------------------------------------------------------------
-
-# Takes a delay cell out again and joins its loads back to its input net.
-proc remove_delay {block name} {
-    set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
 
 set registers [port_registers $block]
 puts "clock root: [llength $registers] port registers"

@@ -18,7 +18,9 @@
 # mean already under the floor, a try is kept if it narrows the gap
 # between the latest sink and the mean, for the tree step, whose delay
 # cells at the root (flow/clock_root.tcl) then lift the whole tree into the
-# window. It stops when the latest sink meets the target or no try helps.
+# window. It stops when the latest sink meets the target or no try helps;
+# with LIFT at 2, when the latest sink meets the target once the root
+# delays have lifted the mean to the floor (trim::lifted).
 #
 # Arrivals are taken at the slow scene midway between early and late, as
 # the routed clock report takes them. Procedures: trim_clock CLOCK TARGET
@@ -39,6 +41,39 @@ namespace eval trim {
         bufinv {8 16}
         sdlclkp {1 2 4}
     }
+}
+
+# With trim::longest set to a length in um, a cell whose input or output
+# net spans more than that is left as it is (trim::span), since a larger
+# cell moves when it is legalized again and both its nets are then routed
+# again.
+namespace eval trim {
+    variable longest ""
+}
+
+# the larger of the half perimeters of the boxes round the pins of a
+# cell's input and output nets, in um
+proc trim::span {name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    set widest 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign {1e18 1e18 -1e18 -1e18} x0 y0 x1 y1
+        foreach other [$net getITerms] {
+            set box [[$other getInst] getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set widest [expr {max($widest, double($x1 - $x0 + $y1 - $y0) / $dbu)}]
+    }
+    return $widest
 }
 
 # midway arrival of the rising edge of CLOCK at PIN, slow scene, by the
@@ -328,6 +363,21 @@ proc trim::worst_slew {group} {
     return $worst
 }
 
+# The latest sink as it will stand once the root delays have lifted the
+# port registers' mean to LOW, with LIFT at 2; else the latest sink.
+proc trim::lifted {latest low lift} {
+    lassign [figures] mean
+    return [expr {$lift == 2 ? $latest + max(0.0, $low - $mean) : $latest}]
+}
+
+# {port registers' mean, latest sink} by the arrivals of the last refresh
+proc trim::figures {} {
+    variable port_sum
+    variable late
+    variable port
+    return [list [expr {$port_sum() / [array size port]}] $late()]
+}
+
 proc trim_clock {clock target low {slew ""} {lift 0}} {
     foreach table {below parent_of input loads kid time late early port port_sum port_count} {
         array unset trim::$table
@@ -373,7 +423,7 @@ proc trim_clock {clock target low {slew ""} {lift 0}} {
         [llength $all] $latest [get_full_name $sink] $ports [expr {$trim::port_sum() / $ports}]]
     # Each kept try brings one sink earlier and no sink later than the
     # latest; the count of tries is bounded all the same.
-    for {set step 0} {$latest > $target && $step < 200} {incr step} {
+    for {set step 0} {[trim::lifted $latest $low $lift] > $target && $step < 200} {incr step} {
         # Moves: each cell on the path alone, and with those of its
         # siblings whose own sinks end after the target, since a larger
         # cell slows its siblings through their common driver.
@@ -381,6 +431,9 @@ proc trim_clock {clock target low {slew ""} {lift 0}} {
         foreach name [trim::path $sink] {
             # the delay cells at the root are fixed
             if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+                continue
+            }
+            if {$trim::longest ne "" && [trim::span $name] > $trim::longest} {
                 continue
             }
             set parent $trim::parent_of($name)

@@ -21,14 +21,20 @@ estimate_parasitics -placement
 # clock-trim: 0.372 ns at the latest sink (3.557 to 3.929 ns) and 0.240 ns
 # at the port registers' mean (3.503 to 3.743 ns). The root delays below
 # then lift the port registers again if the trim took them under their
-# window.
+# window. With CLOCK_TRIM_STOP set to "lifted" the trim goes on until the
+# latest sink meets the target once the mean is lifted to the floor, which
+# narrows the tree further by estimates (run clock-lift-root).
 if {$::env(CLOCK_TRIM_TARGET) ne "none"} {
     source flow/clock_trim.tcl
-    trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.372}] [expr {$::env(CLOCK_TRIM_LOW) - 0.240}] "" 1
+    trim_clock clk [expr {$::env(CLOCK_TRIM_TARGET) - 0.372}] [expr {$::env(CLOCK_TRIM_LOW) - 0.240}] "" \
+        [expr {$::env(CLOCK_TRIM_STOP) eq "lifted" ? 2 : 1}]
     estimate_parasitics -placement
 }
 
 source flow/clock_root.tcl
+if {$::env(CLOCK_PORT_LIFT) ne "none"} {
+    source flow/port_lift.tcl
+}
 
 # ---------------------------------------------------------------------------
 # Timing repair

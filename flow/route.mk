@@ -2,6 +2,8 @@
 # route.mk  Flow settings from clock tree to final layout
 # ===========================================================================
 
+comma := ,
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -35,7 +37,29 @@ export HOLD_SLACK_MARGIN  = 0.04
 # estimates (run clock-trim-centre). "none" leaves the tree as built.
 export CLOCK_TRIM_TARGET ?= 3.90
 export CLOCK_TRIM_LOW    ?= 3.72
-CLOCK_TRIM = trim=$(CLOCK_TRIM_TARGET),$(CLOCK_TRIM_LOW)
+# "latest" stops the tree step's trim once the latest sink meets the target
+# by estimates, "lifted" once it meets it with the mean lifted to the
+# floor, which narrows the tree further: the base's from 0.237 to 0.169 ns
+# by estimates (run clock-lift-root).
+export CLOCK_TRIM_STOP   ?= lifted
+# The root delays add no cell that would take the latest sink past
+# CLOCK_ROOT_LIMIT, by estimates with routing's allowance
+# (flow/clock_root.tcl). Then the leaf buffers of the port registers get
+# delay cells that lift the port registers' mean towards CLOCK_PORT_LIFT,
+# with no sink of a lifted leaf past CLOCK_PORT_LIMIT (flow/port_lift.tcl);
+# "none" adds none, and the root limit was 4.10 ns without them. The
+# routed trees lay 0.31 to 0.33 ns from the port registers' mean to the
+# latest sink, more than the 0.3 ns that their window and the 4.0 ns limit
+# leave (runs make-signoff-mends and clock-lift-root); with the port
+# registers lifted they lie 0.21 ns (base) and 0.10 ns (final revision)
+# apart (runs clock-port-lift and clock-port-lift-q). The final revision's
+# settings are on its make line.
+export CLOCK_ROOT_LIMIT  ?= 3.93
+export CLOCK_PORT_LIFT   ?= 3.80
+export CLOCK_PORT_LIMIT  ?= $(CLOCK_ROOT_LIMIT)
+CLOCK_TRIM = trim=$(CLOCK_TRIM_TARGET),$(CLOCK_TRIM_LOW)$(if $(filter-out latest,$(CLOCK_TRIM_STOP)),$(comma)$(CLOCK_TRIM_STOP))$(if \
+             $(filter-out 4.10,$(CLOCK_ROOT_LIMIT)),$(comma)root=$(CLOCK_ROOT_LIMIT))$(if \
+             $(filter-out none,$(CLOCK_PORT_LIFT)),$(comma)lift=$(CLOCK_PORT_LIFT)$(comma)$(CLOCK_PORT_LIMIT))
 
 CTS_SETTINGS = $(SKIP_CTS_REPAIR_TIMING) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_MODE_SDC) \
                $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CLOCK_TRIM)
@@ -105,7 +129,24 @@ export ECO_SETUP_SLACK_MARGIN = 0.05
 # limit (runs mends-lift and mends-lift-q), so the rounds leave the tree as
 # the tree step built it.
 export ECO_CLOCK_TRIM ?= 0
-ECO_SETTINGS = $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(CLOCK_TRIM) eco_trim=$(ECO_CLOCK_TRIM)
+# Clock passes on the routed database before the repair rounds
+# (flow/clock_eco.tcl), 0 for none. A pass whose extraction has the latest
+# clk sink after TARGET or the port registers' mean before FLOOR gives the
+# delay cell at the root the master, or none, that leaves the most room to
+# both. The repair rounds and the fill then added 0.041 to 0.078 ns to the
+# latest sink and 0.045 to 0.050 ns to the mean (runs clock-lift-root and
+# clock-port-lift), so TARGET and FLOOR keep the clock report's 4.0 ns and
+# 3.7 ns with about 0.02 ns to spare. With CLOCK_ECO_TRIM at 1 a pass first
+# trims the latest sinks (flow/clock_trim.tcl); the trim's nets, routed
+# again among the others, came out up to half as long again, and the
+# latest sink went from 4.013 to 4.567 ns (run clock-eco-trim), so it is
+# off.
+export CLOCK_ECO_PASSES ?= 2
+export CLOCK_ECO_TARGET ?= 3.90
+export CLOCK_ECO_FLOOR  ?= 3.68
+export CLOCK_ECO_TRIM   ?= 0
+ECO_SETTINGS = $(strip $(ECO_HOLD_SLACK_MARGIN) $(ECO_SETUP_SLACK_MARGIN) $(CLOCK_TRIM) eco_trim=$(ECO_CLOCK_TRIM) \
+               $(if $(filter-out 0,$(CLOCK_ECO_PASSES)),clock_eco=$(CLOCK_ECO_PASSES)$(comma)$(CLOCK_ECO_TARGET)$(comma)$(CLOCK_ECO_FLOOR)$(comma)$(CLOCK_ECO_TRIM)))
 
 # ---------------------------------------------------------------------------
 # Finish

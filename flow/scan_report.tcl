@@ -3,14 +3,7 @@
 # ===========================================================================
 
 # environment: RESULTS (flow results), REPORTS (output folder)
-set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
-
-define_corners slow fast
-read_liberty -corner slow $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $sram
-read_liberty -corner fast $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $sram
+source flow/corner_libraries.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(RESULTS)/3_place.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
