@@ -47,7 +47,8 @@ set_timing_derate -late  1.10 -cell_delay $sram
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the port registers.
+# Budgets count from the clock arrival of the register nearest the mean
+# arrival of all the clock's registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]

@@ -35,9 +35,13 @@ proc port_leaves {register_pins} {
     return $groups
 }
 
-# mean and latest arrival of pins, with the clock's routing allowances
+# mean and latest arrival of pins, with the clock's routing allowances at
+# the slow scene
 proc pin_figures {pins clock scene} {
-    lassign [dict get $::routing_allowance $clock] allowance late_allowance
+    lassign {0.0 0.0} allowance late_allowance
+    if {$scene eq "slow"} {
+        lassign [dict get $::routing_allowance $clock] allowance late_allowance
+    }
     set total 0.0
     set latest -1e9
     foreach pin $pins {

@@ -8,8 +8,14 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 source flow/corner_libraries.tcl
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+# The parasitics come in before the constraints: the port budgets count
+# from the register whose clock arrival lies nearest the tree's mean, which
+# the constraints choose when they are read. Read before the parasitics,
+# they chose it by arrivals without wires, and the repair rounds of run
+# clock-port-lift-q passed an input path that sign-off, which chose by the
+# extracted arrivals, found 0.019 ns short.
 source $platform/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF)/slow.spef
 read_spef -corner fast $::env(ECO_SPEF)/fast.spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
