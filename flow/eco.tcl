@@ -77,6 +77,44 @@ proc upsize_slew_drivers {names} {
 
 set near [slew_drivers $slew_limit]
 
+# The sign-off command holds clock pins to 150 ps of slew at the typical
+# corner, which the flow does not time. In run clock-port-lift-q a leaf
+# net of 24 sinks and 298 um behind a buf_8 read 166 ps there and
+# 0.306 ns here at the slow corner, while no clock pin of the base passed
+# 0.207 ns. The driver of each clock net with a register or SRAM clock pin
+# over 0.25 ns here is given the next drive strength with the others
+# above; the tree's inner pins are left to the limit of the whole design.
+set clock_slew 0.25
+proc clock_slew_drivers {block limit} {
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [sta::db_to_sta_pin $iterm]
+            if {[$iterm isOutputSignal]} {
+                if {![[$iterm getInst] isDoNotTouch]} {
+                    set driver [get_full_name [get_cells -of_objects $pin]]
+                }
+            } elseif {[get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock]} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$driver ne "" && $worst > $limit} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+foreach name [clock_slew_drivers $block $clock_slew] {
+    if {$name ni $near} {
+        lappend near $name
+    }
+}
+
 # A round whose input meets setup and hold and has no net near the slew
 # limit changes nothing, so the rounds end on a layout that the last
 # extraction checked. In run mends-no-trim the last round's
