@@ -109,6 +109,59 @@ proc clock_slew_drivers {block limit} {
     }
     return $drivers
 }
+# The timer gives no slew to a net whose value is constant, but the
+# sign-off command checks it. In run clock-port-lift-q a 618 um net of a
+# buffer chain from a tie cell, driven by a buf_6, read 0.502 ns there. A
+# buffer or inverter under size 12 on such a chain that drives more than
+# 400 um of wire is given the next drive strength with the others above.
+proc tied {inst} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        if {[string match *__conb_* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        if {![regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set driver ""
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+proc tied_drivers {block longest} {
+    set drivers {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [$wire getLength] < $longest * 1000} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]
+                && [regexp {__(buf|inv|clkbuf|clkinv)_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> kind size]
+                && $size < 12 && [tied [$iterm getInst]]} {
+                lappend drivers [[$iterm getInst] getName]
+            }
+        }
+    }
+    return $drivers
+}
+foreach name [tied_drivers $block 400] {
+    if {$name ni $near} {
+        lappend near $name
+    }
+}
+
 foreach name [clock_slew_drivers $block $clock_slew] {
     if {$name ni $near} {
         lappend near $name
