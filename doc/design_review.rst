@@ -200,11 +200,13 @@ The findings are listed below, serious ones first.
        a port register clocked earlier or later loses the difference.
      - serious
      - The port registers of both clocks are balanced to the neighbours'
-       assumed arrival of 4.0 ns at the slow corner (3.7 to 4.0 ns) by delay
-       cells at the tree roots, and the fast-corner arrival is stated.
-     - clock report of run route-full: ``ring_clk`` port registers at
-       3.943 ns; ``clk`` port registers at 4.100 ns (missed, listed in the
-       pending list)
+       assumed arrival of 4.0 ns at the slow corner (their mean 3.7 to
+       4.0 ns, no sink after 4.0 ns) by delay cells at the tree roots and,
+       for ``clk``, ahead of the port registers' leaf buffers, and the
+       fast-corner arrival is stated.
+     - clock report of run make-signoff-lift: ``clk`` port registers at
+       3.733 ns (base) and 3.804 ns (final revision), latest sinks 3.947
+       and 3.933 ns; ``ring_clk`` port registers at 3.839 and 3.752 ns
    * - R25
      - A ring update is in flight when ``rst_n`` falls alone, before the
        ring side has seen an acknowledge. The request stays high through the

@@ -56,29 +56,33 @@ The block has two clocks, which must be treated as asynchronous to each other.
 The budgets of the block's ports assume that the neighbours' port registers
 are clocked 4.0 ns after the clock's source at the slow corner and 1.5 ns
 after it at the fast corner. The block's own port registers are balanced to
-the same arrivals. The routed arrivals of both revisions, from the project's
-clock report on the extracted layouts (base: run closure-trim; final
-revision: run q-signoff), are listed below.
+the same arrivals: their mean lies between 3.7 and 4.0 ns at the slow
+corner, and no sink of either clock arrives after 4.0 ns. The sign-off
+timing counts each port budget from the register whose arrival lies
+nearest the mean of all of that clock's registers, which lies before the
+port registers' mean, since the ``clk`` port registers are lifted by delay
+cells ahead of their leaf buffers. The routed arrivals of both revisions,
+from the project's clock report on the extracted layouts of run
+make-signoff-lift, are listed below.
 
 ======================================  ==================  ==================
 arrival at the slow corner (fast)       base revision       final revision
 ======================================  ==================  ==================
-``clk`` port registers, mean            3.734 ns (1.371)    3.745 ns (1.354)
-``clk`` port registers, range           3.604 to 3.851 ns   3.592 to 3.934 ns
-``clk`` latest sink                     3.873 ns            3.935 ns
-``clk`` latest SRAM clock pin           3.837 ns            3.907 ns
-``ring_clk`` port registers, mean       3.854 ns (1.451)    3.803 ns (1.440)
-``ring_clk`` latest sink                3.861 ns            3.808 ns
+``clk`` port registers, mean            3.733 ns (1.351)    3.804 ns (1.351)
+``clk`` port registers, range           3.628 to 3.895 ns   3.396 to 3.900 ns
+``clk`` registers, mean                 3.670 ns (1.325)    3.654 ns (1.300)
+``clk`` latest sink                     3.947 ns            3.933 ns
+``clk`` latest SRAM clock pin           3.830 ns            3.649 ns
+``ring_clk`` port registers, mean       3.839 ns (1.445)    3.752 ns (1.421)
+``ring_clk`` latest sink                3.842 ns            3.754 ns
 ======================================  ==================  ==================
 
-Every sink of both revisions arrives within the 4.0 ns limit. The base
-revision's figures are those of its layout since the clock trim (run
-closure-trim); release 1.0 carries the base's earlier layout, whose latest
-``clk`` sinks, a register and an SRAM clock pin inside the block, lay up to
-0.057 ns beyond the limit, with the port registers at 3.896 ns (1.429 ns
-at the fast corner). The two revisions' ``clk`` port registers now arrive
-within 0.011 ns of each other on average, so a chip that swaps the
-revisions keeps its port budgets and hold margins.
+Every sink of both revisions arrives within the 4.0 ns limit. Release 1.0
+carries the base's earlier layout and the RTL before the mends; its
+figures are in the release record. The two revisions' ``clk`` port
+registers arrive 0.071 ns apart on average at the slow corner and equally
+at the fast one, so a chip that swaps the revisions keeps its fast-corner
+hold margins and moves its slow-corner port budgets by that much.
 
 ==============  ===========  ==================================================
 port            frequency    requirement

@@ -201,14 +201,17 @@ max transition                0.5 ns    0.5 ns    the SRAM's own input limit
 4.2 Port budgets, drivers and loads
 -----------------------------------
 
-Every budget counts from the mean clock arrival at the port registers, so the
-budgets hold once the neighbours' insertion delay matches the block's own.
-Because sign-off moves the neighbours' clock with the block's own, the port
-registers of both clocks are balanced to the arrival that the neighbours are
-told to assume, 4.0 ns at the slow corner. A chain of clock delay cells at
-each tree root moves every sink together until the mean arrival at the port
-registers lies between 3.7 and 4.0 ns at the slow corner, with no sink later
-than 4.0 ns. The neighbours are told to assume 1.5 ns at the fast corner,
+Every budget counts from the clock arrival of the register that lies nearest
+the mean arrival of all the clock's registers (the sign-off command's
+reference for port budgets), so the budgets hold once the neighbours'
+insertion delay matches the block's own. Because sign-off moves the
+neighbours' clock with the block's own, the port registers of both clocks
+are balanced to the arrival that the neighbours are told to assume, 4.0 ns
+at the slow corner: their mean lies between 3.7 and 4.0 ns at the slow
+corner, with no sink later than 4.0 ns. A chain of clock delay cells at each
+tree root moves every sink together, and delay cells ahead of the leaf
+buffers of the ``clk`` port registers lift those registers alone, so that
+the port registers can sit later than the rest of the tree. The neighbours are told to assume 1.5 ns at the fast corner,
 which is the arrival that such a tree gives there. An own clock report of
 the routed layout holds both limits. In run route-full the ``ring_clk``
 port registers arrive at 3.943 ns at the slow corner and 1.432 ns at the

@@ -77,3 +77,10 @@ mends-no-trim-q,2026-12-25,129 (final revision),sign-off checks,,,,60,0,,mends_c
 mends-final,2026-12-25,129,sign-off checks,,,,5,0,,mends_closure.rst
 make-signoff-mends,2026-12-25,129,sign-off,0.189,0.000,0.047,5,0,1609004,make_signoff_mends.rst
 make-signoff-mends-q,2026-12-25,129 (final revision),sign-off,0.326,0.000,0.057,60,0,1694413,make_signoff_mends.rst
+clock-eco-trim,2026-12-25,129,routed clock report (latest sink 4.610 ns),,,,,,,clock_closure.rst
+clock-lift-root,2026-12-25,129,routed clock report (latest sink 4.117 ns),0.061,,0.047,,,,clock_closure.rst
+clock-lift-root-q,2026-12-25,129 (final revision),routed clock report (latest sink 4.034 ns),0.064,,0.081,,,,clock_closure.rst
+clock-port-lift,2026-12-25,129,sign-off checks (slack; electrical; clocks),0.219,0.000,0.073,0,0,,clock_closure.rst
+clock-port-lift-q,2026-12-25,129 (final revision),sign-off checks (slack; electrical; clocks),0.245,0.000,0.078,192,0,,clock_closure.rst
+make-signoff-lift,2026-12-25,129,sign-off,0.219,0.000,0.073,0,0,1620380,make_signoff_lift.rst
+make-signoff-lift-q,2026-12-25,129 (final revision),sign-off,0.245,0.000,0.078,192,0,1690270,make_signoff_lift.rst

@@ -13,7 +13,7 @@ from RTL to a merged GDS with hand-off views. A final revision adds the
 RAID-6 Q update (new Q = old Q XOR g^i times the data change, in GF(2^8))
 in the same outline and pinout.
 
-![Routed layout of the base revision, run make-signoff-mends](runs/make_signoff_mends_small.png)
+![Routed layout of the base revision, run make-signoff-lift](runs/make_signoff_lift_small.png)
 
 ## State
 
@@ -39,55 +39,72 @@ it (interface specification, section 5.4).
 Both revisions were laid out again. The first layouts missed sign-off, and
 the flow now builds the tree with a skew bound of 0.44 ns and lifts it by
 delay cells at its root, repairs setup to 0.3 ns before routing, and ends
-its repair rounds on a clean extraction (`runs/mends_closure.rst`).
-`make signoff` ran as one command on commit `f466b9e` in the clone of its
-CI dry run (run `make-signoff-mends`, `runs/make_signoff_mends.rst`). The
-sign-off command ended in **SIGNOFF PASS** on the base with 29 checks
-passed, and **SIGNOFF PASS** on the final revision with 30. Every own check passed except
-one in each revision: the clock report's latest `clk` sink lies over the
-specification's 4.0 ns limit, at 4.069 ns in the base and 4.229 ns in
-the final revision, while the port registers lie inside their window
-(3.740 and 3.946 ns). `signoff/pending` lists both. So the design is not
-signed off: the mends are laid out, and the closure of the clock report
-is open.
+its repair rounds on a clean extraction (`runs/mends_closure.rst`). Those
+layouts passed sign-off, but their latest `clk` sinks lay past the
+specification's 4.0 ns limit (4.069 and 4.229 ns, run
+`make-signoff-mends`). The routed trees spread from the port registers'
+mean to the latest sink by more than the port window and the limit leave.
+The port registers, which mostly share leaf nets among themselves, are now
+lifted by delay cells ahead of their leaf buffers, while the root delays
+stop at a limit on the latest sink; two passes on the routed layout can
+change the root cell; and the repair rounds read the extracted parasitics
+before the constraints (so that they time the port budgets from the same
+register as sign-off), size up clock drivers whose sinks read over
+0.25 ns and buffers on long chains from tie cells, which the flow's timer
+does not time (`runs/clock_closure.rst`). `make signoff` ran as one
+command on commit `9c43464` in the clone of the CI dry run of commit
+`4b73d36` (run `make-signoff-lift`, `runs/make_signoff_lift.rst`).
+The sign-off command ended in **SIGNOFF PASS** on the base with 29 checks
+passed, and **SIGNOFF PASS** on the final revision with 30, its frozen
+check against the base's new layout included, and every own check passed
+in both, the clock report too: the latest `clk` sink at 3.947 ns (base)
+and 3.933 ns (final revision), the port registers at 3.733 and 3.804 ns.
+`signoff/pending` lists no miss. Scripts that these layouts do not use
+stay in the tree, off: the trim in the repair rounds (`ECO_CLOCK_TRIM=1`,
+on by default at commit `ae838e7`, where it built the layouts of run
+`make-signoff`) and the trim in the clock passes (`CLOCK_ECO_TRIM=1`, run
+`clock-eco-trim`).
 
 The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
 order, SRAM places and supply grid, and the frozen check holds it to the
-base's new layout. Since this layout its build takes the base's clock trim
-at the tree step; the padding tries stay off for it.
+base's new layout. Its build takes the base's clock trim at the tree step
+with its own limits for the root delays and the port lift, and repairs
+setup to 0.4 ns before routing; the padding tries stay off for it.
 
 ## Targets and results
 
-Figures of both revisions come from run `make-signoff-mends` on commit
-`f466b9e` (record `runs/make_signoff_mends.rst`), unless another run is
-named; its layouts are those of CI on that commit. Sign-off figures of both
+Figures of both revisions come from run `make-signoff-lift` on commit
+`9c43464` (record `runs/make_signoff_lift.rst`), unless another run is
+named. Its base layout is the one that CI built on commit `4b73d36`; the
+final revision's differs from that by two buffers sized up on a chain
+from a tie cell (commit `9c43464`). Sign-off figures of both
 are in `runs/signoff.csv`. Limits are those of the specification, as
 locked in `signoff/stromac.limits.toml` and derived in `doc/plan.rst`.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 29 checks; release 1.0 (RTL before the mends): PASS, 30 checks (`release-base`, `--release`) | PASS, 30 checks; release 1.0: PASS, 31 checks (`release-q`, `--release`) |
-| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.189 ns (func), +1.623 ns (shift) | +0.326 ns (func), +1.728 ns (shift) |
-| hold slack, ff 1.95 V -40 C | not negative | +0.047 ns | +0.057 ns |
+| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.219 ns (func), +0.720 ns (shift) | +0.245 ns (func), +0.404 ns (shift) |
+| hold slack, ff 1.95 V -40 C | not negative | +0.073 ns | +0.078 ns |
 | slew and load | within limits (0.5 ns) | no miss | no miss |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | 5 tracks on 5 edges after the antenna repair and the padding tries (open, CI on `f466b9e`); the router clears them | 60 tracks on 60 edges (open) |
+| global-route overflow | none | none at the end, after the antenna repair and one padding try | 192 tracks on 176 edges (open); the router clears them |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
-| static IR drop, workload | at most 3% per rail | 0.078% (1.41 mV) | 0.094% (1.70 mV) |
-| power, workload | not bounded | 343.2 mW (clock 47.6 mW) | 345.0 mW (clock 45.9 mW) |
-| clock insertion delay, ss | at most 4.0 ns | `clk` 4.069 ns (missed, listed), `ring_clk` 3.914 ns | `clk` 4.229 ns (missed, listed), `ring_clk` 3.887 ns |
-| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.740 ns, `ring_clk` 3.910 ns | `clk` 3.946 ns, `ring_clk` 3.884 ns |
-| port register arrival, ff | stated 1.5 ns | 1.350 ns and 1.467 ns | 1.411 ns and 1.449 ns |
+| static IR drop, workload | at most 3% per rail | 0.078% (1.41 mV) | 0.093% (1.67 mV) |
+| power, workload | not bounded | 343.9 mW (clock 48.3 mW) | 345.4 mW (clock 46.2 mW) |
+| clock insertion delay, ss | at most 4.0 ns | `clk` 3.947 ns, `ring_clk` 3.842 ns | `clk` 3.933 ns, `ring_clk` 3.754 ns |
+| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.733 ns, `ring_clk` 3.839 ns | `clk` 3.804 ns, `ring_clk` 3.752 ns |
+| port register arrival, ff | stated 1.5 ns | 1.351 ns and 1.445 ns | 1.351 ns and 1.421 ns |
 | RAID-5 update interval | at most 512 cycles | 512 | 512 |
-| RAID-6 update interval, sustained | at most 768 cycles | - | 768 (simulator run of `make-signoff-mends`) |
-| mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 (simulator run of `make-signoff-mends`) |
+| RAID-6 update interval, sustained | at most 768 cycles | - | 768 (bench of `make-signoff-lift`) |
+| mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 (bench of `make-signoff-lift`) |
 | verdict latency | at most 4 cycles | 3 at most | 3 at most |
 | RTL coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 (survivor 27 unreachable by reading, its proof undecided) |
-| bench simulation time | 40 s together (sign-off command's guide) | 13.8 s | 28.5 s |
+| bench simulation time | 40 s together (sign-off command's guide) | 14.2 s | 24.2 s |
 | cells | about 85,000 (base), about 90,100 (final) | 85,311 by synthesis | 90,157 by synthesis |
-| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 51.90%; middle band 79.0% after routing | 54.32%; middle band 83.3% after routing (limit 87%) |
+| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 51.90%; middle band 79.6% after routing | 54.32%; middle band 83.1% after routing (limit 87%) |
 | scan chains | 16, by domain | 15 on `clk` (2,260 or 2,261 flops), 1 on `ring_clk` (125), flushed | 15 on `clk` (2,360 or 2,361), 1 on `ring_clk` (125), flushed |
 | equivalence of the routed netlist | proved | proved | proved |
 
@@ -104,38 +121,37 @@ floorplan, power grid, pins, the hazard table placed as arrays and the SRAM
 capture registers beside their pins; sixteen scan chains; clock tree,
 global and detailed routing, repair rounds on the routed database, fill,
 GDS and hand-off views of both revisions; routed equivalence, scan shift
-and reset checks of both; the port registers' window in both revisions;
-both revisions in `make signoff`, `make handoff` and CI, CI with the
-sign-off command's routed checks on both layouts; the bench runs within
-the sign-off command's 40 s guide (13.8 s for the base in run
-`make-signoff-mends`, 28.5 s for the final revision).
+and reset checks of both; the clock report of both revisions (port
+registers' window and the 4.0 ns limit on every sink); the base's global
+route without overflow at its end; both revisions in `make signoff`,
+`make handoff` and CI, CI with the sign-off command's routed checks on both
+layouts; the bench runs within the sign-off command's 40 s guide
+(14.2 s for the base in run `make-signoff-lift`, 24.2 s for
+the final revision).
 
 Open:
 
-- The clock report's latest `clk` sink misses the specification's 4.0 ns
-  limit: 4.069 ns in the base and 4.229 ns in the final revision (run
-  `make-signoff-mends`). The trees of the mended RTL's layouts lie 0.33 ns
-  from the port registers' mean to their latest sink, more than the 0.3 ns
-  that the window and the limit leave. The repair rounds' trim, which
-  closed this on the layout before the mends (3.873 ns, run
-  `make-signoff`), now moved clock wires that came out later and slower
-  when routed again, so it is off. The tries and their results are in
-  `runs/mends_closure.rst`. The rounds' trim stays in the scripts
-  (`ECO_CLOCK_TRIM=1`); at commit `ae838e7`, where it always ran, it
-  built the layouts of run `make-signoff`.
-- Global routing ends over the derated capacity in both revisions, and the
-  router clears it (0 violations): in the base 5 tracks on 5 edges after
-  the antenna repair and the padding tries, in the final revision 60 tracks
-  on 60 edges (CI on commit `f466b9e`). The narrowed repair on the global
-  routes and the descriptor entries in the read tree's order
-  (`GRT_REPAIR_FAILING`, `TABLE_ORDER`, off by default) were tried on the
-  layout before the mends (runs `grt-failing`, `table-tree`,
-  `signoff-tree`) and not since.
+- Global routing of the final revision ends over the derated capacity, and
+  the router clears it (0 violations): 192 tracks on 176 edges (run
+  `make-signoff-lift`; 60 on 60 in run `make-signoff-mends`). Its build
+  has no padding tries. The base's ends with none after one padding try.
+- The final revision's earliest `clk` port registers arrive at 3.396 ns at
+  the slow corner, 0.3 ns before the port window's low edge: the window
+  holds the mean (3.804 ns), and the leaves of those registers could not
+  be lifted without taking another sink of theirs past the lift's limit.
+  The sign-off timing counts the port budgets from the register nearest
+  the mean of all registers (3.654 ns), and passes.
+- The flow's timer does not time constant nets, and the flow holds the
+  clock pins' slew at the typical corner only through a bound at the slow
+  corner; both were found by the sign-off command on a try of the final
+  revision and are now covered by rules in the repair rounds whose
+  thresholds (0.25 ns at the slow corner, 400 um on a tie chain) come from
+  that one layout.
 - The flow puts no buffer at the scan inputs: the input ports are buffered
   at the floorplan, before the chains are stitched, and every `scan_in`
   port has a buffer only where a repair put one, which the sign-off
   command's port-buffer item needs. It passed in both revisions of run
-  `make-signoff-mends`, and failed once before (run `signoff-tree`).
+  `make-signoff-lift`, and failed once before (run `signoff-tree`).
 - A sector cut short without TLAST and followed at once by another sector:
   the first beat of the next sector ends the short sector as a beat of
   another TID or TUSER, and is discarded with the rest of its own sector,
@@ -185,16 +201,19 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. On commit `af95212` it took 22.9 minutes
+counts passed and failed steps. On commit `4b73d36` it took 25.2 minutes
 on this machine, on a fresh clone with an empty home folder (`ci: 25
-passed, 0 failed`): the base's flow 434 s and its routed checks 849 s
-after it, the final revision's flow 488 s beside the base's and its
-routed checks 869 s after it, with both routed DEFs byte-equal to those of
-run `make-signoff-mends`. Its memory in use peaked at 44.7 GB of this
-machine's 47 GB. With eight jobs for each revision's timing checks
+passed, 0 failed`): the base's flow 521 s and its routed checks 804 s and
+619 s after it, the final revision's flow 673 s beside the base's and its
+routed checks 834 s and 629 s after it, with both routed DEFs byte-equal
+to those of the runs that chose the settings (record 'Closure of the
+clock report on the mended RTL's layouts'). The later commit `9c43464`
+adds a rule to the repair rounds that changes the final revision's layout
+by two buffers; CI was not run on it here, and `make signoff` rebuilt both
+layouts on it. On commit `af95212` the memory in use peaked at 44.7 GB of
+this machine's 47 GB; with eight jobs for each revision's timing checks
 (commit `1f976d2`) the memory ran short and the router's check of one
-tile in each revision ran past its 30 minutes, which failed CI; on commit
-`f466b9e` the same settings had passed in 26.8 minutes.
+tile in each revision ran past its 30 minutes, which failed CI.
 
 `make signoff` rebuilds both revisions, writes both revisions' hand-off
 views, and runs one whole sign-off run at a time (renewing
@@ -204,8 +223,8 @@ the final revision the SRAM places against the base), the clock report
 (insertion delay and port register arrival), scan shift on the routed
 netlist and on a broken copy, the four-state reset check on the RTL, on the
 routed netlist and on a broken copy, verdict latency, the bench runs in
-the simulator with `make sim-broken`, and routed equivalence. A whole sign-off run took 45 minutes for the base and 49 minutes for
-the final revision on this machine (run `make-signoff-mends`), most of it
+the simulator with `make sim-broken`, and routed equivalence. A whole sign-off run took 37 minutes for the base and 44 minutes for
+the final revision on this machine (run `make-signoff-lift`), most of it
 in DRC, and needs about 30 GB. `make release` runs the sign-off command's
 release bars on both revisions.
 
