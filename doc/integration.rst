@@ -153,6 +153,10 @@ and then offer nothing more for it. A beat offered before its entry's start
 message is taken and dropped (interface specification, sections 5.2 and
 5.4).
 
+A DMA that stops a sector or host transfer partway, without its TLAST beat,
+can go on at once with the next one. The first beat of the next one ends the
+cut one, and only the cut one's entry fails.
+
 3.4 RAID-6 updates (final revision)
 -----------------------------------
 

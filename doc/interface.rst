@@ -337,7 +337,8 @@ that has not yet sent them, and in the final revision the old Q sector after
 the old parity sector of a RAID-6 entry. For the host stream it is the host
 transfer of every started entry that has not yet sent it. At most two entries
 wait on each stream. A first beat is the first beat after the end of a core
-reset or after a beat with TLAST, or a beat that ends a discard. The port
+reset or after a beat with TLAST, a beat that ends a sector early because its
+TID or TUSER differs from the sector's, or a beat that ends a discard. The port
 matches every first beat by TID (and TUSER on the drive read stream) against
 the expected sectors, as listed below.
 
@@ -363,28 +364,37 @@ checks and outcomes are listed below.
 =======================================  =========================================
 case                                     outcome
 =======================================  =========================================
-TID or TUSER differs from the sector's   error, the sector ends, the beat is
-                                         dropped, and a discard begins
+TID or TUSER differs from the sector's   error, the sector ends before the
+                                         beat, and the beat is matched as a
+                                         first beat
 TLAST before the sector's last beat      error, and the sector ends at that beat
 no TLAST on the sector's last beat       error, the sector ends at that beat, and
                                          a discard begins
 =======================================  =========================================
 
-A beat that ends a sector early, or a last beat without TLAST, is kept. A
-discard takes the TID (and on the drive read stream the TUSER) of the beat
-that began it, which is the dropped beat or the last beat without TLAST, and
-drops the beats that carry them through the next TLAST. A beat with another
-TID or TUSER ends the discard at once and is matched as a first beat. After
-the discard the stream is back in step, so one malformed sector fails only its
-own entry. A host transfer is checked in the same way, with its last beat at
-(count less one + 1) x 32 - 1.
+A beat with TLAST that ends a sector early, or a last beat without TLAST, is
+kept. A discard takes the TID (and on the drive read stream the TUSER) of the
+beat that began it, which is a dropped first beat or the last beat without
+TLAST, and drops the beats that carry them through the next TLAST. A beat
+with another TID or TUSER ends the discard at once and is matched as a first
+beat, and so does a beat that the first expected sector matches. Such a beat
+can only belong to a command that started on the same entry index after the
+discard began. A host transfer is checked in the same way, with its last beat
+at (count less one + 1) x 32 - 1.
+
+The stream is thus back in step at the first beat of the next sector, so a
+sector that is cut short, ends early or runs long fails only its own entry.
+The port cannot tell a single beat with another TID or TUSER inside a sector
+from the first beat of a sector that follows a cut. That beat ends the sector
+and is matched as a first beat, so an expected sector that it matches fails
+too, at the next beat of the interrupted sector.
 
 The port keeps taking beats while it drops or discards them. Because
 ``tready`` comes from a register that follows the port's decisions, it can be
-low for up to four cycles at the start of a drop, a discard or a skip. In the
-final revision it can stay low longer while a first beat waits for a parity
-buffer, and the beats behind that beat are checked only once it moves on
-(section 5.6). After an error the port can take up to three beats more than
+low for up to four cycles at the start of a drop, a discard or a skip, and
+after a beat of another sector. In the final revision it can stay low longer
+while a first beat waits for a parity buffer, and the beats behind that beat
+are checked only once it moves on (section 5.6). After an error the port can take up to three beats more than
 the started entries await before its count of awaited beats catches up, and
 while no started entry awaits data it takes every beat (section 5.2). These
 beats are matched or discarded like any other, and none is kept for an entry

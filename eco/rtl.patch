@@ -564,7 +564,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      logic [7:0]   beat;
      logic         discarding;
      logic [7:0]   discard_id;
-@@ -153,11 +158,12 @@
+@@ -154,11 +159,12 @@
      assign head_data  = entry_data[read_pointer];
      assign head_last  = entry_last[read_pointer];
  
@@ -582,7 +582,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      logic [DEPTH-1:0] first_hits;
      logic [DEPTH-1:0] later_hits;
      logic [DEPTH-1:0] other_hits;
-@@ -165,12 +171,18 @@
+@@ -166,12 +172,18 @@
      for (genvar i = 0; i < DEPTH; i++) begin : g_match
          logic head_entry;
          logic second_entry;
@@ -606,7 +606,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
          assign other_hits[i] = (entry_id[i] != discard_id) | (entry_kind[i] != discard_kind);
      end
  
-@@ -184,10 +196,13 @@
+@@ -186,10 +198,13 @@
      assign discard_on = discarding & ~escape;
      assign idle       = ~expect_valid;
  
@@ -623,9 +623,9 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
  
      // A beat that no started entry awaits is dropped at once, never kept
      // for the next entry, which may reuse its TID.
-@@ -205,12 +220,12 @@
+@@ -211,12 +226,12 @@
  
-     assign pop           = act & ~skip;
+     assign pop           = act & ~skip & ~hold;
      assign write_valid   = in_sector & match_first;
 -    assign write_parity  = parity;
 +    assign write_kind    = phase;
@@ -639,9 +639,9 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      assign sector_error  = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
  
      // A discard lasts through the next TLAST. It follows a dropped first
-@@ -219,9 +234,18 @@
+@@ -225,9 +240,18 @@
      assign discard_next = (discard_on | drop) ? ~(act & head_last)
-                                               : keep_end & ~head_last & (mismatch | final_beat);
+                                               : keep_end & ~head_last & ~mismatch & final_beat;
  
 +    // a RAID-6 entry's parity sector is followed by its Q sector
 +    always_comb begin
@@ -659,7 +659,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
              beat         <= 8'd0;
              discarding   <= 1'b0;
              discard_id   <= 8'd0;
-@@ -233,7 +257,7 @@
+@@ -239,7 +263,7 @@
                  discard_kind <= entry_kind[read_pointer];
              end
              if (sector_end) begin
@@ -668,14 +668,14 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
              end
              if (keep_end) begin
                  beat <= 8'd0;
-@@ -265,7 +289,7 @@
+@@ -272,7 +296,7 @@
      logic [2:0]  fill_bound;
      logic        space_ok;
  
 -    assign push_beats   = entry_push ? 12'd512 : 12'd0;
 +    assign push_beats   = entry_push ? (entry_push_raid6 ? 12'd768 : 12'd512) : 12'd0;
-     // 255 - beat, and 256 for a skipped sector
-     assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip} : 12'd0;
+     // 255 - beat, one more when the head beat is held
+     assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip | hold} : 12'd0;
      assign refund       = act & (discard_on | drop);
 diff -ruN a/rtl/dwr_port.sv b/rtl/dwr_port.sv
 --- a/rtl/dwr_port.sv

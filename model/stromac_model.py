@@ -425,12 +425,18 @@ class StreamPort:
 
     def beat(self, tid, tuser=0, last=False, data=0):
         # A discard takes the beats of one sector. A beat of another TID or
-        # TUSER ends it and is a first beat.
+        # TUSER ends it and is a first beat, and so does a beat of a later
+        # command on the same index, which the first expected sector matches.
         if self.discarding:
-            if self.discarded == (tid, tuser if self.check_kind else 0):
+            awaited = bool(self.expected) and self._matches(self.expected[0], tid, tuser)
+            if self.discarded == (tid, tuser if self.check_kind else 0) and not awaited:
                 self.discarding = not last
                 return DISCARDED
             self.discarding = False
+
+        # a beat of another sector ends the one under way and is a first beat
+        if self.current is not None and not self._matches(self.current, tid, tuser):
+            self._end(self.current, True)
 
         # first beat of a sector, dropped when no started entry awaits one
         if self.current is None:
@@ -445,10 +451,6 @@ class StreamPort:
 
         # beat of the sector under way
         sector = self.current
-        if not self._matches(sector, tid, tuser):
-            self._end(sector, True)
-            self._discard(tid, tuser, last)
-            return DISCARDED
         sector.beats[self.position] = data
         final = self.position == sector.length - 1
         if last or final:

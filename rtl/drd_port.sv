@@ -145,6 +145,7 @@ module drd_port (
     logic         drop;
     logic         in_sector;
     logic         mismatch;
+    logic         hold;
     logic         final_beat;
     logic         keep_end;
     logic         discard_next;
@@ -177,10 +178,11 @@ module drd_port (
     assign match_first = first_hits[read_pointer];
     assign match_later = later_hits[read_pointer];
 
-    // A discard covers one sector's TID and TUSER. A beat of another sector
-    // ends it and is taken as a first beat, so a sector that lacks its TLAST
-    // does not take the next sector with it.
-    assign escape     = discarding & other_hits[read_pointer];
+    // A discard covers one sector's TID and TUSER. A beat of another sector,
+    // or one that the first expected sector matches, ends it and is taken as
+    // a first beat. A later command on the index of a sector that lacked its
+    // TLAST therefore gets its own sectors.
+    assign escape     = discarding & (other_hits[read_pointer] | (~idle & match_first));
     assign discard_on = discarding & ~escape;
     assign idle       = ~expect_valid;
 
@@ -203,7 +205,11 @@ module drd_port (
     assign final_beat = beat == 8'd255;
     assign keep_end   = in_sector & (mismatch | head_last | final_beat);
 
-    assign pop           = act & ~skip;
+    // A beat of another sector ends the one under way and stays at the head,
+    // where it is matched as a first beat at the next edge.
+    assign hold = in_sector & mismatch;
+
+    assign pop           = act & ~skip & ~hold;
     assign write_valid   = in_sector & match_first;
     assign write_parity  = parity;
     assign write_beat    = beat;
@@ -214,10 +220,10 @@ module drd_port (
     assign sector_error  = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
 
     // A discard lasts through the next TLAST. It follows a dropped first
-    // beat, a beat that does not match the sector under way, and a last
-    // beat without TLAST, and it keeps the TID and TUSER of that beat.
+    // beat and a last beat without TLAST, and it keeps the TID and TUSER of
+    // that beat.
     assign discard_next = (discard_on | drop) ? ~(act & head_last)
-                                              : keep_end & ~head_last & (mismatch | final_beat);
+                                              : keep_end & ~head_last & ~mismatch & final_beat;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -249,8 +255,9 @@ module drd_port (
 
     // Beats still awaited by started entries, less those already taken. A
     // sector that ends early or is skipped gives back its missing beats, and
-    // a dropped or discarded beat gives back its own. The count goes
-    // negative while beats that no started entry awaits sit in the buffer.
+    // a dropped or discarded beat gives back its own. A held beat counts
+    // for the sector that takes it. The count goes negative while beats that
+    // no started entry awaits sit in the buffer.
     logic [11:0] awaited;
     logic [11:0] awaited_next;
     logic [11:0] push_beats;
@@ -266,8 +273,8 @@ module drd_port (
     logic        space_ok;
 
     assign push_beats   = entry_push ? 12'd512 : 12'd0;
-    // 255 - beat, and 256 for a skipped sector
-    assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip} : 12'd0;
+    // 255 - beat, one more when the head beat is held
+    assign shortfall    = sector_end ? {4'd0, ~beat} + {11'd0, skip | hold} : 12'd0;
     assign refund       = act & (discard_on | drop);
     // a refund is a shortfall of minus one
     assign adjust       = refund ? '1 : shortfall;
@@ -281,10 +288,10 @@ module drd_port (
     // The beat checks reach ready only through adjust_q, so that the
     // expected-sector match stays off the ready path. The count then runs
     // one cycle late after an error, which can let up to three more beats
-    // into the buffer, where they are checked like any other. For the same
-    // reason a first beat, which may be held while a sector is skipped, is
-    // not counted as leaving the buffer.
-    assign sure_pop     = act & (discard_on | ~first);
+    // into the buffer, where they are checked like any other. A first beat,
+    // which may be held while a sector is skipped, and a beat of another
+    // sector are not counted as leaving the buffer.
+    assign sure_pop     = act & (discard_on | (~first & match_first));
     assign incoming     = {1'b0, beat_in} + {1'b0, drd_tready};
     assign margin       = awaited + push_beats - adjust_q - {10'd0, incoming};
     assign awaited_ok   = ~margin[11] & (margin != 12'd0);

@@ -132,6 +132,7 @@ module host_port (
     logic         drop;
     logic         in_sector;
     logic         mismatch;
+    logic         hold;
     logic         final_beat;
     logic         keep_end;
     logic         discard_next;
@@ -158,10 +159,11 @@ module host_port (
     assign match_first = first_hits[read_pointer];
     assign match_later = later_hits[read_pointer];
 
-    // A discard covers one transfer's TID. A beat of another transfer ends
-    // it and is taken as a first beat, so a transfer that lacks its TLAST
-    // does not take the next transfer with it.
-    assign escape     = discarding & other_hits[read_pointer];
+    // A discard covers one transfer's TID. A beat of another transfer, or
+    // one that the first expected transfer matches, ends it and is taken as
+    // a first beat. A later command on the index of a transfer that lacked
+    // its TLAST therefore gets its own transfer.
+    assign escape     = discarding & (other_hits[read_pointer] | (~idle & match_first));
     assign discard_on = discarding & ~escape;
     assign idle       = ~expect_valid;
 
@@ -179,7 +181,11 @@ module host_port (
     assign final_beat = beat == last_beat;
     assign keep_end   = in_sector & (mismatch | head_last | final_beat);
 
-    assign pop          = act & ~skip;
+    // A beat of another transfer ends the one under way and stays at the
+    // head, where it is matched as a first beat at the next edge.
+    assign hold = in_sector & mismatch;
+
+    assign pop          = act & ~skip & ~hold;
     assign write_valid  = in_sector & match_first;
     assign write_beat   = beat;
     assign write_data   = head_data;
@@ -187,10 +193,9 @@ module host_port (
     assign sector_error = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
 
     // A discard lasts through the next TLAST. It follows a dropped first
-    // beat, a beat that does not match the transfer under way, and a last
-    // beat without TLAST, and it keeps the TID of that beat.
+    // beat and a last beat without TLAST, and it keeps the TID of that beat.
     assign discard_next = (discard_on | drop) ? ~(act & head_last)
-                                              : keep_end & ~head_last & (mismatch | final_beat);
+                                              : keep_end & ~head_last & ~mismatch & final_beat;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -216,8 +221,9 @@ module host_port (
 
     // Beats still awaited by started entries, less those already taken. A
     // transfer that ends early or is skipped gives back its missing beats,
-    // and a dropped or discarded beat gives back its own. The count goes
-    // negative while beats that no started entry awaits sit in the buffer.
+    // and a dropped or discarded beat gives back its own. A held beat counts
+    // for the transfer that takes it. The count goes negative while beats that
+    // no started entry awaits sit in the buffer.
     logic [10:0] awaited;
     logic [10:0] awaited_next;
     logic [10:0] push_beats;
@@ -233,8 +239,8 @@ module host_port (
     logic        space_ok;
 
     assign push_beats   = entry_push ? {2'd0, {1'b0, entry_push_count} + 4'd1, 5'd0} : 11'd0;
-    // a skipped transfer gives back last_beat + 1 beats
-    assign shortfall    = sector_end ? {3'd0, last_beat - beat} + {10'd0, skip} : 11'd0;
+    // last_beat - beat, one more when the head beat is held
+    assign shortfall    = sector_end ? {3'd0, last_beat - beat} + {10'd0, skip | hold} : 11'd0;
     assign refund       = act & (discard_on | drop);
     // a refund is a shortfall of minus one
     assign adjust       = refund ? '1 : shortfall;
@@ -248,10 +254,10 @@ module host_port (
     // The beat checks reach ready only through adjust_q, so that the
     // expected-sector match stays off the ready path. The count then runs
     // one cycle late after an error, which can let up to three more beats
-    // into the buffer, where they are checked like any other. For the same
-    // reason a first beat, which may be held while a sector is skipped, is
-    // not counted as leaving the buffer.
-    assign sure_pop     = act & (discard_on | ~first);
+    // into the buffer, where they are checked like any other. A first beat,
+    // which may be held while a transfer is skipped, and a beat of another
+    // transfer are not counted as leaving the buffer.
+    assign sure_pop     = act & (discard_on | (~first & match_first));
     assign incoming     = {1'b0, beat_in} + {1'b0, host_tready};
     assign margin       = awaited + push_beats - adjust_q - {9'd0, incoming};
     assign awaited_ok   = ~margin[10] & (margin != 11'd0);

@@ -478,18 +478,70 @@ def test_first_beat_matching_nothing_is_dropped_through_tlast(tid, tuser):
     assert (head.ended, head.failed) == (True, False)
 
 
-def test_mismatch_inside_a_sector_ends_it_and_discards_through_tlast():
-    for wrong in ({77: (B, 0)}, {77: (A, 2)}, {77: (A, 1)}):
-        port, sectors = drive_port(A, B)
-        outcomes = send(port, A, 0, SECTOR, wrong=wrong)
-        # the beats after the stray one are of another sector, so they are
-        # dropped as a sector that is no longer expected
-        assert outcomes == ([model.KEPT] * 77 + [model.DISCARDED, model.DROPPED]
-                            + [model.DISCARDED] * (SECTOR - 79))
-        assert flags(sectors[A]) == [(True, True), (False, False)]
-        assert sorted(sectors[A][0].beats) == list(range(77))
+@pytest.mark.parametrize("stray, outcome, parity", [
+    # B's old data, a later expected sector: A's parity fails, and B's data
+    # fails at A's next beat
+    ((B, 0), model.KEPT, (True, True)),
+    # matches nothing, then A's next beat matches nothing either
+    ((A, 2), model.DROPPED, (False, False)),
+    # A's own parity, which fails at A's next beat
+    ((A, 1), model.KEPT, (True, True)),
+])
+def test_beat_of_another_sector_ends_the_sector_and_is_a_first_beat(stray, outcome, parity):
+    port, sectors = drive_port(A, B)
+    outcomes = send(port, A, 0, SECTOR, wrong={77: stray})
+    assert outcomes == ([model.KEPT] * 77 + [outcome, model.DROPPED]
+                        + [model.DISCARDED] * (SECTOR - 79))
+    assert flags(sectors[A]) == [(True, True), parity]
+    assert sorted(sectors[A][0].beats) == list(range(77))
+    if stray == (B, 0):
+        assert flags(sectors[B]) == [(True, True), (False, False)]
+        assert send(port, B, 1, SECTOR) == [model.KEPT] * SECTOR
+    elif stray == (A, 2):
         assert send(port, A, 1, SECTOR) == [model.KEPT] * SECTOR
-        assert flags(sectors[A]) == [(True, True), (True, False)]
+        assert flags(sectors[A] + sectors[B]) == [(True, True), (True, False), (False, False), (False, False)]
+    else:
+        assert send(port, A, 1, SECTOR) == [model.DROPPED] + [model.DISCARDED] * (SECTOR - 1)
+        assert send(port, B, 0, SECTOR) == [model.KEPT] * SECTOR
+
+
+def test_sector_cut_short_ends_at_the_first_beat_of_the_next():
+    # old data cut after beat 199, its own old parity at once behind it
+    port, sectors = drive_port(A, B)
+    assert send(port, A, 0, 200, last_at=-1) == [model.KEPT] * 200
+    assert send(port, A, 1, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A]) == [(True, True), (True, False)]
+    assert model.done_status(model.Sector(A, 0, 32), *sectors[A]) == model.STATUS_OLD_DATA
+
+    # old parity cut, the next entry's old data at once behind it
+    port, sectors = drive_port(A, B)
+    send(port, A, 0, SECTOR)
+    assert send(port, A, 1, 200, last_at=-1) == [model.KEPT] * 200
+    assert send(port, B, 0, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(sectors[A] + sectors[B]) == [(True, False), (True, True), (True, False), (False, False)]
+
+    # host transfer cut after beat 40
+    port = model.StreamPort(check_kind=False)
+    first = port.start(A, host_length=64)[0]
+    second = port.start(B, host_length=64)[0]
+    assert send(port, A, 0, 41, last_at=-1) == [model.KEPT] * 41
+    assert send(port, B, 0, 64) == [model.KEPT] * 64
+    assert (first.ended, first.failed, second.ended, second.failed) == (True, True, True, False)
+
+
+def test_later_command_on_the_index_of_a_transfer_without_tlast():
+    port = model.StreamPort(check_kind=False)
+    first = port.start(A, host_length=64)[0]
+    assert send(port, A, 0, 64, last_at=-1) == [model.KEPT] * 64
+    assert (first.ended, first.failed) == (True, True)
+    assert port.discarding
+
+    # nothing more of the failed transfer comes, and the next command on
+    # its index sends its own
+    again = port.start(A, host_length=64)[0]
+    assert send(port, A, 0, 64) == [model.KEPT] * 64
+    assert (again.ended, again.failed) == (True, False)
+    assert not port.discarding
 
 
 def test_early_tlast_ends_the_sector_at_that_beat():
