@@ -77,7 +77,7 @@ module stromac_drive_model (
         end
         drd_tlast <= sends_last(fault, 256, beat);
         if (fault.kind == FAULT_TID && beat == fault.beat) begin
-            drd_tid <= 8'(wrong_tid(job, fault.value));
+            drd_tid <= 8'(wrong_tid(job, fault.value, 1));
         end else begin
             drd_tid <= 8'(cmd_entry[job]);
         end

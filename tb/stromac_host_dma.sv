@@ -52,7 +52,7 @@ module stromac_host_dma (
         end else begin
             host_tlast <= sends_last(fault, length, beat);
             if (fault.kind == FAULT_TID && beat == fault.beat) begin
-                host_tid <= 8'(wrong_tid(job, fault.value));
+                host_tid <= 8'(wrong_tid(job, fault.value, 0));
             end else begin
                 host_tid <= 8'(cmd_entry[job]);
             end

@@ -1372,6 +1372,10 @@ module stromac_tb;
         check_counters();
         sectors_after_missing_last();
         beats_after_early_last();
+        sectors_cut_short();
+        host_end_without_last();
+        stray_beat_of_awaited_entry();
+        overrun_into_next_update();
         check_counters();
     endtask
 
@@ -1457,6 +1461,282 @@ module stromac_tb;
         end
         expect_status(b, 4'b0000, "update after beats that followed an early TLAST");
         check_drive(sector, row, "update after beats that followed an early TLAST");
+    endtask
+
+    // every listed command started within the limit
+    task automatic await_start(input int seqs[$], input int limit, input string what);
+        longint deadline;
+        bit started;
+        deadline = cycle + limit;
+        started = 1'b0;
+        while (!started && cycle < deadline) begin
+            @(negedge clk);
+            started = 1'b1;
+            foreach (seqs[i]) begin
+                if (cmd_state[seqs[i]] < STARTED) begin
+                    started = 1'b0;
+                end
+            end
+        end
+        if (!started) begin
+            fail($sformatf("%s: not every update started within %0d cycles", what, limit));
+        end
+    endtask
+
+    // A sector or host transfer cut short after beat N, without TLAST, is
+    // followed at once by the next one on its stream, with no gap. That
+    // beat ends the cut one with an error and is taken as a first beat, so
+    // only the cut entry fails and nothing waits for its missing beats.
+    // First an old data sector cut ahead of its own old parity with three
+    // updates waiting on the row, then an old parity sector and a host
+    // transfer cut ahead of an independent update's.
+    task automatic sectors_cut_short();
+        int  x;
+        int  y;
+        int  waiting[$];
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+
+        // old data cut ahead of its own old parity
+        what = "old data sector cut after beat 199 ahead of its old parity";
+        row = fresh_row();
+        x = new_command(below(rng, 8), 0, 0, 0, fresh_sector(), row);
+        data_fault[x] = '{kind: FAULT_CUT, beat: 199, value: 0};
+        for (int i = 0; i < 3; i++) begin
+            waiting.push_back(plain_command(fresh_sector(), row, 1'b1));
+        end
+        submit(x);
+        foreach (waiting[i]) begin
+            submit(waiting[i]);
+        end
+        await_done('{x}, 2000, what, done);
+        if (done) begin
+            expect_status(x, 4'b0010, what);
+            await_done(waiting, 3000, {"update waiting on the row of an ", what}, done);
+        end
+        if (done) begin
+            foreach (waiting[i]) begin
+                expect_status(waiting[i], 4'b0000, {"update waiting on the row of an ", what});
+            end
+            check_drive(desc_sector(cmd_desc[waiting[2]]), row, {"update waiting on the row of an ", what});
+        end
+
+        // old parity cut ahead of the next entry's old data
+        what = "old parity sector cut after beat 199 ahead of another update's old data";
+        x = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        parity_fault[x] = '{kind: FAULT_CUT, beat: 199, value: 0};
+        sector = fresh_sector();
+        row = fresh_row();
+        y = plain_command(sector, row, 1'b0);
+        drd_script = '{x * 4, x * 4 + 1, y * 4, y * 4 + 1};
+        submit(x);
+        await_start('{x}, 500, what);
+        submit(y);
+        await_done('{x, y}, 3000, what, done);
+        if (done) begin
+            expect_status(x, 4'b0100, what);
+            expect_status(y, 4'b0000, {"update after an ", what});
+            check_drive(sector, row, {"update after an ", what});
+        end
+
+        // host transfer cut ahead of the next entry's
+        what = "host transfer cut after beat 40 ahead of another update's";
+        x = new_command(below(rng, 7), 1, 0, 0, fresh_sector(), fresh_row());
+        host_fault[x] = '{kind: FAULT_CUT, beat: 40, value: 0};
+        sector = fresh_sector();
+        row = fresh_row();
+        y = plain_command(sector, row, 1'b0);
+        host_pause = 1'b1;
+        submit(x);
+        await_start('{x}, 500, what);
+        submit(y);
+        await_start('{y}, 500, what);
+        host_pause = 1'b0;
+        await_done('{x, y}, 3000, what, done);
+        if (done) begin
+            expect_status(x, 4'b0001, what);
+            expect_status(y, 4'b0000, {"update after a ", what});
+            check_drive(sector, row, {"update after a ", what});
+        end
+        clear_knobs();
+    endtask
+
+    // A host transfer of the right length without TLAST on its last beat,
+    // with nothing after it, fails its entry. The next command, fifty
+    // cycles after the done message, takes the same entry index, and its
+    // own host transfer must be taken rather than discarded.
+    task automatic host_end_without_last();
+        int  x;
+        int  y;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        what = "host transfer of 64 beats without TLAST";
+        wait_idle(4000);
+        x = new_command(below(rng, 7), 1, 0, 0, fresh_sector(), fresh_row());
+        host_fault[x] = '{kind: FAULT_NO_LAST, beat: 0, value: 0};
+        submit(x);
+        await_done('{x}, 2000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0) begin
+            fail($sformatf("%s: the update took entry %0d in an empty table, not 0", what, cmd_entry[x]));
+        end
+        expect_status(x, 4'b0001, what);
+
+        wait_cycles(50);
+        what = "update on the entry index of a host transfer without TLAST";
+        sector = fresh_sector();
+        row = fresh_row();
+        y = new_command(below(rng, 7), 1, 0, 0, sector, row);
+        submit(y);
+        await_done('{y}, 2000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[y] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[y], cmd_entry[x]));
+        end
+        expect_status(y, 4'b0000, what);
+        check_drive(sector, row, what);
+    endtask
+
+    // One beat inside X's old data sector, and then inside X's host
+    // transfer, carries the TID of Y, which started next and awaits its own
+    // sector on that stream. The port cannot tell it from a first beat after
+    // a cut, so it ends X's sector and is taken as Y's first beat, which
+    // fails every sector ahead of Y's. X's next beat then ends Y's sector.
+    // Y's entry index is known only once Y starts, so the fault is set
+    // then, well ahead of its beat.
+    task automatic stray_beat_of_awaited_entry();
+        int  x;
+        int  y;
+        int  z;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        string next_update;
+        clear_knobs();
+
+        // drive read stream
+        what = "old data sector with the next update's TID at beat 100";
+        next_update = "update whose TID came at beat 100 of the old data sector ahead";
+        x = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        y = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        doomed[x] = 1'b1;
+        doomed[y] = 1'b1;
+        drd_script = '{x * 4, x * 4 + 1, y * 4, y * 4 + 1};
+        submit(x);
+        await_start('{x}, 500, what);
+        submit(y);
+        await_start('{y}, 500, what);
+        data_fault[x] = '{kind: FAULT_TID, beat: 100, value: cmd_entry[y]};
+        await_done('{x, y}, 3000, what, done);
+        if (done) begin
+            expect_status(x, 4'b0110, what);
+            expect_status(y, 4'b0010, next_update);
+            check_drive(desc_sector(cmd_desc[x]), desc_row(cmd_desc[x]), what);
+            check_drive(desc_sector(cmd_desc[y]), desc_row(cmd_desc[y]), next_update);
+        end
+
+        what = "update after an old data sector with another update's TID inside";
+        sector = fresh_sector();
+        row = fresh_row();
+        z = plain_command(sector, row, 1'b0);
+        submit(z);
+        await_done('{z}, 2000, what, done);
+        if (done) begin
+            expect_status(z, 4'b0000, what);
+            check_drive(sector, row, what);
+        end
+
+        // host stream
+        what = "host transfer with the next update's TID at beat 40";
+        next_update = "update whose TID came at beat 40 of the host transfer ahead";
+        x = new_command(below(rng, 7), 1, 0, 0, fresh_sector(), fresh_row());
+        y = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        doomed[x] = 1'b1;
+        doomed[y] = 1'b1;
+        host_pause = 1'b1;
+        submit(x);
+        await_start('{x}, 500, what);
+        submit(y);
+        await_start('{y}, 500, what);
+        host_fault[x] = '{kind: FAULT_TID, beat: 40, value: cmd_entry[y]};
+        host_pause = 1'b0;
+        await_done('{x, y}, 3000, what, done);
+        if (done) begin
+            expect_status(x, 4'b0001, what);
+            expect_status(y, 4'b0001, next_update);
+            check_drive(desc_sector(cmd_desc[x]), desc_row(cmd_desc[x]), what);
+            check_drive(desc_sector(cmd_desc[y]), desc_row(cmd_desc[y]), next_update);
+        end
+
+        what = "update after a host transfer with another update's TID inside";
+        sector = fresh_sector();
+        row = fresh_row();
+        z = plain_command(sector, row, 1'b0);
+        submit(z);
+        await_done('{z}, 2000, what, done);
+        if (done) begin
+            expect_status(z, 4'b0000, what);
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
+    endtask
+
+    // Old parity of X runs 1500 beats past its last beat before its TLAST,
+    // one beat a cycle, and X fails on it. Y takes X's entry index while
+    // those beats still stream in. They match Y's old parity but not its
+    // old data, which Y awaits first, so they stay discarded and Y's own
+    // sectors, which the drive model sends behind them, are taken.
+    task automatic overrun_into_next_update();
+        int  x;
+        int  y;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = "old parity sector that runs 1500 beats long";
+        wait_idle(4000);
+        x = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        parity_fault[x] = '{kind: FAULT_NO_LAST, beat: 0, value: 1500};
+        submit(x);
+        await_done('{x}, 3000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0) begin
+            fail($sformatf("%s: the update took entry %0d in an empty table, not 0", what, cmd_entry[x]));
+        end
+        expect_status(x, 4'b0100, what);
+
+        // Y must start while the drive model is still on X's sector
+        what = "update on the entry index of an old parity sector that still streams in";
+        sector = fresh_sector();
+        row = fresh_row();
+        y = plain_command(sector, row, 1'b0);
+        submit(y);
+        await_start('{y}, 500, what);
+        if (cmd_entry[y] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[y], cmd_entry[x]));
+        end
+        if (drd_cur_seq != x) begin
+            fail($sformatf("%s: it started after the TLAST of the sector ahead", what));
+        end
+        await_done('{y}, 4000, what, done);
+        if (done) begin
+            expect_status(y, 4'b0000, what);
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
     endtask
 
     // ------------------------------------------------------------------------

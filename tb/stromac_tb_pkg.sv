@@ -17,9 +17,12 @@ package stromac_tb_pkg;
     localparam int FAULT_EARLY_LAST = 3;
     localparam int FAULT_NO_LAST    = 4;
     localparam int FAULT_STRAY      = 5;
+    localparam int FAULT_CUT        = 6;
 
     // A faulty TID of this value is replaced by the entry of another
-    // command in flight, so that a wrong beat aims at a live buffer.
+    // command in flight, so that a wrong beat aims at a live buffer. That
+    // entry awaits nothing more on the stream, because a beat that matches
+    // an awaited sector is that sector's first beat, not a wrong one.
     localparam int OTHER_ENTRY = -1;
 
     // command states
@@ -568,9 +571,10 @@ package stromac_tb_pkg;
     endfunction
 
     // Last beat that the source sends with its sector, counting the overrun
-    // beats of a sector without TLAST on its last beat.
+    // beats of a sector without TLAST on its last beat. A cut sector stops
+    // after its fault beat without TLAST, and the next one follows at once.
     function automatic int sector_last(fault_t fault, int length);
-        if (fault.kind == FAULT_EARLY_LAST && !goes_on(fault)) begin
+        if ((fault.kind == FAULT_EARLY_LAST && !goes_on(fault)) || fault.kind == FAULT_CUT) begin
             return fault.beat;
         end
         if (fault.kind == FAULT_NO_LAST) begin
@@ -580,6 +584,9 @@ package stromac_tb_pkg;
     endfunction
 
     function automatic bit sends_last(fault_t fault, int length, int beat);
+        if (fault.kind == FAULT_CUT) begin
+            return 1'b0;
+        end
         if (fault.kind == FAULT_NO_LAST) begin
             return beat == length - 1 + fault.value && fault.value > 0;
         end
@@ -645,8 +652,33 @@ package stromac_tb_pkg;
         drop_lows[stream]  = 0;
     endfunction
 
+    // first expected sector on the stream that a beat matches, or -1
+    function automatic int matched_sector(int stream, int tid, int tuser);
+        foreach (expected_sectors[i]) begin
+            if (item_on(expected_sectors[i], stream) && cmd_entry[item_seq(expected_sectors[i])] == tid &&
+                (stream == 0 || item_kind(expected_sectors[i]) == tuser)) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // the first expected sector on the stream matches a beat
+    function automatic bit first_matches(int stream, int tid, int tuser);
+        foreach (expected_sectors[i]) begin
+            if (item_on(expected_sectors[i], stream)) begin
+                return cmd_entry[item_seq(expected_sectors[i])] == tid &&
+                       (stream == 0 || item_kind(expected_sectors[i]) == tuser);
+            end
+        end
+        return 1'b0;
+    endfunction
+
     // A discard holds the TID and TUSER of the beat that began it. A beat
-    // with another TID or TUSER ends it and is judged as a first beat.
+    // with another TID or TUSER ends it and is judged as a first beat, and
+    // so does a beat that the first expected sector matches, which belongs
+    // to a command started on the same entry index since. Leftover beats
+    // that only a later expected sector matches stay discarded.
     function automatic void discard_from(int stream, int tid, int tuser);
         port_mode[stream]  = PORT_DROP;
         drop_tid[stream]   = tid;
@@ -665,7 +697,8 @@ package stromac_tb_pkg;
             drop_beats[stream]++;
         end
         if (port_mode[stream] == PORT_DROP &&
-            (tid != drop_tid[stream] || (stream == 1 && tuser != drop_tuser[stream]))) begin
+            (tid != drop_tid[stream] || (stream == 1 && tuser != drop_tuser[stream]) ||
+             first_matches(stream, tid, tuser))) begin
             port_mode[stream] = PORT_FIRST;
         end
         if (port_mode[stream] == PORT_DROP) begin
@@ -675,16 +708,21 @@ package stromac_tb_pkg;
             return;
         end
 
+        // A beat of another TID or TUSER ends the sector under way with an
+        // error, and is then matched as a first beat.
+        if (port_mode[stream] == PORT_SECTOR) begin
+            item = port_item[stream];
+            if (tid != cmd_entry[item_seq(item)] || (stream == 1 && tuser != item_kind(item))) begin
+                sector_ended(item, 1'b1, now);
+                ready_judged(stream, 1'b1);
+                drop_began(stream);
+                port_mode[stream] = PORT_FIRST;
+            end
+        end
+
         if (port_mode[stream] == PORT_FIRST) begin
             int found;
-            found = -1;
-            foreach (expected_sectors[i]) begin
-                if (found < 0 && item_on(expected_sectors[i], stream) &&
-                    cmd_entry[item_seq(expected_sectors[i])] == tid &&
-                    (stream == 0 || item_kind(expected_sectors[i]) == tuser)) begin
-                    found = i;
-                end
-            end
+            found = matched_sector(stream, tid, tuser);
             if (found < 0) begin
                 if (last) begin
                     drop_began(stream);
@@ -717,16 +755,6 @@ package stromac_tb_pkg;
         item  = port_item[stream];
         seq   = item_seq(item);
         index = port_index[stream];
-        if (index > 0 && (tid != cmd_entry[seq] || (stream == 1 && tuser != item_kind(item)))) begin
-            sector_ended(item, 1'b1, now);
-            ready_judged(stream, 1'b1);
-            port_mode[stream] = PORT_FIRST;
-            if (!last) begin
-                discard_from(stream, tid, tuser);
-            end
-            return;
-        end
-
         if (stream == 0) begin
             rx_host[longint'(seq) * 256 + desc_first(cmd_desc[seq]) * 32 + index] = data;
         end else begin
@@ -827,14 +855,37 @@ package stromac_tb_pkg;
         ready_lows[stream]   = 0;
     endfunction
 
-    function automatic int wrong_tid(int seq, int value);
+    // An entry that the command in flight could be taken for, started or
+    // released, with nothing awaited on the stream. A held entry is passed
+    // over, since the block may start it before its start message arrives.
+    // Without one the highest free index is used, which the lowest-free
+    // allocation reaches last.
+    function automatic int wrong_tid(int seq, int value, int stream);
+        bit used [int];
         if (value != OTHER_ENTRY) begin
             return value;
         end
         for (int t = n_seq - 1; t >= 0; t--) begin
-            if (t != seq && cmd_state.exists(t) && cmd_entry[t] >= 0 &&
-                (cmd_state[t] == HELD || cmd_state[t] == STARTED) && cmd_entry[t] != cmd_entry[seq]) begin
+            bit awaited;
+            awaited = 1'b0;
+            foreach (expected_sectors[i]) begin
+                if (item_seq(expected_sectors[i]) == t && item_on(expected_sectors[i], stream)) begin
+                    awaited = 1'b1;
+                end
+            end
+            if (t != seq && cmd_state.exists(t) && cmd_entry[t] >= 0 && !awaited &&
+                (cmd_state[t] == STARTED || cmd_state[t] == RELEASED) && cmd_entry[t] != cmd_entry[seq]) begin
                 return cmd_entry[t];
+            end
+        end
+        for (int t = 0; t < n_seq; t++) begin
+            if (cmd_state.exists(t) && cmd_entry[t] >= 0 && cmd_state[t] >= ACCEPTED && cmd_state[t] <= RELEASED) begin
+                used[cmd_entry[t]] = 1'b1;
+            end
+        end
+        for (int e = int'(entries) - 1; e >= 0; e--) begin
+            if (!used.exists(e)) begin
+                return e;
             end
         end
         return (cmd_entry[seq] + 1) % int'(entries);
