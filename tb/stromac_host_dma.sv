@@ -25,6 +25,7 @@ module stromac_host_dma (
     orphan_t   orphan;
     bit        orphan_on  = 1'b0;
     int        idle_low   = 0;
+    int        scripted[$];
 
     initial begin
         host_tvalid = 1'b0;
@@ -81,16 +82,53 @@ module stromac_host_dma (
         end
     endfunction
 
-    // A job is taken in start order, and dropped once its entry is done.
+    // A scripted order begins once every entry in it has started, since a
+    // beat sent ahead of its start message is lost.
+    function automatic bit script_ready();
+        foreach (host_script[i]) begin
+            if (cmd_state[host_script[i]] != STARTED) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit in_script(int seq);
+        foreach (host_script[i]) begin
+            if (host_script[i] == seq) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // A job is taken in start order, or in the order that a directed test
+    // scripts, and dropped once its entry is done.
     function automatic void pick();
-        while (host_q.size() > 0 && (host_taken.exists(host_q[0]) || cmd_state[host_q[0]] >= DONE)) begin
-            void'(host_q.pop_front());
+        if (scripted.size() == 0 && host_script.size() > 0 && script_ready()) begin
+            foreach (host_script[i]) begin
+                scripted.push_back(host_script[i]);
+                host_taken[host_script[i]] = 1'b1;
+            end
+            host_script.delete();
         end
-        if (host_q.size() == 0) begin
-            return;
+        while (scripted.size() > 0 && cmd_state[scripted[0]] >= DONE) begin
+            void'(scripted.pop_front());
         end
-        job = host_q.pop_front();
-        host_taken[job] = 1'b1;
+        if (scripted.size() > 0) begin
+            job = scripted.pop_front();
+        end else begin
+            while (host_q.size() > 0 && (host_taken.exists(host_q[0]) || in_script(host_q[0]) ||
+                                         cmd_state[host_q[0]] >= DONE)) begin
+                void'(host_q.pop_front());
+            end
+            if (host_q.size() == 0) begin
+                return;
+            end
+            job = host_q.pop_front();
+            host_taken[job] = 1'b1;
+        end
+        host_cur_seq = job;
         beat  = 0;
         stray = host_fault[job].kind == FAULT_STRAY;
     endfunction
@@ -101,6 +139,8 @@ module stromac_host_dma (
             host_tlast  <= 1'b0;
             job        = -1;
             presenting = 1'b0;
+            scripted.delete();
+            host_cur_seq = -1;
             orphan_on  = 1'b0;
             idle_low   = 0;
         end else begin
@@ -133,6 +173,7 @@ module stromac_host_dma (
                     beat  = 0;
                 end else if (!stray && beat == sector_last(host_fault[job], host_beats(job))) begin
                     job = -1;
+                    host_cur_seq = -1;
                 end else begin
                     beat++;
                 end

@@ -1376,6 +1376,8 @@ module stromac_tb;
         host_end_without_last();
         stray_beat_of_awaited_entry();
         overrun_into_next_update();
+        host_overrun_into_next_update();
+        host_transfers_out_of_order();
         check_counters();
     endtask
 
@@ -1734,6 +1736,115 @@ module stromac_tb;
         await_done('{y}, 4000, what, done);
         if (done) begin
             expect_status(y, 4'b0000, what);
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
+    endtask
+
+    // Host transfer of X runs 1500 beats past its last beat before its
+    // TLAST, and X fails on it. Z starts while X is held and awaits its
+    // host transfer behind those beats, and W takes X's entry index once X
+    // is done. The beats match W's transfer, which is awaited second, but
+    // not Z's, which is awaited first, so they stay discarded, and Z and W
+    // take their own transfers.
+    task automatic host_overrun_into_next_update();
+        int  x;
+        int  z;
+        int  w;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = "host transfer that runs 1500 beats long";
+        wait_idle(4000);
+        x = new_command(below(rng, 7), 1, 0, 0, fresh_sector(), fresh_row());
+        host_fault[x] = '{kind: FAULT_NO_LAST, beat: 0, value: 1500};
+        z = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        submit(x);
+        await_start('{x}, 500, what);
+        submit(z);
+        await_start('{z}, 500, what);
+        await_done('{x}, 3000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0) begin
+            fail($sformatf("%s: the update took entry %0d in an empty table, not 0", what, cmd_entry[x]));
+        end
+        expect_status(x, 4'b0001, what);
+
+        // W must start while the host DMA is still on X's transfer
+        what = "update on the entry index of a host transfer that still streams in";
+        sector = fresh_sector();
+        row = fresh_row();
+        w = plain_command(sector, row, 1'b0);
+        submit(w);
+        await_start('{w}, 500, what);
+        if (cmd_entry[w] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[w], cmd_entry[x]));
+        end
+        if (host_cur_seq != x) begin
+            fail($sformatf("%s: it started after the TLAST of the transfer ahead", what));
+        end
+        await_done('{z, w}, 4000, what, done);
+        if (done) begin
+            expect_status(z, 4'b0000, "update awaiting its host transfer behind another's overrun");
+            expect_status(w, 4'b0000, what);
+            check_drive(desc_sector(cmd_desc[z]), desc_row(cmd_desc[z]),
+                        "update awaiting its host transfer behind another's overrun");
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
+    endtask
+
+    // W's host transfer is sent ahead of Z's, which started first, so its
+    // first beat skips Z's transfer and is taken for W. P runs on the entry
+    // index that W takes later and sends the last host transfer before the
+    // pause, so the buffer place that W's first beat fills last held a beat
+    // with the same TID.
+    task automatic host_transfers_out_of_order();
+        int  p;
+        int  z;
+        int  w;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = "update whose host transfer precedes a reordered pair";
+        wait_idle(4000);
+        p = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        z = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        sector = fresh_sector();
+        row = fresh_row();
+        w = plain_command(sector, row, 1'b0);
+        doomed[z] = 1'b1;
+        host_script = '{w, z};
+        submit(p);
+        await_start('{p}, 500, what);
+        submit(z);
+        await_start('{z}, 500, what);
+        await_done('{p}, 3000, what, done);
+        if (!done) begin
+            return;
+        end
+        expect_status(p, 4'b0000, what);
+
+        what = "host transfer sent ahead of an earlier entry's";
+        submit(w);
+        await_start('{w}, 500, what);
+        if (cmd_entry[w] != cmd_entry[p]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[w], cmd_entry[p]));
+        end
+        await_done('{z, w}, 3000, what, done);
+        if (host_script.size() != 0) begin
+            fail("the host stream never sent the reordered transfers");
+        end
+        if (done) begin
+            expect_status(z, 4'b0001, "host transfer skipped by a later entry's");
+            expect_status(w, 4'b0000, what);
+            check_drive(desc_sector(cmd_desc[z]), desc_row(cmd_desc[z]), "host transfer skipped by a later entry's");
             check_drive(sector, row, what);
         end
         clear_knobs();

@@ -194,8 +194,10 @@ package stromac_tb_pkg;
     // beats; its writes are dropped like those of a faulty command.
     bit            doomed [int];
 
-    // drive read sectors in an order that a directed test sets
+    // drive read sectors and host transfers in an order that a directed
+    // test sets
     int            drd_script[$];
+    int            host_script[$];
 
     // Ready inside the transfer under way on each stream. A low ready is
     // noted against the transfer and judged when it ends, since only then
@@ -257,8 +259,10 @@ package stromac_tb_pkg;
     int            dwr_cur_kind  = 0;
     int            dwr_cur_index = 0;
 
-    // command whose old sector the drive read stream is sending
+    // command whose old sector the drive read stream is sending, and whose
+    // host transfer the host stream is sending
     int            drd_cur_seq   = -1;
+    int            host_cur_seq  = -1;
 
     // ------------------------------------------------------------------------
     // Reporting
@@ -1074,6 +1078,7 @@ package stromac_tb_pkg;
         dwr_cur_seq    = -1;
         expected_sectors.delete();
         drd_script.delete();
+        host_script.delete();
         orphans.delete();
         port_mode  = '{PORT_FIRST, PORT_FIRST};
         port_item  = '{-1, -1};
