@@ -203,6 +203,48 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     $port connect $previous
 }
 
+# ---------------------------------------------------------------------------
+# Scan port buffers
+# ---------------------------------------------------------------------------
+
+# Port buffering at global placement ran before the chains existed, so each
+# scan input meets its first flop, and each scan output the last flop's Q
+# net, which also feeds logic. Each scan port gets a buffer of its own, put
+# at the port inside the core for the legalizer to move.
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set core [$block getCoreArea]
+proc scan_port_buffer {block master core port} {
+    set name [string map {[ _ ] {}} [$port getName]]
+    set outer [$port getNet]
+    set inner [odb::dbNet_create $block "${name}_buffered"]
+    set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    foreach port_name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        scan_port_buffer $block $port_buffer_master $core [$block findBTerm $port_name]
+    }
+}
+global_connect
+puts "scan: [expr {2 * ($ring_chain + 1)}] scan ports buffered"
+
 # The logic-zero net is still named after a scan output, which would clash
 # with the port in written netlists.
 set zero_nets 0
