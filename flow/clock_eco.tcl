@@ -58,6 +58,20 @@ if {$::env(CLOCK_ECO_TRIM)} {
 # turn takes the master that leaves the most room to both bounds.
 set root_masters {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2
                   clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_4 buf_8 buf_12 buf_16}
+
+# A master whose output net reads over 0.45 ns is not taken, which is where
+# the repair rounds would size its driver, and a root cell is dont_touch. In
+# run stream-cut-second a clkbuf_1 at the root left the most room and
+# stopped the first round.
+set root_slew_limit 0.45
+proc output_slew {cell} {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
 proc port_mean {} {
     set pins [array names trim::port]
     set total 0.0
@@ -102,6 +116,9 @@ foreach name [lsort $chain] {
     unset_dont_touch $cell
     foreach short $root_masters {
         replace_cell $cell sky130_fd_sc_hd__$short
+        if {[output_slew $cell] > $root_slew_limit} {
+            continue
+        }
         set now [expr {$mean + [port_mean] - $base}]
         set room [expr {min($target - ($latest + $now - $mean), $now - $floor)}]
         if {$room > $best_room} {

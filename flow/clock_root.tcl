@@ -6,7 +6,8 @@
 # is also the specification's limit on insertion delay. A chain of clock
 # delay cells between each clock port and its tree moves every sink of the
 # tree together until the mean arrival at the port registers lies in
-# [LOW, HIGH] and no sink arrives after LIMIT (CLOCK_ROOT_LIMIT). Where
+# [LOW, HIGH] and no sink arrives after LIMIT (CLOCK_ROOT_LIMIT for clk,
+# CLOCK_RING_ROOT_LIMIT for ring_clk). Where
 # no cell fits, the chain stops short and the port lift
 # (flow/port_lift.tcl) lifts the port registers alone. The limit holds the
 # latest sink by estimates with the allowances below; it once stood at
@@ -14,7 +15,7 @@
 # rounds that is now off.
 set low    3.72
 set high   3.95
-set limit  $::env(CLOCK_ROOT_LIMIT)
+set limits [dict create clk $::env(CLOCK_ROOT_LIMIT) ring_clk $::env(CLOCK_RING_ROOT_LIMIT)]
 
 # Placement estimates miss what routing adds to each tree at the slow
 # corner, at the clk port registers and at the latest sink, and on
@@ -112,6 +113,7 @@ set registers [port_registers $block]
 puts "clock root: [llength $registers] port registers"
 
 foreach clock $clock_ports {
+    set limit [dict get $limits $clock]
     lassign [clock_sinks $block $registers $clock] register_pins macro_pins
     if {![llength $register_pins]} {
         error "clock root: no port register on $clock"

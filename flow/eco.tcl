@@ -60,6 +60,10 @@ proc upsize_slew_drivers {names} {
     foreach name $names {
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            puts "eco: $name ($master) is dont_touch and keeps its size"
+            continue
+        }
         if {![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
             continue
         }

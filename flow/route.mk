@@ -57,8 +57,14 @@ export CLOCK_TRIM_STOP   ?= lifted
 export CLOCK_ROOT_LIMIT  ?= 3.93
 export CLOCK_PORT_LIFT   ?= 3.80
 export CLOCK_PORT_LIMIT  ?= $(CLOCK_ROOT_LIMIT)
+# The ring_clk tree is small and routing moves it by about 0.01 ns, so its
+# root delays keep their own limit. Under the final revision's clk limit of
+# 3.80 ns its chain stopped one cell short, and the routed ring_clk port
+# registers arrived at 3.683 ns, below their window (run stream-cut-first).
+export CLOCK_RING_ROOT_LIMIT ?= 3.93
 CLOCK_TRIM = trim=$(CLOCK_TRIM_TARGET),$(CLOCK_TRIM_LOW)$(if $(filter-out latest,$(CLOCK_TRIM_STOP)),$(comma)$(CLOCK_TRIM_STOP))$(if \
              $(filter-out 4.10,$(CLOCK_ROOT_LIMIT)),$(comma)root=$(CLOCK_ROOT_LIMIT))$(if \
+             $(filter-out $(CLOCK_ROOT_LIMIT),$(CLOCK_RING_ROOT_LIMIT)),$(comma)ring=$(CLOCK_RING_ROOT_LIMIT))$(if \
              $(filter-out none,$(CLOCK_PORT_LIFT)),$(comma)lift=$(CLOCK_PORT_LIFT)$(comma)$(CLOCK_PORT_LIMIT))
 
 CTS_SETTINGS = $(SKIP_CTS_REPAIR_TIMING) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_MODE_SDC) \
