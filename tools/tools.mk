@@ -23,8 +23,25 @@ export LAYOUT_HOOKS = tools/layout.tcl
 # balanced the mended RTL's tree to 4.17 to 4.29 ns over 14 to 19 levels;
 # at 0.44 ns, the bound that its message names, the tree came to 3.24 to
 # 3.57 ns over 11 to 15 levels (runs mends-first and mends-skew).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.44 -apply_ndr none \
-                -sink_clustering_size 30 -sink_clustering_max_diameter 150
+#
+# Where it judges the ways to the registers too unlike, the tree builder
+# keeps to the buf family (CTS-0934), which made the final revision's tree
+# 4.35 to 4.72 ns before its root delays, past the 4.0 ns limit (run
+# stream-cut-second). CTS_ALL_FAMILIES=1 names every buffer and inverter
+# family that it takes otherwise. With them, leaf clusters of 30 sinks
+# within 150 um still gave that tree 12 to 18 levels and 3.70 to 3.91 ns,
+# its latest sinks behind the drive write port's gates, and clusters of 40
+# within 200 um gave 11 to 15 levels and 3.16 to 3.38 ns, with the largest
+# slew at a register 166 ps by estimates (run stream-cut-cluster).
+CTS_ALL_FAMILIES     ?= 0
+CTS_CLUSTER_SIZE     ?= 30
+CTS_CLUSTER_DIAMETER ?= 150
+CTS_FAMILIES = $(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__buf_$(size) sky130_fd_sc_hd__inv_$(size)) \
+               $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size)) \
+               $(foreach size,8 16,sky130_fd_sc_hd__bufbuf_$(size) sky130_fd_sc_hd__bufinv_$(size))
+export CTS_ARGS = $(strip -sink_clustering_enable -repair_clock_nets -max_skew 0.44 -apply_ndr none \
+                -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                $(if $(filter 1,$(CTS_ALL_FAMILIES)),-buf_list {$(strip $(CTS_FAMILIES))}))
 
 # simulation: SIM_RUN TOP FILES..., four states, cell models without timing
 SIM_RUN      = poppy sim -nospecify --threads 2 --top
