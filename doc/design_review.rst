@@ -207,9 +207,9 @@ The findings are listed below, serious ones first.
        4.0 ns, no sink after 4.0 ns) by delay cells at the tree roots and,
        for ``clk``, ahead of the port registers' leaf buffers, and the
        fast-corner arrival is stated.
-     - clock report of run make-signoff-lift: ``clk`` port registers at
-       3.733 ns (base) and 3.804 ns (final revision), latest sinks 3.947
-       and 3.933 ns; ``ring_clk`` port registers at 3.839 and 3.752 ns
+     - clock report of run make-signoff-cut: ``clk`` port registers at
+       3.767 ns (base) and 3.729 ns (final revision), latest sinks 3.972
+       and 3.885 ns; ``ring_clk`` port registers at 3.883 and 3.902 ns
    * - R25
      - A ring update is in flight when ``rst_n`` falls alone, before the
        ring side has seen an acknowledge. The request stays high through the
@@ -364,8 +364,8 @@ below.
      - outcome
      - run
      - what it rests on
-   * - 27 (final revision; drawn as 26 before the stream ports were
-       mended), ``drd_sector_kind == 2'd0`` held at 1 in the old data
+   * - 28 (final revision; drawn as 26 and 27 on earlier states of the
+       stream ports), ``drd_sector_kind == 2'd0`` held at 1 in the old data
        count of the buffer manager
      - neither
      - Drive read port, buffer manager and drive write port behind the
@@ -386,7 +386,7 @@ below.
        the RTL with an assertion on it, all 12 bench runs passed over 1,692
        parity and Q sector ends. The assertion is not part of the bench.
 
-Mutant 27 stays listed as a survivor: no legal stimulus reaches it by the
+Mutant 28 stays listed as a survivor: no legal stimulus reaches it by the
 reading above, and its proof is undecided.
 
 4. Final revision review

@@ -63,26 +63,27 @@ nearest the mean of all of that clock's registers, which lies before the
 port registers' mean, since the ``clk`` port registers are lifted by delay
 cells ahead of their leaf buffers. The routed arrivals of both revisions,
 from the project's clock report on the extracted layouts of run
-make-signoff-lift, are listed below.
+make-signoff-cut, are listed below.
 
 ======================================  ==================  ==================
 arrival at the slow corner (fast)       base revision       final revision
 ======================================  ==================  ==================
-``clk`` port registers, mean            3.733 ns (1.351)    3.804 ns (1.351)
-``clk`` port registers, range           3.628 to 3.895 ns   3.396 to 3.900 ns
-``clk`` registers, mean                 3.670 ns (1.325)    3.654 ns (1.300)
-``clk`` latest sink                     3.947 ns            3.933 ns
-``clk`` latest SRAM clock pin           3.830 ns            3.649 ns
-``ring_clk`` port registers, mean       3.839 ns (1.445)    3.752 ns (1.421)
-``ring_clk`` latest sink                3.842 ns            3.754 ns
+``clk`` port registers, mean            3.767 ns (1.353)    3.729 ns (1.340)
+``clk`` port registers, range           3.636 to 3.966 ns   3.615 to 3.881 ns
+``clk`` registers, mean                 3.706 ns (1.326)    3.534 ns (1.266)
+``clk`` latest sink                     3.972 ns            3.885 ns
+``clk`` latest SRAM clock pin           3.840 ns            3.666 ns
+``ring_clk`` port registers, mean       3.883 ns (1.447)    3.902 ns (1.451)
+``ring_clk`` latest sink                3.887 ns            3.906 ns
 ======================================  ==================  ==================
 
 Every sink of both revisions arrives within the 4.0 ns limit. Release 1.0
 carries the base's earlier layout and the RTL before the mends; its
 figures are in the release record. The two revisions' ``clk`` port
-registers arrive 0.071 ns apart on average at the slow corner and equally
+registers arrive 0.038 ns apart on average at the slow corner and 0.013 ns
 at the fast one, so a chip that swaps the revisions keeps its fast-corner
-hold margins and moves its slow-corner port budgets by that much.
+hold margins within that much and moves its slow-corner port budgets by
+that much.
 
 ==============  ===========  ==================================================
 port            frequency    requirement
@@ -205,8 +206,8 @@ must be tied low.
 The chains of both revisions' routed layouts (base: run closure; final
 revision: run q-signoff) are listed below. A bit on ``scan_in[k]`` is taken by
 the first flop of chain k, and ``scan_out[k]`` is the output of its last flop,
-so a bit appears on ``scan_out[k]`` after as many rising edges as the chain
-has flops. The tester's patterns must be generated for each revision's own
+each port through a buffer of its own, so a bit appears on ``scan_out[k]``
+after as many rising edges as the chain has flops. The tester's patterns must be generated for each revision's own
 chain order.
 
 =========  ============  ============  ============  ==========================

@@ -84,3 +84,10 @@ clock-port-lift,2026-12-25,129,sign-off checks (slack; electrical; clocks),0.219
 clock-port-lift-q,2026-12-25,129 (final revision),sign-off checks (slack; electrical; clocks),0.245,0.000,0.078,192,0,,clock_closure.rst
 make-signoff-lift,2026-12-25,129,sign-off,0.219,0.000,0.073,0,0,1620380,make_signoff_lift.rst
 make-signoff-lift-q,2026-12-25,129 (final revision),sign-off,0.245,0.000,0.078,192,0,1690270,make_signoff_lift.rst
+stream-cut-first,2026-12-25,129,repair rounds (clock report; sign-off slack and electrical),0.052,0.000,0.077,,,,stream_cut.rst
+stream-cut-first-q,2026-12-25,129 (final revision),repair rounds (clock report; sign-off slack and electrical),0.054,0.000,0.081,,,,stream_cut.rst
+stream-cut-second,2026-12-25,129,repair rounds (clock report; sign-off slack and electrical),0.087,0.000,0.101,,0,,stream_cut.rst
+stream-cut-second-q,2026-12-25,129 (final revision),repair rounds (stopped; clock report missed),-0.010,,0.082,,,,stream_cut.rst
+stream-cut-cluster,2026-12-25,129 (final revision),repair rounds (clock report; sign-off slack and electrical),0.053,0.000,0.079,178,0,,stream_cut.rst
+make-signoff-cut,2026-12-26,129,sign-off,0.238,0.000,0.094,0,0,1644542,make_signoff_cut.rst
+make-signoff-cut-q,2026-12-26,129 (final revision),sign-off,0.232,0.000,0.069,178,0,1692613,make_signoff_cut.rst

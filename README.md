@@ -13,7 +13,7 @@ from RTL to a merged GDS with hand-off views. A final revision adds the
 RAID-6 Q update (new Q = old Q XOR g^i times the data change, in GF(2^8))
 in the same outline and pinout.
 
-![Routed layout of the base revision, run make-signoff-lift](runs/make_signoff_lift_small.png)
+![Routed layout of the base revision, run make-signoff-cut](runs/make_signoff_cut_small.png)
 
 ## State
 
@@ -21,44 +21,38 @@ Release 1.0 is commit `0df0aec`, and both revisions of it are signed off by
 the sign-off command's release bars (runs `release-base` and `release-q`,
 `runs/release.rst`). Its RTL is the one before the mends below.
 
-Since the release, four faults were mended in the RTL of both revisions
-(commit `a57a371`). A discard in the host and drive read ports keeps the
-TID and TUSER of the beat that began it and ends at a beat of another
-sector, so a sector without TLAST on its last beat no longer takes the
-next sector with it. A beat that no started entry awaits is dropped with
-its sector, and the ports keep their ready high while no started entry
-awaits, so leftover beats of a failed entry are never matched against the
-next command on its entry index. No entry starts while a start message
-waits in the completion output register. `ring_update` is ignored through
-the ring reset and at the edge that ends it, so the update stage keeps the
-request fields. The bench has cases for each that failed on the RTL before
-the mends, and the interface specification, integration notes, plan and
-design review state the mended behaviour, with the DMA rule that goes with
-it (interface specification, section 5.4).
+Since the release, the RTL of both revisions has been mended in the host
+and drive read ports, the start rule and the ring reset (commits `a57a371`
+and `a692e77`). A beat of another TID or TUSER ends the sector under way
+and is matched as a first beat. A discard keeps the TID and TUSER of the
+beat that began it and ends at the next TLAST, at a beat of another TID or
+TUSER, or at a beat that the first expected sector matches, so a sector
+that is cut short, ends early or runs long fails only its own entry, and a
+later command on the same entry index gets its own sectors. A beat that no
+started entry awaits is dropped with its sector, and the ports keep their
+ready high while no started entry awaits. No entry starts while a start
+message waits in the completion output register. `ring_update` is ignored
+through the ring reset and at the edge that ends it. The bench has cases
+for each that failed on the RTL before the mend, and the interface
+specification (section 5.4), integration notes, plan and design review
+state the behaviour with the DMA rule that goes with it.
 
-Both revisions were laid out again. The first layouts missed sign-off, and
-the flow now builds the tree with a skew bound of 0.44 ns and lifts it by
-delay cells at its root, repairs setup to 0.3 ns before routing, and ends
-its repair rounds on a clean extraction (`runs/mends_closure.rst`). Those
-layouts passed sign-off, but their latest `clk` sinks lay past the
-specification's 4.0 ns limit (4.069 and 4.229 ns, run
-`make-signoff-mends`). The routed trees spread from the port registers'
-mean to the latest sink by more than the port window and the limit leave.
-The port registers, which mostly share leaf nets among themselves, are now
-lifted by delay cells ahead of their leaf buffers, while the root delays
-stop at a limit on the latest sink; two passes on the routed layout can
-change the root cell; and the repair rounds read the extracted parasitics
-before the constraints (so that they time the port budgets from the same
-register as sign-off), size up clock drivers whose sinks read over
-0.25 ns and buffers on long chains from tie cells, which the flow's timer
-does not time (`runs/clock_closure.rst`). `make signoff` ran as one
-command on commit `9c43464` in the clone of the CI dry run of commit
-`4b73d36` (run `make-signoff-lift`, `runs/make_signoff_lift.rst`).
+Both revisions are laid out from that RTL. The flow builds the clock tree
+with a skew bound of 0.44 ns, puts delay cells at each tree root under a
+limit on its latest sink, lifts the `clk` port registers by delay cells
+ahead of their leaf buffers, gives the root cell two passes on the routed
+layout, and ends with repair rounds on extracted parasitics; every scan port
+has a buffer of its own. The final revision's tree takes every buffer and
+inverter family and leaf clusters of 40 sinks within 200 um. The causes
+and tries are in `runs/mends_closure.rst`, `runs/clock_closure.rst` and
+`runs/stream_cut.rst`. `make signoff` ran as one command on commit
+`85074e2` in the clone of the CI dry run of the same commit (run
+`make-signoff-cut`, `runs/make_signoff_cut.rst`).
 The sign-off command ended in **SIGNOFF PASS** on the base with 29 checks
 passed, and **SIGNOFF PASS** on the final revision with 30, its frozen
 check against the base's new layout included, and every own check passed
-in both, the clock report too: the latest `clk` sink at 3.947 ns (base)
-and 3.933 ns (final revision), the port registers at 3.733 and 3.804 ns.
+in both, the clock report too: the latest `clk` sink at 3.972 ns (base)
+and 3.885 ns (final revision), the port registers at 3.767 and 3.729 ns.
 `signoff/pending` lists no miss. Scripts that these layouts do not use
 stay in the tree, off: the trim in the repair rounds (`ECO_CLOCK_TRIM=1`,
 on by default at commit `ae838e7`, where it built the layouts of run
@@ -67,44 +61,43 @@ on by default at commit `ae838e7`, where it built the layouts of run
 
 The final revision (RAID-6 Q) is laid out in the base's outline, pins, pin
 order, SRAM places and supply grid, and the frozen check holds it to the
-base's new layout. Its build takes the base's clock trim at the tree step
-with its own limits for the root delays and the port lift, and repairs
-setup to 0.4 ns before routing; the padding tries stay off for it.
+base's new layout. Its build has its own limits for the root delays and
+the port lift, repairs setup to 0.4 ns before routing, and leaves out the
+padding tries.
 
 ## Targets and results
 
-Figures of both revisions come from run `make-signoff-lift` on commit
-`9c43464` (record `runs/make_signoff_lift.rst`), unless another run is
-named. Its base layout is the one that CI built on commit `4b73d36`; the
-final revision's differs from that by two buffers sized up on a chain
-from a tie cell (commit `9c43464`). Sign-off figures of both
-are in `runs/signoff.csv`. Limits are those of the specification, as
-locked in `signoff/stromac.limits.toml` and derived in `doc/plan.rst`.
+Figures of both revisions come from run `make-signoff-cut` on commit
+`85074e2` (record `runs/make_signoff_cut.rst`), unless another run is
+named. Its layouts are the ones that CI built on the same commit.
+Sign-off figures of both are in `runs/signoff.csv`. Limits are those of
+the specification, as locked in `signoff/stromac.limits.toml` and derived
+in `doc/plan.rst`.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 29 checks; release 1.0 (RTL before the mends): PASS, 30 checks (`release-base`, `--release`) | PASS, 30 checks; release 1.0: PASS, 31 checks (`release-q`, `--release`) |
-| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.219 ns (func), +0.720 ns (shift) | +0.245 ns (func), +0.404 ns (shift) |
-| hold slack, ff 1.95 V -40 C | not negative | +0.073 ns | +0.078 ns |
+| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.238 ns (func), +2.293 ns (shift) | +0.232 ns (func), +0.179 ns (shift) |
+| hold slack, ff 1.95 V -40 C | not negative | +0.094 ns | +0.069 ns |
 | slew and load | within limits (0.5 ns) | no miss | no miss |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | none at the end, after the antenna repair and one padding try | 192 tracks on 176 edges (open); the router clears them |
+| global-route overflow | none | none at the end, after the antenna repair and one padding try | 178 tracks on 160 edges (open); the router clears them |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
-| static IR drop, workload | at most 3% per rail | 0.078% (1.41 mV) | 0.093% (1.67 mV) |
-| power, workload | not bounded | 343.9 mW (clock 48.3 mW) | 345.4 mW (clock 46.2 mW) |
-| clock insertion delay, ss | at most 4.0 ns | `clk` 3.947 ns, `ring_clk` 3.842 ns | `clk` 3.933 ns, `ring_clk` 3.754 ns |
-| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.733 ns, `ring_clk` 3.839 ns | `clk` 3.804 ns, `ring_clk` 3.752 ns |
-| port register arrival, ff | stated 1.5 ns | 1.351 ns and 1.445 ns | 1.351 ns and 1.421 ns |
+| static IR drop, workload | at most 3% per rail | 0.082% (1.48 mV) | 0.095% (1.71 mV) |
+| power, workload | not bounded | 341.8 mW (clock 46.0 mW) | 349.3 mW (clock 50.5 mW) |
+| clock insertion delay, ss | at most 4.0 ns | `clk` 3.972 ns, `ring_clk` 3.887 ns | `clk` 3.885 ns, `ring_clk` 3.906 ns |
+| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.767 ns, `ring_clk` 3.883 ns | `clk` 3.729 ns, `ring_clk` 3.902 ns |
+| port register arrival, ff | stated 1.5 ns | 1.353 ns and 1.447 ns | 1.340 ns and 1.451 ns |
 | RAID-5 update interval | at most 512 cycles | 512 | 512 |
-| RAID-6 update interval, sustained | at most 768 cycles | - | 768 (bench of `make-signoff-lift`) |
-| mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 (bench of `make-signoff-lift`) |
+| RAID-6 update interval, sustained | at most 768 cycles | - | 768 |
+| mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 |
 | verdict latency | at most 4 cycles | 3 at most | 3 at most |
 | RTL coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 (survivor 27 unreachable by reading, its proof undecided) |
-| bench simulation time | 40 s together (sign-off command's guide) | 14.2 s | 24.2 s |
-| cells | about 85,000 (base), about 90,100 (final) | 85,311 by synthesis | 90,157 by synthesis |
-| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 51.90%; middle band 79.6% after routing | 54.32%; middle band 83.1% after routing (limit 87%) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 (survivor 28 unreachable by reading, its proof undecided) |
+| bench simulation time | 40 s for a revision's runs together (sign-off command's guide) | 17.0 s | 26.4 s |
+| cells | about 85,000 (base), about 90,100 (final) | 85,704 by synthesis | 89,858 by synthesis |
+| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 52.07%; middle band 80.9% after routing | 54.25%; middle band 83.2% after routing (limit 87%) |
 | scan chains | 16, by domain | 15 on `clk` (2,260 or 2,261 flops), 1 on `ring_clk` (125), flushed | 15 on `clk` (2,360 or 2,361), 1 on `ring_clk` (125), flushed |
 | equivalence of the routed netlist | proved | proved | proved |
 
@@ -114,54 +107,50 @@ Closed: the interface specification, plan, integration notes and review
 tables of both revisions (`doc/`), with the mended stream ports, start
 rule and ring reset; the protocol and reference models; the base RTL and
 the final revision as patches of RTL and testbench in `eco/`, with the
-four mends of commit `a57a371`; the self-checking testbench with its runs,
-the directed cases of the mends, coverage and mutants for both; synthesis
-with scan flops and its equivalence proof; constraints for both modes;
-floorplan, power grid, pins, the hazard table placed as arrays and the SRAM
-capture registers beside their pins; sixteen scan chains; clock tree,
-global and detailed routing, repair rounds on the routed database, fill,
-GDS and hand-off views of both revisions; routed equivalence, scan shift
-and reset checks of both; the clock report of both revisions (port
-registers' window and the 4.0 ns limit on every sink); the base's global
-route without overflow at its end; both revisions in `make signoff`,
-`make handoff` and CI, CI with the sign-off command's routed checks on both
-layouts; the bench runs within the sign-off command's 40 s guide
-(14.2 s for the base in run `make-signoff-lift`, 24.2 s for
-the final revision).
+mends of commits `a57a371` and `a692e77`; the self-checking testbench with
+its runs, the directed cases of the mends, coverage and mutants for both;
+synthesis with scan flops and its equivalence proof; constraints for both
+modes; floorplan, power grid, pins, the hazard table placed as arrays and
+the SRAM capture registers beside their pins; sixteen scan chains with a
+buffer at every scan port; clock tree, global and detailed routing, repair
+rounds on the routed database, fill, GDS and hand-off views of both
+revisions; routed equivalence, scan shift and reset checks of both; the
+clock report of both revisions (port registers' window and the 4.0 ns
+limit on every sink); both revisions in `make signoff`, `make handoff` and
+CI, CI with the sign-off command's routed checks on both layouts; the
+bench runs within the sign-off command's 40 s guide (17.0 s for the base
+and 26.4 s for the final revision in run `make-signoff-cut`).
 
 Open:
 
 - Global routing of the final revision ends over the derated capacity, and
-  the router clears it (0 violations): 192 tracks on 176 edges (run
-  `make-signoff-lift`; 60 on 60 in run `make-signoff-mends`). Its build
-  has no padding tries. The base's ends with none after one padding try.
-- The final revision's earliest `clk` port registers arrive at 3.396 ns at
-  the slow corner, 0.3 ns before the port window's low edge: the window
-  holds the mean (3.804 ns), and the leaves of those registers could not
-  be lifted without taking another sink of theirs past the lift's limit.
-  The sign-off timing counts the port budgets from the register nearest
-  the mean of all registers (3.654 ns), and passes.
-- The flow's timer does not time constant nets, and the flow holds the
-  clock pins' slew at the typical corner only through a bound at the slow
-  corner; both were found by the sign-off command on a try of the final
-  revision and are now covered by rules in the repair rounds whose
-  thresholds (0.25 ns at the slow corner, 400 um on a tie chain) come from
-  that one layout.
-- The flow puts no buffer at the scan inputs: the input ports are buffered
-  at the floorplan, before the chains are stitched, and every `scan_in`
-  port has a buffer only where a repair put one, which the sign-off
-  command's port-buffer item needs. It passed in both revisions of run
-  `make-signoff-lift`, and failed once before (run `signoff-tree`).
-- A sector cut short without TLAST and followed at once by another sector:
-  the first beat of the next sector ends the short sector as a beat of
-  another TID or TUSER, and is discarded with the rest of its own sector,
-  so that sector's entry fails too (interface specification, section 5.4,
-  first row of the checks inside a sector). Found by reading the mended
-  ports; the mends were kept to the cases asked for.
+  the router clears it (0 violations): 178 tracks on 160 edges (run
+  `make-signoff-cut`). Its build has no padding tries. The base's ends
+  with none after one padding try.
+- The earliest `clk` port registers arrive at 3.636 ns (base) and 3.615 ns
+  (final revision) at the slow corner, below the port window's low edge:
+  the window holds their mean (3.767 and 3.729 ns). The sign-off timing
+  counts the port budgets from the register nearest the mean of all
+  registers, and passes.
+- Rules of the flow whose thresholds come from one layout each: the repair
+  rounds size up drivers of clock nets whose sinks read over 0.25 ns at the
+  slow corner, and short buffers on tie chains that drive over 400 um,
+  whose constant nets the flow's timer does not time (run
+  clock-port-lift-q); the clock pass on the routed layout takes no root
+  master whose output reads over 0.45 ns (run stream-cut-second); and the
+  final revision's tree takes leaf clusters of 40 sinks within 200 um (run
+  stream-cut-cluster).
+- A single beat with another TID or TUSER inside a sector cannot be told
+  from the first beat of a sector that follows a cut, so when an expected
+  sector matches it, that sector fails too (interface specification,
+  section 5.4). The bench's random and listed faults that put a wrong TID
+  on one beat aim only at entries that await nothing more on the stream;
+  one directed case checks the outcome when an awaited sector matches.
 - A DMA that holds back the rest of a sector that it has begun can have it
   matched against a later command on the same entry index once that
-  command has started. The interface specification (section 5.4) bars it
-  in the DMA rule; the ports cannot tell such beats apart.
+  command has started, where it matches the command's first expected
+  sector. The interface specification (section 5.4) bars it in the DMA
+  rule; the ports cannot tell such beats apart.
 - Mutants: the base's 95 and 96 survive with the reasons in
   `doc/design_review.rst` section 3, and 8 and 109 are proved only in their
   units. Mutant 95 in a scope with its own drivers ended undecided (runs
@@ -171,7 +160,7 @@ Open:
   the simulator's runs catch it with a check that no SRAM is selected in a
   core reset, which names pins inside the design and so cannot stand in
   the sign-off command's bench. In the final revision the same three recur
-  as 8, 98 and 99, and survivor 27 (drawn as 26 before the mends) is
+  as 8, 98 and 99, and survivor 28 (drawn as 26 and 27 on earlier RTL) is
   reached by no legal stimulus by the reading in `doc/design_review.rst`
   section 3, with its proof undecided. The unit and scope runs of these
   survivors were made on the RTL before the mends and were not repeated;
@@ -201,19 +190,17 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. On commit `4b73d36` it took 25.2 minutes
-on this machine, on a fresh clone with an empty home folder (`ci: 25
-passed, 0 failed`): the base's flow 521 s and its routed checks 804 s and
-619 s after it, the final revision's flow 673 s beside the base's and its
-routed checks 834 s and 629 s after it, with both routed DEFs byte-equal
-to those of the runs that chose the settings (record 'Closure of the
-clock report on the mended RTL's layouts'). The later commit `9c43464`
-adds a rule to the repair rounds that changes the final revision's layout
-by two buffers; CI was not run on it here, and `make signoff` rebuilt both
-layouts on it. On commit `af95212` the memory in use peaked at 44.7 GB of
-this machine's 47 GB; with eight jobs for each revision's timing checks
-(commit `1f976d2`) the memory ran short and the router's check of one
-tile in each revision ran past its 30 minutes, which failed CI.
+counts passed and failed steps. On commit `85074e2` it took 21.8 minutes on
+this machine, on a fresh clone with an empty home folder (`ci: 25 passed,
+0 failed`): the base's flow 448 s and its routed checks 758 s and 596 s
+after it, the final revision's flow 517 s beside the base's and its routed
+checks 772 s and 624 s after it, with both routed DEFs byte-equal to those
+of runs stream-cut-second (base) and stream-cut-cluster (final revision).
+The later commits change only records, documents and the README. Each
+revision's routed timing checks take four jobs, which keeps both
+revisions' checks and the RTL checks beside them within the machine's
+47 GB. The CI runs that changed
+CI or its settings are listed in `runs/ci_runs.rst`.
 
 `make signoff` rebuilds both revisions, writes both revisions' hand-off
 views, and runs one whole sign-off run at a time (renewing
@@ -223,9 +210,10 @@ the final revision the SRAM places against the base), the clock report
 (insertion delay and port register arrival), scan shift on the routed
 netlist and on a broken copy, the four-state reset check on the RTL, on the
 routed netlist and on a broken copy, verdict latency, the bench runs in
-the simulator with `make sim-broken`, and routed equivalence. A whole sign-off run took 37 minutes for the base and 44 minutes for
-the final revision on this machine (run `make-signoff-lift`), most of it
-in DRC, and needs about 30 GB. `make release` runs the sign-off command's
+the simulator with `make sim-broken`, and routed equivalence. A whole
+sign-off run took 41 minutes for the base and 43 minutes for the final
+revision on this machine (run `make-signoff-cut`), most of it in DRC, and
+needs about 30 GB. `make release` runs the sign-off command's
 release bars on both revisions.
 
 | target | what it does |
@@ -249,7 +237,7 @@ release bars on both revisions.
 | `make trial-route` | the trial route of the turned SRAMs' pins and supplies |
 | `make mutant-proofs` | equivalence runs of the four surviving mutants in their units |
 | `make mutant-open-proofs` | mutant 95 in the scope of its drivers with Yosys and ABC (`OPEN_PROOF_BUDGET`, fails while the legal-descriptor case stays undecided) |
-| `make q-mutant-proofs` | the same for the final revision's four survivors (fails on 27, drawn as 26 before the mends, whose run ends undecided) |
+| `make q-mutant-proofs` | the same for the final revision's four survivors (fails on 28, drawn as 26 on the RTL before the mends, whose run ends undecided) |
 | `make q-sources`, `make q-check` | the final revision's patched RTL and testbench in `build/q`, and the sign-off command's RTL checks of it |
 | `make q-STAGE` | any stage or check above for the final revision, in `build/q-flow` (`q-sim`, `q-gds`, `q-report-route`, `q-check-floorplan` and so on) |
 | `make ci`, `make signoff`, `make release` | the runs above |
