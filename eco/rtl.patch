@@ -564,7 +564,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      logic [7:0]   beat;
      logic         discarding;
      logic [7:0]   discard_id;
-@@ -154,11 +159,12 @@
+@@ -155,11 +160,12 @@
      assign head_data  = entry_data[read_pointer];
      assign head_last  = entry_last[read_pointer];
  
@@ -582,7 +582,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      logic [DEPTH-1:0] first_hits;
      logic [DEPTH-1:0] later_hits;
      logic [DEPTH-1:0] other_hits;
-@@ -166,12 +172,18 @@
+@@ -167,12 +173,18 @@
      for (genvar i = 0; i < DEPTH; i++) begin : g_match
          logic head_entry;
          logic second_entry;
@@ -606,7 +606,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
          assign other_hits[i] = (entry_id[i] != discard_id) | (entry_kind[i] != discard_kind);
      end
  
-@@ -186,10 +198,13 @@
+@@ -191,10 +203,13 @@
      assign discard_on = discarding & ~escape;
      assign idle       = ~expect_valid;
  
@@ -623,7 +623,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
  
      // A beat that no started entry awaits is dropped at once, never kept
      // for the next entry, which may reuse its TID.
-@@ -211,12 +226,12 @@
+@@ -216,12 +231,12 @@
  
      assign pop           = act & ~skip & ~hold;
      assign write_valid   = in_sector & match_first;
@@ -639,7 +639,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
      assign sector_error  = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
  
      // A discard lasts through the next TLAST. It follows a dropped first
-@@ -225,9 +240,18 @@
+@@ -231,9 +246,18 @@
      assign discard_next = (discard_on | drop) ? ~(act & head_last)
                                                : keep_end & ~head_last & ~mismatch & final_beat;
  
@@ -659,7 +659,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
              beat         <= 8'd0;
              discarding   <= 1'b0;
              discard_id   <= 8'd0;
-@@ -239,7 +263,7 @@
+@@ -247,7 +271,7 @@
                  discard_kind <= entry_kind[read_pointer];
              end
              if (sector_end) begin
@@ -668,7 +668,7 @@ diff -ruN a/rtl/drd_port.sv b/rtl/drd_port.sv
              end
              if (keep_end) begin
                  beat <= 8'd0;
-@@ -272,7 +296,7 @@
+@@ -280,7 +304,7 @@
      logic [2:0]  fill_bound;
      logic        space_ok;
  

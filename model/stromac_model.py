@@ -389,6 +389,7 @@ class StreamPort:
         self.position = 0
         self.discarding = False
         self.discarded = None
+        self.spent = False
 
     def start(self, entry, host_length=None, raid6=False):
         """Add the sectors of a started entry, a host transfer when a length is given.
@@ -412,9 +413,10 @@ class StreamPort:
     def _matches(self, sector, tid, tuser):
         return sector.entry == tid and (not self.check_kind or sector.kind == tuser)
 
-    def _discard(self, tid, tuser, last):
+    def _discard(self, tid, tuser, last, spent):
         self.discarding = not last
         self.discarded = (tid, tuser if self.check_kind else 0)
+        self.spent = spent
 
     def _end(self, sector, failed):
         sector.ended = True
@@ -425,12 +427,16 @@ class StreamPort:
 
     def beat(self, tid, tuser=0, last=False, data=0):
         # A discard takes the beats of one sector. A beat of another TID or
-        # TUSER ends it and is a first beat, and so does a beat of a later
-        # command on the same index, which the first expected sector matches.
+        # TUSER ends it and is a first beat. So does a beat that the first
+        # expected sector matches while the discard has dropped nothing: a
+        # later command on the index of a sector that lacked its TLAST. Once
+        # it has dropped a beat, it drops the rest of a malformed sector
+        # through its TLAST.
         if self.discarding:
             awaited = bool(self.expected) and self._matches(self.expected[0], tid, tuser)
-            if self.discarded == (tid, tuser if self.check_kind else 0) and not awaited:
+            if self.discarded == (tid, tuser if self.check_kind else 0) and (self.spent or not awaited):
                 self.discarding = not last
+                self.spent = True
                 return DISCARDED
             self.discarding = False
 
@@ -442,7 +448,7 @@ class StreamPort:
         if self.current is None:
             matched = [sector for sector in self.expected if self._matches(sector, tid, tuser)]
             if not matched:
-                self._discard(tid, tuser, last)
+                self._discard(tid, tuser, last, True)
                 return DROPPED
             while self.expected[0] is not matched[0]:
                 self._end(self.expected[0], True)
@@ -456,7 +462,7 @@ class StreamPort:
         if last or final:
             self._end(sector, last != final)
             if final and not last:
-                self._discard(tid, tuser, False)
+                self._discard(tid, tuser, False, False)
         else:
             self.position += 1
         return KEPT

@@ -133,6 +133,7 @@ module drd_port (
     logic         discarding;
     logic [7:0]   discard_id;
     logic [1:0]   discard_kind;
+    logic         spent;
     logic         escape;
     logic         discard_on;
     logic         idle;
@@ -178,11 +179,15 @@ module drd_port (
     assign match_first = first_hits[read_pointer];
     assign match_later = later_hits[read_pointer];
 
-    // A discard covers one sector's TID and TUSER. A beat of another sector,
-    // or one that the first expected sector matches, ends it and is taken as
-    // a first beat. A later command on the index of a sector that lacked its
-    // TLAST therefore gets its own sectors.
-    assign escape     = discarding & (other_hits[read_pointer] | (~idle & match_first));
+    // A discard covers one sector's TID and TUSER. A beat of another sector
+    // ends it and is taken as a first beat. So does a beat that the first
+    // expected sector matches while the discard has dropped nothing (spent
+    // low): a discard that began at a last beat without TLAST then meets a
+    // later command on the same index, which gets its own sectors. Once a
+    // discard has dropped a beat, it is dropping the rest of a malformed
+    // sector and runs through its TLAST. Only a beat at the head decides.
+    assign escape     = discarding & head_valid
+                      & (other_hits[read_pointer] | (~spent & ~idle & match_first));
     assign discard_on = discarding & ~escape;
     assign idle       = ~expect_valid;
 
@@ -220,7 +225,8 @@ module drd_port (
     assign sector_error  = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
 
     // A discard lasts through the next TLAST. It follows a dropped first
-    // beat and a last beat without TLAST, and it keeps the TID and TUSER of
+    // beat, spent from the start, and a last beat without TLAST, spent from
+    // the first beat that it drops; it keeps the TID and TUSER of
     // that beat.
     assign discard_next = (discard_on | drop) ? ~(act & head_last)
                                               : keep_end & ~head_last & ~mismatch & final_beat;
@@ -232,8 +238,10 @@ module drd_port (
             discarding   <= 1'b0;
             discard_id   <= 8'd0;
             discard_kind <= 2'd0;
+            spent        <= 1'b0;
         end else begin
             discarding <= discard_next;
+            spent      <= discard_on ? spent | act : drop;
             if (discard_next & ~discard_on) begin
                 discard_id   <= entry_id[read_pointer];
                 discard_kind <= entry_kind[read_pointer];

@@ -120,6 +120,7 @@ module host_port (
     logic [7:0]   beat;
     logic         discarding;
     logic [7:0]   discard_id;
+    logic         spent;
     logic         escape;
     logic         discard_on;
     logic         idle;
@@ -159,11 +160,15 @@ module host_port (
     assign match_first = first_hits[read_pointer];
     assign match_later = later_hits[read_pointer];
 
-    // A discard covers one transfer's TID. A beat of another transfer, or
-    // one that the first expected transfer matches, ends it and is taken as
-    // a first beat. A later command on the index of a transfer that lacked
-    // its TLAST therefore gets its own transfer.
-    assign escape     = discarding & (other_hits[read_pointer] | (~idle & match_first));
+    // A discard covers one transfer's TID. A beat of another transfer ends
+    // it and is taken as a first beat. So does a beat that the first
+    // expected transfer matches while the discard has dropped nothing (spent
+    // low): a discard that began at a last beat without TLAST then meets a
+    // later command on the same index, which gets its own transfer. Once a
+    // discard has dropped a beat, it is dropping the rest of a malformed
+    // transfer and runs through its TLAST. Only a beat at the head decides.
+    assign escape     = discarding & head_valid
+                      & (other_hits[read_pointer] | (~spent & ~idle & match_first));
     assign discard_on = discarding & ~escape;
     assign idle       = ~expect_valid;
 
@@ -193,7 +198,8 @@ module host_port (
     assign sector_error = skip | (in_sector & (mismatch | (head_last ^ final_beat)));
 
     // A discard lasts through the next TLAST. It follows a dropped first
-    // beat and a last beat without TLAST, and it keeps the TID of that beat.
+    // beat, spent from the start, and a last beat without TLAST, spent from
+    // the first beat that it drops; it keeps the TID of that beat.
     assign discard_next = (discard_on | drop) ? ~(act & head_last)
                                               : keep_end & ~head_last & ~mismatch & final_beat;
 
@@ -202,8 +208,10 @@ module host_port (
             beat       <= 8'd0;
             discarding <= 1'b0;
             discard_id <= 8'd0;
+            spent      <= 1'b0;
         end else begin
             discarding <= discard_next;
+            spent      <= discard_on ? spent | act : drop;
             if (discard_next & ~discard_on) begin
                 discard_id <= entry_id[read_pointer];
             end

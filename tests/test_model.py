@@ -544,6 +544,39 @@ def test_later_command_on_the_index_of_a_transfer_without_tlast():
     assert not port.discarding
 
 
+def test_overlong_transfer_is_discarded_while_the_next_command_on_its_index_starts():
+    port = model.StreamPort(check_kind=False)
+    first = port.start(A, host_length=64)[0]
+    assert send(port, A, 0, 64, last_at=-1) == [model.KEPT] * 64
+    assert send(port, A, 0, 10, last_at=-1) == [model.DISCARDED] * 10
+    assert (first.ended, first.failed) == (True, True)
+
+    # the entry completes and the next command gets its index while the
+    # extra beats still come; they are dropped through their TLAST
+    again = port.start(A, host_length=64)[0]
+    assert send(port, A, 0, 64) == [model.DISCARDED] * 64
+    assert not port.discarding and again.beats == {}
+    assert send(port, A, 0, 64) == [model.KEPT] * 64
+    assert (again.ended, again.failed) == (True, False)
+
+
+def test_copy_of_a_sector_is_discarded_while_the_next_command_on_its_index_starts():
+    port, sectors = drive_port(A)
+    send(port, A, 0, SECTOR)
+    send(port, A, 1, SECTOR)
+    assert flags(sectors[A]) == [(True, False), (True, False)]
+
+    # a second copy of the old data sector: its first beat matches nothing
+    copy = send(port, A, 0, 20, last_at=-1)
+    assert copy == [model.DROPPED] + [model.DISCARDED] * 19
+    again = port.start(A)
+    assert send(port, A, 0, SECTOR - 20) == [model.DISCARDED] * (SECTOR - 20)
+    assert not port.discarding
+    for kind in (0, 1):
+        assert send(port, A, kind, SECTOR) == [model.KEPT] * SECTOR
+    assert flags(again) == [(True, False), (True, False)]
+
+
 def test_early_tlast_ends_the_sector_at_that_beat():
     port, sectors = drive_port(A, B)
     send(port, A, 0, SECTOR)
