@@ -66,9 +66,10 @@ The findings are listed below, serious ones first.
      - The ports check TID, TUSER and TLAST, take the slot from the entry's
        register and flag the done status. A beat of another TID or TUSER
        ends the sector under way and is matched as a first beat. A discard
-       ends at the next TLAST, at a beat of another TID or TUSER, or at a
-       beat that the first expected sector matches, and every beat that
-       arrives while no started entry awaits data is dropped. The DMAs send
+       ends at the next TLAST or at a beat of another TID or TUSER, and one
+       that began at a last beat without TLAST also at a beat that the
+       first expected sector matches while it has dropped nothing. Every
+       beat that arrives while no started entry awaits data is dropped. The DMAs send
        an entry's beats only after its start message, and after a done
        message with an error they finish the sector that they have begun
        and send nothing more of that entry (interface specification,

@@ -156,7 +156,11 @@ message is taken and dropped (interface specification, sections 5.2 and
 
 A DMA that stops a sector or host transfer partway, without its TLAST beat,
 can go on at once with the next one. The first beat of the next one ends the
-cut one, and only the cut one's entry fails.
+cut one, and only the cut one's entry fails. Beats that run past the last
+beat of a sector or host transfer are dropped through their TLAST, also
+when a later command on the same entry index starts meanwhile, as long as
+the DMA sends the first of them without waiting for that command's start
+(interface specification, section 5.4).
 
 3.4 RAID-6 updates (final revision)
 -----------------------------------

@@ -377,17 +377,25 @@ kept. A discard takes the TID (and on the drive read stream the TUSER) of the
 beat that began it, which is a dropped first beat or the last beat without
 TLAST, and drops the beats that carry them through the next TLAST. A beat
 with another TID or TUSER ends the discard at once and is matched as a first
-beat, and so does a beat that the first expected sector matches. Such a beat
-can only belong to a command that started on the same entry index after the
-discard began. A host transfer is checked in the same way, with its last beat
-at (count less one + 1) x 32 - 1.
+beat. A discard that began at a last beat without TLAST and has dropped no
+beat yet also ends at a beat that the first expected sector matches, which
+is then taken. Such a beat belongs to a command that started on the same
+entry index after the discard began. Once a discard has dropped a beat, it
+runs through its TLAST even when a later command on the same entry index
+starts meanwhile, so the rest of a sector that runs long, or of a sector
+that no started entry awaits, is never taken as that command's. A host
+transfer is checked in the same way, with its last beat at
+(count less one + 1) x 32 - 1.
 
 The stream is thus back in step at the first beat of the next sector, so a
 sector that is cut short, ends early or runs long fails only its own entry.
 The port cannot tell a single beat with another TID or TUSER inside a sector
 from the first beat of a sector that follows a cut. That beat ends the sector
 and is matched as a first beat, so an expected sector that it matches fails
-too, at the next beat of the interrupted sector.
+too, at the next beat of the interrupted sector. Nor can the port tell the
+first beat that runs past a sector's last beat, when it comes only after a
+later command on the same entry index has started, from that command's first
+beat, so it is taken as that command's.
 
 The port keeps taking beats while it drops or discards them. Because
 ``tready`` comes from a register that follows the port's decisions, it can be
