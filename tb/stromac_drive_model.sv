@@ -36,6 +36,13 @@ module stromac_drive_model (
     bit           orphan_on  = 1'b0;
     int           idle_low   = 0;
 
+    // A sector that a script sends twice is sent again as it was served
+    // the first time, since its entry's writes may land while the copy
+    // streams. With copy_hold set the copy stops after its first beat.
+    bit           begun [int];
+    bit           second_copy = 1'b0;
+    logic [127:0] copy_beats [0:255];
+
     // write side
     logic [127:0] write_beats [0:255];
     logic         ready_base = 1'b1;
@@ -70,7 +77,9 @@ module stromac_drive_model (
             check_listed(kind, desc_key(cmd_desc[job], kind));
         end
         drd_tvalid <= 1'b1;
-        if (beat < 256) begin
+        if (second_copy && beat < 256) begin
+            drd_tdata <= copy_beats[beat];
+        end else if (beat < 256) begin
             drd_tdata <= store_read(kind, desc_key(cmd_desc[job], kind), beat);
         end else begin
             drd_tdata <= {4{32'h0BAD_D000 | 32'(beat)}};
@@ -142,6 +151,13 @@ module stromac_drive_model (
             kind = sectors[0] % 4;
             beat = 0;
             drd_cur_seq = job;
+            second_copy = begun.exists(sectors[0]);
+            begun[sectors[0]] = 1'b1;
+            if (second_copy) begin
+                for (int b = 0; b < 256; b++) begin
+                    copy_beats[b] = store_read(kind, desc_key(cmd_desc[job], kind), b);
+                end
+            end
             void'(sectors.pop_front());
         end
     endfunction
@@ -157,19 +173,22 @@ module stromac_drive_model (
     function automatic void took_beat(logic [127:0] data);
         longint index;
         longint slot;
+        bit     judged;
         slot  = longint'(job) * 2 + kind;
         index = slot * 256 + beat;
         port_beat(1, int'(drd_tid), int'(drd_tuser), drd_tlast, data, cycle);
 
         // The served beat must be the sector as every earlier update on
-        // its key left it; a stale beat means a read overtook a write.
-        if (beat < 256 && !exp_valid.exists(slot)) begin
+        // its key left it; a stale beat means a read overtook a write. A
+        // second copy was judged when it was first served.
+        judged = beat < 256 && !second_copy;
+        if (judged && !exp_valid.exists(slot)) begin
             fail($sformatf("no golden old %s sector for seq %0d, beat %0d served unchecked",
                            kind == 0 ? "data" : "parity", job, beat));
-        end else if (beat < 256 && exp_valid[slot] && data !== exp_old[index] && drive_rule_off) begin
+        end else if (judged && exp_valid[slot] && data !== exp_old[index] && drive_rule_off) begin
             stale_seen++;
             exp_valid[slot] = 1'b0;
-        end else if (beat < 256 && exp_valid[slot] && data !== exp_old[index]) begin
+        end else if (judged && exp_valid[slot] && data !== exp_old[index]) begin
             fail($sformatf("drive ordering: seq %0d (entry %0d) read a stale %s beat %0d of key %h",
                            job, cmd_entry[job], kind == 0 ? "data" : "parity", beat,
                            desc_key(cmd_desc[job], kind)));
@@ -255,7 +274,7 @@ module stromac_drive_model (
                 if (orphan_on && !drd_pause) begin
                     present_orphan();
                 end else if (job >= 0 && !drd_pause && !(beat == 0 && read_blocked(job, kind)) &&
-                             !chance(rng, drd_gap_pct)) begin
+                             !(second_copy && copy_hold && beat > 0) && !chance(rng, drd_gap_pct)) begin
                     present();
                 end
             end

@@ -27,6 +27,13 @@ module stromac_host_dma (
     int        idle_low   = 0;
     int        scripted[$];
 
+    // A transfer that a script sends twice is sent again as it was first
+    // sent, since its entry's host data is dropped at its done message.
+    // With copy_hold set the copy stops after its first beat.
+    bit           begun [int];
+    bit           second_copy = 1'b0;
+    logic [127:0] copy_beats [0:255];
+
     initial begin
         host_tvalid = 1'b0;
         host_tdata  = '0;
@@ -42,7 +49,9 @@ module stromac_host_dma (
         fault  = host_fault[job];
         length = host_beats(job);
         host_tvalid <= 1'b1;
-        if (beat < length) begin
+        if (second_copy && beat < length) begin
+            host_tdata <= copy_beats[beat];
+        end else if (beat < length) begin
             host_tdata <= host_data[longint'(job) * 256 + desc_first(cmd_desc[job]) * 32 + beat];
         end else begin
             host_tdata <= {4{32'h0BAD_0000 | 32'(beat)}};
@@ -131,6 +140,13 @@ module stromac_host_dma (
         host_cur_seq = job;
         beat  = 0;
         stray = host_fault[job].kind == FAULT_STRAY;
+        second_copy = begun.exists(job);
+        begun[job] = 1'b1;
+        if (second_copy) begin
+            for (int h = 0; h < host_beats(job); h++) begin
+                copy_beats[h] = host_data[longint'(job) * 256 + desc_first(cmd_desc[job]) * 32 + h];
+            end
+        end
     endfunction
 
     always @(posedge clk or negedge rst_n) begin
@@ -189,7 +205,8 @@ module stromac_host_dma (
                 end
                 if (orphan_on && !host_pause) begin
                     present_orphan();
-                end else if (job >= 0 && !host_pause && !chance(rng, host_gap_pct)) begin
+                end else if (job >= 0 && !host_pause && !(second_copy && copy_hold && beat > 0) &&
+                             !chance(rng, host_gap_pct)) begin
                     present();
                 end
             end

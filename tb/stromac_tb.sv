@@ -619,6 +619,7 @@ module stromac_tb;
         cpl_hold        = 1'b0;
         host_pause      = 1'b0;
         drd_pause       = 1'b0;
+        copy_hold       = 1'b0;
         dwr_hold_last   = 1'b0;
         write_delay_min = 0;
         write_delay_max = 0;
@@ -1378,6 +1379,11 @@ module stromac_tb;
         overrun_into_next_update();
         host_overrun_into_next_update();
         host_transfers_out_of_order();
+        host_overrun_into_reused_entry(600);
+        host_overrun_into_reused_entry(2000);
+        second_copy_into_reused_entry(1'b0);
+        second_copy_into_reused_entry(1'b1);
+        host_copy_into_reused_entry();
         check_counters();
     endtask
 
@@ -1845,6 +1851,170 @@ module stromac_tb;
             expect_status(z, 4'b0001, "host transfer skipped by a later entry's");
             expect_status(w, 4'b0000, what);
             check_drive(desc_sector(cmd_desc[z]), desc_row(cmd_desc[z]), "host transfer skipped by a later entry's");
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
+    endtask
+
+    // X's host transfer of 64 beats has no TLAST on its last beat and runs
+    // on for the given number of beats, one a cycle, the last with TLAST. Y
+    // takes X's entry index while those beats still stream in and awaits
+    // its own transfer first, so they match it. The discard has dropped
+    // beats by then and runs through their TLAST, and Y takes its own
+    // transfer, which the host DMA sends behind them.
+    task automatic host_overrun_into_reused_entry(input int extra);
+        int  x;
+        int  y;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = $sformatf("host transfer that runs %0d beats long, alone in the table", extra);
+        wait_idle(4000);
+        x = new_command(0, 1, 0, 0, fresh_sector(), fresh_row());
+        host_fault[x] = '{kind: FAULT_NO_LAST, beat: 0, value: extra};
+        submit(x);
+        await_done('{x}, 3000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0) begin
+            fail($sformatf("%s: the update took entry %0d in an empty table, not 0", what, cmd_entry[x]));
+        end
+        expect_status(x, 4'b0001, what);
+
+        // Y must start while the host DMA is still on X's extra beats
+        what = $sformatf("update on the entry index of a host transfer %0d beats long that still streams in", extra);
+        sector = fresh_sector();
+        row = fresh_row();
+        y = new_command(0, 1, 0, 0, sector, row);
+        submit(y);
+        await_start('{y}, 500, what);
+        if (cmd_entry[y] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[y], cmd_entry[x]));
+        end
+        if (host_cur_seq != x) begin
+            fail($sformatf("%s: it started after the TLAST of the transfer ahead", what));
+        end
+        await_done('{y}, extra + 3000, what, done);
+        if (done) begin
+            expect_status(y, 4'b0000, what);
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
+    endtask
+
+    // The drive read DMA sends X's old data sector a second time after X's
+    // old parity, and Y takes X's entry index while the copy streams in. No
+    // started entry awaits the copy, so its first beat is dropped and the
+    // discard runs through its TLAST, although Y awaits an old data sector
+    // first. With paused set the copy stops after its first beat until Y
+    // has started, which leaves the port's input buffer empty with one of
+    // X's old parity beats at its read place. No DMA that keeps the stream
+    // rules sends such a copy, but the port must get Y its own sectors.
+    task automatic second_copy_into_reused_entry(input bit paused);
+        int  x;
+        int  y;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = paused ? "old data sector sent again after its old parity, paused after its first beat" :
+                        "old data sector sent again after its old parity";
+        wait_idle(4000);
+        x = plain_command(fresh_sector(), fresh_row(), 1'b1);
+        drd_script = '{x * 4, x * 4 + 1, x * 4};
+        copy_hold = paused;
+        submit(x);
+        await_done('{x}, 3000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0) begin
+            fail($sformatf("%s: the update took entry %0d in an empty table, not 0", what, cmd_entry[x]));
+        end
+        expect_status(x, 4'b0000, what);
+
+        // Y must start while the copy is under way, or held after its
+        // first beat
+        what = {"update on the entry index of an ", what};
+        sector = fresh_sector();
+        row = fresh_row();
+        y = plain_command(sector, row, 1'b0);
+        submit(y);
+        await_start('{y}, 500, what);
+        if (cmd_entry[y] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[y], cmd_entry[x]));
+        end
+        if (drd_cur_seq != x) begin
+            fail($sformatf("%s: it started after the TLAST of the copy", what));
+        end
+        if (paused && (u_drive.beat != 1 || drd_tvalid === 1'b1)) begin
+            fail($sformatf("%s: the copy is at beat %0d with drd_tvalid %b, not held after its first beat",
+                           what, u_drive.beat, drd_tvalid));
+        end
+        copy_hold = 1'b0;
+        await_done('{y}, 3000, what, done);
+        if (done) begin
+            expect_status(y, 4'b0000, what);
+            check_drive(sector, row, what);
+        end
+        clear_knobs();
+    endtask
+
+    // The host DMA sends X's transfer, Z's, and X's again, which stops
+    // after its first beat until Y has taken X's entry index. That beat is
+    // dropped and begins a discard, and while the port's input buffer is
+    // empty its read place keeps one of Z's beats, with another TID. The
+    // discard must last through the copy's TLAST, so that Y takes its own
+    // transfer, sent behind the copy.
+    task automatic host_copy_into_reused_entry();
+        int  x;
+        int  z;
+        int  y;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = "host transfer sent again after another entry's, paused after its first beat";
+        wait_idle(4000);
+        x = new_command(0, 1, 0, 0, fresh_sector(), fresh_row());
+        z = new_command(0, 1, 0, 0, fresh_sector(), fresh_row());
+        host_script = '{x, z, x};
+        copy_hold = 1'b1;
+        submit(x);
+        submit(z);
+        await_done('{x}, 3000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0 || cmd_entry[z] != 1) begin
+            fail($sformatf("%s: the updates took entries %0d and %0d in an empty table, not 0 and 1",
+                           what, cmd_entry[x], cmd_entry[z]));
+        end
+        expect_status(x, 4'b0000, what);
+
+        what = {"update on the entry index of a ", what};
+        sector = fresh_sector();
+        row = fresh_row();
+        y = new_command(0, 1, 0, 0, sector, row);
+        submit(y);
+        await_start('{y}, 500, what);
+        if (cmd_entry[y] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[y], cmd_entry[x]));
+        end
+        if (host_cur_seq != x || u_host.beat != 1 || host_tvalid === 1'b1) begin
+            fail($sformatf("%s: the copy is not held after its first beat (seq %0d, beat %0d, host_tvalid %b)",
+                           what, host_cur_seq, u_host.beat, host_tvalid));
+        end
+        copy_hold = 1'b0;
+        await_done('{z, y}, 3000, what, done);
+        if (done) begin
+            expect_status(z, 4'b0000, "update whose transfer came between a transfer and its copy");
+            expect_status(y, 4'b0000, what);
             check_drive(sector, row, what);
         end
         clear_knobs();

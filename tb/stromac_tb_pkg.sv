@@ -81,6 +81,7 @@ package stromac_tb_pkg;
     bit          cpl_hold        = 1'b0;
     bit          host_pause      = 1'b0;
     bit          drd_pause       = 1'b0;
+    bit          copy_hold       = 1'b0;
     bit          dwr_hold_last   = 1'b0;
     int          write_delay_min = 0;
     int          write_delay_max = 0;
@@ -185,6 +186,7 @@ package stromac_tb_pkg;
     int            port_index [0:1] = '{0, 0};
     int            drop_tid   [0:1] = '{0, 0};
     int            drop_tuser [0:1] = '{0, 0};
+    bit            drop_spent [0:1] = '{1'b0, 1'b0};
     int            drd_ended [int];
     bit            sectors_expected [int];
     bit            sector_failed [longint];
@@ -679,14 +681,17 @@ package stromac_tb_pkg;
     endfunction
 
     // A discard holds the TID and TUSER of the beat that began it. A beat
-    // with another TID or TUSER ends it and is judged as a first beat, and
-    // so does a beat that the first expected sector matches, which belongs
-    // to a command started on the same entry index since. Leftover beats
-    // that only a later expected sector matches stay discarded.
-    function automatic void discard_from(int stream, int tid, int tuser);
+    // with another TID or TUSER ends it and is judged as a first beat. So
+    // does a beat that the first expected sector matches, which belongs to
+    // a command started on the same entry index since, but only while the
+    // discard has dropped nothing. A discard that began at a dropped first
+    // beat, or has dropped one since, runs through its TLAST, so the rest
+    // of a malformed sector never reaches the next command on the index.
+    function automatic void discard_from(int stream, int tid, int tuser, bit spent);
         port_mode[stream]  = PORT_DROP;
         drop_tid[stream]   = tid;
         drop_tuser[stream] = tuser;
+        drop_spent[stream] = spent;
         drop_began(stream);
     endfunction
 
@@ -702,10 +707,11 @@ package stromac_tb_pkg;
         end
         if (port_mode[stream] == PORT_DROP &&
             (tid != drop_tid[stream] || (stream == 1 && tuser != drop_tuser[stream]) ||
-             first_matches(stream, tid, tuser))) begin
+             (!drop_spent[stream] && first_matches(stream, tid, tuser)))) begin
             port_mode[stream] = PORT_FIRST;
         end
         if (port_mode[stream] == PORT_DROP) begin
+            drop_spent[stream] = 1'b1;
             if (last) begin
                 port_mode[stream] = PORT_FIRST;
             end
@@ -731,7 +737,7 @@ package stromac_tb_pkg;
                 if (last) begin
                     drop_began(stream);
                 end else begin
-                    discard_from(stream, tid, tuser);
+                    discard_from(stream, tid, tuser, 1'b1);
                 end
                 return;
             end
@@ -769,7 +775,7 @@ package stromac_tb_pkg;
             ready_judged(stream, index != item_length(item) - 1 || !last);
             port_mode[stream] = PORT_FIRST;
             if (index == item_length(item) - 1 && !last) begin
-                discard_from(stream, tid, tuser);
+                discard_from(stream, tid, tuser, 1'b0);
             end
         end else begin
             port_index[stream]++;
