@@ -1375,6 +1375,7 @@ module stromac_tb;
         beats_after_early_last();
         sectors_cut_short();
         host_end_without_last();
+        parity_end_without_last();
         stray_beat_of_awaited_entry();
         overrun_into_next_update();
         host_overrun_into_next_update();
@@ -1602,6 +1603,54 @@ module stromac_tb;
         sector = fresh_sector();
         row = fresh_row();
         y = new_command(below(rng, 7), 1, 0, 0, sector, row);
+        submit(y);
+        await_done('{y}, 2000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[y] != cmd_entry[x]) begin
+            fail($sformatf("%s: it took entry %0d, not %0d", what, cmd_entry[y], cmd_entry[x]));
+        end
+        expect_status(y, 4'b0000, what);
+        check_drive(sector, row, what);
+    endtask
+
+    // An old parity sector of 256 beats without TLAST on its last beat, the
+    // last drive read sector of its update, with nothing after it. The
+    // discard that it begins has dropped nothing when the next command
+    // takes the same entry index fifty cycles after the done message. That
+    // command's old data sector, with the same TID and another TUSER, must
+    // end the discard and be taken.
+    task automatic parity_end_without_last();
+        int  x;
+        int  y;
+        bit  done;
+        bit [39:0] sector;
+        bit [31:0] row;
+        string what;
+        clear_knobs();
+        what = "old parity sector of 256 beats without TLAST";
+        wait_idle(4000);
+        x = plain_command(fresh_sector(), fresh_row(), 1'b0);
+        parity_fault[x] = '{kind: FAULT_NO_LAST, beat: 0, value: 0};
+        submit(x);
+        await_done('{x}, 2000, what, done);
+        if (!done) begin
+            return;
+        end
+        if (cmd_entry[x] != 0) begin
+            fail($sformatf("%s: the update took entry %0d in an empty table, not 0", what, cmd_entry[x]));
+        end
+        expect_status(x, 4'b0100, what);
+
+        wait_cycles(50);
+        what = "update on the entry index of an old parity sector without TLAST";
+        if (port_mode[1] != PORT_DROP || drop_spent[1]) begin
+            fail($sformatf("%s: the drive read port is not in a discard that has dropped nothing", what));
+        end
+        sector = fresh_sector();
+        row = fresh_row();
+        y = plain_command(sector, row, 1'b0);
         submit(y);
         await_done('{y}, 2000, what, done);
         if (!done) begin
