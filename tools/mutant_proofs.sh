@@ -69,6 +69,19 @@ settings() {
                      rtl/dwr_port.sv rtl/rmw_slice.sv rtl/buffer_manager.sv tools/mutants/stream_scope.sv)
             parameters=()
             expected=equivalent ;;
+        # The drive read port alone. A discard that has dropped nothing
+        # begins at the end of the current sector, and the expected kind
+        # leaves that sector's kind at the same edge, so a beat that the
+        # first expected sector matches always has another TUSER.
+        drd_escape | q_drd_escape)
+            patch=tools/mutants/mutant_drd_escape.patch
+            top=drd_port
+            sources=(rtl/clock_gate.sv rtl/drd_port.sv)
+            parameters=()
+            expected=equivalent
+            if [ "$1" = q_drd_escape ]; then
+                revision=final
+            fi ;;
         # Final revision: the base's survivors 8, 95 and 96, drawn again as
         # 8, 98 and 99, in the same parts of the patched RTL
         q8 | q98 | q99)
