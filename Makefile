@@ -406,10 +406,11 @@ verdict-latency: $(BENCH_LIST)
 	done
 
 # ---------------------------------------------------------------------------
-# Open proof of mutant 95
+# Open proofs of surviving mutants
 # ---------------------------------------------------------------------------
 
-# Mutant 95 against the RTL with Yosys and ABC. In the scope of its drivers
+# The host queue's mutant (96, drawn as 95 before the discard mend, patch
+# mutant_95) against the RTL with Yosys and ABC. In the scope of its drivers
 # as it is, a directed run must show the difference. With legal descriptors
 # only, nothing but a proof passes. In the buffer manager alone, the solvers
 # must find a difference, which is then replayed. None of it runs in CI or
@@ -421,6 +422,15 @@ OPEN_PROOF_BUDGET ?= 1200
 mutant-open-proofs:
 	$(PYTHON) scripts/mutant_open_proof.py $(OPEN_PROOF_FOLDER) $(ENTRIES) 95_host 95_unit 95_host_legal \
 	    --budget $(OPEN_PROOF_BUDGET)
+
+# The drive read port's match term of the discard's end (mutant 95, and 94
+# in the final revision) in the port alone: the golden copy never reaches a
+# cycle where the term decides, and without the TID and TUSER condition the
+# solvers must find such a cycle, which is replayed. Not in CI or sign-off.
+.PHONY: mutant-escape-proofs
+mutant-escape-proofs:
+	$(PYTHON) scripts/mutant_open_proof.py $(OPEN_PROOF_FOLDER) $(ENTRIES) drd_escape q_drd_escape \
+	    drd_escape_reach --runs activation:pdr --budget $(OPEN_PROOF_BUDGET)
 
 # ---------------------------------------------------------------------------
 # Final revision (RAID-6 Q)

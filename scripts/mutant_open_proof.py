@@ -21,22 +21,31 @@ CELL_LIB = KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CLOCK_GATE = "sky130_fd_sc_hd__sdlclkp_1"
 RESET_CYCLES = 16
-PATCH = "tools/mutants/mutant_95.patch"
 
 HOST_SOURCES = ["rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/sram_512x32.sv", "rtl/rmw_slice.sv",
                 "rtl/dispatch.sv", "rtl/host_port.sv", "rtl/dwr_port.sv", "rtl/buffer_manager.sv",
                 "tools/mutants/host_scope.sv"]
 UNIT_SOURCES = ["rtl/clock_gate.sv", "rtl/sram_512x32.sv", "rtl/rmw_slice.sv", "rtl/buffer_manager.sv"]
 
-Case = collections.namedtuple("Case", "top sources legal directed expected")
+Case = collections.namedtuple("Case", "top sources legal directed expected patch guard revision")
 
 # The host scope takes any descriptor. With first + count above 7 the
 # start mask is empty, so the slot can be released before its host sector
 # ends, and the directed run below reaches the mutated branch from there.
+PATCH_95 = "tools/mutants/mutant_95.patch"
+PATCH_ESCAPE = "tools/mutants/mutant_drd_escape.patch"
+PORT_SOURCES = ["rtl/clock_gate.sv", "rtl/drd_port.sv"]
+
+# The drive read port's escape term is compared in the port alone, with
+# every input free, in both revisions.
 CASES = {
-    "95_host": Case("host_scope", HOST_SOURCES, False, True, "differ"),
-    "95_host_legal": Case("host_scope", HOST_SOURCES, True, False, "equivalent"),
-    "95_unit": Case("buffer_manager", UNIT_SOURCES, False, False, "differ"),
+    "95_host": Case("host_scope", HOST_SOURCES, False, True, "differ", PATCH_95, "host", "base"),
+    "95_host_legal": Case("host_scope", HOST_SOURCES, True, False, "equivalent", PATCH_95, "host", "base"),
+    "95_unit": Case("buffer_manager", UNIT_SOURCES, False, False, "differ", PATCH_95, "host", "base"),
+    "drd_escape": Case("drd_port", PORT_SOURCES, False, False, "equivalent", PATCH_ESCAPE, "escape", "base"),
+    "q_drd_escape": Case("drd_port", PORT_SOURCES, False, False, "equivalent", PATCH_ESCAPE, "escape", "final"),
+    "drd_escape_reach": Case("drd_port", PORT_SOURCES, False, False, "differ", PATCH_ESCAPE, "escape_reach",
+                             "base"),
 }
 
 PORT_DIRECTIONS = {"$dff": "CLK D Q", "$and": "A B Y", "$or": "A B Y", "$not": "A Y",
@@ -163,6 +172,46 @@ def guard_activation(module):
     add_cell(module, "activation.check", "$assert", {}, {"A": safe, "EN": ["1"]})
 
 
+def guard_escape(module, other=True):
+    # The mutated term decides only when the head beat has the discard's
+    # TID and TUSER and the first expected sector matches it. While the
+    # golden copy never reaches such a cycle the mutant runs in lockstep
+    # with it. Without the TID and TUSER term the cycle is reachable, which
+    # the solvers must show.
+    net = {name: module["netnames"][name]["bits"] for name in
+           ("discarding", "head_valid", "spent", "idle", "match_first", "other_hits", "read_pointer")}
+    one_bit = {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1}
+    low = add_net(module, "activation.low", 1)
+    high = add_net(module, "activation.high", 1)
+    other_at_head = add_net(module, "activation.other", 1)
+    add_cell(module, "activation.low", "$mux", {"WIDTH": 1}, {"A": net["other_hits"][0:1],
+             "B": net["other_hits"][1:2], "S": net["read_pointer"][0:1], "Y": low})
+    add_cell(module, "activation.high", "$mux", {"WIDTH": 1}, {"A": net["other_hits"][2:3],
+             "B": net["other_hits"][3:4], "S": net["read_pointer"][0:1], "Y": high})
+    add_cell(module, "activation.other", "$mux", {"WIDTH": 1}, {"A": low, "B": high,
+             "S": net["read_pointer"][1:2], "Y": other_at_head})
+    terms = [net["discarding"], net["head_valid"], net["match_first"]]
+    inverted = [("spent", net["spent"]), ("idle", net["idle"])] + [("other", other_at_head)] * other
+    for name, bits in inverted:
+        inverse = add_net(module, f"activation.not_{name}", 1)
+        add_cell(module, f"activation.not_{name}", "$not", {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1},
+                 {"A": bits, "Y": inverse})
+        terms.append(inverse)
+    hit = terms[0]
+    for index, term in enumerate(terms[1:]):
+        joined = add_net(module, f"activation.term{index}", 1)
+        add_cell(module, f"activation.term{index}", "$and", one_bit, {"A": hit, "B": term, "Y": joined})
+        hit = joined
+    safe = add_net(module, "activation.safe", 1)
+    add_cell(module, "activation.safe", "$not", {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1},
+             {"A": hit, "Y": safe})
+    add_cell(module, "activation.check", "$assert", {}, {"A": safe, "EN": ["1"]})
+
+
+GUARDS = {"host": guard_activation, "escape": guard_escape,
+          "escape_reach": lambda module: guard_escape(module, other=False)}
+
+
 # ---------------------------------------------------------------------------
 # Yosys and ABC steps
 # ---------------------------------------------------------------------------
@@ -178,15 +227,18 @@ def run_logged(command, log, budget=None):
     return status, time.monotonic() - start
 
 
-def prepare(work):
+def prepare(work, case):
     if work.exists():
         shutil.rmtree(work)
     for side in ("golden", "mutant"):
         (work / side / "tools").mkdir(parents=True)
         shutil.copytree(REPOSITORY / "rtl", work / side / "rtl")
         shutil.copytree(REPOSITORY / "tools/mutants", work / side / "tools/mutants")
+        if case.revision == "final":
+            subprocess.run(["patch", "-d", str(work / side), "-p1", "--forward", "--batch", "--quiet",
+                            "-i", str(REPOSITORY / "eco/rtl.patch")], check=True)
     subprocess.run(["patch", "-d", str(work / "mutant"), "-p1", "--forward", "--batch", "--quiet",
-                    "-i", str(REPOSITORY / PATCH)], check=True)
+                    "-i", str(REPOSITORY / case.patch)], check=True)
 
 
 def read_script(work, case, entries):
@@ -369,12 +421,15 @@ def build(work, name, case, entries):
             legal_descriptors(design["modules"][side])
     print(f"{name}: {gates} clock gates replaced by enables on {moved} flop cells in each copy")
     (work / "miter.json").write_text(json.dumps(design))
-    del design["modules"]["mutant"]
-    guard_activation(design["modules"]["golden"])
-    (work / "activation.json").write_text(json.dumps(design))
+    models = ["miter"]
+    if case.guard:
+        del design["modules"]["mutant"]
+        GUARDS[case.guard](design["modules"]["golden"])
+        (work / "activation.json").write_text(json.dumps(design))
+        models.append("activation")
 
-    # cut macros, write both models
-    for model in ("miter", "activation"):
+    # cut macros, write the models
+    for model in models:
         (work / f"{model}.ys").write_text("\n".join(model_script(work, model)) + "\n")
         status, _ = run_logged(["yosys", "-s", str(work / f"{model}.ys")], work / f"{model}.log")
         if status != 0:
@@ -407,7 +462,7 @@ def solve(work, runs, budget):
 
 def check(name, case, arguments):
     work = arguments.folder.resolve() / f"mutant_{name}"
-    prepare(work)
+    prepare(work, case)
     build(work, name, case, arguments.entries)
 
     if case.directed:
@@ -417,7 +472,8 @@ def check(name, case, arguments):
         reached = replay(work, "activation", directed_frames(inputs), "directed_activation")
         return "differ" if parted and reached else "undecided"
 
-    results = solve(work, arguments.runs.split(","), arguments.budget)
+    runs = [run for run in arguments.runs.split(",") if case.guard or not run.startswith("activation:")]
+    results = solve(work, runs, arguments.budget)
     ends = set(results.values())
     if "equivalent" in ends:
         return "conflict" if "differ" in ends else "equivalent"
