@@ -226,13 +226,16 @@ The findings are listed below, serious ones first.
 ====================
 
 The sign-off mutant check meets its bars (29 of 30 drawn over all modules,
-17 of 20 in control logic, in run route-full). Its draw left four
-survivors that no bench run catches. The design is not changed for them.
-On the mended stream ports the draw also left mutant 29, which holds the
-host port's awaited count high by 256 beats in every cycle, so that
-``host_tready`` falls inside transfers. The bench now holds each ready to
-the interface specification inside transfers without error (section 5.2),
-which catches it, and the same four survive.
+17 of 20 in control logic). Its draw leaves four survivors that no bench
+run catches, 8, 95, 96 and 97. The design is not changed for them. Mutants
+96 and 97 were drawn as 95 and 96 before the discard mend, and their
+patches and runs keep those numbers. Mutant 109 is not in the present
+draw, and its unit proof is kept below. An earlier draw on the mended
+stream ports also left mutant 29, which holds the host port's awaited
+count high by 256 beats in every cycle, so that ``host_tready`` falls
+inside transfers. The bench holds each ready to the interface
+specification inside transfers without error (section 5.2), which catches
+it.
 
 Each survivor was applied to a copy of the RTL as a patch and compared with
 the RTL by the equivalence check, in the smallest part of the design that
@@ -261,7 +264,27 @@ The outcome for each mutant is given below.
        count, completion arbiter, reject counter). The same fault on bit 1
        is also proved equivalent. Clearing bit 0 on the load path gives
        exit status 1 and fails the target.
-   * - 95, ``host_sector_end`` held low in the host queue's next head
+   * - 95, the match term of the drive read port's discard end
+       (``~spent & ~idle & match_first`` in ``escape``) held at 0
+     - proved in its unit by the open solvers
+     - Drive read port alone, every input free, ``rst_n`` held low for 16
+       cycles (``make mutant-escape-proofs``). The equivalence check ended
+       without an answer after 545 s (exit status 2). Yosys and ABC's
+       ``pdr`` proved that the golden copy never reaches a cycle where the
+       term decides the discard's end, in under a second, in both
+       revisions. Without the TID and TUSER condition the same check finds
+       such a cycle at frame 296, and its replay fails the assertion.
+       Registers without a reset start at zero in this proof.
+     - A discard that has dropped nothing begins at a last beat without
+       TLAST, and the expected kind leaves that sector's kind at the same
+       edge. It changes again only at a sector end, and none comes while
+       the discard runs. A beat that the first expected sector matches
+       therefore always has another TUSER than the discard, which ends the
+       discard by itself. The term decides only on the host stream, which
+       carries no TUSER. The bench's drive read cases of a last beat
+       without TLAST pass on the RTL and on the mutant alike.
+   * - 96 (95 before the discard mend), ``host_sector_end`` held low in
+       the host queue's next head
      - neither
      - Whole design undecided after 1070 s (exit status 2). The buffer
        manager alone differs at ``host_expect_count[1]`` (exit status 1),
@@ -298,7 +321,8 @@ The outcome for each mutant is given below.
        with a queued host sector. The mutated case never occurred, so no
        bench run covers the branch, and no legal test can kill the
        mutant.
-   * - 96, ``write_en_q`` of ``u_sram_p3`` without reset
+   * - 97 (96 before the discard mend), ``write_en_q`` of ``u_sram_p3``
+       without reset
      - caught in the simulator's bench runs only
      - Parity SRAM wrapper behind the reset synchronizer, macro compared at
        its pins. It differs at ``u_sram_p3.u_macro.csb0`` in the first
@@ -308,7 +332,7 @@ The outcome for each mutant is given below.
        now checks that no SRAM port is selected at a ``clk`` edge of a core
        reset, and a directed core reset falls while old parity beats stream
        in (3 of 84 resets of run ``+test=resets +seed=7`` fall while
-       ``u_sram_p3`` is written). On a copy with mutant 96 applied to
+       ``u_sram_p3`` is written). On a copy with its patch applied to
        ``u_sram_p3`` alone, the bench failed run ``+test=resets +seed=7`` in
        Verilator at cycles 17,933, 18,225 (the directed reset) and 65,064,
        and every run in the simulator, where the unreset select is unknown
@@ -326,7 +350,7 @@ The outcome for each mutant is given below.
        flattened netlist, cannot resolve. The check therefore stands in the
        simulator's runs alone (``make sim``, in CI and ``make signoff``),
        and the sign-off command still counts the mutant as a survivor.
-   * - 109, ``data_valid`` without reset
+   * - 109 (not in the present draw), ``data_valid`` without reset
      - proved in its unit
      - Dispatch behind the reset synchronizer, with the start fields shown
        only with ``start_valid``. Exit status 0 in 7 s. The whole design was
@@ -337,25 +361,29 @@ The outcome for each mutant is given below.
        fields. The hazard table, the completion arbiter and the buffer
        manager read the start fields only with ``start_valid``.
 
-Mutants 8 and 109 are thus proved only in their unit, under the condition
-on the unit's readers given in the table, which the check does not prove
-at the top. Mutants 95 and 96 stay listed as survivors of the sign-off
-command's mutant check: 95 by the reading above and its uncovered branch,
-96 because no stimulus at the ports can observe the write, while the
-simulator's bench runs catch it by the SRAM select check.
+Mutants 8, 95 and 109 are thus proved only in their unit, under the
+condition on the unit's readers or inputs given in the table, which the
+check does not prove at the top. Mutants 96 and 97 stay listed as
+survivors of the sign-off command's mutant check: 96 by the reading above
+and its uncovered branch, 97 because no stimulus at the ports can observe
+the write, while the simulator's bench runs catch it by the SRAM select
+check.
 
-The final revision's mutant check (runs q-check and q-signoff) caught 28 of
-30 and 18 of 20. Three of its four survivors, 8, 98 and 99, are the base's
-8, 95 and 96 on the patched RTL, and their unit runs were repeated on it
-with the base's patches and scopes (``make q-mutant-proofs``, run
-q-mutants). Mutant 8 was proved in its unit (exit status 0 in 2 s), 98
-differs at ``host_expect_entry[2]`` (exit status 1 in 6 s) and 99 at
-``u_sram_p3.u_macro.csb0`` (exit status 1 in 1 s), so the base's readings
-of 8, 95 and 96 stand for them. The SRAM select check of the simulator's
-runs catches 99 as it does 96: on a copy with the mutant applied, the
+The final revision's mutant check caught 28 of 30 and 17 of 20. Its
+survivors are 8, 27, 94, 99 and 100. Mutant 94 is the base's 95 on the
+patched RTL, proved in the same way (case ``q_drd_escape``). Mutants 8, 99
+and 100 are the base's 8, 96 and 97, drawn as 8, 98 and 99 before the
+discard mend (runs q-check and q-signoff), and their unit runs were
+repeated on the patched RTL under those numbers, with the base's patches
+and scopes (``make q-mutant-proofs``, run q-mutants). Mutant 8 was proved
+in its unit (exit status 0 in 2 s), 98 differs at ``host_expect_entry[2]``
+(exit status 1 in 6 s) and 99 at ``u_sram_p3.u_macro.csb0`` (exit status 1
+in 1 s), so the base's readings stand for them. The SRAM select check of
+the simulator's runs catches 100 as it does 97: on a copy with the mutant
+applied, the
 final revision's bench failed runs ``+test=errors`` (seed 5) and
-``+test=resets`` (seed 7) in Verilator, and every run in the simulator. The fourth survivor is new and is listed
-below.
+``+test=resets`` (seed 7) in Verilator, and every run in the simulator.
+Survivor 27 is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +393,8 @@ below.
      - outcome
      - run
      - what it rests on
-   * - 28 (final revision; drawn as 26 and 27 on earlier states of the
-       stream ports), ``drd_sector_kind == 2'd0`` held at 1 in the old data
+   * - 27 (final revision; drawn as 26, 27 and 28 on earlier states of
+       the stream ports), ``drd_sector_kind == 2'd0`` held at 1 in the old data
        count of the buffer manager
      - neither
      - Drive read port, buffer manager and drive write port behind the
@@ -387,7 +415,7 @@ below.
        the RTL with an assertion on it, all 12 bench runs passed over 1,692
        parity and Q sector ends. The assertion is not part of the bench.
 
-Mutant 28 stays listed as a survivor: no legal stimulus reaches it by the
+Mutant 27 stays listed as a survivor: no legal stimulus reaches it by the
 reading above, and its proof is undecided.
 
 4. Final revision review

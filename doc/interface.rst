@@ -395,7 +395,10 @@ and is matched as a first beat, so an expected sector that it matches fails
 too, at the next beat of the interrupted sector. Nor can the port tell the
 first beat that runs past a sector's last beat, when it comes only after a
 later command on the same entry index has started, from that command's first
-beat, so it is taken as that command's.
+beat, so it is taken as that command's. When a sector that no started entry
+awaits is cut short without TLAST, and a later command's sector with the
+same TID and TUSER follows it, the discard drops that sector too, through
+its TLAST.
 
 The port keeps taking beats while it drops or discards them. Because
 ``tready`` comes from a register that follows the port's decisions, it can be
