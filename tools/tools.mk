@@ -32,7 +32,11 @@ export LAYOUT_HOOKS = tools/layout.tcl
 # within 150 um still gave that tree 12 to 18 levels and 3.70 to 3.91 ns,
 # its latest sinks behind the drive write port's gates, and clusters of 40
 # within 200 um gave 11 to 15 levels and 3.16 to 3.38 ns, with the largest
-# slew at a register 166 ps by estimates (run stream-cut-cluster).
+# slew at a register 166 ps by estimates (run stream-cut-cluster). On the
+# netlist of the discard mend, clusters of 40 within 200 um gave 16 levels
+# and 3.60 to 3.86 ns, and a routed latest sink of 4.097 ns, while 30
+# within 150 um gave 15 levels and 3.43 to 3.59 ns and met the clock
+# report (run discard-tree), so the final revision takes the defaults.
 CTS_ALL_FAMILIES     ?= 0
 CTS_CLUSTER_SIZE     ?= 30
 CTS_CLUSTER_DIAMETER ?= 150
