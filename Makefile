@@ -450,15 +450,17 @@ mutant-escape-proofs:
 # ended 0.02 to 0.07 ns short on the hazard table's ready paths, and with
 # the 0.3 ns margin one buffer's slew ended 0.0035 ns over its limit in
 # the shift mode (runs clock-port-lift-q). Its tree builder takes every
-# buffer and inverter family and leaf clusters of 40 sinks within 200 um
-# (run stream-cut-cluster). The copies are rewritten only where their
-# content changes, since checks beside a run read them.
+# buffer and inverter family with the base's leaf clusters of 30 sinks
+# within 150 um. The tree's depth moves by up to 1 ns with the cluster
+# settings and with small changes of the netlist (run discard-tree), so
+# the routed clock report decides them. The copies are rewritten only
+# where their content changes, since checks beside a run read them.
 Q_BUILD  := $(BUILD)/q
 Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=signoff/stromac_q.toml \
             BENCH_LIST=$(BUILD)/q-flow/stromac_tb.f BUILD=$(BUILD)/q-flow FILL=0.545 ECO_ROUNDS=8 \
             PIN_ACCESS_ROUNDS=0 GRT_REPAIR_FAILING=0 TABLE_ORDER=entry \
             CLOCK_TRIM_STOP=latest SETUP_SLACK_MARGIN=0.4 CLOCK_ROOT_LIMIT=3.80 CLOCK_PORT_LIMIT=3.83 \
-            CLOCK_PORT_LIFT=3.72 CTS_ALL_FAMILIES=1 CTS_CLUSTER_SIZE=40 CTS_CLUSTER_DIAMETER=200
+            CLOCK_PORT_LIFT=3.72 CTS_ALL_FAMILIES=1
 Q_STAGES := synth equiv equiv-routed sim sim-broken floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency
