@@ -208,9 +208,10 @@ The findings are listed below, serious ones first.
        4.0 ns, no sink after 4.0 ns) by delay cells at the tree roots and,
        for ``clk``, ahead of the port registers' leaf buffers, and the
        fast-corner arrival is stated.
-     - clock report of run make-signoff-cut: ``clk`` port registers at
-       3.767 ns (base) and 3.729 ns (final revision), latest sinks 3.972
-       and 3.885 ns; ``ring_clk`` port registers at 3.883 and 3.902 ns
+     - clock report of run make-signoff-discard: ``clk`` port registers
+       at 3.759 ns (base) and 3.781 ns (final revision), latest sinks
+       3.961 and 3.931 ns; ``ring_clk`` port registers at 3.851 and
+       3.849 ns
    * - R25
      - A ring update is in flight when ``rst_n`` falls alone, before the
        ring side has seen an acknowledge. The request stays high through the

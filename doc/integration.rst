@@ -59,28 +59,29 @@ after it at the fast corner. The block's own port registers are balanced to
 the same arrivals: their mean lies between 3.7 and 4.0 ns at the slow
 corner, and no sink of either clock arrives after 4.0 ns. The sign-off
 timing counts each port budget from the register whose arrival lies
-nearest the mean of all of that clock's registers, which lies before the
-port registers' mean, since the ``clk`` port registers are lifted by delay
-cells ahead of their leaf buffers. The routed arrivals of both revisions,
-from the project's clock report on the extracted layouts of run
-make-signoff-cut, are listed below.
+nearest the mean of all of that clock's registers. In the base that
+register lies before the port registers' mean, since the ``clk`` port
+registers are lifted by delay cells ahead of their leaf buffers, and in
+the final revision, whose tree needs no lift, it lies after it. The routed
+arrivals of both revisions, from the project's clock report on the
+extracted layouts of run make-signoff-discard, are listed below.
 
 ======================================  ==================  ==================
 arrival at the slow corner (fast)       base revision       final revision
 ======================================  ==================  ==================
-``clk`` port registers, mean            3.767 ns (1.353)    3.729 ns (1.340)
-``clk`` port registers, range           3.636 to 3.966 ns   3.615 to 3.881 ns
-``clk`` registers, mean                 3.706 ns (1.326)    3.534 ns (1.266)
-``clk`` latest sink                     3.972 ns            3.885 ns
-``clk`` latest SRAM clock pin           3.840 ns            3.666 ns
-``ring_clk`` port registers, mean       3.883 ns (1.447)    3.902 ns (1.451)
-``ring_clk`` latest sink                3.887 ns            3.906 ns
+``clk`` port registers, mean            3.759 ns (1.377)    3.781 ns (1.360)
+``clk`` port registers, range           3.643 to 3.916 ns   3.609 to 3.902 ns
+``clk`` other registers, mean           3.597 ns (1.319)    3.810 ns (1.368)
+``clk`` latest sink                     3.961 ns            3.931 ns
+``clk`` latest SRAM clock pin           3.773 ns            3.875 ns
+``ring_clk`` port registers, mean       3.851 ns (1.449)    3.849 ns (1.432)
+``ring_clk`` latest sink                3.861 ns            3.854 ns
 ======================================  ==================  ==================
 
 Every sink of both revisions arrives within the 4.0 ns limit. Release 1.0
 carries the base's earlier layout and the RTL before the mends; its
 figures are in the release record. The two revisions' ``clk`` port
-registers arrive 0.038 ns apart on average at the slow corner and 0.013 ns
+registers arrive 0.022 ns apart on average at the slow corner and 0.017 ns
 at the fast one, so a chip that swaps the revisions keeps its fast-corner
 hold margins within that much and moves its slow-corner port budgets by
 that much.

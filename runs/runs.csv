@@ -91,3 +91,10 @@ stream-cut-second-q,2026-12-25,129 (final revision),repair rounds (stopped; cloc
 stream-cut-cluster,2026-12-25,129 (final revision),repair rounds (clock report; sign-off slack and electrical),0.053,0.000,0.079,178,0,,stream_cut.rst
 make-signoff-cut,2026-12-26,129,sign-off,0.238,0.000,0.094,0,0,1644542,make_signoff_cut.rst
 make-signoff-cut-q,2026-12-26,129 (final revision),sign-off,0.232,0.000,0.069,178,0,1692613,make_signoff_cut.rst
+make-signoff-discard-first,2026-12-26,129,sign-off,0.308,0.000,0.070,5,0,1626534,discard_mend.rst
+make-signoff-discard-first-q,2026-12-26,129 (final revision),sign-off (clock report missed),0.246,0.000,0.058,,0,1682096,discard_mend.rst
+discard-tree-30,2026-12-26,129 (final revision),repair rounds (clock report; sign-off slack and electrical),0.053,0.000,0.082,38,0,,discard_mend.rst
+discard-tree-50,2026-12-26,129 (final revision),repair rounds (setup missed),-0.679,,0.081,187,0,,discard_mend.rst
+discard-tree-45,2026-12-26,129 (final revision),repair rounds (clock report),0.054,,0.066,,,,discard_mend.rst
+make-signoff-discard,2026-12-26,129,sign-off,0.308,0.000,0.070,5,0,1626534,discard_mend.rst
+make-signoff-discard-q,2026-12-26,129 (final revision),sign-off,0.378,0.000,0.092,38,0,1703097,discard_mend.rst

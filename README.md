@@ -13,7 +13,7 @@ from RTL to a merged GDS with hand-off views. A final revision adds the
 RAID-6 Q update (new Q = old Q XOR g^i times the data change, in GF(2^8))
 in the same outline and pinout.
 
-![Routed layout of the base revision, run make-signoff-cut](runs/make_signoff_cut_small.png)
+![Routed layout of the base revision, run make-signoff-discard](runs/make_signoff_discard_small.png)
 
 ## State
 
@@ -22,13 +22,16 @@ the sign-off command's release bars (runs `release-base` and `release-q`,
 `runs/release.rst`). Its RTL is the one before the mends below.
 
 Since the release, the RTL of both revisions has been mended in the host
-and drive read ports, the start rule and the ring reset (commits `a57a371`
-and `a692e77`). A beat of another TID or TUSER ends the sector under way
-and is matched as a first beat. A discard keeps the TID and TUSER of the
-beat that began it and ends at the next TLAST, at a beat of another TID or
-TUSER, or at a beat that the first expected sector matches, so a sector
-that is cut short, ends early or runs long fails only its own entry, and a
-later command on the same entry index gets its own sectors. A beat that no
+and drive read ports, the start rule and the ring reset (commits `a57a371`,
+`a692e77` and `a323bb7`). A beat of another TID or TUSER ends the sector
+under way and is matched as a first beat. A discard keeps the TID and
+TUSER of the beat that began it and ends at the next TLAST or at a beat of
+another TID or TUSER. One that began at a last beat without TLAST also ends
+at a beat that the first expected sector matches while it has dropped
+nothing, so a later command on the same entry index gets its own sectors,
+and the rest of a sector that runs long, or that no started entry awaits,
+is never taken as a later command's. A sector that is cut short, ends
+early or runs long thus fails only its own entry. A beat that no
 started entry awaits is dropped with its sector, and the ports keep their
 ready high while no started entry awaits. No entry starts while a start
 message waits in the completion output register. `ring_update` is ignored
@@ -43,16 +46,17 @@ limit on its latest sink, lifts the `clk` port registers by delay cells
 ahead of their leaf buffers, gives the root cell two passes on the routed
 layout, and ends with repair rounds on extracted parasitics; every scan port
 has a buffer of its own. The final revision's tree takes every buffer and
-inverter family and leaf clusters of 40 sinks within 200 um. The causes
-and tries are in `runs/mends_closure.rst`, `runs/clock_closure.rst` and
-`runs/stream_cut.rst`. `make signoff` ran as one command on commit
-`85074e2` in the clone of the CI dry run of the same commit (run
-`make-signoff-cut`, `runs/make_signoff_cut.rst`).
+inverter family, with the base's leaf clusters of 30 sinks within 150 um.
+The causes and tries are in `runs/mends_closure.rst`,
+`runs/clock_closure.rst`, `runs/stream_cut.rst` and
+`runs/discard_mend.rst`. `make signoff` ran as one command on commit
+`b243e08` in the clone of the CI dry run of the same commit (run
+`make-signoff-discard`, `runs/discard_mend.rst`).
 The sign-off command ended in **SIGNOFF PASS** on the base with 29 checks
 passed, and **SIGNOFF PASS** on the final revision with 30, its frozen
 check against the base's new layout included, and every own check passed
-in both, the clock report too: the latest `clk` sink at 3.972 ns (base)
-and 3.885 ns (final revision), the port registers at 3.767 and 3.729 ns.
+in both, the clock report too: the latest `clk` sink at 3.961 ns (base)
+and 3.931 ns (final revision), the port registers at 3.759 and 3.781 ns.
 `signoff/pending` lists no miss. Scripts that these layouts do not use
 stay in the tree, off: the trim in the repair rounds (`ECO_CLOCK_TRIM=1`,
 on by default at commit `ae838e7`, where it built the layouts of run
@@ -67,8 +71,8 @@ padding tries.
 
 ## Targets and results
 
-Figures of both revisions come from run `make-signoff-cut` on commit
-`85074e2` (record `runs/make_signoff_cut.rst`), unless another run is
+Figures of both revisions come from run `make-signoff-discard` on commit
+`b243e08` (record `runs/discard_mend.rst`), unless another run is
 named. Its layouts are the ones that CI built on the same commit.
 Sign-off figures of both are in `runs/signoff.csv`. Limits are those of
 the specification, as locked in `signoff/stromac.limits.toml` and derived
@@ -77,27 +81,27 @@ in `doc/plan.rst`.
 | target | specification | base revision | final revision |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 29 checks; release 1.0 (RTL before the mends): PASS, 30 checks (`release-base`, `--release`) | PASS, 30 checks; release 1.0: PASS, 31 checks (`release-q`, `--release`) |
-| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.238 ns (func), +2.293 ns (shift) | +0.232 ns (func), +0.179 ns (shift) |
-| hold slack, ff 1.95 V -40 C | not negative | +0.094 ns | +0.069 ns |
+| setup slack, ss 1.60 V 100 C, 5% OCV | not negative at 10 ns | +0.308 ns (func), +0.671 ns (shift) | +0.378 ns (func), +0.498 ns (shift) |
+| hold slack, ff 1.95 V -40 C | not negative | +0.070 ns | +0.092 ns |
 | slew and load | within limits (0.5 ns) | no miss | no miss |
 | DRC (kit deck), LVS, antennas | clean | 0 markers, 10 of 10 LVS items, 0 antenna faults | the same |
 | router violations | none | 0 | 0 |
-| global-route overflow | none | none at the end, after the antenna repair and one padding try | 178 tracks on 160 edges (open); the router clears them |
+| global-route overflow | none | 5 tracks on 5 edges (open); the router clears them | 38 tracks on 33 edges (open); the router clears them |
 | outline, pins, pin order, grid | final revision frozen to the base | 2,921.92 x 2,088.08 um (6,101,203 um2) | 0 changes (frozen check), 0 of 12 SRAMs moved |
-| static IR drop, workload | at most 3% per rail | 0.082% (1.48 mV) | 0.095% (1.71 mV) |
-| power, workload | not bounded | 341.8 mW (clock 46.0 mW) | 349.3 mW (clock 50.5 mW) |
-| clock insertion delay, ss | at most 4.0 ns | `clk` 3.972 ns, `ring_clk` 3.887 ns | `clk` 3.885 ns, `ring_clk` 3.906 ns |
-| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.767 ns, `ring_clk` 3.883 ns | `clk` 3.729 ns, `ring_clk` 3.902 ns |
-| port register arrival, ff | stated 1.5 ns | 1.353 ns and 1.447 ns | 1.340 ns and 1.451 ns |
+| static IR drop, workload | at most 3% per rail | 0.097% (1.74 mV) | 0.070% (1.26 mV) |
+| power, workload | not bounded | 343.6 mW (clock 46.9 mW) | 342.6 mW (clock 44.6 mW) |
+| clock insertion delay, ss | at most 4.0 ns | `clk` 3.961 ns, `ring_clk` 3.861 ns | `clk` 3.931 ns, `ring_clk` 3.854 ns |
+| port register arrival, ss | 3.7 to 4.0 ns | `clk` 3.759 ns, `ring_clk` 3.851 ns | `clk` 3.781 ns, `ring_clk` 3.849 ns |
+| port register arrival, ff | stated 1.5 ns | 1.377 ns and 1.449 ns | 1.360 ns and 1.432 ns |
 | RAID-5 update interval | at most 512 cycles | 512 | 512 |
 | RAID-6 update interval, sustained | at most 768 cycles | - | 768 |
 | mixed RAID-5 and RAID-6, whole pairs | at most 640 cycles | - | 640 |
 | verdict latency | at most 4 cycles | 3 at most | 3 at most |
 | RTL coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 28 of 30, 18 of 20 (survivor 28 unreachable by reading, its proof undecided) |
-| bench simulation time | 40 s for a revision's runs together (sign-off command's guide) | 17.0 s | 26.4 s |
-| cells | about 85,000 (base), about 90,100 (final) | 85,704 by synthesis | 89,858 by synthesis |
-| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 52.07%; middle band 80.9% after routing | 54.25%; middle band 83.2% after routing (limit 87%) |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivor 95 proved equivalent in its unit) | 28 of 30, 17 of 20 (survivor 94 proved in its unit; 27 unreachable by reading, its proof undecided) |
+| bench simulation time | 40 s for a revision's runs together (sign-off command's guide) | 18.3 s | 25.3 s |
+| cells | about 85,000 (base), about 90,100 (final) | 85,756 by synthesis | 90,289 by synthesis |
+| utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 52.04%; middle band 80.0% after routing | 54.29%; middle band 83.8% after routing (limit 87%) |
 | scan chains | 16, by domain | 15 on `clk` (2,260 or 2,261 flops), 1 on `ring_clk` (125), flushed | 15 on `clk` (2,360 or 2,361), 1 on `ring_clk` (125), flushed |
 | equivalence of the routed netlist | proved | proved | proved |
 
@@ -107,7 +111,7 @@ Closed: the interface specification, plan, integration notes and review
 tables of both revisions (`doc/`), with the mended stream ports, start
 rule and ring reset; the protocol and reference models; the base RTL and
 the final revision as patches of RTL and testbench in `eco/`, with the
-mends of commits `a57a371` and `a692e77`; the self-checking testbench with
+mends of commits `a57a371`, `a692e77` and `a323bb7`; the self-checking testbench with
 its runs, the directed cases of the mends, coverage and mutants for both;
 synthesis with scan flops and its equivalence proof; constraints for both
 modes; floorplan, power grid, pins, the hazard table placed as arrays and
@@ -118,18 +122,18 @@ revisions; routed equivalence, scan shift and reset checks of both; the
 clock report of both revisions (port registers' window and the 4.0 ns
 limit on every sink); both revisions in `make signoff`, `make handoff` and
 CI, CI with the sign-off command's routed checks on both layouts; the
-bench runs within the sign-off command's 40 s guide (17.0 s for the base
-and 26.4 s for the final revision in run `make-signoff-cut`).
+bench runs within the sign-off command's 40 s guide (18.3 s for the base
+and 25.3 s for the final revision in run `make-signoff-discard`).
 
 Open:
 
-- Global routing of the final revision ends over the derated capacity, and
-  the router clears it (0 violations): 178 tracks on 160 edges (run
-  `make-signoff-cut`). Its build has no padding tries. The base's ends
-  with none after one padding try.
-- The earliest `clk` port registers arrive at 3.636 ns (base) and 3.615 ns
+- Global routing of both revisions ends over the derated capacity, and
+  the router clears it (0 violations): 5 tracks on 5 edges in the base and
+  38 tracks on 33 edges in the final revision (run
+  `make-signoff-discard`). The final revision's build has no padding tries.
+- The earliest `clk` port registers arrive at 3.643 ns (base) and 3.609 ns
   (final revision) at the slow corner, below the port window's low edge:
-  the window holds their mean (3.767 and 3.729 ns). The sign-off timing
+  the window holds their mean (3.759 and 3.781 ns). The sign-off timing
   counts the port budgets from the register nearest the mean of all
   registers, and passes.
 - Rules of the flow whose thresholds come from one layout each: the repair
@@ -138,8 +142,12 @@ Open:
   whose constant nets the flow's timer does not time (run
   clock-port-lift-q); the clock pass on the routed layout takes no root
   master whose output reads over 0.45 ns (run stream-cut-second); and the
-  final revision's tree takes leaf clusters of 40 sinks within 200 um (run
-  stream-cut-cluster).
+  final revision's leaf clusters (30 sinks within 150 um), chosen on this
+  netlist after 40 within 200 um, chosen on the netlist before, gave a
+  routed latest sink of 4.097 ns (run discard-tree). The tree builder's
+  depth for the final revision moves by up to 1 ns with these settings and
+  with small changes of the netlist, and CI does not run the clock report,
+  so a tree that misses it passes CI; `make signoff` runs it.
 - A single beat with another TID or TUSER inside a sector cannot be told
   from the first beat of a sector that follows a cut, so when an expected
   sector matches it, that sector fails too (interface specification,
@@ -150,22 +158,31 @@ Open:
   matched against a later command on the same entry index once that
   command has started, where it matches the command's first expected
   sector. The interface specification (section 5.4) bars it in the DMA
-  rule; the ports cannot tell such beats apart.
-- Mutants: the base's 95 and 96 survive with the reasons in
-  `doc/design_review.rst` section 3, and 8 and 109 are proved only in their
-  units. Mutant 95 in a scope with its own drivers ended undecided (runs
-  `m95-host`, `m95-host-chosen`), and with legal descriptors after 3600 s
-  and 14,400 s (runs `m95-open-legal`, `m95-open-legal-long`). Mutant 96
+  rule; the ports cannot tell such beats apart. In the same way, beats that
+  run past a sector's last beat are taken as a later command's on the same
+  entry index when the first of them comes only after that command has
+  started, and a sector that no started entry awaits, cut short without
+  TLAST, has a later command's sector of the same TID and TUSER that
+  follows it dropped with it (interface specification, section 5.4).
+- Mutants: the base's survivors are 8, 95, 96 and 97 (reasons in
+  `doc/design_review.rst` section 3). Mutant 95, the drive read port's
+  match term of the discard's end held at 0, is proved in the port alone
+  by the open solvers (`make mutant-escape-proofs`), after the equivalence
+  check ended without an answer; 8 and 109 (109 not in the present draw)
+  are proved only in their units. Mutant 96 (95 before the discard mend) in
+  a scope with its own drivers ended undecided (runs `m95-host`,
+  `m95-host-chosen`), and with legal descriptors after 3600 s and 14,400 s
+  (runs `m95-open-legal`, `m95-open-legal-long`). Mutant 97 (96 before)
   changes a macro pin that every scope compares, so no proof is possible;
   the simulator's runs catch it with a check that no SRAM is selected in a
   core reset, which names pins inside the design and so cannot stand in
-  the sign-off command's bench. In the final revision the same three recur
-  as 8, 98 and 99, and survivor 28 (drawn as 26 and 27 on earlier RTL) is
-  reached by no legal stimulus by the reading in `doc/design_review.rst`
-  section 3, with its proof undecided. The unit and scope runs of these
-  survivors were made on the RTL before the mends and were not repeated;
-  the mutated lines are unchanged, but the host and drive read ports in
-  some of the scopes are not.
+  the sign-off command's bench. In the final revision the same four recur
+  as 8, 94, 99 and 100, and survivor 27 (drawn as 26, 27 and 28 on earlier
+  RTL) is reached by no legal stimulus by the reading in
+  `doc/design_review.rst` section 3, with its proof undecided. The unit and
+  scope runs of 8, 96, 97, 109 and 27 were made on the RTL before the mends
+  and were not repeated; the mutated lines are unchanged, but the host and
+  drive read ports in some of the scopes are not.
 - No release run has been made on the mended RTL's layouts; release 1.0
   carries the RTL before the mends.
 - The SRAM's timing view is typical only, so paths through it are
@@ -190,12 +207,14 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. On commit `85074e2` it took 21.8 minutes on
+counts passed and failed steps. On commit `b243e08` it took 24.8 minutes on
 this machine, on a fresh clone with an empty home folder (`ci: 25 passed,
-0 failed`): the base's flow 448 s and its routed checks 758 s and 596 s
-after it, the final revision's flow 517 s beside the base's and its routed
-checks 772 s and 624 s after it, with both routed DEFs byte-equal to those
-of runs stream-cut-second (base) and stream-cut-cluster (final revision).
+0 failed`): the base's flow 557 s and its routed checks 808 s and 639 s
+after it, the final revision's flow 538 s beside the base's and its routed
+checks 850 s and 658 s after it, and the final revision's RTL checks,
+mutants included, 1,485 s from the start, with both routed DEFs
+byte-equal to those of the runs that chose the settings (base: CI on
+commit `a323bb7`; final revision: run discard-tree).
 The later commits change only records, documents and the README. Each
 revision's routed timing checks take four jobs, which keeps both
 revisions' checks and the RTL checks beside them within the machine's
@@ -211,8 +230,8 @@ the final revision the SRAM places against the base), the clock report
 netlist and on a broken copy, the four-state reset check on the RTL, on the
 routed netlist and on a broken copy, verdict latency, the bench runs in
 the simulator with `make sim-broken`, and routed equivalence. A whole
-sign-off run took 41 minutes for the base and 43 minutes for the final
-revision on this machine (run `make-signoff-cut`), most of it in DRC, and
+sign-off run took 42 minutes for the base and 47 minutes for the final
+revision on this machine (run `make-signoff-discard`), most of it in DRC, and
 needs about 30 GB. `make release` runs the sign-off command's
 release bars on both revisions.
 
@@ -235,9 +254,10 @@ release bars on both revisions.
 | `make check-floorplan`, `make check-grid` | the placed layout held to the plan; the supply grid's connections |
 | `make early` | the sign-off command's early check on the placed layout |
 | `make trial-route` | the trial route of the turned SRAMs' pins and supplies |
-| `make mutant-proofs` | equivalence runs of the four surviving mutants in their units |
-| `make mutant-open-proofs` | mutant 95 in the scope of its drivers with Yosys and ABC (`OPEN_PROOF_BUDGET`, fails while the legal-descriptor case stays undecided) |
-| `make q-mutant-proofs` | the same for the final revision's four survivors (fails on 28, drawn as 26 on the RTL before the mends, whose run ends undecided) |
+| `make mutant-proofs` | equivalence runs of the base's surviving mutants in their units (8, 95 and 96 as drawn before the discard mend, and 109) |
+| `make mutant-open-proofs` | the host queue's mutant (96, drawn as 95 before the discard mend) in the scope of its drivers with Yosys and ABC (`OPEN_PROOF_BUDGET`, fails while the legal-descriptor case stays undecided) |
+| `make mutant-escape-proofs` | the drive read port's match term of the discard's end (base 95, final revision 94) proved in the port with Yosys and ABC, and its check seen to find a cycle without the TID and TUSER condition |
+| `make q-mutant-proofs` | the same for the final revision's survivors as drawn before the discard mend (fails on 28, now 27, drawn as 26 on the RTL before the mends, whose run ends undecided) |
 | `make q-sources`, `make q-check` | the final revision's patched RTL and testbench in `build/q`, and the sign-off command's RTL checks of it |
 | `make q-STAGE` | any stage or check above for the final revision, in `build/q-flow` (`q-sim`, `q-gds`, `q-report-route`, `q-check-floorplan` and so on) |
 | `make ci`, `make signoff`, `make release` | the runs above |
