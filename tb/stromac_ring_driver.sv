@@ -208,7 +208,8 @@ module stromac_ring_driver (
         if (value < 64 || value > 160) begin
             fail($sformatf("CONFIG reads %0d entries, outside 64 to 160", value));
         end else begin
-            entries = value;
+            entries         = value;
+            entries_learned = 1'b1;
         end
     endtask
 

@@ -118,7 +118,12 @@ module stromac_tb;
         .seed      (seed),
         .cmd_valid (cmd_valid),
         .cmd_data  (cmd_data),
-        .cmd_ready (cmd_ready)
+        .cmd_ready (cmd_ready),
+        .cpl_valid (cpl_valid),
+        .cpl_data  (cpl_data),
+        .cpl_ready (cpl_ready),
+        .test_mode (test_mode),
+        .scan_en   (scan_en)
     );
 
     stromac_cpl_monitor u_cpl (
@@ -467,6 +472,11 @@ module stromac_tb;
         $display("summary: %0d cycles of clk", cycle);
         $display("summary: ready checked in %0d cycles of %0d host transfers and %0d cycles of %0d drive read sectors without error",
                  ready_checked[0], ready_transfers[0], ready_checked[1], ready_transfers[1]);
+        $display("summary: cmd_ready checked against the intake credits in %0d cycles, %0d without verdict credits and %0d without entry credits",
+                 u_cmd.ready_checked, u_cmd.verdict_lows, u_cmd.entry_lows);
+        if (u_cmd.ready_checked == 0) begin
+            fail("cmd_ready was never checked against the intake credits");
+        end
 `ifdef SRAM_SELECT_CHECK
         $display("summary: %0d of %0d core resets fell while u_sram_p3 was written", parity_write_resets, core_resets);
 `endif
@@ -1001,9 +1011,32 @@ module stromac_tb;
         host_pause = 1'b0;
     endtask
 
-    task automatic test_full();
+    // Eight commands are offered with the completion port held. Four
+    // verdicts wait, then cmd_ready stays low.
+    task automatic four_verdicts_wait(input string when);
         int accepted_before;
         int accepted;
+        cpl_hold = 1'b1;
+        accepted_before = int'(total_accepted);
+        for (int i = 0; i < 8; i++) begin
+            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
+        end
+        wait_cycles(80);
+        accepted = int'(total_accepted) - accepted_before;
+        if (accepted != 4) begin
+            fail($sformatf("%0d commands accepted while the completion port was held%s, expected 4", accepted, when));
+        end
+        if (cmd_ready !== 1'b0) begin
+            fail($sformatf("cmd_ready is %b with four verdicts waiting%s", cmd_ready, when));
+        end
+        cpl_hold = 1'b0;
+        wait_idle(8 * 700 + 1000);
+    endtask
+
+    task automatic test_full();
+        int accepted_before;
+        int first_seq;
+        int last_holder;
         int half;
         int probed;
         int missed;
@@ -1019,19 +1052,7 @@ module stromac_tb;
             march_round(spacers, int'(entries) / 4, 1'b1);
         end
 
-        // four verdicts wait, then cmd_ready stays low
-        cpl_hold = 1'b1;
-        accepted_before = int'(total_accepted);
-        for (int i = 0; i < 8; i++) begin
-            submit(plain_command(fresh_sector(), fresh_row(), 1'b1));
-        end
-        wait_cycles(80);
-        accepted = int'(total_accepted) - accepted_before;
-        if (accepted != 4) begin
-            fail($sformatf("%0d commands accepted while the completion port was held, expected 4", accepted));
-        end
-        cpl_hold = 1'b0;
-        wait_idle(8 * 700 + 1000);
+        four_verdicts_wait("");
 
         // Fill the table with commands on every cycle while completions
         // stall: half of it with targets that have keys of their own, the
@@ -1039,6 +1060,7 @@ module stromac_tb;
         // target and the row key of the next. Each hit then tests the key
         // storage of exactly one entry.
         half = int'(entries) / 2;
+        first_seq = n_seq;
         cpl_stall_pct = 50;
         host_pause = 1'b1;
         for (int i = 0; i < half; i++) begin
@@ -1114,6 +1136,18 @@ module stromac_tb;
             fail($sformatf("only %0d of %0d probe entries were probed again", probed, half));
         end
         wait_idle(int'(entries) * 2 * 560 + 4000);
+
+        // the fill took the last entry, and the four verdicts wait again
+        last_holder = -1;
+        for (int t = first_seq; t < n_seq; t++) begin
+            if (cmd_state[t] == DONE && cmd_entry[t] == int'(entries) - 1) begin
+                last_holder = t;
+            end
+        end
+        if (last_holder < 0) begin
+            fail($sformatf("no command of the filled table took entry %0d", int'(entries) - 1));
+        end
+        four_verdicts_wait(" after a full table");
 
         // Each entry of a full table is released alone and given at once to
         // a command on the released entry's sector key, which must see no

@@ -73,6 +73,7 @@ package stromac_tb_pkg;
     // ------------------------------------------------------------------------
 
     int unsigned entries         = 128;
+    bit          entries_learned = 1'b0;
     int          cmd_gap_pct     = 0;
     int          host_gap_pct    = 0;
     int          drd_gap_pct     = 0;
