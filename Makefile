@@ -36,7 +36,7 @@ KEEP     := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yos
 PLACED   := $(BUILD)/place/stromac.def
 PLACED_NETLIST := $(BUILD)/place/stromac.v
 
-.PHONY: all views synth equiv sim sim-broken floorplan place cts grt route eco final gds handoff handoff-views equiv-routed check-grid \
+.PHONY: all views synth equiv sim sim-broken sim-verdict-broken floorplan place cts grt route eco final gds handoff handoff-views equiv-routed check-grid \
         report-route trial-route report-place report-scan check-floorplan early \
         scan-shift scan-shift-broken reset-check reset-check-broken verdict-latency ci signoff release clean FORCE
 all: place
@@ -132,22 +132,46 @@ sim: $(BENCH_LIST)
 	    case "$$result" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
+# A copy of one RTL file, changed by a sed expression, and a file list that
+# names the copy: $(call broken_copy,TARGET,SOURCE,FOLDER,SED)
+define broken_copy
+	mkdir -p $(3)
+	sed $(4) $(2) > $(3)/$(notdir $(2))
+	@! cmp -s $(2) $(3)/$(notdir $(2)) || { echo "$(1): FAIL, the copy of $(notdir $(2)) is unchanged"; exit 1; }
+	sed "s|^$(2)$$|$(3)/$(notdir $(2))|" $(BENCH_LIST) > $(3)/stromac_tb.f
+	@! cmp -s $(BENCH_LIST) $(3)/stromac_tb.f || { echo "$(1): FAIL, $(notdir $(2)) is not in the file list"; exit 1; }
+endef
+
 # In the simulator's runs the bench also checks that no SRAM is selected at
 # a clk edge of the core reset. A copy of the RTL whose SRAM wrappers keep
 # their write enable through reset must fail that check.
 WRAPPER        := $(filter %/sram_512x32.sv,$(SOURCES))
 BROKEN_FOLDER  := $(BUILD)/sim/broken
 sim-broken: $(BENCH_LIST)
-	mkdir -p $(BROKEN_FOLDER)
-	sed "/write_en_q *<= 1'b0;/d" $(WRAPPER) > $(BROKEN_FOLDER)/sram_512x32.sv
-	@! cmp -s $(WRAPPER) $(BROKEN_FOLDER)/sram_512x32.sv || { echo "sim-broken: FAIL, no reset removed"; exit 1; }
-	sed "s|^$(WRAPPER)$$|$(BROKEN_FOLDER)/sram_512x32.sv|" $(BENCH_LIST) > $(BROKEN_FOLDER)/stromac_tb.f
-	@! cmp -s $(BENCH_LIST) $(BROKEN_FOLDER)/stromac_tb.f || { echo "sim-broken: FAIL, the wrapper is not in the file list"; exit 1; }
+	$(call broken_copy,sim-broken,$(WRAPPER),$(BROKEN_FOLDER),"/write_en_q *<= 1'b0;/d")
 	@if $(BENCH_RUN) $(BROKEN_FOLDER)/stromac_tb.f --top stromac_tb +test=resets +seed=7 +period_ns=10 \
 	    > $(BROKEN_FOLDER)/resets.log 2>&1; then echo "sim-broken: FAIL, the bench passed"; exit 1; fi
 	@grep -q "SRAM selected during core reset" $(BROKEN_FOLDER)/resets.log \
 	    || { echo "sim-broken: FAIL, the bench failed for another reason"; tail -5 $(BROKEN_FOLDER)/resets.log; exit 1; }
 	@echo "sim-broken: PASS, an SRAM select during core reset was caught"
+
+# The bench checks cmd_ready in every cycle against the intake's credits,
+# and test full takes the four verdict places again after the table was
+# full. A copy of the completion arbiter that compares three kind bits
+# returns no credit for the verdicts of entries 128 and up, and must fail
+# one of those checks first.
+ARBITER        := $(filter %/cpl_arbiter.sv,$(SOURCES))
+VERDICT_FOLDER := $(BUILD)/sim/verdict-broken
+sim-verdict-broken: $(BENCH_LIST)
+	$(call broken_copy,sim-verdict-broken,$(ARBITER),$(VERDICT_FOLDER),"s/(cpl_data\[31:30\] == KIND_VERDICT)/(cpl_data[31:29] == KIND_VERDICT)/")
+	@if $(BENCH_RUN) $(VERDICT_FOLDER)/stromac_tb.f --top stromac_tb +test=full +seed=4 +period_ns=10 \
+	    > $(VERDICT_FOLDER)/full.log 2>&1; then echo "sim-verdict-broken: FAIL, the bench passed"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(VERDICT_FOLDER)/full.log \
+	    || { echo "sim-verdict-broken: FAIL, the bench did not finish"; tail -5 $(VERDICT_FOLDER)/full.log; exit 1; }
+	@grep -m1 "^ERROR" $(VERDICT_FOLDER)/full.log \
+	    | grep -E "against the intake credits|while the completion port was held after a full table" \
+	    || { echo "sim-verdict-broken: FAIL, the bench failed for another reason"; grep -m3 "^ERROR" $(VERDICT_FOLDER)/full.log; exit 1; }
+	@echo "sim-verdict-broken: PASS, a verdict without its credit was caught"
 
 # ---------------------------------------------------------------------------
 # Floorplan and placement
@@ -461,7 +485,7 @@ Q_MAKE   := $(MAKE) --no-print-directory DESIGN=eco/design.json SIGNOFF_CONFIG=s
             PIN_ACCESS_ROUNDS=0 GRT_REPAIR_FAILING=0 TABLE_ORDER=entry \
             CLOCK_TRIM_STOP=latest SETUP_SLACK_MARGIN=0.4 CLOCK_ROOT_LIMIT=3.80 CLOCK_PORT_LIMIT=3.83 \
             CLOCK_PORT_LIFT=3.72 CTS_ALL_FAMILIES=1
-Q_STAGES := synth equiv equiv-routed sim sim-broken floorplan place cts grt route eco final gds handoff-views \
+Q_STAGES := synth equiv equiv-routed sim sim-broken sim-verdict-broken floorplan place cts grt route eco final gds handoff-views \
             report-place report-route report-scan check-floorplan check-grid early scan-shift scan-shift-broken \
             reset-check reset-check-broken verdict-latency
 .PHONY: q-sources q-check $(addprefix q-,$(Q_STAGES))

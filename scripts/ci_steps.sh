@@ -30,8 +30,8 @@ background q-function signoff run signoff/stromac_q.toml --only lock,design,benc
 
 # The simulator's bench runs, with the SRAM select check in reset that the
 # sign-off runs cannot take, and that check on a broken copy
-background simulator make sim sim-broken
-background q-simulator make q-sim q-sim-broken
+background simulator make sim sim-broken sim-verdict-broken
+background q-simulator make q-sim q-sim-broken q-sim-verdict-broken
 
 # Both revisions go through the full-size flow to detailed routing, the
 # repair rounds and the fill, the final revision beside the base in the

@@ -30,7 +30,7 @@ step reset-check make reset-check
 step reset-check-routed make reset-check NETLIST=$FINAL/6_final.v
 step reset-check-broken make reset-check-broken
 step verdict-latency make verdict-latency
-step simulator make sim sim-broken
+step simulator make sim sim-broken sim-verdict-broken
 step equivalence-routed make equiv-routed
 
 # ---------------------------------------------------------------------------
@@ -49,7 +49,7 @@ step q-reset-check make q-reset-check
 step q-reset-check-routed make q-reset-check NETLIST=$Q_FINAL/6_final.v
 step q-reset-check-broken make q-reset-check-broken
 step q-verdict-latency make q-verdict-latency
-step q-simulator make q-sim q-sim-broken
+step q-simulator make q-sim q-sim-broken q-sim-verdict-broken
 step q-equivalence-routed make q-equiv-routed
 
 finish signoff
