@@ -96,7 +96,11 @@ The findings are listed below, serious ones first.
      - serious
      - ``cmd_ready`` follows the next-state credits.
      - bench run ``test=full``, which also releases every entry of a full
-       table alone; pipeline model
+       table alone and takes the four verdict places again once the table
+       has been full; the bench's check of ``cmd_ready`` against both
+       credits at every edge of every run, seen to fail on a completion
+       arbiter that returns no verdict credit for entry 128
+       (``make sim-verdict-broken``); pipeline model
    * - R9
      - SRAM read data captured 300 um from the macro breaks the 27.6 fF
        load limit.

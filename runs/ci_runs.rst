@@ -37,4 +37,8 @@ landing       every step after the final      -           the disk had been fill
                                                           checks; memory peak 44.7 GB of 47 GB
 ``4b73d36``   ``ci: 25 passed, 0 failed``     25.2 min    both routed DEFs byte-equal to those of the
                                                           runs that chose the settings
+``0f399be``   ``ci: 25 passed, 0 failed``     41.9 min    ``make sim-verdict-broken`` added to both
+                                                          revisions' simulator steps; every step
+                                                          slower than on ``b243e08`` on byte-equal
+                                                          layouts (base flow 887 s against 557 s)
 ============  ==============================  ==========  ==========================================

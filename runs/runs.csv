@@ -98,3 +98,6 @@ discard-tree-50,2026-12-26,129 (final revision),repair rounds (setup missed),-0.
 discard-tree-45,2026-12-26,129 (final revision),repair rounds (clock report),0.054,,0.066,,,,discard_mend.rst
 make-signoff-discard,2026-12-26,129,sign-off,0.308,0.000,0.070,5,0,1626534,discard_mend.rst
 make-signoff-discard-q,2026-12-26,129 (final revision),sign-off,0.378,0.000,0.092,38,0,1703097,discard_mend.rst
+bench-time-compare,2026-12-26,129,bench check (both revisions),,,,,,,verdict_credit.rst
+make-signoff-credit,2026-12-27,129,sign-off,0.308,0.000,0.070,5,0,1626534,verdict_credit.rst
+make-signoff-credit-q,2026-12-27,129 (final revision),sign-off,0.378,0.000,0.092,38,0,1703097,verdict_credit.rst

@@ -40,6 +40,13 @@ for each that failed on the RTL before the mend, and the interface
 specification (section 5.4), integration notes, plan and design review
 state the behaviour with the DMA rule that goes with it.
 
+The bench holds `cmd_ready` at every `clk` edge of every run to the entry
+and verdict credits of the interface specification (section 3.3), and
+test full takes the four verdict places again once the table has been
+full (commit `c0788f4`). A copy of the completion arbiter that returns
+no verdict credit for entry 128 fails both checks in both revisions
+(`make sim-verdict-broken`, record `runs/verdict_credit.rst`).
+
 Both revisions are laid out from that RTL. The flow builds the clock tree
 with a skew bound of 0.44 ns, puts delay cells at each tree root under a
 limit on its latest sink, lifts the `clk` port registers by delay cells
@@ -50,8 +57,9 @@ inverter family, with the base's leaf clusters of 30 sinks within 150 um.
 The causes and tries are in `runs/mends_closure.rst`,
 `runs/clock_closure.rst`, `runs/stream_cut.rst` and
 `runs/discard_mend.rst`. `make signoff` ran as one command on commit
-`b243e08` in the clone of the CI dry run of the same commit (run
-`make-signoff-discard`, `runs/discard_mend.rst`).
+`0f399be` in the clone of the CI dry run of the same commit (run
+`make-signoff-credit`, `runs/verdict_credit.rst`), whose layouts are
+byte-equal to those of run `make-signoff-discard` on commit `b243e08`.
 The sign-off command ended in **SIGNOFF PASS** on the base with 29 checks
 passed, and **SIGNOFF PASS** on the final revision with 30, its frozen
 check against the base's new layout included, and every own check passed
@@ -71,9 +79,11 @@ padding tries.
 
 ## Targets and results
 
-Figures of both revisions come from run `make-signoff-discard` on commit
-`b243e08` (record `runs/discard_mend.rst`), unless another run is
-named. Its layouts are the ones that CI built on the same commit.
+Figures of both revisions come from run `make-signoff-credit` on commit
+`0f399be` (record `runs/verdict_credit.rst`), unless another run is
+named. Its layouts are the ones that CI built on the same commit, and are
+byte-equal to those of run `make-signoff-discard` (record
+`runs/discard_mend.rst`).
 Sign-off figures of both are in `runs/signoff.csv`. Limits are those of
 the specification, as locked in `signoff/stromac.limits.toml` and derived
 in `doc/plan.rst`.
@@ -99,7 +109,7 @@ in `doc/plan.rst`.
 | verdict latency | at most 4 cycles | 3 at most | 3 at most |
 | RTL coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivor 95 proved equivalent in its unit) | 28 of 30, 17 of 20 (survivor 94 proved in its unit; 27 unreachable by reading, its proof undecided) |
-| bench simulation time | 40 s for a revision's runs together (sign-off command's guide) | 18.3 s | 25.3 s |
+| bench simulation time | 40 s for a revision's runs together (sign-off command's guide) | 27.1 s | 46.0 s (open) |
 | cells | about 85,000 (base), about 90,100 (final) | 85,756 by synthesis | 90,289 by synthesis |
 | utilization of the core less the SRAMs | 52% (base), about 54.5% (final) | 52.04%; middle band 80.0% after routing | 54.29%; middle band 83.8% after routing (limit 87%) |
 | scan chains | 16, by domain | 15 on `clk` (2,260 or 2,261 flops), 1 on `ring_clk` (125), flushed | 15 on `clk` (2,360 or 2,361), 1 on `ring_clk` (125), flushed |
@@ -122,8 +132,8 @@ revisions; routed equivalence, scan shift and reset checks of both; the
 clock report of both revisions (port registers' window and the 4.0 ns
 limit on every sink); both revisions in `make signoff`, `make handoff` and
 CI, CI with the sign-off command's routed checks on both layouts; the
-bench runs within the sign-off command's 40 s guide (18.3 s for the base
-and 25.3 s for the final revision in run `make-signoff-discard`).
+base's bench runs within the sign-off command's 40 s guide (27.1 s in run
+`make-signoff-credit`).
 
 Open:
 
@@ -183,6 +193,17 @@ Open:
   scope runs of 8, 96, 97, 109 and 27 were made on the RTL before the mends
   and were not repeated; the mutated lines are unchanged, but the host and
   drive read ports in some of the scopes are not.
+- The final revision's bench runs took 46.0 s in run
+  `make-signoff-credit`, over the sign-off command's guide of 40 s (25.3 s
+  in run `make-signoff-discard`). Every step ran slower on this machine in
+  that run; the bench before the cycle check of `cmd_ready` took 47.8 s
+  and the new one 40.3 s there, one after the other (run
+  `bench-time-compare`, `runs/verdict_credit.rst`).
+- Six bench tests (hazards, ordering, errors, resets, commands, vectors)
+  never read CONFIG and take the table at 128 entries where 129 are
+  built. There the cycle check of `cmd_ready` judges only a missing rise
+  for lack of entries, and the entry range check would fail a run that
+  reached entry 128, which none does.
 - No release run has been made on the mended RTL's layouts; release 1.0
   carries the RTL before the mends.
 - The SRAM's timing view is typical only, so paths through it are
@@ -195,8 +216,9 @@ unless the build folder's file system has 25 GB free (`CI_DISK_GB`), since
 both revisions' builds take about 18 GB. It runs the model tests; the
 sign-off command's lock, design, bench, coverage and mutant checks on the
 RTL of both revisions; the bench runs of both revisions in the simulator,
-with the SRAM select check in reset, and that check on a broken copy
-(`make sim-broken`); the whole flow of both revisions at full size from
+with the SRAM select check in reset, and that check and the `cmd_ready`
+credit checks on broken copies (`make sim-broken`, `make
+sim-verdict-broken`); the whole flow of both revisions at full size from
 synthesis through detailed routing, the repair rounds and the fill, the
 final revision's beside the base's in the base's die and pinout, and the
 base's GDS; on each revision's routed layout the sign-off command's
@@ -207,14 +229,14 @@ floorplan checks and the sign-off command's early checks of both placed
 layouts; equivalence of the synthesized and of the routed netlists of both
 revisions against their RTL; a scan shift simulation of the base's routed
 netlist; and the trial route of the SRAM pins. It ends with a line that
-counts passed and failed steps. On commit `b243e08` it took 24.8 minutes on
+counts passed and failed steps. On commit `0f399be` it took 41.9 minutes on
 this machine, on a fresh clone with an empty home folder (`ci: 25 passed,
-0 failed`): the base's flow 557 s and its routed checks 808 s and 639 s
-after it, the final revision's flow 538 s beside the base's and its routed
-checks 850 s and 658 s after it, and the final revision's RTL checks,
-mutants included, 1,485 s from the start, with both routed DEFs
-byte-equal to those of the runs that chose the settings (base: CI on
-commit `a323bb7`; final revision: run discard-tree).
+0 failed`): the base's flow 887 s and its routed checks 1,482 s and
+1,063 s after it, the final revision's flow 819 s beside the base's and
+its routed checks 1,566 s and 1,069 s after it, and the final revision's
+RTL checks, mutants included, 2,258 s from the start, with both routed
+DEFs byte-equal to those of run `make-signoff-discard`. The same steps
+took 24.8 minutes on commit `b243e08` in that run's CI dry run.
 The later commits change only records, documents and the README. Each
 revision's routed timing checks take four jobs, which keeps both
 revisions' checks and the RTL checks beside them within the machine's
@@ -229,10 +251,11 @@ the final revision the SRAM places against the base), the clock report
 (insertion delay and port register arrival), scan shift on the routed
 netlist and on a broken copy, the four-state reset check on the RTL, on the
 routed netlist and on a broken copy, verdict latency, the bench runs in
-the simulator with `make sim-broken`, and routed equivalence. A whole
-sign-off run took 42 minutes for the base and 47 minutes for the final
-revision on this machine (run `make-signoff-discard`), most of it in DRC, and
-needs about 30 GB. `make release` runs the sign-off command's
+the simulator with `make sim-broken` and `make sim-verdict-broken`, and
+routed equivalence. A whole
+sign-off run took 66 minutes for the base and 74 minutes for the final
+revision on this machine (run `make-signoff-credit`, 153 minutes for
+`make signoff` in all), most of it in DRC and LVS, and needs about 30 GB. `make release` runs the sign-off command's
 release bars on both revisions.
 
 | target | what it does |
@@ -241,6 +264,7 @@ release bars on both revisions.
 | `make equiv`, `make equiv-routed` | equivalence of the synthesized or the routed netlist against the RTL |
 | `make sim` | every bench run of `design.json` in the simulator, where the bench also checks that no SRAM is selected in a core reset |
 | `make sim-broken` | that check seen to fail on a copy of the SRAM wrapper without its write enable's reset |
+| `make sim-verdict-broken` | the bench's `cmd_ready` credit checks seen to fail on a copy of the completion arbiter that returns no verdict credit for entry 128 |
 | `make place` | floorplan, placement and scan stitching |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the later stages, each from the database of the one before |
 | `make handoff` | GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC and pin order of both revisions, in `build/handoff/` and `build/q-flow/handoff/` |
