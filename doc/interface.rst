@@ -481,14 +481,17 @@ each.
 
 The block has two parity buffers, 0 and 1. The first beat of an old parity
 sector takes the lower-numbered free buffer, and the first beat of an old Q
-sector always takes buffer 1. A buffer is free again once the last beat of
-its sector has been read for the output sector. A first beat where an old
-parity sector is expected waits in the port's four-beat input buffer while
-both parity buffers are held, and one where an old Q sector is expected
-waits while buffer 1 is held, whatever the beat turns out to be. The port
-takes up to three beats behind it, of that sector or of what follows it, and
-then holds ``drd_tready`` low until the parity buffer is free. Those beats
-are checked only when the waiting beat moves on.
+sector always takes buffer 1. A sector that the first beat of a later sector
+skips (section 5.4) takes its buffer in the same way, at that beat, and the
+buffer is free again once the entry's output sector of that kind has been
+read. A buffer is free again once the last beat of its sector has been read
+for the output sector. A first beat where an old parity sector is expected
+waits in the port's four-beat input buffer while both parity buffers are
+held, and one where an old Q sector is expected waits while buffer 1 is held,
+whatever the beat turns out to be. The port takes up to three beats behind
+it, of that sector or of what follows it, and then holds ``drd_tready`` low
+until the parity buffer is free. Those beats are checked only when the
+waiting beat moves on.
 
 A RAID-6 entry therefore holds both buffers while its old Q sector arrives,
 and the next entry's old parity sector waits until the RAID-6 entry's new
